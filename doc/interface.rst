@@ -433,7 +433,7 @@ payload starts with a 32-byte header whose first eight bytes are common.
    * - 2-3
      - datagram index within the frame's list or window
    * - 4-7
-     - frame number, counting accepted frames from ctl reset
+     - frame number, counting accepted frames from ctl reset, 1 for the first
 
 .. list-table:: Object list header, bytes 8 to 31
    :header-rows: 1
@@ -465,7 +465,12 @@ payload starts with a 32-byte header whose first eight bytes are common.
 
 The records follow the header. A frame's list is sent as datagrams 0, 1, ...
 with 22 records each, the last carrying the remainder and flag 0. A frame with
-no record to send still sends datagram 0 with no records.
+no record to send still sends datagram 0 with no records. Flags 1 to 5 are the
+same in every datagram of a frame, and flag 5 is set in every datagram of the
+frame after one whose records were dropped. A withheld frame (flag 2 or 3)
+sends datagram 0 alone with no records, still reporting the label overflow
+flag, tainted roots, labels given and untainted objects, with the truncation
+flag and counts at zero. MAX_RECORDS values above 512 act as 512.
 
 .. list-table:: Object record, 64 bytes read as one 512-bit little-endian number
    :header-rows: 1
@@ -554,7 +559,8 @@ once when CAM_VALID changes, and once for each CONTROL.STATUS_SEND.
      - zero
 
 Each group follows as four 16-bit pixels, lane 0 first, in raster order of
-the window. CONTROL.RAW_ARM captures the raw input of the window in the next
+the window. The window is clipped to the active frame, and the group count
+covers the clipped window. CONTROL.RAW_ARM captures the raw input of the window in the next
 accepted frame and sends it once.
 
 The MAC answers an ARP request for LOCAL_IP with a reply from LOCAL_MAC. The

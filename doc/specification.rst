@@ -178,8 +178,12 @@ Runs are labeled with eight-connectivity in raster order. The label field is 11
 bits: 0 is background, 1 to 2046 are provisional labels, and 2047 marks an
 overflow run.
 
-A run that touches no run of the previous row gets the next free label, in
-raster order of runs, starting at 1 in every frame. When label 2046 has been
+The labeler decides a run's label in the group where the run starts, so a run
+starting at column ``x0`` in group ``g = x0 >> 2`` and ending at ``x1`` gets the
+next free label when no previous-row pixel in columns ``x0 - 1`` to
+``min(x1, 4g + 3) + 1`` belongs to a run. Labels are given in raster order of
+runs, starting at 1 in every frame. A run that starts left of the run above it
+therefore takes a new label for one group and joins that run through a pair. When label 2046 has been
 given, every later run that needs a new label gets 2047 and the frame's label
 overflow flag is set. A run that touches previous-row runs takes the smallest
 hint among them, where the hint of label 2047 is 2047. When a run meets a hint
@@ -187,7 +191,8 @@ that differs from its label, the pair is queued for the merge engine and the
 run keeps the smaller value. The row above row 0 reads as background.
 
 A pair that contains 2047 taints the set of its other label. A set is tainted
-when any of its runs touches an overflow run. A tainted object is never sent.
+when any of its runs touches an overflow run. A tainted object is never sent,
+and the header counts tainted roots.
 
 Hints are written by the merge engine while rows arrive, so the label that a
 pixel carries can depend on merge timing. Which runs get new labels, which set

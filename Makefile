@@ -1,0 +1,69 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+STAGE := $(PYTHON) flow/stage.py
+export TMPDIR ?= /tmp
+
+RTL := rtl/lamp_pkg.sv $(filter-out rtl/lamp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP := fritillary_top
+LPF := constraints/fritillary.lpf
+DEVICE := --85k --package CABGA554 --speed 7
+SEED ?= 1
+SEEDS ?= 1 2 3 4
+
+.PHONY: all test ci lint model-test pins-test sim synth pnr pack full ooc seeds clean
+
+all: test
+
+# checks run by CI
+test: lint model-test pins-test sim synth pack
+
+ci: test
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET -Wno-DECLFILENAME \
+	  --top-module $(TOP) $(RTL) tests/tb/lint_stubs.vlt
+	yosys -q -p "read_slang $(RTL) --top $(TOP); hierarchy -check -top $(TOP)"
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+pins-test:
+	$(PYTHON) scripts/check_pins.py --lpf $(LPF) --top rtl/fritillary_top.sv
+	$(PYTHON) -m pytest -q tests/pins
+
+sim:
+	$(MAKE) -C tests/tb run
+
+# implementation
+synth:
+	@mkdir -p build/synth
+	$(STAGE) synth --inputs $(RTL) flow/synth.tcl --outputs build/synth/$(TOP).json \
+	  "yosys -c flow/synth.tcl -l build/synth/yosys.log > /dev/null"
+
+pnr: synth
+	@mkdir -p build/pnr/seed$(SEED)
+	$(STAGE) pnr_seed$(SEED) --inputs build/synth/$(TOP).json $(LPF) flow/pnr.sh \
+	  --outputs build/pnr/seed$(SEED)/$(TOP).config \
+	  "flow/pnr.sh $(SEED)"
+
+pack: pnr
+	$(STAGE) pack_seed$(SEED) --inputs build/pnr/seed$(SEED)/$(TOP).config \
+	  --outputs build/pnr/seed$(SEED)/$(TOP).bit \
+	  "ecppack --compress build/pnr/seed$(SEED)/$(TOP).config build/pnr/seed$(SEED)/$(TOP).bit"
+
+# full-size runs, outside CI
+seeds: synth
+	$(MAKE) -j4 $(addprefix seed-,$(SEEDS))
+
+seed-%:
+	$(MAKE) pack SEED=$*
+
+full: seeds
+	$(PYTHON) flow/timing_summary.py $(addprefix build/pnr/seed,$(addsuffix /report.json,$(SEEDS)))
+	$(MAKE) -C tests/tb full
+
+ooc:
+	flow/ooc.sh
+
+clean:
+	rm -rf build/*

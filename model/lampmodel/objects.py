@@ -1,0 +1,132 @@
+from dataclasses import dataclass
+
+import numpy as np
+
+from .labeling import LABEL_SLOTS, OVERFLOW_LABEL
+from .registers import MAX_RECORDS
+
+CLASS_WHITE = 0
+CLASS_RED = 1
+CLEARED_MIN = 4095
+
+CORE_SUMS = ("area", "sum_x", "sum_y", "sum_xx", "sum_yy", "sum_xy")
+HALO_SUMS = ("halo_count", "halo_sum_r", "halo_sum_c", "halo_sum_rc", "halo_sum_cc")
+
+
+@dataclass
+class LampObject:
+    label: int
+    tainted: bool
+    xmin: int
+    ymin: int
+    xmax: int
+    ymax: int
+    area: int
+    sum_x: int
+    sum_y: int
+    sum_xx: int
+    sum_yy: int
+    sum_xy: int
+    halo_count: int
+    halo_sum_r: int
+    halo_sum_c: int
+    halo_sum_rc: int
+    halo_sum_cc: int
+    cls: int
+    low_conf: bool
+    in_band: bool
+
+
+def _square_sum(k):
+    return k * (k + 1) * (2 * k + 1) // 6
+
+
+def label_records(labeling, halo_labels, r, c):
+    record = {
+        "xmin": np.full(LABEL_SLOTS, CLEARED_MIN, dtype=np.int64),
+        "ymin": np.full(LABEL_SLOTS, CLEARED_MIN, dtype=np.int64),
+        "xmax": np.zeros(LABEL_SLOTS, dtype=np.int64),
+        "ymax": np.zeros(LABEL_SLOTS, dtype=np.int64),
+    }
+    for name in CORE_SUMS + HALO_SUMS:
+        record[name] = np.zeros(LABEL_SLOTS, dtype=np.int64)
+
+    # one core update per run, overflow runs dropped
+    keep = labeling.labels != OVERFLOW_LABEL
+    label = labeling.labels[keep]
+    y = labeling.rows[keep]
+    x0 = labeling.x0[keep]
+    x1 = labeling.x1[keep]
+    n = x1 - x0 + 1
+    sx = (x0 + x1) * n // 2
+    np.minimum.at(record["xmin"], label, x0)
+    np.minimum.at(record["ymin"], label, y)
+    np.maximum.at(record["xmax"], label, x1)
+    np.maximum.at(record["ymax"], label, y)
+    np.add.at(record["area"], label, n)
+    np.add.at(record["sum_x"], label, sx)
+    np.add.at(record["sum_y"], label, n * y)
+    np.add.at(record["sum_xx"], label, _square_sum(x1) - _square_sum(x0 - 1))
+    np.add.at(record["sum_yy"], label, n * y * y)
+    np.add.at(record["sum_xy"], label, y * sx)
+
+    # halo pixels, 2047 choices already removed
+    where = halo_labels != 0
+    label = halo_labels[where].astype(np.int64)
+    hr = r[where].astype(np.int64)
+    hc = c[where].astype(np.int64)
+    np.add.at(record["halo_count"], label, 1)
+    np.add.at(record["halo_sum_r"], label, hr)
+    np.add.at(record["halo_sum_c"], label, hc)
+    np.add.at(record["halo_sum_rc"], label, hr * hc)
+    np.add.at(record["halo_sum_cc"], label, hc * hc)
+    return record
+
+
+def fold_into_roots(record, labeling):
+    given = labeling.labels_given
+    labels = np.arange(1, given + 1)
+    roots = np.array([labeling.root(int(label)) for label in labels], dtype=np.int64)
+
+    folded = {}
+    for name in ("xmin", "ymin"):
+        folded[name] = np.full(LABEL_SLOTS, CLEARED_MIN, dtype=np.int64)
+        np.minimum.at(folded[name], roots, record[name][1:given + 1])
+    for name in ("xmax", "ymax"):
+        folded[name] = np.zeros(LABEL_SLOTS, dtype=np.int64)
+        np.maximum.at(folded[name], roots, record[name][1:given + 1])
+    for name in CORE_SUMS + HALO_SUMS:
+        folded[name] = np.zeros(LABEL_SLOTS, dtype=np.int64)
+        np.add.at(folded[name], roots, record[name][1:given + 1])
+    return folded, [int(label) for label in labels[roots == labels]]
+
+
+def classify(halo_count, halo_sum_rc, halo_sum_cc, regs):
+    red = halo_count > 0 and halo_sum_rc * 256 >= regs.red_threshold * halo_sum_cc
+    return (CLASS_RED if red else CLASS_WHITE), halo_count < regs.min_halo
+
+
+def build_objects(labeling, halo_labels, r, c, regs):
+    record = label_records(labeling, halo_labels, r, c)
+    folded, roots = fold_into_roots(record, labeling)
+
+    objects = []
+    for root in roots:
+        fields = {name: int(folded[name][root]) for name in folded}
+        cls, low_conf = classify(fields["halo_count"], fields["halo_sum_rc"],
+                                 fields["halo_sum_cc"], regs)
+        objects.append(LampObject(
+            label=root, tainted=bool(labeling.taint[root]), cls=cls, low_conf=low_conf,
+            in_band=regs.band_top <= fields["ymin"] <= regs.band_bottom, **fields))
+    return objects
+
+
+def send_order(objects, regs):
+    clean = [obj for obj in objects if not obj.tainted]
+    ordered = [obj for obj in clean if obj.in_band] + [obj for obj in clean if not obj.in_band]
+    limit = min(regs.max_records, MAX_RECORDS)
+    sent = ordered[:limit]
+    dropped = ordered[limit:]
+    truncated_white = sum(1 for obj in dropped if obj.cls == CLASS_WHITE)
+    truncated_red = sum(1 for obj in dropped if obj.cls == CLASS_RED)
+    return sent, truncated_white, truncated_red
