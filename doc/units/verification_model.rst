@@ -1,0 +1,305 @@
+Model verification
+==================
+
+The bit-exact model is checked three ways. A two-pass software labeling of the
+model's opened mask rebuilds every object independently, and every record the
+model sends must equal its match. Directed frames reproduce the failing cases
+of the design review. A classification run scores the model's red and white
+decision against the ground truth of full-size synthetic night scenes. The
+first two run in CI with ``make model-test`` (``pytest tests/model``, about 30
+seconds). The classification run is outside CI.
+
+Synthetic scenes
+----------------
+
+``tests/cases/scenes.py`` draws night scenes in RCCC RAW12 from a scene name
+and a seed. Nothing is stored as an image. ``build_scene(name, seed, width,
+height, cfa_phase=0)`` returns the raw frame (``uint16``, shape ``(height,
+width)``) and the list of sources, and ``scene_names()`` lists the kinds. The
+random generator is numpy's default generator seeded with the kind's index and
+the seed, so a name and seed give the same frame on every run.
+
+The camera has a 50 degree field of view over 3840 pixels (focal length 4117
+pixels), sits 1.3 m above the road and has its horizon at 0.48 of the frame
+height. A smaller frame keeps the same pixel pitch and sees a centred crop, so
+lamps keep their full-size sizes in the quick tests.
+
+Every lamp is a disc or a thick polyline with an intended core radius ``a``.
+At distance ``d`` outside that radius the lamp adds ``4200 / (1 + d/w)^2`` to
+the clear channel, a glare wing of width ``w``. Inside (``d`` negative) the
+value rises as ``4200 exp(-2d/w)`` up to the lamp's peak. The red channel receives ``ratio``
+times the same value. The background is 40 to 80 counts with a road term of up
+to 120 counts below the horizon, and its red is half its clear. Each pixel
+takes the red value at the red site of its 2x2 tile (given by the CFA phase)
+and the clear value elsewhere, gets read and shot noise of variance ``25 +
+v/4``, and is clipped to 0..4095. Clear saturates at 4095 over the core, and
+the red channel of a bright white lamp clips as well.
+
+.. list-table:: Lamp parameters
+   :header-rows: 1
+
+   * - Class
+     - ``ratio`` (red over clear)
+     - Peak
+     - ``w`` (pixels)
+   * - white (headlights, streetlights, city lights)
+     - 0.28 to 0.40
+     - 30,000 to 200,000
+     - 1.5 to 4.0
+   * - red (taillights, red city lights)
+     - 0.85 to 0.95
+     - 10,000 to 60,000
+     - 1.2 to 3.0
+
+Light guides use a peak of 20,000 to 100,000 and ``w`` from 1.5 to 3.0,
+glints ``w`` from 0.8 to 1.2, and city lights at most a tenth of their grid
+pitch. A vehicle lamp has radius
+``4117 x 0.09 x bloom / distance`` pixels, at least 1.2, with bloom 1.4 to 3.0
+for headlights and 1.2 to 2.2 for taillights. Headlights are 0.65 m above the
+road and 1.3 to 1.6 m apart, taillights 0.95 m above the road and 1.2 to 1.5 m
+apart. A vehicle or guide is placed only where its cores stay ``2(w1 + w2) + 4``
+pixels clear of every core already placed, so separate sources merge only
+where a kind intends it.
+
+.. list-table:: Scene kinds (counts for the full frame)
+   :header-rows: 1
+
+   * - Name
+     - Contents
+     - Exercises
+   * - ``pairs``
+     - 10 oncoming headlight pairs at 25 to 350 m, 8 taillight pairs at 15 to
+       250 m
+     - lamp pairs over the range of sizes
+   * - ``bloom``
+     - 6 vehicles at 25 to 120 m whose lamp radius is 0.30 to 0.60 of the lamp
+       spacing, 4 further pairs
+     - halos that merge, cores that merge, wide bloom tops
+   * - ``u_merge``
+     - 12 light guides at 10 to 45 m (a U, or three arms joined at the bottom
+       in one case of three), 4 pairs
+     - objects whose parts join lower down
+   * - ``distant``
+     - 40 pairs at 250 to 400 m
+     - cores at the size limit of the opening
+   * - ``crowd``
+     - 540 city lights above the priority band, 58 below it, one headlight
+       pair inside it
+     - more than 512 sources, band order, truncation
+   * - ``overflow``
+     - 2,300 glints of radius 2.3 pixels on a grid
+     - more than 2,046 labels, taint
+   * - ``traffic``
+     - 6 headlight pairs, 6 taillight pairs, 14 streetlights
+     - ordinary mixed traffic
+
+In a smaller frame the counts of ``pairs``, ``bloom``, ``u_merge``,
+``distant`` and ``traffic`` scale with the frame area, down to a minimum of one
+to eight. ``crowd`` keeps its 600 sources and scales the band with the frame
+height (960/2160 to 1200/2160). ``overflow`` keeps its 2,300 glints and raises
+``ValueError`` when their pitch would fall below 7 pixels (480 x 272 is the
+smallest frame used).
+
+Each source is a ``Source`` with the ground truth below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``kind``
+     - headlight, taillight, streetlight, bloom, guide, city, glint
+   * - ``cls``
+     - ``white`` or ``red``
+   * - ``x``, ``y``
+     - centre in pixels (mean of the axis points for a guide)
+   * - ``radius``
+     - intended core radius, or half the thickness of a guide
+   * - ``points``
+     - axis polyline of a guide as ``(y, x)`` points, empty for a disc
+   * - ``tag``
+     - ``band_pair`` for the pair of the crowd scene
+   * - ``peak``, ``width``, ``ratio``
+     - lamp peak, glare width ``w`` and red share
+
+Two-pass reference
+------------------
+
+``tests/reference`` rebuilds the objects of a frame from the model's opened
+mask, R, C and red flag planes and the frame registers. It shares no code with
+the model.
+
+Components are found by classic pixel-level two-pass labeling with
+eight-connectivity. The first pass visits mask pixels in raster order, takes
+provisional labels from the west, north-west, north and north-east neighbours
+and records equivalences in a union-find table that links every root to the
+smallest. The second pass resolves each provisional label and numbers the
+components in raster order of their first pixel. The model instead labels runs
+in one pass with hints, a pair list and a parent table, and the reference
+never looks at runs to decide connectivity.
+
+Core features are summed over the pixels of each component (``x``, ``y``,
+``x*x``, ``y*y``, ``x*y``, minima and maxima) in 64-bit integers. The model
+uses closed-form sums per run, so the two meet only in the result.
+
+Halo pixels follow the rule of the specification: not in the opened mask,
+``halo_floor <= C < sat_level``, red flag clear, and given to the component of
+the first opened pixel in the 48 offsets ordered by ring, then row, then
+column. The reference gives each halo pixel to a component, never to a
+provisional label, because every label of a set folds into one root.
+
+Label allocation and taint
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Labels do not change a record, but they decide which objects exist and which
+are tainted once 2,046 labels have been given. The reference derives them from
+geometry alone:
+
+1. A run needs a new label when none of its pixels in the group where it starts
+   touches a pixel of the row above (columns ``x0 - 1`` to ``min(x1, x0 | 3) +
+   1``). This is the rule the labeler applies as groups arrive, and the model
+   applies it too. ``allocation="run"`` instead tests the whole run against
+   columns ``x0 - 1`` to ``x1 + 1``.
+2. The runs that need a new label get labels 1, 2, ... in raster order, and
+   every one after the 2,046th gets 2047.
+3. The first run of a component in raster order always needs a new label,
+   because anything it touches above it would belong to the same component and
+   come earlier. Its label is the smallest in the set, so it is the root. A
+   component whose first run got 2047 has no root and no object.
+4. A component is tainted when it contains a run that got 2047.
+
+Rule 4 matches the labeler. Every run carrying 2047 belongs to the component
+it touches. Where a run carrying 2047 and a run carrying a real label meet,
+the lower of the two sees both values, either as its own label and a hint or
+as two hints, so it queues a pair that contains 2047, which taints the set.
+A run whose only neighbours above carry 2047 takes 2047 itself and so stays in
+the same case. A queue overflow withholds the whole frame and adds no taint.
+The tainted count of the header counts roots, so a component without a root
+is not counted.
+
+Objects, order and header
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each rooted component becomes an object with its root label. It is red when
+its halo count is nonzero and ``sum_rc * 256 >= red_threshold * sum_cc``, low
+confidence when the count is below ``min_halo``, and in the band when
+``band_top <= ymin <= band_bottom``. Untainted objects in the band are listed
+first, then the others, each in root order, and the list stops at
+``min(max_records, 512)``. The rest are counted by class as truncated. The
+reference also builds the expected datagrams, with 22 records per datagram.
+
+Record comparison
+-----------------
+
+``check_frame(result, regs)`` builds the reference from a ``FrameResult`` and
+raises ``AssertionError`` listing the first 40 differences. It compares:
+
+* the root labels of the model's objects with the reference roots, their
+  taint, and for every untainted root all record fields and the class, low
+  confidence and band flags;
+* ``labels_given``, ``label_overflow`` and the tainted, untainted and truncated
+  counts of the result;
+* every datagram of the frame, decoded with the byte offsets and bit ranges
+  typed from the interface tables: type, version, datagram index, one frame
+  number for the whole frame, the records field against the body length (22
+  at most), the last-datagram flag on the last datagram only, every header
+  count and flag, the zero bytes, and every field of every record (the amber
+  moment and the reserved bit included) against the reference in send order.
+
+A missing, extra or reordered record, any changed bit of a record field and a
+changed header byte each make the comparison fail, which the tests show on
+altered copies of real datagrams.
+
+Where the specification is silent the comparison expects what the model
+documents: the first accepted frame after reset carries frame number 1, and a
+withheld frame sends one header with no record, its cause in flag 2 or 3,
+label overflow, labels given, tainted and untainted counts as found, and zero
+truncated counts.
+
+Tests
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Shows
+   * - ``test_reference_self``
+     - the reference on hand-drawn masks: diagonal joins, numbering by first
+       pixel, a U and a comb as one component with two and four labels, the
+       group and run allocation rules on a run under a narrower run, taint
+       after label 2,046, the halo offset order and tie break
+   * - ``test_records``
+     - the record table covers bits 0 to 511 once with the field widths of
+       the specification, the full-frame sums fit, ``pack_record`` and
+       ``unpack_record`` agree with the typed table on random, single-bit and
+       full-width values, an oversized field is refused, and a saturated
+       3840 x 2160 frame gives one record with the full-frame sums of the
+       specification and a zero amber field (R10)
+   * - ``test_model_reference``
+     - eleven scenes of every kind at 640 x 360 to 1280 x 720, and three other
+       CFA phases, equal to the reference; the opening recomputed from C; an
+       altered bit in each record field, altered header bytes, a missing and
+       a swapped record and an altered object each fail the comparison
+   * - ``test_directed``
+     - R1: halo rows at distance 1 to 4 above and below a core, the first three
+       attributed and the fourth not, with the exact count; R2: a bloom top and
+       a U bottom against the reference, and a label given to the first group
+       of a run that carries halo and no core update and folds into its root
+       unchanged; R6: the 600-source scene sends the band pair first although
+       more than 512 objects precede it in raster order; R11: cores on the last
+       row of one frame and the first row of the next; R13: a 3x3 core with its
+       ring below the halo floor is white with low confidence; a white core
+       with clipped red stays white, and would turn red without the red flag;
+       the variance of a 3x3 core at column 3833 from the record's sums is
+       exact; label overflow sets the flag and taints the U that needs label
+       2047; a bad frame and a queue overflow give one header-only datagram
+       with their flag; frame numbers 1, 2, 3 from reset
+   * - ``test_scenes``
+     - every kind builds, repeats for its seed and changes with the seed; the
+       red share of every source lies in its class range, and for large lamps
+       matches the share measured in the raw halo; the CFA phase moves the red
+       sites; the crowd layout; the overflow scene overflows the labels
+   * - ``test_classify_run``
+     - the scoring of the classification run on two 1280 x 720 scenes
+
+Directed frames are painted from flat blocks with the gradient gain at 0 and
+the core threshold at 3000. A red site then interpolates C from its four clear
+neighbours, so a saturated block whose corners are clear sites is exactly its
+own core, and halo rows of a known value lie where the test puts them.
+
+Classification run
+------------------
+
+``python3 tests/model/classify_run.py`` builds the seven kinds with seeds 1 to
+3 at 3840 x 2160 (21 scenes), runs the model with the reset registers, checks
+every frame with ``check_frame``, and scores every source. It prints the
+per-scene table, every miss with its cause and the halo slopes, writes the
+details to ``build/ref/classification.json``, and exits nonzero when the bar
+is missed. It takes about two minutes. The last result is kept in
+``runs/model-classification.md``.
+
+A source is matched to the component that holds most opened pixels within its
+intended core (within ``max(radius, 1.5)`` pixels of its centre or axis). The
+component's root comes from the reference allocation, and the source takes the
+model's class of that root, whether the object was sent, truncated or tainted.
+A source is correct when that class equals its own. Two sources of one class
+in one object are both correct. A miss has one of these causes:
+
+* no pixel of the footprint reaches the core threshold;
+* the core pixels are there but the opening removes them;
+* the component has no root because its first run got 2047;
+* the object holds sources of both classes;
+* the halo count is zero, so the object is white by rule;
+* the halo slope lies on the wrong side of the red threshold.
+
+The specification's bar of 95% is scored over the kinds named with it (lamp
+pairs, blooming, U-shaped merges, more than 512 sources) and the mixed and
+distant kinds, which is every scene except ``overflow``. The ``overflow`` scenes test
+label capacity, and their sources past the 2,046th label cannot exist as
+objects by design, so they are reported apart and in a figure over all scenes.
+
+The slope margin is measured per object over objects that hold sources of one
+class and at least ``min_halo`` halo pixels. The run reports the extreme and
+percentile slopes of each class and the gap between the lowest red and the
+highest white slope, also as a share of the threshold (154/256).

@@ -1,0 +1,117 @@
+from .objects import reference_frame
+from .records import FLAG_LAST, RECORD_FIELDS, RECORDS_PER_DATAGRAM, decode_record, split_datagram
+
+OBJECT_FIELDS = ("xmin", "ymin", "xmax", "ymax", "area", "sum_x", "sum_y", "sum_xx", "sum_yy",
+                 "sum_xy", "halo_count", "halo_sum_r", "halo_sum_c", "halo_sum_rc", "halo_sum_cc",
+                 "cls", "low_conf", "in_band")
+
+
+def value(obj, name):
+    if isinstance(obj, dict):
+        return obj[name]
+    return getattr(obj, name)
+
+
+def compare_datagrams(datagrams, ref, frame_number=None):
+    differences = []
+    if not datagrams:
+        return ["no datagram for the frame"]
+
+    records = []
+    frames = set()
+    for index, payload in enumerate(datagrams):
+        where = f"datagram {index}"
+        try:
+            header, body = split_datagram(bytes(payload))
+        except ValueError as error:
+            differences.append(f"{where}: {error}")
+            continue
+        last = index == len(datagrams) - 1
+        expected = {"type": 1, "version": 1, "index": index, "records": len(body),
+                    "truncated_amber": 0, "zero": 0}
+        for name, want in expected.items():
+            if header[name] != want:
+                differences.append(f"{where}: header {name} {header[name]}, expected {want}")
+        if len(body) > RECORDS_PER_DATAGRAM:
+            differences.append(f"{where}: {len(body)} records, at most {RECORDS_PER_DATAGRAM}")
+        if bool(header["flags"] & FLAG_LAST) != last:
+            differences.append(f"{where}: last-datagram flag {header['flags'] & FLAG_LAST}")
+        frames.add(header["frame"])
+
+        # a withheld frame lists nothing but still reports what the labeler found
+        flags = header["flags"] & ~FLAG_LAST
+        wanted = {"list_records": len(ref.sent), "flags": ref.flags(),
+                  "tainted": ref.tainted_count, "truncated_white": ref.truncated_white,
+                  "truncated_red": ref.truncated_red, "labels_given": ref.labels_given,
+                  "untainted": ref.untainted_count}
+        for name, want in wanted.items():
+            got = flags if name == "flags" else header[name]
+            if got != want:
+                differences.append(f"{where}: header {name} {got}, expected {want}")
+        records.extend(body)
+
+    if len(frames) > 1:
+        differences.append(f"datagrams of one frame carry frame numbers {sorted(frames)}")
+    if frame_number is not None and frames and frames != {frame_number}:
+        differences.append(f"frame number {sorted(frames)}, expected {frame_number}")
+
+    if ref.withheld_flags and len(datagrams) != 1:
+        differences.append(f"withheld frame sent {len(datagrams)} datagrams, expected 1")
+    if len(records) != len(ref.sent):
+        differences.append(f"{len(records)} records sent, reference sends {len(ref.sent)}")
+    for position, (data, obj) in enumerate(zip(records, ref.sent)):
+        got = decode_record(data)
+        want = obj.record()
+        for name, _, _ in RECORD_FIELDS:
+            if got[name] != int(want.get(name, 0)):
+                differences.append(f"record {position} (label {obj.label}, component "
+                                   f"{obj.component}): {name} {got[name]}, expected {want.get(name, 0)}")
+    return differences
+
+
+def compare_objects(model_objects, ref):
+    differences = []
+    model = {int(value(obj, "label")): obj for obj in model_objects}
+    if len(model) != len(model_objects):
+        differences.append("model lists one root label more than once")
+    missing = sorted(set(ref.by_label) - set(model))
+    extra = sorted(set(model) - set(ref.by_label))
+    if missing:
+        differences.append(f"roots missing from the model: {missing[:20]}")
+    if extra:
+        differences.append(f"roots the reference does not find: {extra[:20]}")
+    labels = [int(value(obj, "label")) for obj in model_objects]
+    if labels != sorted(labels):
+        differences.append("model roots are not in increasing label order")
+    for label in sorted(set(model) & set(ref.by_label)):
+        got, want = model[label], ref.by_label[label]
+        if bool(value(got, "tainted")) != want.tainted:
+            differences.append(f"root {label}: tainted {value(got, 'tainted')}, expected {want.tainted}")
+            continue
+        if want.tainted:
+            continue
+        for name in OBJECT_FIELDS:
+            if int(value(got, name)) != int(getattr(want, name)):
+                differences.append(f"root {label}: {name} {int(value(got, name))}, "
+                                   f"expected {int(getattr(want, name))}")
+    return differences
+
+
+def check_frame(result, regs, bad_frame=False, queue_overflow=False, frame_number=None,
+                allocation="group"):
+    ref = reference_frame(result.opened, result.r, result.c, result.rflag, regs,
+                          bad_frame=bad_frame, queue_overflow=queue_overflow,
+                          allocation=allocation)
+    differences = compare_objects(result.objects, ref)
+    for name, want in (("labels_given", ref.labels_given), ("label_overflow", ref.label_overflow),
+                       ("tainted_count", ref.tainted_count), ("untainted_count", ref.untainted_count),
+                       ("truncated_white", ref.truncated_white), ("truncated_red", ref.truncated_red)):
+        got = getattr(result, name)
+        if int(got) != int(want):
+            differences.append(f"result {name} {got}, expected {want}")
+    differences += compare_datagrams(result.datagrams, ref, frame_number)
+    if differences:
+        shown = "\n".join(differences[:40])
+        more = f"\n... {len(differences) - 40} more" if len(differences) > 40 else ""
+        raise AssertionError(f"{len(differences)} differences from the two-pass reference:\n{shown}{more}")
+    return ref
