@@ -79,7 +79,8 @@ rows needed to push frame row ``H - 1`` out of the last windowed unit.
 
 Halo attribution receives R, C and the red flag of row ``r`` at capture row
 ``r + 2`` and labels of row ``r + 3`` at capture row ``r + 7``, so it holds R,
-C and the flag for five rows.
+C and the flag for five rows. Within a row the label stream may lag the R and C
+stream by 0 to 511 clocks. The pipelines as built give 17.
 
 Frame acceptance
 ----------------

@@ -114,9 +114,9 @@ package lamp_pkg;
     logic [HPRD_W-1:0] sum_cc;
   } halo_record_t;
 
-  localparam core_record_t CORE_CLEARED = '{
-    xmin: '1, ymin: '1, xmax: '0, ymax: '0,
-    area: '0, sum_x: '0, sum_y: '0, sum_xx: '0, sum_yy: '0, sum_xy: '0
+  localparam core_record_t CORE_CLEARED = {
+    {COL_W{1'b1}}, {ROW_W{1'b1}}, {COL_W{1'b0}}, {ROW_W{1'b0}},
+    {(AREA_W + SX_W + SY_W + SXX_W + SYY_W + SXY_W){1'b0}}
   };
 
   // flatten stream from the merge engine, labels in increasing order
