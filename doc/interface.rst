@@ -411,6 +411,9 @@ pixel domain in the shadow load at the next accepted frame start.
 A write to COLUMN_OFFSET while CONTROL.ENABLE is 1 is ignored and sets
 IRQ_STATUS.COLTAB_REJECT. The table is read by the pixel domain through a
 dual-clock memory, so it must be written only while processing is disabled.
+After clearing ENABLE the host must wait for the LIST_SENT interrupt of the
+frame in flight, or two frame times, before writing the table, because a frame
+accepted before ENABLE fell is still read through it.
 
 Datagrams
 ---------

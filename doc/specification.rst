@@ -90,8 +90,10 @@ the end-of-frame work of the previous frame (flatten, combine, list walk) has
 finished. A rise of FV while armed starts an accepted frame and disarms
 capture. A rise of FV while not armed is ignored, and that frame is counted as
 skipped. Capture then checks the frame against the shadowed geometry: every
-line has exactly ``4W`` pixels while LV is high, every frame has exactly ``H``
-lines while FV is high, and LOCK stays high. The first violation marks the
+line has exactly ``4W`` pixels while LV is high, every line starts at least 16
+clocks after the previous one ends, every frame has exactly ``H`` lines while
+FV is high, and LOCK stays high. Checking ends when FV falls or the last flush
+row has been emitted. The first violation marks the
 frame bad and counts a geometry error. From then on capture ignores its input
 and emits zero rows with its own timing (``W`` groups and 140 idle clocks)
 until row ``H - 1`` has been emitted, and then the flush rows. The objects of a
