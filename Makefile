@@ -28,7 +28,7 @@ model-test:
 	$(PYTHON) -m pytest -q tests/model
 
 pins-test:
-	$(PYTHON) scripts/check_pins.py --lpf $(LPF) --top rtl/fritillary_top.sv
+	$(PYTHON) scripts/check_pins.py --lpf $(LPF) --sv rtl/fritillary_top.sv --top $(TOP)
 	$(PYTHON) -m pytest -q tests/pins
 
 sim:

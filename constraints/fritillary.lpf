@@ -148,7 +148,7 @@ IOBUF PORT "SPI_CS_N" IO_TYPE=LVCMOS33 PULLMODE=UP;
 LOCATE COMP "SPI_MOSI" SITE "AB24";
 IOBUF PORT "SPI_MOSI" IO_TYPE=LVCMOS33;
 LOCATE COMP "SPI_MISO" SITE "AA24";
-IOBUF PORT "SPI_MISO" IO_TYPE=LVCMOS33;
+IOBUF PORT "SPI_MISO" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
 LOCATE COMP "IRQ_N" SITE "AB25";
 IOBUF PORT "IRQ_N" IO_TYPE=LVCMOS33;
 LOCATE COMP "RESET_N" SITE "AA25";

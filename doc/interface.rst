@@ -138,7 +138,8 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Unused bits read as zero and
-are ignored on write. Counters are 32 bits, saturate at all ones and are
+are ignored on write. A field written out of its range is clamped to it. A
+frame register written at least 0.5 us before FV rises applies to that frame. Counters are 32 bits, saturate at all ones and are
 cleared only by ctl reset. Configuration registers marked *frame* reach the
 pixel domain in the shadow load at the next accepted frame start.
 
@@ -406,12 +407,14 @@ pixel domain in the shadow load at the next accepted frame start.
      - COLUMN_OFFSET
      - RW
      - 0
-     - 8:0 signed offset of column ``address - 0x1000``
+     - 8:0 signed offset of column ``address - 0x1000``, read back without
+       sign extension
 
 A write to COLUMN_OFFSET while CONTROL.ENABLE is 1 is ignored and sets
 IRQ_STATUS.COLTAB_REJECT. The table is read by the pixel domain through a
 dual-clock memory, so it must be written only while processing is disabled.
-After clearing ENABLE the host must wait for the LIST_SENT interrupt of the
+The table is cleared after ctl reset, which takes 76.8 us, and writes in that
+time are rejected in the same way. After clearing ENABLE the host must wait for the LIST_SENT interrupt of the
 frame in flight, or two frame times, before writing the table, because a frame
 accepted before ENABLE fell is still read through it.
 
@@ -524,7 +527,7 @@ flag and counts at zero. MAX_RECORDS values above 512 act as 512.
 Every sum is sent at full width, so the host can form a variance such as
 ``sum_xx - sum_x * sum_x / area`` exactly even for a 3x3 core.
 
-.. list-table:: Status datagram payload after the common header
+.. list-table:: Status datagram payload, common header included
    :header-rows: 1
 
    * - Bytes
