@@ -188,14 +188,18 @@ next free label when no previous-row pixel in columns ``x0 - 1`` to
 runs, starting at 1 in every frame. A run that starts left of the run above it
 therefore takes a new label for one group and joins that run through a pair. When label 2046 has been
 given, every later run that needs a new label gets 2047 and the frame's label
-overflow flag is set. A run that touches previous-row runs takes the smallest
-hint among them, where the hint of label 2047 is 2047. When a run meets a hint
-that differs from its label, the pair is queued for the merge engine and the
-run keeps the smaller value. The row above row 0 reads as background.
+overflow flag is set. Otherwise the run takes the smallest hint among the previous-row runs that
+touch that window. A previous-row run is known by the label of its first
+pixel, and the hint of label 2047 is 2047. Runs above that the run meets
+further right are joined when they first touch it: where the hint differs from
+the run's label, the pair is queued for the merge engine and the run keeps the
+smaller value. The row above row 0 reads as background.
 
 A pair that contains 2047 taints the set of its other label. A set is tainted
 when any of its runs touches an overflow run. A tainted object is never sent,
-and the header counts tainted roots.
+and the header counts tainted roots. Because a run whose first pixel carries
+2047 passes 2047 as its hint even after it has joined a set, an object cut by
+an overflow run can remain as several tainted sets, and each is counted.
 
 Hints are written by the merge engine while rows arrive, so the label that a
 pixel carries can depend on merge timing. Which runs get new labels, which set

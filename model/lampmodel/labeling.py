@@ -56,7 +56,9 @@ def label_runs(rows, x0, x1):
     parent = list(range(LABEL_SLOTS))
     taint = [False] * LABEL_SLOTS
     labels = [0] * count
+    first_labels = [0] * count
     is_new = (~touches_above).tolist()
+    first_group_last = first_group_last.tolist()
     first = first.tolist()
     last = last.tolist()
     pairs = []
@@ -73,10 +75,11 @@ def label_runs(rows, x0, x1):
                 overflow = True
         else:
             label = 0
+        start_label = label
 
         for j in range(first[i], last[i]):
-            # hint with path halving, 2047 is its own root
-            hint = labels[j]
+            # a run above is known by the label of its first pixel
+            hint = first_labels[j]
             while parent[hint] != hint:
                 parent[hint] = parent[parent[hint]]
                 hint = parent[hint]
@@ -92,7 +95,10 @@ def label_runs(rows, x0, x1):
                     parent[high] = low
                     taint[low] = taint[low] or taint[high]
                 label = low
+            if j == first_group_last[i] - 1:
+                start_label = label
 
+        first_labels[i] = start_label
         labels[i] = label
 
     return Labeling(rows=rows, x0=x0, x1=x1,

@@ -1,0 +1,534 @@
+module labeler
+  import lamp_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst,
+  input  tag_t                          mask_tag,
+  input  logic [LANES-1:0]              mask,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  frame_cfg_t                    cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                          frame_start,
+  input  logic                          flat_start,
+  input  logic                          flat_ready,
+  output tag_t                          lab_tag,
+  output logic [LANES-1:0][LABEL_W-1:0] lab_label,
+  output core_update_t                  core_upd,
+  output logic [LABEL_W-1:0]            labels_given,
+  output logic                          label_overflow,
+  output logic                          pair_overflow,
+  output logic                          lab_idle,
+  output flat_t                         flat,
+  output logic                          flat_done
+);
+
+  // window index k is column 4g+k-1 of group g, so 0 is the last pixel of the
+  // group on the left and 5 the first pixel of the group on the right
+  localparam int WINDOW     = LANES + 2;
+  localparam int TAG_DELAY  = 8;
+  localparam int MASK_DELAY = 6;
+  localparam int ENTRY_W    = LANES * (LABEL_W + 1);
+
+  typedef logic [LABEL_W-1:0] label_t;
+
+  // input
+  tag_t             in_tag;
+  logic [LANES-1:0] in_mask;
+  logic             in_prev_blank;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      in_tag        <= '0;
+      in_mask       <= '0;
+      in_prev_blank <= 1'b1;
+    end else begin
+      in_tag        <= mask_tag;
+      in_mask       <= mask_tag.valid && mask_tag.row < cfg.height ? mask : '0;
+      in_prev_blank <= !mask_tag.valid || mask_tag.row == '0;
+    end
+  end
+
+  // group delay line, stage k holds a group k clocks after the input register
+  tag_t [TAG_DELAY:1] c_tag;
+  logic [LANES-1:0]   c_mask [1:MASK_DELAY];
+  logic               c_prev_blank;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int k = 1; k <= TAG_DELAY; k++) c_tag[k] <= '0;
+      for (int k = 1; k <= MASK_DELAY; k++) c_mask[k] <= '0;
+      c_prev_blank <= 1'b1;
+    end else begin
+      c_tag[1]  <= in_tag;
+      c_mask[1] <= in_mask;
+      for (int k = 2; k <= TAG_DELAY; k++) c_tag[k] <= c_tag[k-1];
+      for (int k = 2; k <= MASK_DELAY; k++) c_mask[k] <= c_mask[k-1];
+      c_prev_blank <= in_prev_blank;
+    end
+  end
+
+  // label row buffer, one entry per group: mask bits over the four labels
+  logic               row_write;
+  logic [GROUP_W-1:0] row_write_group;
+  logic [ENTRY_W-1:0] row_write_data;
+  logic [ENTRY_W-1:0] row_read_data;
+
+  label_ram #(.DEPTH(MAX_GROUPS), .WIDTH(ENTRY_W)) u_row_buffer (
+    .clk,
+    .write_enable(row_write),
+    .write_addr(row_write_group),
+    .write_data(row_write_data),
+    .read_addr(in_tag.group),
+    .read_data(row_read_data)
+  );
+
+  // previous row: run starts and hint lookup
+  logic [LANES-1:0]              p2_mask;
+  logic [LANES-1:0][LABEL_W-1:0] p2_label;
+  logic [LANES-1:0]              p2_start;
+  logic [LANES-1:0]              p3_mask;
+  logic [LANES-1:0]              p3_start;
+  logic [LANES-1:0]              p4_mask;
+  logic [LANES-1:0]              p4_start;
+  label_t                        p4_hint;
+  label_t                        run_above_hint;
+  logic [LANES-1:0]              p5_mask;
+  logic [LANES-1:0]              p5_start;
+  logic [LANES-1:0][LABEL_W-1:0] p5_hint;
+  logic [LANES-1:0]              p6_mask;
+  logic [LANES-1:0]              p6_start;
+  logic [LANES-1:0][LABEL_W-1:0] p6_hint;
+  logic                          p7_mask;
+  label_t                        p7_hint;
+  label_t                        hint_addr;
+  label_t                        hint_data;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      if (i == 0) p2_start[i] = p2_mask[0] && !(p3_mask[LANES-1] && !c_tag[2].sol);
+      else        p2_start[i] = p2_mask[i] && !p2_mask[i-1];
+    end
+    hint_addr = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (p2_start[i]) hint_addr = hint_addr | p2_label[i];
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      p2_mask        <= '0;
+      p2_label       <= '0;
+      p3_mask        <= '0;
+      p3_start       <= '0;
+      p4_mask        <= '0;
+      p4_start       <= '0;
+      p4_hint        <= '0;
+      run_above_hint <= '0;
+      p5_mask        <= '0;
+      p5_start       <= '0;
+      p5_hint        <= '0;
+      p6_mask        <= '0;
+      p6_start       <= '0;
+      p6_hint        <= '0;
+      p7_mask        <= 1'b0;
+      p7_hint        <= '0;
+    end else begin
+      p2_mask <= c_prev_blank ? '0 : row_read_data[ENTRY_W-1 -: LANES];
+      for (int i = 0; i < LANES; i++) p2_label[i] <= row_read_data[i*LABEL_W +: LABEL_W];
+
+      p3_mask  <= p2_mask;
+      p3_start <= p2_start;
+
+      p4_mask  <= p3_mask;
+      p4_start <= p3_start;
+      p4_hint  <= hint_data;
+
+      // every pixel of a run above carries the hint read at the run's start
+      for (int i = 0; i < LANES; i++) begin
+        p5_hint[i] <= (p4_start & LANES'((1 << (i + 1)) - 1)) != '0 ? p4_hint : run_above_hint;
+      end
+      if (p4_start != '0) run_above_hint <= p4_hint;
+      p5_mask  <= p4_mask;
+      p5_start <= p4_start;
+
+      p6_mask  <= p5_mask;
+      p6_start <= p5_start;
+      p6_hint  <= p5_hint;
+      p7_mask  <= p6_mask[LANES-1];
+      p7_hint  <= p6_hint[LANES-1];
+    end
+  end
+
+  // run shape of the group at stage 5
+  logic [WINDOW-1:0] shape_pixels;
+  logic [LANES-1:0]  shape_carried;
+  logic [LANES-1:0]  shape_opened;
+  logic [LANES-1:0]  shape_start;
+  logic [1:0]        shape_start_lane;
+  logic [1:0]        shape_carried_end;
+  logic [1:0]        shape_opened_end;
+  logic              carrying;
+  logic              opening;
+
+  always_comb begin
+    shape_pixels = {c_mask[4][0] && !c_tag[5].eol, c_mask[5],
+                    c_mask[6][LANES-1] && !c_tag[5].sol};
+
+    for (int i = 0; i < LANES; i++) shape_start[i] = shape_pixels[i+1] && !shape_pixels[i];
+    shape_start_lane = '0;
+    for (int i = 0; i < LANES; i++) if (shape_start[i]) shape_start_lane = 2'(i);
+
+    carrying = shape_pixels[0];
+    opening  = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      carrying         = carrying && shape_pixels[i+1];
+      opening          = shape_start[i] || (opening && shape_pixels[i+1]);
+      shape_carried[i] = carrying;
+      shape_opened[i]  = opening;
+    end
+
+    shape_carried_end = '0;
+    shape_opened_end  = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (shape_carried[i]) shape_carried_end = 2'(i);
+      if (shape_opened[i])  shape_opened_end  = 2'(i);
+    end
+  end
+
+  logic [LANES-1:0]  s6_carried;
+  logic [LANES-1:0]  s6_opened;
+  logic              s6_carried_ends;
+  logic              s6_opened_ends;
+  logic [1:0]        s6_start_lane;
+  logic [1:0]        s6_carried_end;
+  logic [1:0]        s6_opened_end;
+  logic [WINDOW-1:0] s6_reach_carried;
+  logic [WINDOW-1:0] s6_reach_opened;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      s6_carried       <= '0;
+      s6_opened        <= '0;
+      s6_carried_ends  <= 1'b0;
+      s6_opened_ends   <= 1'b0;
+      s6_start_lane    <= '0;
+      s6_carried_end   <= '0;
+      s6_opened_end    <= '0;
+      s6_reach_carried <= '0;
+      s6_reach_opened  <= '0;
+    end else begin
+      s6_carried      <= shape_carried;
+      s6_opened       <= shape_opened;
+      s6_carried_ends <= shape_carried[0] && !(shape_carried[LANES-1] && shape_pixels[WINDOW-1]);
+      s6_opened_ends  <= shape_start != '0 && !(shape_opened[LANES-1] && shape_pixels[WINDOW-1]);
+      s6_start_lane   <= shape_start_lane;
+      s6_carried_end  <= shape_carried_end;
+      s6_opened_end   <= shape_opened_end;
+
+      // a run carried in from the left has already met every run above up to
+      // column 4g, so it only looks for run starts from column 4g+1 on
+      s6_reach_carried <= {shape_carried, 2'b00};
+      s6_reach_opened  <= {shape_opened, 2'b00} | {1'b0, shape_opened, 1'b0} | {2'b00, shape_opened};
+    end
+  end
+
+  // hints seen by each run of the group at stage 6
+  logic [WINDOW-1:0] window_mask;
+  logic [WINDOW-1:0] window_start;
+  label_t            window_hint [WINDOW];
+  logic [WINDOW-1:0] meet_carried;
+  logic [WINDOW-1:0] touch_opened;
+  logic [WINDOW-1:0] first_touch;
+  logic [WINDOW-1:0] last_touch;
+  label_t            select_carried;
+  label_t            select_first;
+  label_t            select_last;
+
+  always_comb begin
+    window_mask  = {p5_mask[0] && !c_tag[6].eol, p6_mask, p7_mask && !c_tag[6].sol};
+    window_start = {p5_start[0], p6_start, 1'b0};
+    window_hint[0] = p7_hint;
+    for (int i = 0; i < LANES; i++) window_hint[i+1] = p6_hint[i];
+    window_hint[WINDOW-1] = p5_hint[0];
+
+    meet_carried = s6_reach_carried & window_start & window_mask;
+    touch_opened = s6_reach_opened & window_mask;
+    for (int k = 0; k < WINDOW; k++) begin
+      first_touch[k] = touch_opened[k] && (touch_opened & WINDOW'((1 << k) - 1)) == '0;
+      last_touch[k]  = touch_opened[k] && (touch_opened >> (k + 1)) == '0;
+    end
+
+    select_carried = '0;
+    select_first   = '0;
+    select_last    = '0;
+    for (int k = 0; k < WINDOW; k++) begin
+      if (meet_carried[k]) select_carried = select_carried | window_hint[k];
+      if (first_touch[k])  select_first   = select_first | window_hint[k];
+      if (last_touch[k])   select_last    = select_last | window_hint[k];
+    end
+  end
+
+  logic [LANES-1:0] s7_carried;
+  logic [LANES-1:0] s7_opened;
+  logic             s7_carried_ends;
+  logic             s7_opened_ends;
+  logic [1:0]       s7_start_lane;
+  logic [1:0]       s7_carried_end;
+  logic [1:0]       s7_opened_end;
+  logic             s7_meet;
+  label_t           s7_meet_hint;
+  logic             s7_touch;
+  label_t           s7_first_hint;
+  label_t           s7_last_hint;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      s7_carried      <= '0;
+      s7_opened       <= '0;
+      s7_carried_ends <= 1'b0;
+      s7_opened_ends  <= 1'b0;
+      s7_start_lane   <= '0;
+      s7_carried_end  <= '0;
+      s7_opened_end   <= '0;
+      s7_meet         <= 1'b0;
+      s7_meet_hint    <= '0;
+      s7_touch        <= 1'b0;
+      s7_first_hint   <= '0;
+      s7_last_hint    <= '0;
+    end else begin
+      s7_carried      <= s6_carried;
+      s7_opened       <= s6_opened;
+      s7_carried_ends <= s6_carried_ends;
+      s7_opened_ends  <= s6_opened_ends;
+      s7_start_lane   <= s6_start_lane;
+      s7_carried_end  <= s6_carried_end;
+      s7_opened_end   <= s6_opened_end;
+      s7_meet         <= meet_carried != '0;
+      s7_meet_hint    <= select_carried;
+      s7_touch        <= touch_opened != '0;
+      s7_first_hint   <= select_first;
+      s7_last_hint    <= select_last;
+    end
+  end
+
+  // label of a run that starts in the group at stage 7
+  label_t next_label;
+  label_t opened_low;
+  label_t opened_high;
+
+  assign opened_low  = s7_first_hint < s7_last_hint ? s7_first_hint : s7_last_hint;
+  assign opened_high = s7_first_hint < s7_last_hint ? s7_last_hint : s7_first_hint;
+
+  logic [LANES-1:0] s8_carried;
+  logic [LANES-1:0] s8_opened;
+  logic             s8_carried_ends;
+  logic             s8_opened_ends;
+  logic [1:0]       s8_start_lane;
+  logic [1:0]       s8_carried_end;
+  logic [1:0]       s8_opened_end;
+  logic             s8_meet;
+  label_t           s8_meet_hint;
+  label_t           s8_opened_label;
+  logic             s8_opened_pair;
+  label_t           s8_opened_pair_high;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      next_label          <= LABEL_W'(1);
+      label_overflow      <= 1'b0;
+      s8_carried          <= '0;
+      s8_opened           <= '0;
+      s8_carried_ends     <= 1'b0;
+      s8_opened_ends      <= 1'b0;
+      s8_start_lane       <= '0;
+      s8_carried_end      <= '0;
+      s8_opened_end       <= '0;
+      s8_meet             <= 1'b0;
+      s8_meet_hint        <= '0;
+      s8_opened_label     <= '0;
+      s8_opened_pair      <= 1'b0;
+      s8_opened_pair_high <= '0;
+    end else begin
+      if (frame_start) begin
+        next_label     <= LABEL_W'(1);
+        label_overflow <= 1'b0;
+      end else if (s7_opened != '0 && !s7_touch) begin
+        if (next_label == LABEL_OVERFLOW) label_overflow <= 1'b1;
+        else next_label <= next_label + 1'b1;
+      end
+
+      s8_carried          <= s7_carried;
+      s8_opened           <= s7_opened;
+      s8_carried_ends     <= s7_carried_ends;
+      s8_opened_ends      <= s7_opened_ends;
+      s8_start_lane       <= s7_start_lane;
+      s8_carried_end      <= s7_carried_end;
+      s8_opened_end       <= s7_opened_end;
+      s8_meet             <= s7_meet;
+      s8_meet_hint        <= s7_meet_hint;
+      s8_opened_label     <= s7_touch ? opened_low : next_label;
+      s8_opened_pair      <= s7_opened != '0 && s7_touch && s7_first_hint != s7_last_hint;
+      s8_opened_pair_high <= opened_high;
+    end
+  end
+
+  assign labels_given = next_label - 1'b1;
+
+  // label loop: the only feedback is the run label through one compare
+  label_t           run_label;
+  logic [COL_W-1:0] run_start;
+  label_t           carried_label;
+  logic             meet_lower;
+  logic             carried_pair;
+  logic [COL_W-1:0] group_x;
+
+  assign meet_lower    = s8_meet_hint < run_label;
+  assign carried_label = s8_meet && meet_lower ? s8_meet_hint : run_label;
+  assign carried_pair  = s8_carried[0] && s8_meet && s8_meet_hint != run_label;
+  assign group_x       = {c_tag[8].group, 2'b00};
+
+  tag_t                          out_tag;
+  logic [LANES-1:0][LABEL_W-1:0] out_label;
+  logic [LANES-1:0]              out_mask;
+  core_update_t                  out_core;
+  logic                          out_pair;
+  label_t                        out_pair_low;
+  label_t                        out_pair_high;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      run_label     <= '0;
+      run_start     <= '0;
+      out_tag       <= '0;
+      out_label     <= '0;
+      out_mask      <= '0;
+      out_core      <= '0;
+      out_pair      <= 1'b0;
+      out_pair_low  <= '0;
+      out_pair_high <= '0;
+    end else begin
+      if (s8_opened != '0) begin
+        run_label <= s8_opened_label;
+        run_start <= group_x + COL_W'(s8_start_lane);
+      end else if (s8_carried[0]) begin
+        run_label <= carried_label;
+      end
+
+      out_tag <= c_tag[8];
+      for (int i = 0; i < LANES; i++) begin
+        out_label[i] <= s8_carried[i] ? carried_label : s8_opened[i] ? s8_opened_label : LABEL_NONE;
+      end
+      out_mask <= s8_carried | s8_opened;
+
+      out_core.valid <= 1'b0;
+      out_core.row   <= c_tag[8].row;
+      if (s8_carried_ends) begin
+        out_core.valid   <= carried_label != LABEL_OVERFLOW;
+        out_core.label   <= carried_label;
+        out_core.x_start <= run_start;
+        out_core.x_end   <= group_x + COL_W'(s8_carried_end);
+      end else begin
+        out_core.valid   <= s8_opened_ends && s8_opened_label != LABEL_OVERFLOW;
+        out_core.label   <= s8_opened_label;
+        out_core.x_start <= group_x + COL_W'(s8_start_lane);
+        out_core.x_end   <= group_x + COL_W'(s8_opened_end);
+      end
+
+      out_pair <= carried_pair || s8_opened_pair;
+      if (carried_pair) begin
+        out_pair_low  <= carried_label;
+        out_pair_high <= meet_lower ? run_label : s8_meet_hint;
+      end else begin
+        out_pair_low  <= s8_opened_label;
+        out_pair_high <= s8_opened_pair_high;
+      end
+    end
+  end
+
+  assign row_write       = out_tag.valid;
+  assign row_write_group = out_tag.group;
+  assign row_write_data  = {out_mask, out_label};
+
+  assign lab_tag   = out_tag;
+  assign lab_label = out_label;
+  assign core_upd  = out_core;
+
+  // merge engine with the parent and hint tables
+  logic engine_idle;
+
+  merge_engine u_merge (
+    .clk,
+    .rst,
+    .frame_start,
+    .pair_valid(out_pair),
+    .pair_low(out_pair_low),
+    .pair_high(out_pair_high),
+    .hint_addr,
+    .hint_data,
+    .labels_given,
+    .flat_start,
+    .flat_ready,
+    .flat,
+    .flat_done,
+    .pair_overflow,
+    .idle(engine_idle)
+  );
+
+  assign lab_idle = engine_idle && !out_pair;
+
+`ifndef SYNTHESIS
+  // opened-mask run property at the input
+  int unsigned run_length;
+  int unsigned check_length;
+  int unsigned check_short;
+  int unsigned check_starts;
+  int unsigned check_ends;
+
+  always_comb begin
+    check_length = in_tag.sol ? 0 : run_length;
+    check_short  = 0;
+    check_starts = 0;
+    check_ends   = 0;
+    for (int i = 0; i < LANES; i++) begin
+      if (in_mask[i]) begin
+        if (check_length == 0) check_starts++;
+        check_length++;
+      end else if (check_length != 0) begin
+        // a run closed by lane 0 ended in the group before
+        if (check_length < 3) check_short = check_length;
+        if (i != 0) check_ends++;
+        check_length = 0;
+      end
+    end
+    if (in_tag.eol && check_length != 0) begin
+      if (check_length < 3) check_short = check_length;
+      check_ends++;
+      check_length = 0;
+    end
+  end
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      run_length <= 0;
+    end else if (in_tag.valid) begin
+      run_length <= check_length;
+      assert (check_short == 0)
+        else $error("labeler: run of %0d pixels in row %0d group %0d",
+                    check_short, in_tag.row, in_tag.group);
+      assert (check_starts <= 1)
+        else $error("labeler: two runs start in row %0d group %0d", in_tag.row, in_tag.group);
+      assert (check_ends <= 1)
+        else $error("labeler: two runs end in row %0d group %0d", in_tag.row, in_tag.group);
+    end
+  end
+
+  // one pair per group at most, so the loop never has to choose
+  always @(posedge clk or posedge rst) begin
+    if (!rst) begin
+      assert (!(carried_pair && s8_opened_pair))
+        else $error("labeler: two pairs in row %0d group %0d", c_tag[8].row, c_tag[8].group);
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,71 @@
+module merge_queue
+  import lamp_pkg::*;
+#(
+  parameter int DEPTH = 1024,
+  localparam int ADDR_W = $clog2(DEPTH),
+  localparam int PAIR_W = 2 * LABEL_W
+) (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              clear,
+  input  logic              push,
+  input  logic [PAIR_W-1:0] push_pair,
+  output logic              full,
+  input  logic              pop,
+  output logic              head_valid,
+  output logic [PAIR_W-1:0] head_pair,
+  output logic              empty
+);
+
+  logic [ADDR_W-1:0] write_ptr;
+  logic [ADDR_W-1:0] read_ptr;
+  logic [ADDR_W:0]   stored;
+  logic              write;
+  logic              fetch;
+  logic              fetched;
+  logic [PAIR_W-1:0] read_pair;
+
+  assign full  = stored == (ADDR_W+1)'(DEPTH);
+  assign write = push && !full;
+  assign fetch = stored != 0 && !fetched && (!head_valid || pop);
+  assign empty = stored == 0 && !fetched && !head_valid;
+
+  label_ram #(.DEPTH(DEPTH), .WIDTH(PAIR_W)) u_ram (
+    .clk,
+    .write_enable(write),
+    .write_addr(write_ptr),
+    .write_data(push_pair),
+    .read_addr(read_ptr),
+    .read_data(read_pair)
+  );
+
+  // the head is a fabric register to keep the ram output delay off the engine
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      write_ptr  <= '0;
+      read_ptr   <= '0;
+      stored     <= '0;
+      fetched    <= 1'b0;
+      head_valid <= 1'b0;
+      head_pair  <= '0;
+    end else if (clear) begin
+      write_ptr  <= '0;
+      read_ptr   <= '0;
+      stored     <= '0;
+      fetched    <= 1'b0;
+      head_valid <= 1'b0;
+    end else begin
+      if (write) write_ptr <= write_ptr + 1'b1;
+      if (fetch) read_ptr <= read_ptr + 1'b1;
+      stored  <= stored + (ADDR_W+1)'(write) - (ADDR_W+1)'(fetch);
+      fetched <= fetch;
+      if (fetched) begin
+        head_valid <= 1'b1;
+        head_pair  <= read_pair;
+      end else if (pop) begin
+        head_valid <= 1'b0;
+      end
+    end
+  end
+
+endmodule
