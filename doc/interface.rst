@@ -226,7 +226,7 @@ pixel domain in the shadow load at the next accepted frame start.
      - TX_DATAGRAMS
      - RO
      - 0
-     - datagrams sent, all types
+     - UDP datagrams sent (ARP replies are not counted)
    * - 0x00E
      - RX_FRAMES
      - RO
@@ -558,9 +558,9 @@ once when CAM_VALID changes, and once for each CONTROL.STATUS_SEND.
    * - 14-15
      - RAW_Y
    * - 16-17
-     - RAW_WIDTH
+     - window width in groups after clipping
    * - 18-19
-     - RAW_HEIGHT
+     - window height in rows after clipping
    * - 20-31
      - zero
 
@@ -591,9 +591,13 @@ Where requests meet
        minima and maxima
    * - SPI access during ctl reset
      - no effect, read returns zero, the next transfer after reset works
-   * - datagram pending when the link drops
-     - a datagram on the wire completes, datagrams not started are dropped and
-       their records counted in DROPPED_RECORDS
+   * - datagram pending when the link drops, the transmit domain is reset or
+       the pixel domain is reset
+     - a datagram on the wire completes (except at a transmit reset, which
+       cuts it), datagrams not started are dropped and their records counted
+       in DROPPED_RECORDS
+   * - status request while the link is down or the transmit domain is in reset
+     - acknowledged, no datagram is sent
    * - IRQ_STATUS write 1 in the clock an event sets the same bit
      - the bit stays set
    * - RAW_ARM while a window is being captured or sent

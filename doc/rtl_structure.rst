@@ -115,7 +115,7 @@ It crosses its own clock domains.
      - Signals
    * - pix
      - object buffer write port, ``mac_ready``, ``cap_tag``, ``cap_pix``,
-       ``cfg``, ``frame_start``, ``frame_number``
+       ``cfg``, ``frame_start``, ``frame_number[31:0]``
    * - ctl inputs
      - ``local_mac``, ``local_ip``, ``dest_mac``, ``dest_ip``, ``src_port``,
        ``dst_port``, ``raw_arm`` (pulse), ``status_req`` (pulse) with
@@ -123,7 +123,8 @@ It crosses its own clock domains.
    * - ctl outputs
      - ``status_ack``, ``raw_busy``, ``link_up``, ``link_speed[1:0]``,
        ``full_duplex``, ``ev_tx_datagram``, ``ev_rx_frame``,
-       ``ev_rx_fcs_error``, ``ev_list_sent``
+       ``ev_rx_fcs_error``, ``ev_list_sent``, ``ev_buffer_dropped`` with
+       ``buffer_dropped_records[4:0]``
    * - pins
      - RGMII transmit and receive
 

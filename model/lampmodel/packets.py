@@ -108,6 +108,6 @@ def raw_window_datagrams(raw, regs, frame_number):
         chunk = groups[start:start + GROUPS_PER_DATAGRAM]
         header = common_header(TYPE_RAW, index, frame_number) + struct.pack(
             "<HHHHHH12x", len(chunk), total, regs.raw_x, regs.raw_y,
-            regs.raw_width, regs.raw_height)
+            (right - left) // 4, bottom - top)
         datagrams.append(header + chunk.tobytes())
     return datagrams
