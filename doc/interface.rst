@@ -316,7 +316,8 @@ pixel domain in the shadow load at the next accepted frame start.
      - LIST_DEADLINE
      - RW frame
      - 64
-     - 15:0, in units of 1024 pixel clocks from the start of the list walk
+     - 15:0, in units of 1024 pixel clocks from the start of the
+       classification pass
    * - 0x020
      - LOCAL_MAC_HI
      - RW
@@ -476,7 +477,10 @@ same in every datagram of a frame, and flag 5 is set in every datagram of the
 frame after one whose records were dropped. A withheld frame (flag 2 or 3)
 sends datagram 0 alone with no records, still reporting the label overflow
 flag, tainted roots, labels given and untainted objects, with the truncation
-flag and counts at zero. MAX_RECORDS values above 512 act as 512.
+flag and counts at zero. MAX_RECORDS values above 512 act as 512. When the
+list deadline passes before datagram 0 has been written, datagram 0 is sent
+with no records and the last flag, and every record is dropped. Flag 5 stays
+pending until a later frame writes its datagram 0.
 
 .. list-table:: Object record, 64 bytes read as one 512-bit little-endian number
    :header-rows: 1

@@ -88,7 +88,10 @@ Pixel path
        ``ev_list_built``, ``ev_dropped`` with ``dropped_count[9:0]``
 
 ``frame_start`` is a one-clock pulse at least one clock before the first group
-of row 0. ``halo_done`` pulses once per accepted frame after the last
+of row 0. ``frame_bad``, ``label_overflow`` and ``pair_overflow`` are valid from
+the clock after ``frame_start``. ``labels_given`` is the last label given.
+``flat`` is a valid and ready stream: an entry is held until ``flat_ready``
+takes it, and ``flat_done`` comes with or after the last entry. ``halo_done`` pulses once per accepted frame after the last
 coalesced update of row ``H - 1``. ``lab_idle`` is high when the pair queue is
 empty and the merge engine has no pair in flight. ``flat_start`` may be
 asserted only while ``lab_idle`` is high. ``eof_done`` pulses when the list

@@ -1,0 +1,120 @@
+module accum_halo_queue import lamp_pkg::*; #(
+  parameter int BANK  = 0,
+  parameter int DEPTH = 16
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+
+  input  halo_update_t [LANES-1:0] halo_upd,
+
+  output logic                   out_valid,
+  output logic [8:0]             out_addr,
+  output halo_record_t           out_delta,
+
+  output logic                   overflow,
+  output logic                   empty
+);
+
+  localparam int PTR_W = $clog2(DEPTH);
+
+  // address and sums of one update, without the bank bits of the label
+  localparam int ENTRY_W = 9 + LCNT_W + 2 * LSUM_W + 2 * LPRD_W;
+
+  logic [LANES-1:0]               hit, full, nonempty, push, pop;
+  logic [LANES-1:0][ENTRY_W-1:0]  head;
+  logic [1:0]                     next_lane, grant, grant_lane;
+  logic [PTR_W-1:0]               pop_slot;
+  logic                           any;
+  logic [PTR_W-1:0]               rd_slot [LANES];
+
+  // lane queues
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [ENTRY_W-1:0] mem [0:DEPTH-1];
+    logic [PTR_W:0]     wr_ptr, rd_ptr;
+    logic [10:0]        label;
+
+    assign label = halo_upd[l].label;
+    assign hit[l] = halo_upd[l].valid && label[1:0] == 2'(BANK)
+                    && label != LABEL_NONE && label != LABEL_OVERFLOW;
+
+    assign nonempty[l] = wr_ptr != rd_ptr;
+    assign full[l]     = wr_ptr == {~rd_ptr[PTR_W], rd_ptr[PTR_W-1:0]};
+    assign push[l]     = hit[l] && !full[l];
+
+    always_ff @(posedge clk)
+      if (push[l])
+        mem[wr_ptr[PTR_W-1:0]] <= {label[10:2], halo_upd[l].count, halo_upd[l].sum_r,
+                                   halo_upd[l].sum_c, halo_upd[l].sum_rc, halo_upd[l].sum_cc};
+
+    // every lane is read at the slot popped in the previous clock
+    assign head[l]    = mem[pop_slot];
+    assign rd_slot[l] = rd_ptr[PTR_W-1:0];
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        wr_ptr <= '0;
+        rd_ptr <= '0;
+      end else begin
+        if (push[l]) wr_ptr <= wr_ptr + 1'b1;
+        if (pop[l])  rd_ptr <= rd_ptr + 1'b1;
+      end
+    end
+  end
+
+  // round-robin drain, one update per clock
+  always_comb begin
+    any   = 1'b0;
+    grant = next_lane;
+    for (int i = 0; i < LANES; i++) begin
+      if (!any && nonempty[2'(next_lane + i)]) begin
+        any   = 1'b1;
+        grant = 2'(next_lane + i);
+      end
+    end
+  end
+
+  always_comb begin
+    pop = '0;
+    pop[grant] = any;
+  end
+
+  // the grant is registered before the entries are muxed. muxing with the
+  // grant logic in the same clock lets synthesis fold the arbiter into every
+  // data bit, at about four times the area.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      next_lane <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= any;
+      if (any) next_lane <= grant + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant_lane <= grant;
+    pop_slot   <= rd_slot[grant];
+  end
+
+  logic [LCNT_W-1:0] count;
+  logic [LSUM_W-1:0] sum_r, sum_c;
+  logic [LPRD_W-1:0] sum_rc, sum_cc;
+
+  assign {out_addr, count, sum_r, sum_c, sum_rc, sum_cc} = head[grant_lane];
+
+  always_comb begin
+    out_delta.count  = HCNT_W'(count);
+    out_delta.sum_r  = HSUM_W'(sum_r);
+    out_delta.sum_c  = HSUM_W'(sum_c);
+    out_delta.sum_rc = HPRD_W'(sum_rc);
+    out_delta.sum_cc = HPRD_W'(sum_cc);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) overflow <= 1'b0;
+    else     overflow <= |(hit & full);
+  end
+
+  assign empty = !(|nonempty) && !out_valid;
+
+endmodule
