@@ -315,7 +315,7 @@ pixel domain in the shadow load at the next accepted frame start.
    * - 0x01F
      - LIST_DEADLINE
      - RW frame
-     - 64
+     - 48
      - 15:0, in units of 1024 pixel clocks from the start of the
        classification pass
    * - 0x020
@@ -474,7 +474,8 @@ The records follow the header. A frame's list is sent as datagrams 0, 1, ...
 with 22 records each, the last carrying the remainder and flag 0. A frame with
 no record to send still sends datagram 0 with no records. Flags 1 to 5 are the
 same in every datagram of a frame, and flag 5 is set in every datagram of the
-frame after one whose records were dropped. A withheld frame (flag 2 or 3)
+frame after one whose records the list builder dropped. Datagrams dropped later
+in the packet buffer are counted in DROPPED_RECORDS only. A withheld frame (flag 2 or 3)
 sends datagram 0 alone with no records, still reporting the label overflow
 flag, tainted roots, labels given and untainted objects, with the truncation
 flag and counts at zero. MAX_RECORDS values above 512 act as 512. When the

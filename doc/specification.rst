@@ -82,6 +82,61 @@ Halo attribution receives R, C and the red flag of row ``r`` at capture row
 C and the flag for five rows. Within a row the label stream may lag the R and C
 stream by 0 to 511 clocks. The pipelines as built give 17.
 
+Planes and field widths
+-----------------------
+
+Every plane is carried at the width below, which holds every value the
+formulas of this document can produce for any register setting. Sums per
+object are widened in the accumulators (see Accumulators).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plane or field
+     - Width
+     - Range
+   * - raw input ``v``
+     - 12 bits unsigned
+     - 0 to 4095
+   * - ``d`` in conditioning
+     - 14 bits signed
+     - -4,350 to 4,351
+   * - ``g1``, conditioned value
+     - 12 bits unsigned
+     - 0 to 4095
+   * - ``rgain``, one per row
+     - 17 bits unsigned
+     - 1,024 to 19,248 for ``H <= 2160``
+   * - Laplacians ``dc`` and ``dr``
+     - 15 bits signed
+     - -16,380 to 16,380
+   * - ``(k * d) >> 6``
+     - 15 bits signed
+     - -16,124 to 16,124
+   * - R and C
+     - 12 bits unsigned each
+     - 0 to 4095
+   * - red flag, core mask ``m``, erosion ``e``, opened mask ``o``
+     - 1 bit each
+     -
+   * - label of an opened pixel, halo label
+     - 11 bits each
+     - 0, 1 to 2046, 2047
+   * - core update (``core_update_t``)
+     - label 11, row 12, ``x0`` 12, ``x1`` 12
+     -
+   * - lane halo update (``halo_update_t``)
+     - label 11, count 10, ``sum R`` and ``sum C`` 22, ``sum R*C`` and
+       ``sum C*C`` 34
+     - one lane of one row: at most 960 pixels, sums at most 3,931,200,
+       products at most 16,094,332,800
+   * - flatten entry (``flat_t``)
+     - label 11, root 11, taint 1
+     -
+
+A lane's products use ``C <= 4094``, because a halo pixel has ``C <
+sat_level`` and ``sat_level`` is at most 4095.
+
 Frame acceptance
 ----------------
 
@@ -113,7 +168,7 @@ channel ``ch`` of a pixel is red or clear accordingly. For an input value
   rgain = 1024 + ((shade * dy * dy) >> 22)            (dy = y - (H >> 1))
   out   = min((g1 * rgain) >> 10, 4095)
 
-``rgain`` is computed once per row and is at most 19,249 for ``|dy| <= 1080``.
+``rgain`` is computed once per row and is at most 19,248 for ``|dy| <= 1080``.
 Flush rows pass through as zero.
 
 Red-plane reconstruction
@@ -215,6 +270,44 @@ so the frame is withheld: its list has the header datagram only, with the
 queue overflow flag set, and the frame is counted as overflowed. The bounds
 that make this rare are derived in the labeler and accumulator sections.
 
+Labeler bounds
+~~~~~~~~~~~~~~
+
+The opened-mask run property bounds the pairs. At most one pair leaves the
+label loop per group, and so per clock: a run carried in from the left can
+meet only the one run above that starts in columns ``4g + 1`` to ``4g + 4``,
+and when it does, the run opened in the same group touches only that run. A
+row therefore queues at most 960 pairs, all during its active clocks.
+
+The pair queue holds 1,024 pairs, and the merge engine holds one more in its
+head register. 1,024 is the smallest power of two above 960, so a row that
+queues a pair in every group cannot overflow an empty queue even with the
+engine stopped. The engine retires a pair in the clocks below, where ``da``
+and ``db`` are the levels of the lower and the higher label below their roots:
+
+.. list-table:: Merge engine clocks per pair
+   :header-rows: 1
+
+   * - Pair
+     - Clocks
+   * - both labels roots
+     - 5
+   * - lower label one level below its root
+     - 6
+   * - higher label one level below its root
+     - 7
+   * - general
+     - ``max(2 da + 2, 2 db + 3) + 2``
+   * - taint moved to the new root
+     - one more
+   * - pair with 2047
+     - ``2 da + 4``
+
+A full queue of 1,025 pairs drains in 5,125 clocks (69.0 us) when every label
+is a root and in 7,175 clocks (96.6 us) when every label is one level below
+its root. Each further level adds 2 clocks to a pair. The labeler and merge
+engine unit document derives these figures.
+
 Halo attribution
 ----------------
 
@@ -290,6 +383,34 @@ labeler gives at most one new label per clock and starts at label 1 at least
 four rows later, so the sweep is always ahead of allocation. The sweep restores
 the parent and hint tables to identity and clears every accumulator record.
 
+Accumulator queue bounds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Core updates need no queue. There is at most one per clock, and a fixed
+pipeline of nine clocks turns each into its delta.
+
+Halo updates pass a queue of 16 entries per lane in every bank, so the four
+lanes can hit one bank in the same clock. Each bank drains one entry per clock,
+taking the lanes in round-robin order. No queue overflows while every window
+of ``T`` clocks brings a bank at most ``T + 14`` updates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern
+     - Result
+   * - four lanes on one label per clock, the label moving through the four
+       banks
+     - one update per clock per bank, any length
+   * - one lane on one bank every clock
+     - one update per clock, any length
+   * - end of a row, four lanes into one bank in one clock
+     - backlog of 3, cleared in 4 clocks
+   * - four lanes on one bank every clock
+     - overflow in the 21st clock, after 80 updates
+
+The object list unit document derives these figures.
+
 End of frame
 ------------
 
@@ -306,6 +427,60 @@ the list, and sends first the roots whose ``ymin`` is inside the priority band
 increasing label order, which is the raster order of each object's first
 pixel. Objects past ``max_records`` (at most 512) are not sent and are counted
 by class in the header. Capture is re-armed when the list walk has finished.
+
+The end-of-frame work runs in the order below. Clock counts are in pixel
+clocks for ``n`` labels given, and the time column is for 2,046 labels and 512
+records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Starts
+     - Clocks
+     - Time for 2,046 labels
+   * - sweep of parent and hint tables
+     - ``frame_start``
+     - 2,048
+     - 27.6 us
+   * - sweep of the record memories
+     - ``frame_start``
+     - 512 when no update arrives
+     - 6.9 us
+   * - ``halo_done``
+     - last group of label row ``H + 2``
+     - 11
+     -
+   * - ``flat_start``
+     - ``halo_done``, every queue empty and the merge engine idle
+     - 9 after the last halo update when the queues are empty
+     -
+   * - fold, one flatten entry every second clock
+     - ``flat_start``
+     - ``2n + 10``
+     - 55.2 us
+   * - classification pass and truncation counts
+     - last fold update written
+     - ``n + 15``
+     - 27.8 us
+   * - datagram 0, header and 22 records
+     - end of the pass
+     - 186
+     - 2.5 us
+   * - each further datagram
+     - ``obj_free_words`` covering it
+     - ``4 + 8 r`` words for ``r`` records, paced by the wire
+     - 12.05 us on the wire for 22 records
+   * - ``eof_done``, capture re-armed
+     - last datagram committed
+     -
+     -
+
+The flatten walk alone, with ``flat_ready`` held high, takes ``n + 5`` clocks
+(2,051). The list deadline counts from the first clock of the classification
+pass. The pair queue must be empty before ``flat_start``, so a long drain
+delays every later step. The budgets document adds these steps to the flush
+rows and the wire time and checks them against the latency limit.
 
 Classification
 --------------
@@ -325,3 +500,146 @@ object packet buffer and the MAC sends only whole datagrams from it. When the
 MAC cannot take a datagram (link down, speed other than 1000 Mb/s, transmit
 domain in reset) or the list deadline passes, the remaining records are
 dropped and counted, and the walk still completes.
+
+Amber release
+~~~~~~~~~~~~~
+
+The record layout of the interface specification is the same in the amber
+release. Class value 2 marks an amber object in bits 1:0, the amber moment
+fills bits 511:465 and header bytes 20-21 count truncated amber objects. In
+this release the moment and the count are zero.
+
+The fields of this release take bits 0 to 464 packed without padding, which
+leaves 47 bits. The amber moment is one more halo sum of the product of two
+12-bit values. Like ``sum_rc`` it is at most 4095 x 4095 x 8,294,400 =
+139,089,000,960,000 for an object covering the whole frame, below 2^47 =
+140,737,488,355,328, so it fits at full width and every sum of both releases
+is sent exactly.
+
+The accumulators grow with it. The halo record widens from 187 to 234 bits,
+which takes seven EBR per bank at 512 x 36 instead of six. The lane halo update
+gains a 34-bit product sum, so each halo queue entry widens from 131 to 165
+bits.
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released
+synchronously to its own clock. A reset of ctl holds every other domain in
+reset as well. The pixel, transmit and receive resets can each be applied
+alone through CONTROL, and the pixel reset also by the loss-of-lock
+sequence below. The sck domain has no reset. While a domain is in reset, no
+port behind it accepts a transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - The domain in reset
+     - What the other domains see
+     - After the release
+   * - ctl (RESET_N low or the PLL unlocked)
+     - every register at its reset value, counters at zero, the health
+       monitor in INVALID, IRQ_N high, CAM_VALID and LIST_STROBE low,
+       PHY_RST_N low, MDC low and MDIO released
+     - every other domain is in reset. An SPI transfer has no effect and a
+       read returns zero. A frame on the wire is cut.
+     - the first SPI transfer that starts after the release works. The
+       column table is cleared in 76.8 us, and meanwhile the pixel domain
+       stays in reset and COLUMN_OFFSET reads zero and refuses writes. Frame
+       numbers restart at 1 and the IPv4 identification at 0. Entering INVALID
+       from reset counts no loss of lock.
+   * - pix (CONTROL.PIX_RESET, the loss-of-lock hold, the column table clear)
+     - no frame is accepted. The frame in progress is abandoned, and records
+       it has not yet written into the object packet buffer are neither sent
+       nor counted. An armed raw window is given up without a count.
+     - ctl sees STATUS.PIX_IN_RESET and no pixel events, and an event lost to
+       the reset is never counted. The frame configuration handshake, the
+       heartbeat, the frame number and the held dropped-record count are
+       reset only by ctl reset, so they carry on. PIX_RESET moves CAM_VALID
+       low without
+       a LOCK_LOSSES count. In the object packet buffer the datagram on the
+       wire finishes, the other committed datagrams are dropped and counted
+       in DROPPED_RECORDS, and the write side is held. A datagram committed
+       in the last two pixel clocks before the reset can be lost without a
+       count.
+     - capture is armed. A frame whose FV rises in the first pixel clock
+       after the release is accepted, and one whose FV is already high is
+       not. The sweep at that frame's start clears every table.
+   * - eth_tx (CONTROL.TX_RESET)
+     - the frame on the wire is cut and counted as dropped, buffered object
+       datagrams are dropped and counted, a raw window is dropped without a
+       count, a pending status request is acknowledged without a datagram and
+       waiting ARP requests are discarded
+     - pix sees ``mac_ready`` low, so the list builder drops the records not
+       yet written, counts them in DROPPED_RECORDS and sets flag 5 in the
+       next frame that writes its datagram 0. Frames are still processed and
+       the walk and clear complete. ctl sees STATUS.TX_IN_RESET, and a raw
+       window armed meanwhile is lost.
+     - no datagram is sent for 32 transmit clocks, and a status request in
+       that time is acknowledged without a datagram. The IPv4 identification
+       restarts at 0.
+   * - eth_rx (CONTROL.RX_RESET)
+     - no frame is received or counted, and the ARP FIFO is emptied
+     - ctl and eth_tx see the link down: STATUS.LINK_UP is low, LINK_CHANGE
+       is set and transmission is held, with the same drops as a link loss.
+       ctl sees STATUS.RX_IN_RESET.
+     - the link is up again once the in-band status has been seen in nine
+       idle receive clocks in a row. A frame that starts before that, such as
+       one in the first receive clock after the release, is neither counted
+       nor answered.
+   * - SPI_CS_N high
+     - clears only the SPI bit counter and shift registers, asynchronously
+     - a transfer cut short has no effect
+     - the host keeps CS_N high for at least 80 ns and leaves 20 ns from CS_N
+       falling to the first SCK rise
+
+A dual-clock buffer is reset as a whole when either of its domains is reset,
+and its writer is released only after its reader acknowledges. A toggle
+receiver takes the sender's level as its reference when either side leaves
+reset. The control unit and Ethernet path documents give the mechanisms.
+
+Loss of lock
+------------
+
+The control domain declares the camera invalid on the first of three faults:
+CAM_LOCK low, no change of the pixel clock heartbeat for HEARTBEAT_TIMEOUT,
+or no accepted frame start for FRAME_TIMEOUT while frames are expected
+(ENABLE set, PIX_RESET clear, camera not already invalid). With the registers
+at their reset values the sequence is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Time
+   * - fault to CAM_VALID low, IRQ_STATUS.CAM_INVALID set, LOCK_LOSSES
+       counted and a status datagram requested
+     - at most 0.1 us for LOCK, 11.1 us for a stopped clock, 40.001 ms for
+       missing frames
+   * - pixel reset asserted, asynchronously
+     - two ctl clocks later
+   * - object packet buffer drains
+     - the datagram on the wire finishes, the rest are dropped and counted
+   * - status datagrams
+     - every STATUS_PERIOD (33,333 us) while the camera is invalid, the first
+       one period after the entry
+   * - pixel reset held
+     - at least 1 us from the entry, then while LOCK is low or the heartbeat
+       is stopped
+   * - LOCK high and the pixel clock running, to the release of the pixel
+       reset
+     - at most 0.37 us
+   * - first FV rise after the release
+     - accepted, and the tables are swept in 27.6 us, ahead of the labeler's
+       first row four lines in
+   * - that frame's list sent, to CAM_VALID high, IRQ_STATUS.CAM_VALID_RISE
+       set and a status datagram
+     - about 32.54 ms after its FV rise at 3840 x 2160
+
+Every fault reports camera-invalid within the specification's limit of two
+frame times (66.67 ms). The heartbeat divider is cleared only by ctl reset, so
+it runs while the pixel domain is held. A frame whose FV is already high when
+the pixel reset is released is skipped, and the next one is processed. The
+budgets document derives these times, and the control unit document gives
+the states of the health monitor.

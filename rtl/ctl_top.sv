@@ -95,7 +95,7 @@ module ctl_top
     c.band_top       = ROW_W'(960);
     c.band_bottom    = ROW_W'(1200);
     c.max_records    = 10'd512;
-    c.list_deadline  = 16'd64;
+    c.list_deadline  = 16'd48;
     c.raw_width      = GROUP_W'(16);
     c.raw_height     = ROW_W'(64);
     return c;

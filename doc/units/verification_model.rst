@@ -293,11 +293,10 @@ in one object are both correct. A miss has one of these causes:
 * the halo count is zero, so the object is white by rule;
 * the halo slope lies on the wrong side of the red threshold.
 
-The specification's bar of 95% is scored over the kinds named with it (lamp
-pairs, blooming, U-shaped merges, more than 512 sources) and the mixed and
-distant kinds, which is every scene except ``overflow``. The ``overflow`` scenes test
-label capacity, and their sources past the 2,046th label cannot exist as
-objects by design, so they are reported apart and in a figure over all scenes.
+The bar of 95% is scored over every source of every scene. The ``overflow``
+scenes test label capacity, and their sources past the 2,046th label cannot
+exist as objects by design, so the run also reports them apart from the other
+kinds, to show where the misses come from.
 
 The slope margin is measured per object over objects that hold sources of one
 class and at least ``min_halo`` halo pixels. The run reports the extreme and

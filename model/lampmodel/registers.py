@@ -32,7 +32,7 @@ class Registers:
     band_top: int = 960
     band_bottom: int = 1200
     max_records: int = 512
-    list_deadline: int = 64
+    list_deadline: int = 48
     raw_x: int = 0
     raw_y: int = 0
     raw_width: int = 16

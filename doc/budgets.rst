@@ -1,0 +1,627 @@
+Budgets
+=======
+
+The figures below are derived from the design as built: the RTL, its clock
+counts and the unit documents. Every figure that comes from outside the FPGA
+design (a data sheet, the board, the host, the PHY) is assumed and marked (A).
+Each assumed figure must be replaced by its data sheet or board value before
+the board is released, and the budget repeated.
+
+Interface timing
+----------------
+
+Camera input
+~~~~~~~~~~~~
+
+CAM_D, CAM_FV and CAM_LV each pass a DELAYG in ``USER_DEFINED`` mode with
+``DEL_VALUE`` set to ``CAM_INPUT_DELAY`` (60 in ``fritillary_top``) and are
+registered in the input cell on the rising edge of ``clk_pix``. The pixel
+clock comes from CAM_PCLK on PCLKT6_0 through the primary clock tree, with no
+PLL. CAM_LOCK has no delay because it is synchronized.
+
+.. list-table:: Camera input at 74.25 MHz (13.47 ns)
+   :header-rows: 1
+
+   * - Term
+     - Value
+   * - deserializer data valid before PCLK rises (A)
+     - 3.0 ns
+   * - deserializer data valid after PCLK rises (A)
+     - 3.0 ns
+   * - board skew between PCLK and data (A)
+     - +/-0.2 ns
+   * - primary clock skew along the left edge (A)
+     - +/-0.2 ns
+   * - valid window at the input registers, no delay
+     - -2.6 ns to +2.6 ns
+   * - input register setup, primary clock, grade 7 (A)
+     - 0.0 ns
+   * - input register hold, primary clock, grade 7 (A)
+     - 3.0 ns
+   * - DELAYG step (A)
+     - 25 ps
+
+A data delay ``d`` moves the window later. Setup needs ``2.6 - d >= 0.0`` and
+hold needs ``2.6 + d >= 3.0``, so ``d`` must lie between 0.4 ns and 2.6 ns,
+which is 16 to 104 steps. The setting of 60 steps (1.5 ns) is the middle of
+that range and leaves 1.1 ns on each side. nextpnr writes ``DEL_VALUE``
+directly into the 7-bit delay field of the input logic, so any value from 0 to
+127 is accepted. This is the only setting that depends on the camera figures.
+
+RGMII transmit
+~~~~~~~~~~~~~~
+
+TXD, TX_CTL and TXC leave from ODDRX1F cells clocked by ``clk_tx``. TXC comes
+from a cell with D0 at 1 and D1 at 0, so it rises with the first nibble and
+clock and data are edge-aligned at the pins. The PHY adds the clock delay
+(RGMII-ID) and requires the data-to-clock skew at its pins to stay within
++/-0.5 ns (A).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Value
+   * - ODDRX1F output skew, data to clock, same bank (A)
+     - +/-0.30 ns
+   * - board trace mismatch, TXD to TXC (A)
+     - +/-0.10 ns
+   * - skew at the PHY pins
+     - +/-0.40 ns
+   * - margin to +/-0.50 ns
+     - 0.10 ns
+
+RGMII receive
+~~~~~~~~~~~~~
+
+With RGMII-ID the PHY delays RXC after RXD, so data arrives centred on RXC.
+RXC enters on PCLKT3_0 and clocks the IDDRX1F cells through the primary clock
+tree. Each of RXD[3:0] and RX_CTL passes a DELAYG with ``DEL_MODE`` set to
+``SCLK_CENTERED`` and ``DEL_VALUE`` set to 39 in ``rgmii_rx``. The nextpnr
+packer turns ``SCLK_CENTERED`` into 39 steps and lets an explicit
+``DEL_VALUE`` override it, so the two settings agree and the delay is 39 steps
+(0.98 ns at 25 ps (A)), which matches the clock insertion of the primary tree
+as the data sheet setup and hold figures below assume.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Value
+   * - half period of RXC at 125 MHz, 45% duty (A)
+     - 3.60 ns
+   * - RXC delay after RXD at the PHY pins (A)
+     - 1.0 ns to 2.6 ns
+   * - RXD skew at the PHY pins (A)
+     - +/-0.25 ns
+   * - board trace mismatch (A)
+     - +/-0.10 ns
+   * - setup at the FPGA pins, 1.0 - 0.25 - 0.10
+     - 0.65 ns
+   * - hold at the FPGA pins, 3.60 - 2.6 - 0.25 - 0.10
+     - 0.65 ns
+   * - setup and hold of a centred GDDRX1 input on a PCLK pin (A)
+     - 0.52 ns each
+   * - margin, setup and hold
+     - 0.13 ns each
+
+The receive margins hold only at the assumed figures. A PHY with a
+programmable receive clock delay should be set to about 1.8 ns, the middle of
+the window. The testbench PHY model puts RXC 1.0 ns and 2.6 ns after RXD
+(tests ``arp_skew_1000`` and ``arp_skew_2600``), which checks the choice of
+edges but not the margins, because the cell models have no delay.
+
+SPI
+~~~
+
+The host drives SPI in mode 0 at up to 25 MHz. SPI_SCK reaches a global clock
+through fabric routing. MOSI is sampled by fabric flops on its rising edge,
+and MISO is launched on its falling edge from a flop placed in the output
+register of the SPI_MISO cell. CS_N clears the bit counter and the shift
+registers asynchronously, so it needs no sampling budget, only the host's
+minimum high time of 80 ns (A) and lead time of 20 ns from CS_N falling to
+the first SCK rise (A).
+
+.. list-table:: MISO, from an SCK falling edge at the ball to the host's sampling edge
+   :header-rows: 1
+
+   * - Term
+     - Value
+   * - SCK ball to the output register, fabric route and global (A)
+     - 5.0 ns
+   * - output register clock to output (A)
+     - 0.5 ns
+   * - LVCMOS33 output buffer, default slew rate (A)
+     - 5.0 ns
+   * - board flight, both ways (A)
+     - 1.0 ns
+   * - host setup (A)
+     - 5.0 ns
+   * - total against the 20 ns half period
+     - 16.5 ns
+
+The MISO margin is 3.5 ns. A fast slew rate on SPI_MISO would gain about
+2 ns.
+
+.. list-table:: MOSI, sampled on the SCK rising edge
+   :header-rows: 1
+
+   * - Term
+     - Value
+   * - host output delay after its SCK falling edge, maximum (A)
+     - 5.0 ns
+   * - board flight (A)
+     - 0.5 ns
+   * - MOSI ball to the shift register, fabric route (A)
+     - 1.0 ns to 3.0 ns
+   * - SCK ball to the shift register clock (A)
+     - 5.0 ns
+   * - flop setup and hold (A)
+     - 0.2 ns each
+   * - setup margin, 20 - 5.0 - 0.5 - 3.0 + 5.0 - 0.2
+     - 16.3 ns
+   * - hold margin, 20 + 0.5 + 1.0 - 5.0 - 0.2, with a host output hold of 0 (A)
+     - 16.3 ns
+
+The read data must be in its hold register at the SCK falling edge after
+edge 24, which is 8.5 SCK periods (340 ns) after edge 16, where the read
+request toggles. The ctl side needs at most 145 ns for the toggle, its
+synchronizer, the register file read and the hold register (control unit,
+SPI frame and timing), which leaves 195 ns.
+
+MDIO
+~~~~
+
+MDC runs at 2.5 MHz from a count of 20 ctl clocks, 200 ns high and 200 ns
+low. The master changes MDIO in the ctl clock in which MDC falls, and in a
+read it takes each bit through a two-flop synchronizer in the clock in which
+MDC rises, so the pin is sampled 360 ns after the previous MDC rising edge.
+
+.. list-table:: MDIO read
+   :header-rows: 1
+
+   * - Term
+     - Value
+   * - MDC flop to the PHY_MDC ball, route and LVCMOS25 buffer (A)
+     - 5.0 ns
+   * - board flight, both ways (A)
+     - 2.0 ns
+   * - PHY, MDC rising to MDIO valid (A)
+     - 300 ns
+   * - PHY_MDIO ball to the first synchronizer flop (A)
+     - 3.0 ns
+   * - total against 360 ns
+     - 310 ns
+
+The read setup margin is 50 ns. The hold side has at least 40 ns, because the
+sample is taken 40 ns before the next MDC rising edge leaves the FPGA and
+the PHY changes MDIO only after that edge. In a write MDIO and MDC leave from
+fabric flops in the same ctl clock, so MDIO changes 200 ns before and after
+the MDC rising edge at which the PHY samples it. Against a PHY setup and hold
+of 10 ns each (A) and a skew of up to 5 ns between the two outputs (A), each
+side has 185 ns. MDIO needs its board pull-up (A), because the master drives
+it only during a frame.
+
+Object-list latency
+-------------------
+
+The specification requires the object list to leave the PHY within 1.0 ms of
+the last active line. Times below are counted from the end of that line. A
+pixel clock is 13.47 ns, a byte time on the wire 8 ns.
+
+The end-of-frame work runs in this order. Input capture emits the seven flush
+rows at line rate, each of 140 idle clocks and 960 groups. The labeler takes
+frame row ``H - 1`` while capture emits flush row ``H + 3``, so the last pair
+is queued about 4,432 clocks after the last active line. The pair queue
+drains while the three remaining flush rows push the last frame rows through
+halo attribution. The fold starts when both have finished. The
+classification pass, the first datagram and the wire then follow one after
+another.
+
+.. list-table:: Latency after the last active line, 3840 x 2160, 2046 labels, 512 records
+   :header-rows: 1
+
+   * - Step
+     - Count
+     - Time
+     - Ends at
+   * - flush rows ``H`` to ``H + 3`` and the pipeline to the labeler's label
+       loop
+     - 4,432 clocks
+     - 59.7 us
+     - 59.7 us
+   * - pair queue drain, 1,025 pairs one level below their roots
+     - 7,175 clocks
+     - 96.6 us
+     - 156.3 us
+   * - flush rows ``H + 4`` to ``H + 6`` and the last halo updates, during
+       the drain
+     - 3,312 clocks
+     - 44.6 us
+     - (104.3 us)
+   * - fold of 2,046 labels, from ``flat_start``
+     - 4,102 clocks
+     - 55.2 us
+     - 211.6 us
+   * - classification pass and truncation counts
+     - 2,061 clocks
+     - 27.8 us
+     - 239.4 us
+   * - datagram 0 written, header and 22 records
+     - 186 clocks
+     - 2.5 us
+     - 241.9 us
+   * - commit to the start of the frame on the wire
+     - 4 pixel and about 16 transmit clocks
+     - 0.2 us
+     - 242.1 us
+   * - raw window datagram of 180 groups already on the wire
+     - 1,538 byte times
+     - 12.3 us
+     - 254.4 us
+   * - 512 records in 24 datagrams
+     - 35,120 byte times
+     - 281.0 us
+     - 535.4 us
+   * - PHY transmit latency (A)
+     -
+     - 1.0 us
+     - 536.4 us
+
+The list leaves the PHY 536.4 us after the last active line, which is
+463.6 us inside the 1.0 ms limit. Taken one after another with no overlap
+(the whole 103.7 us of the seven flush rows, then the drain and the rest), the
+same steps add up to 580.3 us, a margin of 419.7 us.
+
+The drain overlaps the flush by 44.6 us, so 52.0 us of it lies past the end
+of the flush. The halo queues of the accumulators add nothing, because they
+hold at most 64 entries per bank and empty within 64 clocks of the last halo
+update, long before the pair queue. The drain is the only step without a hard
+bound: 96.6 us assumes every pair label at most one level below its root, and
+every further level adds 2 clocks to a pair. The margin covers about 34,400 further
+clocks, about 33 per pair of a full queue, or 16 further levels on average.
+
+On the wire each datagram carries 8 bytes of preamble and SFD, a 14-byte
+Ethernet header, a 20-byte IPv4 header, an 8-byte UDP header, the 32-byte list
+header, its records, a 4-byte FCS and a 12-byte gap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Datagram
+     - Payload
+     - Byte times
+     - Time
+   * - 22 records, datagrams 0 to 22
+     - 1,440 bytes
+     - 1,506
+     - 12.05 us
+   * - 6 records, datagram 23
+     - 416 bytes
+     - 482
+     - 3.86 us
+   * - raw window, 180 groups
+     - 1,472 bytes
+     - 1,538
+     - 12.30 us
+
+The list takes 23 x 1,506 + 482 = 35,120 byte times, 281.0 us. The
+requirements quote about 0.27 ms for 512 records with framing. The records
+alone are 32,768 bytes (262.1 us), and the datagram format adds 2,352 bytes
+of headers, preamble and gaps, so 281.0 us is used here. The limit of 1.0 ms
+is unchanged. The raw window datagram is the longest one the arbiter can find
+on the wire, because the object list goes first at every datagram boundary and
+a status datagram (1.04 us) or an ARP reply (0.67 us) is shorter. From
+datagram 1 on the builder writes about five times faster than the wire
+drains, so the wire sets the pace and no gap opens between object datagrams.
+
+The testbench measures this latency in test ``full_frame`` of the release
+suite, with the 1 us PHY latency added, and fails above 1.0 ms. That test has
+not been run, so the figure above is calculated only.
+
+Vertical blanking
+~~~~~~~~~~~~~~~~~
+
+Capture is re-armed when the list walk ends, which is when the last datagram
+has been written into the object packet buffer. That happens before the
+datagram leaves the wire, so at most 535.4 us after the last active line. The
+vertical blanking lasts 90 lines (1.333 ms), and with FV rising no earlier
+than the start of the next frame's first line (A), capture is armed at least
+798 us before the next FV rise. The next frame is processed, not skipped.
+
+The list deadline bounds the walk even when the wire cannot keep up.
+LIST_DEADLINE at its reset value of 48 gives 49,152 clocks (662.0 us) from the
+start of the classification pass, which in the schedule above ends the walk by
+239.4 - 27.8 + 662.0 + 2.5 = 876.1 us after the last active line. The object
+packet buffer holds at most six full datagrams, which leave the wire within
+6 x 12.05 = 72.3 us, so with the assumed 1 us of PHY latency the last record
+leaves the PHY by 949.4 us, inside the 1.0 ms limit. Records that would be
+later are dropped and counted instead of being sent late.
+
+Loss of lock
+------------
+
+Detection
+~~~~~~~~~
+
+The control domain reports the camera invalid on any of three faults. The
+specification requires CAM_VALID to fall within two frame times (66.67 ms) of
+the cause.
+
+.. list-table:: Cause to CAM_VALID low, registers at their reset values
+   :header-rows: 1
+
+   * - Cause
+     - Path
+     - Worst case
+     - Margin
+   * - LOCK falls
+     - two-flop synchronizer (60 ns), state and output register (20 ns)
+     - 0.1 us
+     - 66.67 ms
+   * - pixel clock stops with LOCK high
+     - last heartbeat change up to 0.22 us before the stop, HEARTBEAT_TIMEOUT
+       (10 us) plus up to 1 us of the microsecond tick, synchronizer and
+       output register
+     - 11.1 us
+     - 66.66 ms
+   * - no frame accepted
+     - FRAME_TIMEOUT (40,000 us, 1.2 frame times) after the last accepted
+       frame start, plus up to 1 us of tick
+     - 40.001 ms
+     - 26.67 ms
+
+The heartbeat path has a minimum of about 9.8 us, because the timeout counts
+whole microseconds from the last change seen. The pixel reset follows
+CAM_VALID by two ctl clocks and is asserted asynchronously, so it takes effect
+with the pixel clock stopped.
+
+Each path has a testbench test, which logs the time from the cause to the
+fall of CAM_VALID. The tests were run in a Verilator 5.046 build of
+``tb_top`` on the ``multi`` case (64 groups by 48 rows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Cause
+     - Accepted range
+     - Simulated
+   * - ``lock_loss``
+     - LOCK falls in active video
+     - below two frame times
+     - 0.054 us
+   * - ``lock_during_datagram``
+     - LOCK falls while datagram 1 of a list is on the wire
+     - below two frame times
+     - 0.054 us
+   * - ``heartbeat``
+     - pixel clock stops with LOCK high
+     - 9 us to two frame times
+     - 10.04 us
+   * - ``frame_timeout``
+     - no frame, FRAME_TIMEOUT set to 500 us
+     - 495 us to 560 us
+     - 500.6 us
+
+Each figure lies within the worst case above, the last one with the worst case
+scaled to the test's FRAME_TIMEOUT (500 us to 501.1 us).
+
+Recovery
+~~~~~~~~
+
+The pixel domain is held in reset for at least 1 us after the camera is
+declared invalid, and then only while LOCK is low or the heartbeat is
+stopped. The heartbeat divider is cleared only by ctl reset, so it runs again
+with the first pixel clocks.
+
+.. list-table:: LOCK and the pixel clock back, to the release of the pixel reset
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - next change of the heartbeat bit, 16 pixel clocks at most
+     - 0.22 us
+   * - synchronizer into ctl
+     - 0.06 us
+   * - elapsed count, health state and hold register, three ctl clocks
+     - 0.06 us
+   * - reset release in pix, two pixel clocks
+     - 0.03 us
+   * - total
+     - 0.37 us
+
+Capture is armed at the release, so the first frame whose FV rises at least
+0.37 us after LOCK and the clock are back is processed. A frame whose FV was
+already high is skipped. The frame-start sweep restores the parent and hint
+tables in 2,048 clocks (27.6 us) from ``frame_start``. The labeler takes its
+first row at capture row 4, at least 4,400 clocks (59.3 us) after row 0
+starts, so the sweep is 31.7 us ahead. The accumulator sweep takes 512 clocks
+(6.9 us).
+
+In ``lock_loss`` LOCK returns 20 us before FV rises. That frame was processed
+exactly, its list was sent and CAM_VALID rose after it, which is the case that
+a relocking PLL on the pixel clock would have lost. ``heartbeat`` and
+``reset_pix`` (a 50 us register reset, longer than the heartbeat timeout) also
+resumed with the first frame after the release.
+
+CAM_VALID rises when the list of that first frame has been sent. From its FV
+rise this is the 2,160 active lines (32.00 ms at 14.815 us), the list latency
+(536.4 us) and the event crossing into ctl, about 32.54 ms. When LOCK returns
+just after an FV rise, that frame is skipped and the next one starts up to one
+frame time (33.33 ms) later, so CAM_VALID rises at most 65.9 ms after LOCK
+returns.
+
+Resources
+---------
+
+The whole design was synthesized with the source list of the project flow,
+``read_slang --keep-hierarchy`` and ``synth_ecp5 -top fritillary_top
+-noflatten -nowidelut -abc9``, and the cells of each unit were read from
+``stat`` including its submodules. LUT4 figures count every LUT4 as one, every
+CCU2C as two and every TRELLIS_DPR16X4 as six, which is the number of logic
+cells (TRELLIS_COMB) that nextpnr packs for one, as a 16 x 16 memory of four
+of them shows (24 cells). The raw window capture (``raw_window``, 491 LUT4,
+442 flip-flops, 6 EBR) is counted with control, as in the estimate, and the
+rest of ``eth_path`` with Ethernet. Input capture has no row in the estimate.
+The top level itself holds 50 flip-flops, the camera input registers.
+
+.. list-table:: Units against the requirements estimate
+   :header-rows: 1
+
+   * - Unit
+     - LUT4 built
+     - LUT4 estimate
+     - EBR built
+     - EBR estimate
+     - MULT18X18D built
+     - MULT18X18D estimate
+     - Flip-flops
+   * - input capture (``cam_capture``)
+     - 322
+     -
+     - 0
+     -
+     - 0
+     -
+     - 454
+   * - pixel conditioning (``pixel_cond``)
+     - 339
+     - 3,600
+     - 2
+     - 2
+     - 11
+     - 8
+     - 715
+   * - red-plane reconstruction (``red_recon``)
+     - 1,821
+     - 6,400
+     - 12
+     - 12
+     - 4
+     - 36
+     - 1,525
+   * - core mask and opening (``core_open``)
+     - 166
+     - 1,600
+     - 2
+     - 4
+     - 0
+     - 0
+     - 221
+   * - labeler and merge engine (``labeler``)
+     - 1,621
+     - 9,500
+     - 9
+     - 10
+     - 0
+     - 0
+     - 1,321
+   * - halo attribution (``halo_attr``)
+     - 4,296
+     - 11,000
+     - 51
+     - 54
+     - 8
+     - 0
+     - 4,841
+   * - label accumulators (four ``accum_bank``, ``accum_core_delta``)
+     - 12,727
+     - 7,600
+     - 56
+     - 56
+     - 10
+     - 24
+     - 11,349
+   * - classifier and list builder (``list_select``, ``list_writer``, rest of
+       ``object_list``)
+     - 3,315
+     - 3,500
+     - 2
+     - 2
+     - 3
+     - 12
+     - 2,747
+   * - Ethernet (``eth_path`` without ``raw_window``)
+     - 2,441
+     - 3,000
+     - 4
+     - 4
+     - 0
+     - 0
+     - 2,106
+   * - control, health and raw window (``ctl_top``, ``raw_window``)
+     - 2,999
+     - 2,000
+     - 8
+     - 6
+     - 0
+     - 0
+     - 2,929
+   * - total
+     - 30,047
+     - 48,200
+     - 146
+     - 150
+     - 36
+     - 80
+     - 28,258
+
+Three units exceed their estimate. The label accumulators use 12,727 LUT4
+against 7,600: the sixteen halo lane queues alone take 528 TRELLIS_DPR16X4,
+which is 3,168 LUT4 sites, and each bank adds two read-modify-write pipelines
+with forwarding at three distances on records of 273 and 187 bits. Control
+and the raw window use 2,999 LUT4 against 2,000 and 8 EBR against 6, because
+the register file alone takes 1,767 and the column table keeps a read-back
+copy in 2 EBR. Pixel conditioning uses 11 multipliers against 8, the 8 of the
+lanes and 3 for the row gain. Halo attribution uses 8 multipliers, where the
+estimate has none, for ``R * C`` and ``C * C`` in each lane. Every other unit
+is inside its estimate, and the design as a whole uses 62% of the LUT4, 97% of
+the EBR and 45% of the multipliers that were estimated.
+
+.. list-table:: Device totals, LFE5U-85F
+   :header-rows: 1
+
+   * - Resource
+     - Used
+     - Device
+     - Fill
+   * - LUT4 sites, hierarchical synthesis as above
+     - 30,047
+     - 83,640
+     - 35.9%
+   * - LUT4 sites, flattened synthesis of the project flow
+     - 28,459
+     - 83,640
+     - 34.0%
+   * - logic cells after nextpnr packing of the flattened netlist
+       (TRELLIS_COMB)
+     - 30,003
+     - 83,640
+     - 35.9%
+   * - flip-flops after packing
+     - 26,382
+     - 83,640
+     - 31.5%
+   * - EBR (DP16KD)
+     - 146
+     - 208
+     - 70.2%
+   * - MULT18X18D
+     - 36
+     - 156
+     - 23.1%
+   * - PLL (EHXPLLL)
+     - 1
+     - 4
+     - 25%
+   * - I/O
+     - 79
+     - 259
+     - 30.5%
+
+The flattened synthesis is the one that ``flow/synth.tcl`` runs: 18,811 LUT4,
+3,180 CCU2C, 548 TRELLIS_DPR16X4 and 26,433 flip-flops. Keeping the hierarchy
+costs 1,588 LUT4 sites, because logic is not optimized across unit
+boundaries. Packing adds 1,544 logic cells to the flattened count. Placement
+and routing were not part of this count.

@@ -1,0 +1,240 @@
+Design review
+=============
+
+Each row is a fault that was shown with a concrete case, either in the plan
+before design work started (R1 to R13, and S1 to S4 from a second reading) or
+while the specification was written and the units were built (D1 to D8). The
+last column names the model tests (``tests/model``) and testbench tests
+(``tests/tb/run_tests.py``) that exercise the case, or the budget that covers
+it. Severity is critical when records sent or the frame sequence would be
+wrong in normal operation, major when a legal input or mode gives a wrong or
+missing result, and minor otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - R and C of row ``y`` leave the reconstruction at capture row
+       ``y + 2``, and the labels of row ``y + 3`` arrive at capture row
+       ``y + 7``. With a three-row delay a core on rows 1000 to 1019 took
+       halo from row 995 and lost rows 1021 and 1022.
+     - critical
+     - R, C and the red flag are held for five rows (30 EBR).
+     - ``test_halo_at_distance_three_and_four``, ``r1_halo``
+   * - R2
+     - A run on columns 1998 to 2016 under a run on 2004 to 2010 gets a label
+       of its own for one group, which collects halo but no core update.
+       Folded from a zero record, it set the root's ``xmin`` and ``ymin`` to 0.
+     - critical
+     - A cleared core record has ``xmin`` and ``ymin`` at all ones and
+       ``xmax`` and ``ymax`` at zero.
+     - ``test_bloom_top_and_u_bottom``,
+       ``test_label_with_halo_and_no_core_update``, ``r2_bloom_u``, and the
+       ``accum_rmw`` assertion that the first read of a record in a frame is
+       the cleared record
+   * - R3
+     - Loss of lock reset the pixel-side commit pointer to 0 while the
+       transmit-side read pointer stayed at 0x1400, so 3 KB of stale data
+       looked committed. A toggle at 1 that a reset returned to 0 counted an
+       event that never happened.
+     - critical
+     - Every dual-clock buffer is reset as a whole and its writer released
+       only after its reader acknowledges. Toggle receivers take the
+       sender's level as reference when either side leaves reset.
+     - ``reset_pix``, ``reset_tx``, ``reset_rx``, ``reset_ctl``,
+       ``lock_during_datagram``
+   * - R4
+     - With the link down, at 100 Mb/s or with the transmit domain in reset,
+       the builder stopped at a full buffer with records still uncleared,
+       and the next frame ran on those tables.
+     - critical
+     - The builder never waits past its deadline. Records that cannot be
+       sent are dropped and counted, the next frame carries flag 5, and the
+       walk and clear always finish.
+     - ``link_down``, ``reset_tx``
+   * - R5
+     - The heartbeat came from pixel logic that was held in reset until the
+       heartbeat ran, so the image never resumed after LOCK returned, nor
+       after a register reset longer than 10 us.
+     - critical
+     - The heartbeat divider is cleared only by ctl reset.
+     - ``lock_loss``, ``heartbeat``, ``reset_pix`` (50 us register reset)
+   * - R6
+     - With 520 streetlights above row 1000 and a headlamp pair at row 1150,
+       raster order sent the topmost 512 sources and not the pair.
+     - major
+     - Every untainted root is classified, roots in the priority band are
+       sent first, and truncated objects are counted by class.
+     - ``test_pair_in_band_is_sent_among_600_sources``, ``r6_band``,
+       ``crowd``, and the classification run, scored over all sources
+   * - R7
+     - With a PLL on the pixel clock, its relock, the heartbeat check and a
+       27.6 us table clear skipped a frame whose FV rose 20 us after LOCK.
+     - major
+     - No PLL on the pixel clock. The pixel domain is released within
+       0.37 us, capture is armed at once and the tables are swept during the
+       first rows of the frame.
+     - ``lock_loss`` (LOCK back 20 us before FV), recovery in the budgets
+   * - R8
+     - A host raising CS_N 20 to 40 ns after the last SCK edge cleared the
+       hold registers before ctl sampled them. A toggle reset by CS_N made one
+       request look like two, and a synchronous reset release lost command
+       bits.
+     - major
+     - CS_N clears only the bit counter and shift registers, asynchronously.
+       The request toggle and hold registers are reset only by ctl reset, and
+       a transfer that overlaps a ctl reset raises no request. The host's
+       CS_N high time (80 ns) and lead time (20 ns) are specified.
+     - ``spi``
+   * - R9
+     - With RGMII-ID, RXC lags RXD by 1.0 to 2.6 ns. A capture built for
+       edge-aligned data with its own 90 degree shift sampled on the next
+       transition.
+     - major
+     - Receive data is captured as centred, by IDDRX1F behind a DELAYG of
+       39 steps matched to the clock insertion.
+     - ``arp_skew_1000``, ``arp_skew_2600``, receive budget
+   * - R10
+     - The full-width record fields and the 47-bit amber moment did not fit
+       in 64 bytes with the fields aligned.
+     - minor
+     - The layout is fixed for both releases. Packed without padding, the
+       fields of this release take bits 0 to 464 at full width and the amber
+       moment bits 465 to 511.
+     - ``test_record_table_covers_512_bits``, ``test_full_frame_object``
+   * - R11
+     - For row 0 the label row buffer still held row 2159 of the previous
+       frame. A run on row 0 took the stale label 57 and later merged with a
+       new object given label 57.
+     - major
+     - The row above row 0 reads as background.
+     - ``test_cores_on_last_and_first_row_of_two_frames``, ``r11_edges``
+   * - R12
+     - Halo pixels at columns 221 to 223 after a core ending at 220 give one
+       label in three lanes, so a bank sees updates to it at ``t``, ``t + 1``
+       and ``t + 2``. With a two-clock loop the third read the record before
+       the first write.
+     - major
+     - The read-modify-write pipeline forwards its result at distances one
+       and two, and reads the memory from distance three.
+     - ``r12_lanes``, which requires updates at distances 1, 2 and 3
+   * - R13
+     - With no halo pixel both sides of the slope compare are 0, so the
+       source classed red.
+     - minor
+     - Red requires a nonzero halo count. Such a source is white with the
+       low-confidence flag.
+     - ``test_zero_halo_is_white_with_low_confidence``,
+       ``test_classify_rule_edges``, ``r2_bloom_u``
+   * - S1
+     - Loss of lock reset the object packet buffer while the MAC was sending
+       from it, so the datagram on the wire read memory being cleared and
+       rewritten.
+     - critical
+     - The read side is reset only by ctl reset. On a pixel reset it drains:
+       the datagram on the wire finishes from intact memory, the other
+       committed datagrams are dropped and counted, and only then are both
+       pointers cleared.
+     - ``lock_during_datagram``
+   * - S2
+     - Red interpolated at clear sites next to a saturated core comes from
+       clipped red samples, which made the halo of white lamps read redder
+       than that of taillights.
+     - major
+     - A pixel whose R uses a red sample at or above the saturation level is
+       flagged and left out of the halo sums.
+     - ``test_clipped_red_next_to_white_core_stays_white``, classification run
+   * - S3
+     - A frame whose FV rises while the previous list is being built starts
+       the sweep and overwrites the tables that the walk still reads.
+     - critical
+     - Capture is armed only when the walk has finished. An FV rise while
+       not armed is skipped and counted in SKIPPED_FRAMES.
+     - ``fv_early``
+   * - S4
+     - Sending only the upper bits of the second moments loses the shape of
+       small lamps: for a 3x3 core at column 3833, ``area * sum_xx - sum_x^2``
+       is 54, far below the weight of the dropped bits.
+     - major
+     - Every sum is sent at full width (see R10).
+     - ``test_small_core_variance_is_exact``
+   * - D1
+     - The first rule written tested the whole run against the row above,
+       while the labeler decides in the run's first group. A run that starts
+       left of the run above gets two labels in the RTL and one in the
+       model, so labels given differ (668 against 600 on the crowd scene at
+       1280 x 720) and near overflow the tainted sets differ.
+     - major
+     - The specification, the model and the reference use the first-group
+       rule of the labeler.
+     - ``test_group_rule_gives_a_label_to_a_run_starting_left_of_the_run_above``,
+       ``test_scene_against_reference``, every testbench frame test (labels
+       given in the header)
+   * - D2
+     - A run above is known by the label of its first pixel. When that pixel
+       belongs to an overflow run, the runs below see 2047, so an object cut
+       by an overflow run can remain as several tainted sets.
+     - minor
+     - None in the RTL, because no tainted object is sent. Each tainted set
+       is counted in the header.
+     - none yet. On a frame built for this case the two-pass reference
+       counts one tainted object where the model and the specification count
+       two, so the reference must count sets before a test can pass.
+   * - D3
+     - A full pair queue or halo lane queue drops an update and cannot record
+       which label it concerned.
+     - major
+     - The frame is withheld: header only, queue overflow flag, counted in
+       OVERFLOW_FRAMES and WITHHELD_FRAMES.
+     - ``test_withheld_frame_is_header_only`` for the datagram. In the RTL
+       none yet: no testbench case fills a queue, and the drop checkers only
+       require the flag if one does.
+   * - D4
+     - The label that a pixel carries depends on how far the merge engine has
+       come (a stale hint, or a larger hint met first), so a per-pixel
+       comparison with the model fails on correct RTL.
+     - minor
+     - The model uses always-current hints, and the testbench compares
+       datagrams, never per-pixel labels.
+     - every testbench frame test, from ``pairs`` to ``overflow``
+   * - D5
+     - A pixel reset or a loss of lock in mid-frame leaves parent, hint and
+       record tables dirty, and the next frame inherits labels and sums.
+     - critical
+     - Every accepted frame starts with a sweep of all tables, which stays
+       ahead of label allocation.
+     - ``reset_pix``, ``lock_loss``, ``lock_during_datagram``, ``reset_ctl``,
+       and the ``accum_rmw`` sweep assertions
+   * - D6
+     - A full pair queue of 1,025 pairs one level below their roots drains in
+       7,175 clocks (96.6 us), not the 55 us of the plan.
+     - minor
+     - None needed. The latency budget uses 96.6 us and still leaves
+       463.6 us.
+     - latency in the budgets. ``full_frame`` measures the latency of a
+       crowd scene but no test fills the pair queue, so none yet for the
+       full drain.
+   * - D7
+     - A COLUMN_OFFSET write after ENABLE has been cleared, while a frame
+       accepted before is still in the pipeline, changes the offsets under
+       that frame.
+     - minor
+     - The host waits for LIST_SENT of the frame in flight, or two frame
+       times, before writing the table (interface specification).
+     - none yet. ``spi`` and ``status_irq`` cover only the rejection while
+       ENABLE is 1.
+   * - D8
+     - In halo attribution the label stream lags the R and C stream by the
+       latency of the opening and the labeler, which changes with any change
+       of those pipelines, so pairing by a fixed delay breaks.
+     - major
+     - A 512-entry FIFO pairs the two streams for any offset from 0 to 511
+       clocks. The built offset is 17.
+     - every testbench frame test at the built offset. None yet at the ends
+       of the range.
