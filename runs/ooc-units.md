@@ -1,0 +1,89 @@
+# Out-of-context timing of every unit
+
+Command, from the repository root (Yosys 0.69, nextpnr-ecp5 0.11.1, ten units in parallel, 5 min 59 s wall clock):
+
+```
+make ooc
+```
+
+The run was made on commit 33910cf. No tracked file differed from that commit. The untracked files were `flow/ooc.sh`, `flow/ooc/`, `doc/budgets.rst`, `tests/mutation/` and `tests/tb/`, none of them under `rtl/`.
+
+Each unit is synthesized alone from `rtl/` with the source list and `synth_ecp5 -nowidelut -abc9` of the full design, then placed and routed out of context with `--placer static --seed 1` and no allow-fail option. Every clock port carries its domain's out-of-context target from the clock and reset plan (pix 99 MHz, eth_tx and eth_rx 166 MHz, ctl 67 MHz, sck 33 MHz). `eth_path` is built with `IO_CELLS=0`. The `syn_useioff` attribute is removed from every flop before placement, which affects only the SPI MISO flop in `ctl_top`.
+
+## Result
+
+Every unit meets every target. The closest is `object_list` at 101.33 MHz against 99 MHz, with 232 ps of slack in its slack histogram. Its worst path runs through the round-robin drain of the halo queue in accumulator bank 2. It has ten LUT levels, and 7.33 ns of its 9.87 ns are routing:
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_bank[2].u_bank.u_queue.g_lane[1].wr_ptr_TRELLIS_FF_Q_1.Q
+Info:    routing  1.31  9.54 Net g_bank[2].u_bank.u_queue.pop_LUT4_Z_3_D_LUT4_Z_2_A_CCU2C_B0_B1_LUT4_A_Z_LUT4_Z_2_D[3] (27,60) -> (36,62)
+Info: 2.54 ns logic, 7.33 ns routing
+Info: Max frequency for clock 'clk': 101.33 MHz (PASS at 99.00 MHz)
+```
+
+In `accum_bank` alone the same queue logic reaches 113.33 MHz. Placed as four banks it loses about 12 MHz, most of it in routing (7.33 ns against 6.49 ns).
+
+The table gives the routed worst path of each clock from its nextpnr log. Where Yosys named a flop after the logic around it, the register is given from the source line that the netlist records for that flop. Logic includes clock-to-output and setup.
+
+| Unit | Clock | Domain | Achieved (MHz) | Target (MHz) | Start | End | Logic (ns) | Routing (ns) |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| labeler | clk | pix | 130.68 | 99 | `u_merge.u_hint` EBR, DOB0 | `u_merge.f4_result` | 5.67 | 1.98 |
+| accum_bank | clk | pix | 113.33 | 99 | `u_queue` lane pointer (`wr_ptr`, `rd_ptr`) | `u_queue` lane pointer, CE | 2.33 | 6.49 |
+| object_list | clk | pix | 101.33 | 99 | `g_bank[2].u_bank.u_queue.g_lane[1].wr_ptr` | `g_bank[2].u_bank.u_queue` grant register (`grant_lane`, `pop_slot`) | 2.54 | 7.33 |
+| halo_attr | clk | pix | 154.80 | 99 | `range_r` | `product_rc`, through a MULT18X18D | 3.96 | 2.50 |
+| red_recon | clk | pix | 157.90 | 99 | `g_lane[1].lap5` | `g_lane[1].grad6`, through a MULT18X18D | 3.96 | 2.38 |
+| pixel_cond | clk | pix | 130.77 | 99 | `dy_sq3` | `shade4`, through a MULT18X18D and a carry chain | 5.18 | 2.46 |
+| pixel_cond | clk_ctl | ctl | no interior path | 67 | | | | |
+| cam_capture | clk | pix | 132.36 | 99 | flop of the state block at `cam_capture.sv` line 203 | flop of the same block, CE | 1.92 | 5.64 |
+| core_open | clk | pix | 143.88 | 99 | `u_core_rows` EBR, DOB3 | `erode_col_next` | 5.46 | 1.49 |
+| eth_path | clk_pix | pix | 157.13 | 99 | `u_objects` flop of the pointer block at `dgram_buffer.sv` line 133 | `u_objects.commit_count`, CE | 2.11 | 4.26 |
+| eth_path | clk_tx | eth_tx | 171.47 | 166 | `u_raw` flop of the transmit block at `raw_window.sv` line 180 | `u_framer` flop fed by `raw_start` | 1.50 | 4.33 |
+| eth_path | clk_rx | eth_rx | 190.01 | 166 | `u_rx_mac` flop of the frame block at `eth_rx_mac.sv` line 87 | `u_rx_mac.expected_q` | 1.50 | 3.76 |
+| eth_path | clk_ctl | ctl | 260.01 | 67 | `u_rx_alive_ctl.quiet` | `u_rx_alive_ctl.quiet`, CE | 1.08 | 2.76 |
+| ctl_top | clk_ctl | ctl | 117.97 | 67 | `u_spi.bus_address` | `u_regfile.read_word_q` | 1.92 | 6.56 |
+| ctl_top | clk_sck | sck | 131.86 | 33 | `u_spi` bit counter (rising edge) | `u_spi` output shift register (falling edge) | 1.08 | 2.71 |
+| ctl_top | clk_pix | pix | 291.72 | 99 | `u_cfg_sync.u_request` synchronizer | `cfg_next`, CE | 0.67 | 2.76 |
+| ctl_top | clk_tx | eth_tx | 619.58 | 166 | `u_clock_reset.u_tx.stages` | `rst_tx` | 0.46 | 1.15 |
+| ctl_top | clk_rx | eth_rx | 1218.03 | 166 | `u_clock_reset.u_rx.stages` | `rst_rx` | 0.46 | 0.36 |
+
+The `clk_sck` path runs from a rising to a falling edge, so nextpnr rates it against half a period. In `eth_path` the transmit clock is reported under the name `rgmii_txc`, because with `IO_CELLS=0` the clock output is the same net as `clk_tx`. The `clk_ctl` port of `pixel_cond` drives only the write port of the column table EBR, whose inputs come straight from unit ports, so nextpnr reports "Clock 'clk_ctl' has no interior paths".
+
+## Cells
+
+Counts from the Yosys `stat` of each unit after `synth_ecp5`.
+
+| Unit | LUT4 | CCU2C | TRELLIS_FF | DP16KD | MULT18X18D | Other |
+| --- | --- | --- | --- | --- | --- | --- |
+| labeler | 1,507 | 66 | 1,321 | 9 | 0 | |
+| accum_bank | 1,564 | 267 | 2,442 | 14 | 0 | 132 TRELLIS_DPR16X4 |
+| object_list | 9,108 | 1,453 | 12,425 | 58 | 13 | 528 TRELLIS_DPR16X4 |
+| halo_attr | 3,291 | 355 | 4,757 | 51 | 8 | |
+| red_recon | 847 | 487 | 1,525 | 12 | 4 | |
+| pixel_cond | 173 | 83 | 715 | 2 | 11 | |
+| cam_capture | 219 | 51 | 454 | 0 | 0 | |
+| core_open | 60 | 53 | 221 | 2 | 0 | |
+| eth_path | 2,179 | 291 | 2,557 | 10 | 0 | 20 TRELLIS_DPR16X4 |
+| ctl_top | 1,767 | 337 | 2,450 | 2 | 0 | |
+
+`object_list` contains the four `accum_bank` instances, so the two rows overlap.
+
+## Failed first run
+
+The first `make ooc` on the same tree placed and routed every unit with the same figures, but its summary failed two units. The check looked up each clock by its port name in the nextpnr report. It found no `clk_tx` in `eth_path`, where the net is named `rgmii_txc`, and no `clk_ctl` in `pixel_cond`, which has no interior path. The check now takes every net name that Yosys gives the clock port's bit, and accepts a missing clock only where the routed log says that it has no interior paths.
+
+| Unit | First summary | Second summary |
+| --- | --- | --- |
+| pixel_cond | FAIL, clock clk_ctl missing from the report | pass, no interior path |
+| eth_path | FAIL, clock clk_tx missing, clock rgmii_txc has no target | clk_tx 171.47 MHz, pass |
+| other eight | pass | pass, same figures |
+
+The failing side of the check was exercised on edited copies of the `core_open` and `pixel_cond` results. A clock below its target, a nextpnr exit code of 1, a `stat` whose cell counts do not add up, a clock with neither a figure nor a no-path line and a unit with no results each made it exit 1. `flow/ooc.sh` also exits 1 when `yosys` is not on the path. A real timing miss was tried once with `core_open` at 900 MHz, where nextpnr 0.11.1 exits 1 and still writes its report.
+
+## Not checked
+
+- Hold time. The out-of-context logs contain no hold analysis.
+- Paths from and to unit ports, which are untimed out of context. The column table write port of `pixel_cond` is timed only in the full design.
+- Cross-domain delays. nextpnr prints them, but they are bounded only in the full-design runs.
+- The DDR and delay I/O cells of `eth_path`, which fabric flops replace here.
+- Clock distribution. Every unit reports 0 of 56 DCCA in use, so clock insertion delay and skew differ from the full design.
+- Seeds other than 1. `accum_bank` alone is built with `BANK` 0 only, and banks 1 to 3 are placed only inside `object_list`.
