@@ -12,7 +12,8 @@ import re
 import sys
 
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
-XDOM = re.compile(r"Max delay (posedge|negedge) (\S+)\s+-> (posedge|negedge) (\S+)\s*: ([0-9.]+) ns")
+XDOM = re.compile(r"Max delay (?:(?:posedge|negedge) )?(\S+)\s+-> (?:(?:posedge|negedge) )?(\S+)\s*: ([0-9.]+) ns")
+XDOM_LINE = re.compile(r"Max delay ")
 HOLD = re.compile(r"(\d+) Hold/min time violations")
 UTIL = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "EHXPLLL", "TRELLIS_IO", "DCCA"]
 
@@ -59,7 +60,11 @@ def summarize(run_dir, bounds):
     if holds:
         problems.append(f"{run_dir.name}: {holds} hold violations")
     crossings = []
-    for _, src, _, dst, delay in XDOM.findall(text):
+    lines = [line for line in text.splitlines() if XDOM_LINE.search(line)]
+    parsed = XDOM.findall(text)
+    if len(parsed) != len(lines):
+        problems.append(f"{log}: {len(lines) - len(parsed)} crossing lines could not be parsed")
+    for src, dst, delay in parsed:
         delay = float(delay)
         bound = bounds.get((src, dst)) if bounds is not None else None
         crossings.append((src, dst, delay, bound))
