@@ -39,23 +39,23 @@ sim:
 synth:
 	@mkdir -p build/synth
 	$(STAGE) synth --inputs $(RTL) flow/synth.tcl --outputs build/synth/$(TOP).json \
-	  "yosys -c flow/synth.tcl -l build/synth/yosys.log > /dev/null"
+	  --run "yosys -c flow/synth.tcl -l build/synth/yosys.log > /dev/null"
 
 pnr: synth
 	@mkdir -p build/pnr/seed$(SEED)
 	$(STAGE) pnr_seed$(SEED) --inputs build/synth/$(TOP).json $(LPF) flow/pnr.sh flow/cdc_bounds.txt \
 	  --outputs build/pnr/seed$(SEED)/$(TOP).config \
-	  "flow/pnr.sh $(SEED)"
+	  --run "flow/pnr.sh $(SEED)"
 
 pack: pnr
 	$(STAGE) pack_seed$(SEED) --inputs build/pnr/seed$(SEED)/$(TOP).config \
 	  --outputs build/pnr/seed$(SEED)/$(TOP).bit \
-	  "ecppack --compress build/pnr/seed$(SEED)/$(TOP).config build/pnr/seed$(SEED)/$(TOP).bit"
+	  --run "ecppack --compress build/pnr/seed$(SEED)/$(TOP).config build/pnr/seed$(SEED)/$(TOP).bit"
 
 pack-ci: synth
 	@mkdir -p build/pnr/ci
 	$(STAGE) pnr_ci --inputs build/synth/$(TOP).json $(LPF) flow/pnr.sh flow/cdc_bounds.txt \
-	  --outputs build/pnr/ci/$(TOP).config "ALLOW_TIMING_FAIL=1 flow/pnr.sh ci"
+	  --outputs build/pnr/ci/$(TOP).config --run "ALLOW_TIMING_FAIL=1 flow/pnr.sh ci"
 	ecppack --compress build/pnr/ci/$(TOP).config build/pnr/ci/$(TOP).bit
 
 # full-size runs, outside CI
