@@ -10,20 +10,24 @@ DEVICE := --85k --package CABGA554 --speed 7
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: all test ci lint model-test pins-test sim synth pnr pack pack-ci full ooc seeds clean
+.PHONY: all test ci lint model-test pins-test sim faults synth pnr pack pack-ci full ooc seeds clean
 
 all: test
 
 # checks run by CI; the CI pack lets timing fail so that a timing miss is
 # reported, never hidden, and the release targets below are strict
-test: lint model-test pins-test sim synth pack-ci
+test: lint model-test pins-test
+	$(MAKE) -j3 sim pack-ci faults
+
+faults:
+	$(PYTHON) tests/mutation/faults.py run
 
 ci: test
 
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET -Wno-DECLFILENAME \
-	  --top-module $(TOP) $(RTL) tests/tb/lint_stubs.vlt
-	yosys -q -p "read_slang $(RTL) --top $(TOP); hierarchy -check -top $(TOP)"
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET -Wno-DECLFILENAME --timescale 1ps/1ps \
+	  --top-module $(TOP) $(RTL) tests/tb/lint_stubs.vlt tests/tb/ecp5_cells.sv
+	yosys -q -c flow/read_design.tcl
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
@@ -38,7 +42,7 @@ sim:
 # implementation
 synth:
 	@mkdir -p build/synth
-	$(STAGE) synth --inputs $(RTL) flow/synth.tcl --outputs build/synth/$(TOP).json \
+	$(STAGE) synth --inputs $(RTL) flow/synth.tcl flow/read_design.tcl --outputs build/synth/$(TOP).json \
 	  --run "yosys -c flow/synth.tcl -l build/synth/yosys.log > /dev/null"
 
 pnr: synth

@@ -134,19 +134,29 @@ def apply(row, copy):
     path.write_text("".join(text))
 
 
-def run_one(row):
-    with tempfile.TemporaryDirectory(prefix=f"fault{row['id']}-") as folder:
+def failing_tests(result):
+    # the testbench prints one PASS or FAIL line per test
+    failed = set(re.findall(r"^FAIL (\S+)", result.stdout, re.M))
+    passed = set(re.findall(r"^PASS (\S+)", result.stdout, re.M))
+    if not failed and not passed:
+        raise RuntimeError("check printed no test result")
+    return failed
+
+
+def run_check(kind, row=None):
+    with tempfile.TemporaryDirectory(prefix="fault-") as folder:
         copy = pathlib.Path(folder) / "repo"
         shutil.copytree(ROOT, copy, symlinks=True,
                         ignore=shutil.ignore_patterns("build", ".git", "__pycache__", ".pytest_cache"))
         (copy / "build").mkdir()
-        apply(row, copy)
+        if row is not None:
+            apply(row, copy)
         try:
-            result = subprocess.run(CHECKS[row["kind"]], cwd=copy, capture_output=True, text=True,
+            result = subprocess.run(CHECKS[kind], cwd=copy, capture_output=True, text=True,
                                     timeout=CHECK_SECONDS)
         except subprocess.TimeoutExpired:
-            raise RuntimeError(f"fault {row['id']}: check timed out")
-        return result.returncode != 0
+            raise RuntimeError(f"{kind} check timed out")
+        return result
 
 
 def run(args):
@@ -155,16 +165,35 @@ def run(args):
         rows = [row for row in rows if row["id"] in args.ids]
     if not rows:
         sys.exit("no faults to run")
+
+    # a fault is caught only by a check that passes without it
+    baseline = {}
+    for kind in sorted({row["kind"] for row in rows}):
+        result = run_check(kind)
+        if kind == "rtl":
+            baseline[kind] = failing_tests(result)
+            known = ", ".join(sorted(baseline[kind])) or "none"
+            print(f"baseline {kind}: tests failing without a fault: {known}")
+        elif result.returncode != 0:
+            sys.exit(f"baseline {kind} check fails without a fault:\n{result.stdout}{result.stderr}")
+
     caught = missed = 0
     for row in rows:
         try:
-            detected = run_one(row)
+            result = run_check(row["kind"], row)
+            if row["kind"] == "rtl":
+                new = failing_tests(result) - baseline["rtl"]
+                detected = bool(new)
+                detail = f" ({', '.join(sorted(new))})" if new else ""
+            else:
+                detected = result.returncode != 0
+                detail = ""
         except RuntimeError as error:
-            print(f"error {error}")
+            print(f"error {row['id']}: {error}")
             missed += 1
             continue
         verdict = "caught" if detected else "MISSED"
-        print(f"{verdict} {row['id']}: {row['kind']} {row['file']} {row['operator']}: {row['line']}")
+        print(f"{verdict} {row['id']}: {row['kind']} {row['file']} {row['operator']}: {row['line']}{detail}")
         caught += detected
         missed += not detected
     print(f"{caught} passed, {missed} failed")

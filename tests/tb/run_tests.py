@@ -1,0 +1,164 @@
+import argparse
+import concurrent.futures
+import json
+import pathlib
+import subprocess
+import sys
+import time
+import zlib
+from dataclasses import dataclass, field
+
+from check import check_run
+
+
+@dataclass
+class Test:
+    name: str
+    sequence: str
+    case: str = None
+    plusargs: list = field(default_factory=list)
+    timeout_us: float = 20000.0
+    wall_s: float = 900.0
+    forwarding: bool = False
+    status_period_us: float = None
+
+
+CI = [
+    Test("pairs", "frames", "pairs"),
+    Test("bloom", "frames", "bloom"),
+    Test("u_merge", "frames", "u_merge"),
+    Test("distant", "frames", "distant"),
+    Test("traffic_regs", "frames", "traffic_regs"),
+    Test("crowd", "frames", "crowd"),
+    Test("r6_band", "frames", "r6_band"),
+    Test("overflow", "frames", "overflow"),
+    Test("r1_halo", "frames", "r1_halo"),
+    Test("r2_bloom_u", "frames", "r2_bloom_u"),
+    Test("r11_edges", "frames", "r11_edges"),
+    Test("r12_lanes", "frames", "r12_lanes", forwarding=True),
+    Test("stalls", "stalls", "multi"),
+    Test("geometry", "geometry", "geometry"),
+    Test("fv_early", "fv_early", "multi"),
+    Test("lock_loss", "lock_loss", "multi", status_period_us=100.0),
+    Test("heartbeat", "heartbeat", "multi"),
+    Test("frame_timeout", "frame_timeout", "multi", status_period_us=150.0),
+    Test("lock_during_datagram", "lock_during_datagram", "multi"),
+    Test("reset_pix", "reset_pix", "multi"),
+    Test("reset_tx", "reset_tx", "multi"),
+    Test("link_down", "link_down", "multi"),
+    Test("reset_rx", "reset_rx", "multi"),
+    Test("reset_ctl", "reset_ctl", "multi"),
+    Test("spi", "spi"),
+    Test("arp_skew_1000", "arp", "multi", ["+rx_skew_ps=1000"]),
+    Test("arp_skew_2600", "arp", "multi", ["+rx_skew_ps=2600"]),
+    Test("status_irq", "status_irq", "multi"),
+    Test("raw_window", "raw_window", "multi"),
+]
+
+RELEASE = [
+    Test("full_frame", "full_frame", "full", timeout_us=45000.0, wall_s=14400.0),
+]
+
+SMOKE = [
+    Test("netlist_smoke", "smoke", "multi", timeout_us=2000.0, wall_s=7200.0),
+]
+
+SUITES = {"ci": CI, "release": RELEASE, "smoke": SMOKE}
+
+
+def run_one(test, sim, cases, out_root, coverage):
+    out = out_root / test.name
+    out.mkdir(parents=True, exist_ok=True)
+    for stale in ("events.txt", "datagrams.txt", "sim.log", "coverage.dat"):
+        (out / stale).unlink(missing_ok=True)
+    seed = zlib.crc32(test.name.encode()) % 100000 + 1
+    command = [str(sim), f"+test={test.sequence}", f"+out={out}", f"+seed={seed}",
+               f"+cam_seed={seed}", f"+rx_seed={seed + 3}", f"+timeout_us={test.timeout_us}"]
+    case_dir = None
+    if test.case:
+        case_dir = cases / test.case
+        try:
+            info = json.loads((case_dir / "case.json").read_text())
+        except (OSError, ValueError) as error:
+            return test, [f"case {test.case} cannot be read: {error}"], {}, 0.0
+        command += [f"+case={case_dir}", f"+width={info['width']}", f"+height={info['height']}",
+                    f"+frames={info['frames']}"]
+    command += test.plusargs
+    if coverage:
+        command.append(f"+verilator+coverage+file+{out / 'coverage.dat'}")
+
+    started = time.monotonic()
+    log = out / "sim.log"
+    try:
+        with open(log, "w") as handle:
+            completed = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
+                                       timeout=test.wall_s, cwd=out)
+        code = completed.returncode
+    except subprocess.TimeoutExpired:
+        return test, [f"wall-clock time-out after {test.wall_s:.0f} s"], {}, time.monotonic() - started
+    except OSError as error:
+        return test, [f"simulator cannot run: {error}"], {}, time.monotonic() - started
+    elapsed = time.monotonic() - started
+
+    try:
+        problems, info = check_run(out, case_dir, log, forwarding=test.forwarding,
+                                   status_period_us=test.status_period_us)
+    except Exception as error:  # a crash of the check is a failure of the test
+        problems, info = [f"check crashed: {type(error).__name__}: {error}"], {}
+    if code != 0:
+        problems.insert(0, f"simulator exit code {code}")
+    (out / "result.json").write_text(json.dumps({"problems": problems, "info": info,
+                                                 "wall_s": elapsed}, indent=2) + "\n")
+    return test, problems, info, elapsed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--sim", required=True, type=pathlib.Path)
+    parser.add_argument("--cases", required=True, type=pathlib.Path)
+    parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--suite", default="ci", choices=sorted(SUITES))
+    parser.add_argument("--only", nargs="*", help="test names")
+    parser.add_argument("--jobs", type=int, default=15)
+    parser.add_argument("--coverage", action="store_true")
+    args = parser.parse_args()
+    args.sim = args.sim.resolve()
+    args.cases = args.cases.resolve()
+    args.out = args.out.resolve()
+
+    tests = SUITES[args.suite]
+    if args.only:
+        unknown = set(args.only) - {test.name for test in tests}
+        if unknown:
+            raise SystemExit(f"unknown tests: {', '.join(sorted(unknown))}")
+        tests = [test for test in tests if test.name in args.only]
+    if not args.sim.exists():
+        print(f"FAIL all: simulator {args.sim} does not exist")
+        print(f"0 passed, {len(tests)} failed")
+        return 1
+
+    # longest first, so that the slow tests do not start last
+    order = sorted(tests, key=lambda test: -test.timeout_us)
+    passed = failed = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(run_one, test, args.sim, args.cases, args.out, args.coverage) for test in order]
+        for future in concurrent.futures.as_completed(futures):
+            test, problems, info, elapsed = future.result()
+            figures = [f"wall {elapsed:.0f} s"]
+            if "sim_us" in info:
+                figures.append(f"sim {info['sim_us']:.0f} us")
+            if "worst_latency_us" in info:
+                figures.append(f"worst list latency {info['worst_latency_us']:.1f} us")
+            if problems:
+                failed += 1
+                more = f" (+{len(problems) - 1} more in {args.out / test.name / 'result.json'})" if len(problems) > 1 else ""
+                print(f"FAIL {test.name}, {', '.join(figures)}: {problems[0]}{more}", flush=True)
+            else:
+                passed += 1
+                print(f"PASS {test.name}, {', '.join(figures)}", flush=True)
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
