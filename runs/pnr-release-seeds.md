@@ -1,0 +1,49 @@
+# Release place and route, four seeds
+
+`make seeds` synthesized the design at commit 96b5dae (Yosys 0.69, `synth_ecp5 -nowidelut -abc9`) and placed and routed it with nextpnr-ecp5 0.11.1 on seeds 1 to 4 side by side, `--placer static`, the committed LPF, and no `--timing-allow-fail` or `--lpf-allow-unconstrained`. The RTL that synthesis reads is unchanged from 96b5dae through 8df6bcb, which only removed a simulation model from `rtl/` that synthesis never read. Each seed took 30 to 41 minutes with four running at once, and every seed packed with `ecppack`.
+
+## Clocks
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| pix (CAM_PCLK) | 74.25 | 93.27 | 92.04 | 92.93 | 97.33 |
+| eth_tx (clk_tx) | 125 | 154.04 | 169.89 | 172.38 | 144.28 |
+| eth_rx (RGMII_RXC) | 125 | 186.60 | 173.88 | 167.50 | 145.54 |
+| ctl (clk_ctl) | 50 | 96.93 | 101.55 | 101.97 | 103.16 |
+| sck (SPI_SCK) | 25 | 120.37 | 125.25 | 126.01 | 97.81 |
+
+Every clock meets its target on the committed seed 1 and on all three others. nextpnr reported no hold violation on any seed. `flow/timing_summary.py --bounds flow/cdc_bounds.txt` found every cross-domain maximum delay inside the shorter period of its two clocks: the largest were 6.39, 6.29, 6.33 and 7.90 ns (seed 4, an input pin to the SPI clock domain, bound 20 ns).
+
+```
+Info: Max frequency for clock  '$glbnet$CAM_PCLK$TRELLIS_IO_IN': 93.27 MHz (PASS at 74.25 MHz)
+Info: Max frequency for clock                  '$glbnet$clk_tx': 154.04 MHz (PASS at 125.00 MHz)
+hold violations: 0
+```
+
+## Worst pix paths
+
+| Seed | Path | Logic, routing |
+| --- | --- | --- |
+| 1 | halo queue pop in accumulator bank 0, round-robin drain into its own enable | 2.54 ns, 8.18 ns |
+| 2 | merge engine pair queue write pointer through `lab_idle` into the send-list issue state | 2.33 ns, 8.53 ns |
+| 3 | transmit-ready synchronizer of the object buffer into the writer's wait state | 2.49 ns, 8.27 ns |
+| 4 | halo queue pop in accumulator bank 2 | 2.33 ns, 7.94 ns |
+
+All four are control paths of the object list that cross most of the die, with three quarters of the delay in routing. The object list occupies the right half of the die (`placement-seed1.png`: red object list, green halo attribution, yellow Ethernet, blue control, orange reconstruction, purple labeler).
+
+## Utilisation
+
+| Resource | Used | Device | Requirements estimate |
+| --- | --- | --- | --- |
+| logic cells (TRELLIS_COMB) | 30,003 | 83,640 | 48,200 LUTs |
+| flip-flops | 26,382 | 83,640 | |
+| EBR (DP16KD) | 146 | 208 | 150 |
+| multipliers (MULT18X18D) | 36 | 156 | 80 |
+| PLL | 1 | 4 | 1 |
+| I/O | 79 | 259 in the package | about 80 |
+
+The per-unit split against the estimates is in the budgets document, resources section.
+
+## Not checked
+
+nextpnr's timing model is the only timing signoff here: no data-sheet corner, and the I/O paths to and from the pins are covered by the interface budgets, not by nextpnr, because the LPF sets no input or output delays.
