@@ -1,6 +1,6 @@
 # Model classification on full-size scenes
 
-Command, from the repository root (Python 3.11.7, numpy 2.4.6, one core, 2 min 8 s):
+Command, from the repository root (Python 3.11.7, numpy 2.4.6, one core, 2 min 2 s), last run at commit 8df6bcb after the model took the labeler's first-pixel hint rule, with the same figures as the first run at 2eabe5e:
 
 ```
 python3 tests/model/classify_run.py
