@@ -136,8 +136,8 @@ def apply(row, copy):
 
 def failing_tests(result):
     # the testbench prints one PASS or FAIL line per test
-    failed = set(re.findall(r"^FAIL (\S+)", result.stdout, re.M))
-    passed = set(re.findall(r"^PASS (\S+)", result.stdout, re.M))
+    failed = set(re.findall(r"^FAIL ([^\s,]+)", result.stdout, re.M))
+    passed = set(re.findall(r"^PASS ([^\s,]+)", result.stdout, re.M))
     if not failed and not passed:
         raise RuntimeError("check printed no test result")
     return failed

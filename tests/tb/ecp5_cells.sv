@@ -337,31 +337,37 @@ module DP16KD (
   reg [35:0] out_b = 36'h0;
 
   // the output register takes the read data of the previous clock
-  always @(posedge clock_a) begin
+  always @(posedge clock_a) begin : port_a_clock
+    reg [35:0] next;
+    next = read_a;
     if (RSTA) out_a <= 36'h0;
     else if (OCEA) out_a <= read_a;
-    if (CEA && select_a) access(DATA_WIDTH_A, ada, WEA, {dib, dia}, WRITEMODE_A, read_a);
-    if (RSTA) read_a = 36'h0;
+    if (CEA && select_a) access(DATA_WIDTH_A, ada, WEA, {dib, dia}, WRITEMODE_A, next);
+    if (RSTA) next = 36'h0;
+    read_a <= next;
   end
 
-  always @(posedge clock_b) begin
+  always @(posedge clock_b) begin : port_b_clock
+    reg [35:0] next;
+    next = read_b;
     if (RSTB) out_b <= 36'h0;
     else if (OCEB) out_b <= read_b;
     if (CEB && select_b) access(DATA_WIDTH_B, adb, WEB && DATA_WIDTH_B != 36, {18'h0, dib},
-                                WRITEMODE_B, read_b);
-    if (RSTB) read_b = 36'h0;
+                                WRITEMODE_B, next);
+    if (RSTB) next = 36'h0;
+    read_b <= next;
   end
 
   // in the asynchronous reset mode the outputs also clear on the reset edge
   always @(posedge RSTA)
     if (RESETMODE == "ASYNC") begin
-      read_a = 36'h0;
+      read_a <= 36'h0;
       out_a <= 36'h0;
     end
 
   always @(posedge RSTB)
     if (RESETMODE == "ASYNC") begin
-      read_b = 36'h0;
+      read_b <= 36'h0;
       out_b <= 36'h0;
     end
 
