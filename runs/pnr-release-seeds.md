@@ -44,6 +44,10 @@ All four are control paths of the object list that cross most of the die, with t
 
 The per-unit split against the estimates is in the budgets document, resources section.
 
+## Repeat from a clean clone
+
+`.ci/run` in a fresh clone of commit 8df6bcb with an empty HOME placed and routed the same netlist with seed 1 (with `--timing-allow-fail`, as CI does) and reported exactly the figures of seed 1 above, 93.27 MHz on pix, so the run is reproducible from the committed files.
+
 ## Not checked
 
 nextpnr's timing model is the only timing signoff here: no data-sheet corner, and the I/O paths to and from the pins are covered by the interface budgets, not by nextpnr, because the LPF sets no input or output delays.
