@@ -277,7 +277,7 @@ every frame with ``check_frame``, and scores every source. It prints the
 per-scene table, every miss with its cause and the halo slopes, writes the
 details to ``build/ref/classification.json``, and exits nonzero when the bar
 is missed. It takes about two minutes. The last result is kept in
-``runs/model-classification.md``.
+the run record Model classification on full-size scenes.
 
 A source is matched to the component that holds most opened pixels within its
 intended core (within ``max(radius, 1.5)`` pixels of its centre or axis). The

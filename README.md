@@ -57,13 +57,13 @@ from 96b5dae to the current head.
 | Classifier and object-list builder (with the banks) | met | 101.3 MHz against 99 MHz, the tightest unit | 33910cf |
 | Ethernet MAC, UDP framer, ARP | met | eth_tx 171.5, eth_rx 190.0 MHz against 166 MHz | 33910cf |
 | Control, SPI, health, loss of lock, MDIO, raw window | met | ctl 118.0 MHz against 67, sck 131.9 MHz against 33 | 33910cf |
-| Full-size place and route, four seeds | met | every clock met on all four seeds, no hold violation, every crossing bounded, all four packed (`runs/pnr-release-seeds.md`) | 96b5dae |
+| Full-size place and route, four seeds | met | every clock met on all four seeds, no hold violation, every crossing bounded, all four packed (run record Release place and route, four seeds) | 96b5dae |
 | Bit-exact model and two-pass reference | met | 89 model tests pass | 8df6bcb |
 | Top-level testbench on short frames | met | 29 of 29 pass in 4 min 44 s | 8df6bcb |
 | Full-size frame in Verilator | met | matches the model and the reference, list 417.5 us after the last active line, 1,726 s of simulation | 8df6bcb |
 | Line coverage | met | 97.0% of 2,713 lines against 90% | 8df6bcb |
 | Four-state run (Icarus) | met | no unknown control output in 170,195 samples | 8df6bcb |
-| Netlist smoke test | met | passes after a fix to the block RAM simulation model (`runs/tb-release.md`) | 15ed617 |
+| Netlist smoke test | met | passes after a fix to the block RAM simulation model (run record Release simulations) | 15ed617 |
 | Classification on synthetic scenes | open | 91.17% of 9,188 sources against 95%, see known issues | 8df6bcb |
 | Planted faults | met | every fault in `tests/mutation/faults.tsv` is caught | 15ed617 |
 | Object-list latency | met | 417.5 us simulated at full size, 536.4 us worst case calculated, against 1.0 ms | 8df6bcb |
@@ -78,7 +78,7 @@ way, each with its reason.
 
 | Issue | Reason |
 | --- | --- |
-| Classification bar missed: 8,377 of 9,188 sources (91.17%) against 95% over 21 full-size scenes (`runs/model-classification.md`) | 762 misses are glints of the three label-capacity scenes past label 2,046, which get no label by design and are flagged. 21 are small glints with steep glare whose halo slopes cross the threshold (highest white 0.626, lowest red 0.576 against 0.602). 28 are distant lamps under about 1.9 px radius whose core the 3x3 opening removes. Without the label-capacity scenes the figure is 98.78%. |
+| Classification bar missed: 8,377 of 9,188 sources (91.17%) against 95% over 21 full-size scenes (run record Model classification on full-size scenes) | 762 misses are glints of the three label-capacity scenes past label 2,046, which get no label by design and are flagged. 21 are small glints with steep glare whose halo slopes cross the threshold (highest white 0.626, lowest red 0.576 against 0.602). 28 are distant lamps under about 1.9 px radius whose core the 3x3 opening removes. Without the label-capacity scenes the figure is 98.78%. |
 | CI takes about an hour against the 20-minute aim | CI must place, route and pack the whole design, and routing alone takes about 30 minutes with router1 (router2 stalled on congestion in the first full run). The testbench, the four planted faults and the place and route run side by side; the measured 57.5 minutes included another CI run sharing the machine for its last 20 minutes. |
 | Tainted count can differ from the two-pass reference | The labeler knows a run above by its first pixel's label, so an object cut by an overflow run can remain several tainted sets, each counted in header bytes 14-15, while the reference counts components. No test scene does this; a frame that did would fail the reference check. |
 | Cases without a test | A queue overflow in the RTL, a full pair-queue drain, a column-table write while a frame is in flight, and the two ends of the 0 to 511 clock offset between the label and R/C streams have no test (design review D3, D6, D7, D8). |

@@ -6,7 +6,7 @@ Command, from the repository root (Yosys 0.69, nextpnr-ecp5 0.11.1, ten units in
 make ooc
 ```
 
-The run was made on commit 33910cf. No tracked file differed from that commit. The untracked files were `flow/ooc.sh`, `flow/ooc/`, `doc/budgets.rst`, `tests/mutation/` and `tests/tb/`, none of them under `rtl/`.
+The run was made on commit 33910cf. No tracked file differed from that commit. The untracked files were the out-of-context flow itself, the budgets document, the planted faults and the testbench, none of them RTL.
 
 Each unit is synthesized alone from `rtl/` with the source list and `synth_ecp5 -nowidelut -abc9` of the full design, then placed and routed out of context with `--placer static --seed 1` and no allow-fail option. Every clock port carries its domain's out-of-context target from the clock and reset plan (pix 99 MHz, eth_tx and eth_rx 166 MHz, ctl 67 MHz, sck 33 MHz). `eth_path` is built with `IO_CELLS=0`. The `syn_useioff` attribute is removed from every flop before placement, which affects only the SPI MISO flop in `ctl_top`.
 
