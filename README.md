@@ -68,7 +68,7 @@ from 96b5dae to the current head.
 | Planted faults | met | every fault in `tests/mutation/faults.tsv` is caught | 15ed617 |
 | Object-list latency | met | 417.5 us simulated at full size, 536.4 us worst case calculated, against 1.0 ms | 8df6bcb |
 | Loss of lock | met | camera invalid 47 ns after LOCK falls, 10.06 us after the pixel clock stops, in simulation, against two frame times | d5b2437 |
-| CI time | open | 57.5 minutes for `.ci/run` in a fresh clone with an empty HOME, exit 0, see known issues | 8df6bcb |
+| CI time | open | 37.7 minutes for `.ci/run` in a fresh clone with an empty HOME, exit 0, see known issues | 429e434 |
 | Amber release | not built | the record layout holds the amber moment in bits 511:465 | 6b660c4 |
 
 ## Known issues
@@ -79,7 +79,7 @@ way, each with its reason.
 | Issue | Reason |
 | --- | --- |
 | Classification bar missed: 8,377 of 9,188 sources (91.17%) against 95% over 21 full-size scenes (run record Model classification on full-size scenes) | 762 misses are glints of the three label-capacity scenes past label 2,046, which get no label by design and are flagged. 21 are small glints with steep glare whose halo slopes cross the threshold (highest white 0.626, lowest red 0.576 against 0.602). 28 are distant lamps under about 1.9 px radius whose core the 3x3 opening removes. Without the label-capacity scenes the figure is 98.78%. |
-| CI takes about an hour against the 20-minute aim | CI must place, route and pack the whole design, and routing alone takes about 30 minutes with router1 (router2 stalled on congestion in the first full run). The testbench, the four planted faults and the place and route run side by side; the measured 57.5 minutes included another CI run sharing the machine for its last 20 minutes. |
+| CI takes 37.7 minutes against the 20-minute aim | CI must place, route and pack the whole design, and routing alone takes about 25 minutes with router1 (router2 stalled on congestion in the first full run). The testbench, the four planted faults and the place and route already run side by side. An earlier run at 8df6bcb that shared the machine with a second CI run took 57.5 minutes. |
 | Tainted count can differ from the two-pass reference | The labeler knows a run above by its first pixel's label, so an object cut by an overflow run can remain several tainted sets, each counted in header bytes 14-15, while the reference counts components. No test scene does this; a frame that did would fail the reference check. |
 | Cases without a test | A queue overflow in the RTL, a full pair-queue drain, a column-table write while a frame is in flight, and the two ends of the 0 to 511 clock offset between the label and R/C streams have no test (design review D3, D6, D7, D8). |
 | I/O timing rests on assumed figures | RGMII margins are 0.10 ns (transmit) and 0.13 ns (receive) on assumed PHY and device figures, and the camera input and MISO budgets are assumed too. The testbench cell models have no delay, so the RGMII skew tests check function only. |
