@@ -14,13 +14,14 @@ TB_DEPS := $(TB) tb_tests.svh tb_tests_labels.svh tb_tests_link.svh
 CI_CASES := pairs bloom u_merge distant traffic_regs crowd r6_band overflow r1_halo r2_bloom_u \
             r11_edges r12_lanes multi geometry \
             rc_capacity rc_right_edge rc_boundary rc_overflow rc_reuse rc_few_live rc_dense \
-            rc_starved rc_combs rc_rake rc_tournament rc_bricks rc_bank_flood
+            rc_starved rc_combs rc_rake rc_tournament rc_bricks rc_bank_flood \
+            rc_comb_rows rc_staircases rc_bursts rc_stranded
 
 VERILATOR := verilator --binary --timing --timescale 1ps/1ps --top-module tb_top \
              -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-ZERODLY -Wno-MULTIDRIVEN \
              -j $(JOBS) --build-jobs $(JOBS) -CFLAGS -O2
 
-.PHONY: run full cases sim coverage full-frame netlist-smoke xprop clean
+.PHONY: run full cases sim cov-sim coverage order-check full-frame netlist-smoke xprop clean
 
 # ci: short frames, one build, tests in parallel
 run: $(BUILD)/sim/Vtb_top cases
@@ -30,6 +31,8 @@ run: $(BUILD)/sim/Vtb_top cases
 cases: $(addprefix $(CASES)/,$(addsuffix /case.json,$(CI_CASES)))
 
 sim: $(BUILD)/sim/Vtb_top
+
+cov-sim: $(BUILD)/cov/Vtb_top
 
 $(BUILD)/sim/Vtb_top: $(RTL) $(TB_DEPS)
 	@mkdir -p $(BUILD)/sim
@@ -46,32 +49,47 @@ $(CASES)/%/case.json: tb_cases.py $(ROOT)/tests/cases/scenes.py $(ROOT)/tests/ca
 	  $$(ls $(CASES)/$*/src/frame*.npy | sort -V)
 
 # release runs, outside ci; every run goes ahead when another fails
+RELEASE_JOBS ?= $(JOBS)
+RACE_JOBS ?= $(JOBS)
+FULL_PARALLEL ?= 4
+
 full:
 	@mkdir -p $(BUILD)/full
-	$(MAKE) -k -j4 full-frame coverage netlist-smoke xprop; status=$$?; \
+	$(MAKE) -k -j$(FULL_PARALLEL) full-frame coverage netlist-smoke xprop; status=$$?; \
 	  tail -q -n 3 $(addprefix $(BUILD)/full/,full_frame.txt coverage.txt netlist_smoke.txt xprop.txt) \
 	  2> /dev/null; exit $$status
 
 full-frame: $(BUILD)/sim/Vtb_top $(CASES)/full/case.json $(CASES)/full_capacity/case.json
 	@mkdir -p $(BUILD)/full
 	cd $(BUILD) && $(PYTHON) $(CURDIR)/run_tests.py --suite release --sim $(BUILD)/sim/Vtb_top \
-	  --cases $(CASES) --out $(BUILD)/release | tee $(BUILD)/full/full_frame.txt; exit $${PIPESTATUS[0]}
+	  --cases $(CASES) --out $(BUILD)/release --jobs $(RELEASE_JOBS) | tee $(BUILD)/full/full_frame.txt; \
+	  exit $${PIPESTATUS[0]}
 
 # line coverage of the RTL over the ci tests, whose own results are kept in
-# coverage_tests.txt
+# coverage_tests.txt; line_coverage.py refuses the figure when one of them fails
 coverage: $(BUILD)/cov/Vtb_top cases
 	@mkdir -p $(BUILD)/full
 	rm -f $(BUILD)/cov_run/*/coverage.dat
 	cd $(BUILD) && $(PYTHON) $(CURDIR)/run_tests.py --suite ci --sim $(BUILD)/cov/Vtb_top \
 	  --cases $(CASES) --out $(BUILD)/cov_run --jobs $(JOBS) --coverage > $(BUILD)/full/coverage_tests.txt; true
+	grep -v "^PASS" $(BUILD)/full/coverage_tests.txt || true
 	verilator_coverage --write-info $(BUILD)/cov/merged.info $(BUILD)/cov_run/*/coverage.dat
-	$(PYTHON) line_coverage.py $(BUILD)/cov/merged.info $(ROOT)/rtl 90 | tee $(BUILD)/full/coverage.txt; \
-	  exit $${PIPESTATUS[0]}
+	$(PYTHON) line_coverage.py $(BUILD)/cov/merged.info $(ROOT)/rtl 90 $(BUILD)/full/coverage_tests.txt \
+	  | tee $(BUILD)/full/coverage.txt; exit $${PIPESTATUS[0]}
 
 $(BUILD)/cov/Vtb_top: $(RTL) $(TB_DEPS)
 	@mkdir -p $(BUILD)/cov
 	$(VERILATOR) --coverage-line -Mdir $(BUILD)/cov -o Vtb_top $(RTL) $(TB) > $(BUILD)/cov/build.log 2>&1 \
 	  || { tail -40 $(BUILD)/cov/build.log; exit 1; }
+
+# The coverage build evaluates processes in another order than the ci build,
+# so a test that passes in one and fails in the other shows a race. These
+# tests pass through the datagram RAM, the raw window RAM and the RGMII cells.
+ORDER_TESTS := heartbeat raw_window arp_skew_1000
+
+order-check: $(BUILD)/cov/Vtb_top cases
+	cd $(BUILD) && $(PYTHON) $(CURDIR)/run_tests.py --suite ci --sim $(BUILD)/cov/Vtb_top \
+	  --cases $(CASES) --out $(BUILD)/order_run --jobs $(RACE_JOBS) --only $(ORDER_TESTS)
 
 # smoke test of the synthesized netlist with the ECP5 cell models
 NETLIST_JSON := $(ROOT)/build/synth/fritillary_top.json

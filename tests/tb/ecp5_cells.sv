@@ -251,8 +251,8 @@ module DP16KD (
   wire [2:0] decode_b = {CSDECODE_B[23:16] == "1", CSDECODE_B[15:8] == "1", CSDECODE_B[7:0] == "1"};
   wire       select_a = {CSA2, CSA1, CSA0} == decode_a;
   wire       select_b = {CSB2, CSB1, CSB0} == decode_b;
-  wire       clock_a = CLKAMUX == "INV" ? ~CLKA : CLKA;
-  wire       clock_b = CLKBMUX == "INV" ? ~CLKB : CLKB;
+  localparam INVERT_A = CLKAMUX == "INV";
+  localparam INVERT_B = CLKBMUX == "INV";
 
   task load(input integer row, input [319:0] value);
     integer j;
@@ -284,7 +284,9 @@ module DP16KD (
   endfunction
 
   // one port: write, then the read data of the port's write mode
-  task access(input integer width, input [13:0] address, input write, input [35:0] data,
+  // automatic, because both ports call it and a static task shares its
+  // locals between them
+  task automatic access(input integer width, input [13:0] address, input write, input [35:0] data,
               input [8*16-1:0] mode, inout [35:0] read);
     integer word;
     integer first;
@@ -336,8 +338,13 @@ module DP16KD (
   reg [35:0] out_a = 36'h0;
   reg [35:0] out_b = 36'h0;
 
+  // Each port is clocked by its pin and applies the inversion inside the
+  // process. Taken through a continuous assignment, the clock becomes a
+  // signal of its own in a build that does not fold the assignment away
+  // (Verilator with --coverage-line), and the RAM is then evaluated out of
+  // step with the logic that drives it.
   // the output register takes the read data of the previous clock
-  always @(posedge clock_a) begin : port_a_clock
+  always @(posedge CLKA or negedge CLKA) if (CLKA ^ INVERT_A) begin : port_a_clock
     reg [35:0] next;
     next = read_a;
     if (RSTA) out_a <= 36'h0;
@@ -347,7 +354,7 @@ module DP16KD (
     read_a <= next;
   end
 
-  always @(posedge clock_b) begin : port_b_clock
+  always @(posedge CLKB or negedge CLKB) if (CLKB ^ INVERT_B) begin : port_b_clock
     reg [35:0] next;
     next = read_b;
     if (RSTB) out_b <= 36'h0;

@@ -71,8 +71,9 @@ module EHXPLLL (
   assign REFCLK   = CLKI;
   assign CLKINTFB = CLKOP;
 
-  // the reference period is measured on every rising edge, so the outputs
-  // follow a drifting reference
+  // The reference period is measured on every rising edge, so the outputs
+  // follow a drifting reference. It is updated with a nonblocking assignment
+  // because the output process reads it, often at the same instant.
   real    last_edge;
   real    reference;
   integer edges;
@@ -85,7 +86,7 @@ module EHXPLLL (
   end
 
   always @(posedge CLKI) begin
-    if (last_edge >= 0.0) reference = $realtime - last_edge;
+    if (last_edge >= 0.0) reference <= $realtime - last_edge;
     last_edge = $realtime;
     if (RST) begin
       edges = 0;

@@ -1,19 +1,24 @@
 """Line coverage of the RTL from a merged Verilator coverage file in lcov form.
 
-usage: line_coverage.py MERGED.info RTL_FOLDER BAR_PERCENT
+usage: line_coverage.py MERGED.info RTL_FOLDER BAR_PERCENT TEST_SUMMARY
 
 Prints the figure of every RTL file and the total, and exits non-zero when
-the total is below the bar or no RTL line was found.
+the total is below the bar, no RTL line was found, or the summary of the
+runs that produced the coverage (the output of run_tests.py) is missing or
+reports a failed test, because a failing run can execute lines that a
+correct one would not.
 """
 
 import pathlib
+import re
 import sys
 
 
 def main(argv):
-    if len(argv) != 4:
+    if len(argv) != 5:
         raise SystemExit(__doc__.strip().splitlines()[2])
     info, rtl, bar = pathlib.Path(argv[1]), pathlib.Path(argv[2]).resolve(), float(argv[3])
+    summary = pathlib.Path(argv[4])
     lines = {}
     source = None
     for line in info.read_text().splitlines():
@@ -43,9 +48,29 @@ def main(argv):
     absent = sorted(path.name for path in rtl.glob("*.sv") if path.name not in files)
     if absent:
         print(f"files without coverage points: {', '.join(absent)}")
+
+    runs = test_runs(summary)
+    if runs is None:
+        print(f"line coverage {percent:.1f}% is not accepted: no test summary in {summary}")
+        return 1
+    passed, failed = runs
+    if failed or not passed:
+        print(f"line coverage {percent:.1f}% is not accepted: {failed} of {passed + failed} runs failed")
+        return 1
     verdict = "meets" if percent >= bar else "is below"
-    print(f"line coverage {percent:.1f}% {verdict} the bar of {bar:.0f}%")
+    print(f"line coverage {percent:.1f}% over {passed} passing runs {verdict} the bar of {bar:.0f}%")
     return 0 if percent >= bar else 1
+
+
+def test_runs(summary):
+    try:
+        lines = summary.read_text().splitlines()
+    except OSError:
+        return None
+    found = re.fullmatch(r"(\d+) passed, (\d+) failed", lines[-1].strip()) if lines else None
+    if not found:
+        return None
+    return int(found.group(1)), int(found.group(2))
 
 
 if __name__ == "__main__":
