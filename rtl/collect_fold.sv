@@ -94,9 +94,55 @@ module collect_fold import lamp_pkg::*; (
     fold_first <= tag[RETURN-1].first;
     fold_last  <= tag[RETURN-1].last;
     fold_taint <= tag[RETURN-1].taint;
-    fold_core  <= clear_core[tag[RETURN-1].bank];
-    fold_halo  <= clear_halo[tag[RETURN-1].bank];
   end
+
+  // the bank select and the first-member flag drive every bit of both
+  // records, so each group of SLICE bits has its own registered copies
+  // (flow/synth.tcl keeps the copies)
+  localparam int CORE_W = $bits(core_record_t);
+  localparam int FOLD_W = CORE_W + $bits(halo_record_t);
+  localparam int SLICE  = 32;
+  localparam int GROUPS = (FOLD_W + SLICE - 1) / SLICE;
+
+  logic [FOLD_W-1:0] returned [BANKS];
+  logic [FOLD_W-1:0] fold_bits;
+  logic [FOLD_W-1:0] cleared_bits;
+  logic [FOLD_W-1:0] prev_bits;
+  logic [FOLD_W-1:0] object_bits;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_returned
+    assign returned[b] = {clear_halo[b], clear_core[b]};
+  end
+
+  assign cleared_bits = {$bits(halo_record_t)'(0), CORE_CLEARED};
+  assign object_bits  = {object_halo, object_core};
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_slice
+    localparam int LOW  = g * SLICE;
+    localparam int BITS = FOLD_W - LOW < SLICE ? FOLD_W - LOW : SLICE;
+
+    logic [1:0] copy_bank;
+    logic       copy_first;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) copy_bank <= '0;
+      else     copy_bank <= tag[RETURN-2].bank;
+
+    always_ff @(posedge clk) begin
+      copy_first             <= tag[RETURN-1].first;
+      fold_bits[LOW +: BITS] <= returned[copy_bank][LOW +: BITS];
+    end
+
+    assign prev_bits[LOW +: BITS] = copy_first ? cleared_bits[LOW +: BITS] : object_bits[LOW +: BITS];
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+      assert (copy_bank == tag[RETURN-1].bank && copy_first == fold_first)
+        else $error("collect_fold: select copy differs");
+`endif
+  end
+
+  assign {fold_halo, fold_core} = fold_bits;
 
   // fold
   // the accumulator holds the finished object for the one clock after the
@@ -104,8 +150,7 @@ module collect_fold import lamp_pkg::*; (
   core_record_t prev_core, core_sum;
   halo_record_t prev_halo, halo_sum;
 
-  assign prev_core = fold_first ? CORE_CLEARED : object_core;
-  assign prev_halo = fold_first ? '0 : object_halo;
+  assign {prev_halo, prev_core} = prev_bits;
 
   always_comb begin
     core_sum.xmin   = fold_core.xmin < prev_core.xmin ? fold_core.xmin : prev_core.xmin;

@@ -241,6 +241,7 @@ module dgram_buffer (
   logic             drained;
   logic             lost_counted;
   logic             start_q;
+  logic             counts_differ;
   logic             drop_now;
   logic             peek_req;
   logic             event_ready;
@@ -269,6 +270,7 @@ module dgram_buffer (
       drained      <= 1'b0;
       lost_counted <= 1'b0;
       start_q      <= 1'b0;
+      counts_differ <= 1'b0;
       avail        <= 1'b0;
       avail_words  <= '0;
       tx_accepting <= 1'b0;
@@ -277,6 +279,7 @@ module dgram_buffer (
       avail        <= dstate == D_READY && mode == M_RUN && !drop_now;
       start_q      <= start;
       pending      <= commit_count_tx != read_count;
+      counts_differ <= taken_count_tx != commit_count_tx;
       settled      <= settle == '1;
       if (settle != '1) settle <= settle + 1'b1;
       drained      <= dstate == D_IDLE && !pending;
@@ -348,8 +351,7 @@ module dgram_buffer (
         // Commits are at least four pix clocks apart and the closing holds
         // back at most the last two clocks, so at most one commit is lost.
         M_DRAIN: begin
-          if (settled && drained && dstate == D_IDLE && taken_count_tx != commit_count_tx
-              && !lost_counted) begin
+          if (settled && drained && dstate == D_IDLE && counts_differ && !lost_counted) begin
             dstate       <= D_LOST;
             records      <= taken_records;
             lost_counted <= 1'b1;

@@ -87,27 +87,36 @@ module eth_tx_framer (
   logic [3:0] gap;
   logic   gap_done;
 
+  logic arp_ready;
+  logic arp_idle;
+
   assign can_pick    = state == S_IDLE && gap_done && link_ok;
   assign obj_start   = can_pick && obj_avail;
   assign pick_status = can_pick && !obj_avail && status_pending;
-  assign pick_arp    = can_pick && !obj_avail && !status_pending && !arp_empty && !arp_pop;
-  assign raw_start   = can_pick && !obj_avail && !status_pending && arp_empty && raw_avail;
+  assign pick_arp    = can_pick && !obj_avail && !status_pending && arp_ready;
+  assign raw_start   = can_pick && !obj_avail && !status_pending && arp_idle && raw_avail;
 
   // The FIFO is popped a clock after the pick, and never in two clocks
-  // running, so the empty flag is always current. ARP requests that cannot
+  // running. Its flags are taken through a register that skips the clock of
+  // a pop and the clock after, when the empty flag is not yet current, which
+  // keeps the FIFO's compare out of the pick logic. ARP requests that cannot
   // be answered while the link is down are dropped, at most one in 16
   // clocks so that each drop reaches ctl as its own pulse.
   logic [3:0] discard_wait;
   logic       discard_now;
 
-  assign discard_now = state == S_IDLE && !link_ok && !arp_empty && !arp_pop && discard_wait == '0;
+  assign discard_now = state == S_IDLE && !link_ok && arp_ready && discard_wait == '0;
 
   always_ff @(posedge clk_tx or posedge rst_tx) begin
     if (rst_tx) begin
+      arp_ready    <= 1'b0;
+      arp_idle     <= 1'b1;
       arp_pop      <= 1'b0;
       arp_discard  <= 1'b0;
       discard_wait <= '0;
     end else begin
+      arp_ready   <= !arp_empty && !arp_pop && !pick_arp && !discard_now;
+      arp_idle    <= arp_empty;
       arp_pop     <= pick_arp || discard_now;
       arp_discard <= discard_now;
       if (discard_now) discard_wait <= '1;
@@ -432,7 +441,7 @@ module eth_tx_framer (
   end
 
   always_ff @(posedge clk_tx) begin
-    if (pick_arp) begin
+    if (arp_pop) begin
       arp_mac <= arp_request[79:32];
       arp_ip  <= arp_request[31:0];
     end

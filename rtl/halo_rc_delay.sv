@@ -128,7 +128,33 @@ module halo_rc_delay
     else     push <= select_valid && select_keep;
   end
 
-  always_ff @(posedge clk) push_data <= slot_data[select_slot];
+  // the slot select drives a 5:1 mux on every bit, so each group of SLICE
+  // bits has its own registered copy (flow/synth.tcl keeps the copies)
+  localparam int SAMPLE_W = $bits(sample_t);
+  localparam int SLICE    = 32;
+  localparam int GROUPS   = (SAMPLE_W + SLICE - 1) / SLICE;
+
+  logic [SAMPLE_W-1:0] push_bits;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_slice
+    localparam int LOW  = g * SLICE;
+    localparam int BITS = SAMPLE_W - LOW < SLICE ? SAMPLE_W - LOW : SLICE;
+
+    logic [SLOT_W-1:0] copy_slot;
+
+    always_ff @(posedge clk) begin
+      copy_slot              <= write_slot;
+      push_bits[LOW +: BITS] <= slot_data[copy_slot][LOW +: BITS];
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+      assert (copy_slot == select_slot)
+        else $error("halo_rc_delay: slot select copy differs");
+`endif
+  end
+
+  assign push_data = push_bits;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

@@ -392,6 +392,7 @@ module labeler
   logic   allocate;
   logic   free_pop;
   label_t new_label;
+  logic   no_label;
   label_t opened_low;
   label_t opened_high;
 
@@ -400,6 +401,7 @@ module labeler
   assign allocate    = s7_opened != '0 && !s7_touch;
   assign free_pop    = allocate && !counter_left && free_available;
   assign new_label   = counter_left ? next_label : free_available ? free_head : LABEL_OVERFLOW;
+  assign no_label    = !counter_left && !free_available;
 
   logic               given_write;
   label_t             given_label;
@@ -450,11 +452,15 @@ module labeler
           next_label   <= next_label + 1'b1;
           counter_left <= next_label != LABEL_W'(LAST_LABEL);
         end
-        if (new_label == LABEL_OVERFLOW) label_overflow <= 1'b1;
-        else if (labels_given != '1) labels_given <= labels_given + 1'b1;
+        if (no_label) label_overflow <= 1'b1;
       end
 
-      given_write <= allocate && new_label != LABEL_OVERFLOW && !frame_start;
+      // counted a clock late from the registered write, because the counter
+      // sits far from the allocation logic
+      if (given_write && !frame_start && labels_given != '1)
+        labels_given <= labels_given + 1'b1;
+
+      given_write <= allocate && !no_label && !frame_start;
       given_label <= new_label;
       given_row   <= c_tag[7].row;
 
@@ -708,6 +714,9 @@ module labeler
           else $error("labeler: member %0d is not live", member.label);
         label_live[member.label] <= 1'b0;
       end
+      if (allocate)
+        assert (no_label == (new_label == LABEL_OVERFLOW))
+          else $error("labeler: free list returned label %0d", new_label);
       if (allocate && new_label != LABEL_OVERFLOW) begin
         assert (!label_live[new_label])
           else $error("labeler: label %0d given while live", new_label);

@@ -25,6 +25,10 @@ foreach parameter [lrange $argv 2 end] { lappend overrides -G $parameter }
 read_slang {*}$sources --top $top {*}$overrides
 hierarchy -check -top $top
 
+# registered copies of high-fanout selects (registers named copy_*) stay
+# apart, one per group of the bits they drive
+setattr -set keep 1 c:*.copy_*
+
 synth_ecp5 -top $top -nowidelut -abc9
 
 # a unit has no I/O cells of its own, so flops marked for one stay in the fabric
