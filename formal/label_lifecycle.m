@@ -10,7 +10,7 @@ const
   RUNS: 2;
   BANK_DEPTH: 2;
   PAIR_DEPTH: 2;
-  CAND_DEPTH: 3;
+  CAND_DEPTH: LABELS;
   GENS: 3;
   SLOTS: (2 * REACH + 1) * RUNS;
 
@@ -24,6 +24,9 @@ const
 
   -- 0 lets a late halo update run on to the ownership check
   ORDER_CHECK: 1;
+
+  -- 1 keeps a label's earlier candidate and drops the later one
+  KEEP_EARLIER: 0;
 
   -- 1 fails once a label is given twice in a frame, to show reuse is reached
   REUSE_WITNESS: 0;
@@ -114,7 +117,6 @@ var
   rows_done: 0..HEIGHT;
 
   collector_late: boolean;
-  cand_dropped: boolean;
 
   -- next label for the end-of-frame sweep
   sweep: table_t;
@@ -170,7 +172,6 @@ begin
   bank_count := 0;
   rows_done := 0;
   collector_late := false;
-  cand_dropped := false;
   sweep := 1;
   uncounted := 0;
 end;
@@ -419,6 +420,45 @@ ruleset lo: 0..RUNS; hi: run_index_t; fresh: boolean do
   end;
 endruleset;
 
+-- one queued candidate per label, compared by label alone as in the design.
+-- a candidate with the stamp of the queued one is dropped, and a later one
+-- takes the place of the queued one at the tail
+procedure push_candidate(t: tag_t; stamp: row_t);
+var
+  found: boolean;
+  at: 0..CAND_DEPTH - 1;
+begin
+  found := false;
+  for i: 0..CAND_DEPTH - 1 do
+    if i < cand_count & !found then
+      if cands[i].tag.label = t.label then
+        found := true;
+        at := i;
+      endif;
+    endif;
+  endfor;
+
+  if found then
+    if cands[at].stamp = stamp | KEEP_EARLIER = 1 then
+      return;
+    endif;
+    for i: 0..CAND_DEPTH - 2 do
+      if i >= at then
+        cands[i] := cands[i + 1];
+      endif;
+    endfor;
+    undefine cands[CAND_DEPTH - 1];
+    cand_count := cand_count - 1;
+  endif;
+
+  if cand_count = CAND_DEPTH then
+    error "candidate queue full";
+  endif;
+  cands[cand_count].tag := t;
+  cands[cand_count].stamp := stamp;
+  cand_count := cand_count + 1;
+end;
+
 -- a run of the row above that nothing touched ends its set here
 rule "row end"
   row < HEIGHT + REACH & halo_row + REACH >= row
@@ -428,14 +468,7 @@ begin
     for k: run_index_t do
       if !touched[k] & !isundefined(window[row - 1][k].final.label) then
         if window[row - 1][k].final.label != OVERFLOW then
-          if cand_count = CAND_DEPTH then
-            cand_dropped := true;
-            collector_late := true;
-          else
-            cands[cand_count].tag := window[row - 1][k].final;
-            cands[cand_count].stamp := row;
-            cand_count := cand_count + 1;
-          endif;
+          push_candidate(window[row - 1][k].final, row);
         endif;
       endif;
     endfor;
@@ -860,7 +893,7 @@ rule "sweep"
 ==>
 begin
   if tab[sweep].live then
-    if !tab[find(sweep)].taint & !cand_dropped then
+    if !tab[find(sweep)].taint then
       error "sweep finds an untainted set";
     endif;
     collect_set(tag_of(sweep), HEIGHT + 1);
@@ -879,19 +912,17 @@ begin
     if cand_count > 0 then
       error "candidate queue not empty at the end of the frame";
     endif;
-    if !cand_dropped then
-      for l: real_t do
-        if tab[l].live then
-          if tab[find(l)].taint then
-            error "tainted set left uncollected at the end of the frame";
-          else
-            error "untainted set left uncollected at the end of the frame";
-          endif;
+    for l: real_t do
+      if tab[l].live then
+        if tab[find(l)].taint then
+          error "tainted set left uncollected at the end of the frame";
+        else
+          error "untainted set left uncollected at the end of the frame";
         endif;
-      endfor;
-      if uncounted != 0 then
-        error "set ended without being counted";
       endif;
+    endfor;
+    if uncounted != 0 then
+      error "set ended without being counted";
     endif;
   endif;
   frame_start();

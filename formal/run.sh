@@ -6,7 +6,8 @@ set -euo pipefail
 cd "$(dirname "$0")"
 BUILD=${BUILD:-$PWD/../build/formal}
 LIMIT=${LIMIT:-300}
-THREADS=${THREADS:-2}
+# one thread, so that a failure mode always meets the same first error
+THREADS=${THREADS:-1}
 mkdir -p "$BUILD"
 
 if ! command -v rumur > /dev/null; then
@@ -75,5 +76,8 @@ expect_error lifecycle_no_sweep "tainted set left uncollected at the end of the 
 
 build lifecycle_reuse label_lifecycle.m REUSE_WITNESS=1
 expect_error lifecycle_reuse "witness: a label is given a second time in one frame"
+
+build lifecycle_keep_earlier label_lifecycle.m KEEP_EARLIER=1
+expect_error lifecycle_keep_earlier "untainted set"
 
 exit $status

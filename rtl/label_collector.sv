@@ -52,6 +52,7 @@ module label_collector
   localparam int ENTRY_W     = LABEL_W + ROW_W;
   localparam int RELEASE_W   = 5;
   localparam int WAITING     = 8;
+  localparam int INPUT_DEPTH = 1024;
   localparam int WALK_BOUND  = (1 << LABEL_W) - 1;
   localparam logic [ROW_W-1:0] NOT_LIVE = '1;
 
@@ -111,29 +112,64 @@ module label_collector
   logic   scan_start;
   logic   job_start;
 
-  // candidate queue
-  logic                 queue_full;
+  // candidate queue: an input queue in front of a list that keeps one entry
+  // per label. the input queue cannot overflow because the list takes a
+  // candidate every second clock once the queue is half full, and two rows
+  // push at most W candidates
+  logic [$clog2(INPUT_DEPTH):0] input_used;
+  logic                 input_backlog;
+  logic                 input_full;
+  logic                 input_pop;
+  logic                 input_valid;
+  logic [ENTRY_W-1:0]   input_data;
+  logic                 input_empty;
+  logic                 list_empty;
   logic                 queue_pop;
   logic                 head_valid;
-  logic [ENTRY_W-1:0]   head_data;
   logic                 queue_empty;
   label_t               head_label;
   row_t                 head_row;
+  logic [LABEL_W:0]     candidates_pending;
 
-  merge_queue #(.DEPTH(CAND_DEPTH), .WIDTH(ENTRY_W)) u_candidates (
+  merge_queue #(.DEPTH(INPUT_DEPTH), .WIDTH(ENTRY_W)) u_candidates (
     .clk,
     .rst,
     .clear(frame_start),
     .push(candidate_push),
     .push_data({candidate_label, candidate_row}),
-    .full(queue_full),
-    .pop(queue_pop),
-    .head_valid,
-    .head_data,
-    .empty(queue_empty)
+    .full(input_full),
+    .pop(input_pop),
+    .head_valid(input_valid),
+    .head_data(input_data),
+    .empty(input_empty)
   );
 
-  assign {head_label, head_row} = head_data;
+  candidate_list u_list (
+    .clk,
+    .rst,
+    .clear(frame_start),
+    .input_valid,
+    .input_backlog,
+    .input_label(input_data[ENTRY_W-1:ROW_W]),
+    .input_row(input_data[ROW_W-1:0]),
+    .input_pop,
+    .head_valid,
+    .head_label,
+    .head_row,
+    .pop(queue_pop),
+    .empty(list_empty),
+    .pending(candidates_pending)
+  );
+
+  assign queue_empty   = input_empty && list_empty;
+  assign input_backlog = input_used >= ($clog2(INPUT_DEPTH)+1)'(INPUT_DEPTH / 2);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) input_used <= '0;
+    else if (frame_start) input_used <= '0;
+    else input_used <= input_used + ($clog2(INPUT_DEPTH)+1)'(candidate_push && !input_full)
+                                  - ($clog2(INPUT_DEPTH)+1)'(input_pop);
+  end
 
   // given row table, all ones when the label is not live
   logic   given_we;
@@ -231,7 +267,9 @@ module label_collector
 
   assign waiting_full = waiting_used == ($clog2(WAITING)+1)'(WAITING);
   assign want         = request && !given_pending && !waiting_full && !sweep_active;
-  assign start        = state == COLLECT_IDLE && want && engine_idle && (prefer || !pair_waiting);
+  // a later candidate can take the head away while request is still set
+  assign start        = state == COLLECT_IDLE && want && head_valid && engine_idle
+                        && (prefer || !pair_waiting);
   assign scan_start   = state == COLLECT_IDLE && scan_found && !given_pending && !waiting_full
                         && engine_idle;
   assign job_start    = start || scan_start;
@@ -582,7 +620,6 @@ module label_collector
       collector_late <= 1'b0;
       collect_done   <= 1'b0;
     end else begin
-      if (candidate_push && queue_full) collector_late <= 1'b1;
       if (oldest_valid && row_now < height && oldest_due <= STAMP_W'(row_now)) collector_late <= 1'b1;
       if (flush_handled && waiting_used == '0 && (!overflow || scan_finished)) begin
         collect_done <= 1'b1;
@@ -614,6 +651,10 @@ module label_collector
         else $error("label_collector: candidates left at the end of the frame");
       assert (!(scan_active && !queue_empty))
         else $error("label_collector: candidate queued during the end-of-frame scan");
+      assert (!(candidate_push && input_full))
+        else $error("label_collector: candidate refused by the input queue");
+      assert (candidates_pending <= (LABEL_W+1)'(LAST_LABEL))
+        else $error("label_collector: %0d candidates pending", candidates_pending);
       assert (!(scan_active && !overflow))
         else $error("label_collector: end-of-frame scan without a label overflow");
     end

@@ -21,7 +21,6 @@ package lamp_pkg;
 
   // label recycling
   localparam int RELEASE_ROWS = 16;
-  localparam int CAND_DEPTH   = 2048;
   localparam int COUNT_W      = 16;
 
   // record field widths

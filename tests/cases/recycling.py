@@ -348,6 +348,100 @@ def bank_flood_case():
     return [bank_flood().render(), quiet(40).render()], dict(DIRECTED)
 
 
+# At most one candidate per label waits in the collector, so never more than
+# 2,046. A comb every 6 rows whose 960 one-row teeth end on one row gives 960
+# candidates of one label at one stamp. Teeth sit on odd rows, because a red
+# site in the gap under a bar between two teeth reads as core.
+def comb_rows(height=32, count=5):
+    painter = Painter(height)
+    for comb in range(count):
+        top = 6 * comb
+        painter.core(top, 1, 3, FULL_WIDTH - 1)
+        painter.cores(top + 3, pitch4(960), rows=1)
+    return painter
+
+
+def comb_rows_case():
+    return [comb_rows().render()], dict(DIRECTED)
+
+
+# staircases of 120 sets, each a bar with 8 teeth 1 to 8 rows long, so every
+# set ends one run at each of 8 consecutive stamps; teeth are painted a row
+# at a time because a core needs odd sides
+STAIR_TEETH = 8
+
+
+def staircases(height=40, teeth=STAIR_TEETH):
+    painter = Painter(height)
+    pitch = 4 * teeth
+    for first in range(0, height - teeth - 3, teeth + 4):
+        for left in range(1, FULL_WIDTH, pitch):
+            painter.core(first, left, 3, pitch - 1)
+            for tooth in range(teeth):
+                for row in range(first + 3, first + 4 + tooth):
+                    painter.core(row, left + 4 * tooth, 1, 3)
+    return painter
+
+
+def staircases_case():
+    return [staircases().render()], dict(DIRECTED)
+
+
+# bursts of one-core sets: 960 end at stamp 4 and 960 at stamp 8, before the
+# collector takes the first, and 126 more spend the counter; each burst comes
+# back on the labels freed 16 rows after the stamp of the one it replaces
+BURSTS = ((1, 960), (5, 960), (9, 126), (21, 960), (25, 960), (29, 126), (41, 960))
+
+
+def bursts(height=48):
+    painter = Painter(height)
+    for top, count in BURSTS:
+        painter.cores(top, pitch4(count))
+    return painter
+
+
+def bursts_case():
+    return [bursts().render()], dict(DIRECTED)
+
+
+# Two sets stranded with every label. Set A is 960 bars raked on rows 4 to 6,
+# a leg at the right edge, 959 more bars raked on rows 12 to 14 and a leg
+# down to row 22. Set B is 127 bars raked on rows 20 to 22, which spend the
+# counter on row 17. Nothing has ended by row 23, so each base there starts
+# left of its set with 2047 and joins it, and the rows below the bases keep
+# 2047. Without the bases both sets end at stamp 23 and their labels come
+# back on row 39, in time for the 100 cores of row 41.
+STRANDED_LAST_ROW = 23
+STRANDED_SETS = (960 + 959, 127)
+LATE_CORES = 100
+
+
+def stranded(height=46, bases=True):
+    painter = Painter(height)
+    last = FULL_WIDTH - 3
+
+    painter.cores(1, pitch4(960))
+    painter.core(4, 1, 3, FULL_WIDTH - 1)
+    painter.core(7, last, 7, 3)
+    painter.cores(9, pitch4(959))
+    painter.core(12, 1, 3, FULL_WIDTH - 1)
+    painter.core(15, last, 7, 3)
+    painter.core(22, last, 1, 3)
+
+    painter.cores(17, pitch4(127, 2))
+    painter.core(20, 9, 3, 507)
+
+    if bases:
+        painter.core(STRANDED_LAST_ROW, 1, 3, 11)
+        painter.core(STRANDED_LAST_ROW, last - 8, 3, 11)
+
+    painter.cores(41, pitch4(LATE_CORES))
+    return painter
+
+
+def stranded_case():
+    return [stranded().render(), stranded(bases=False).render()], dict(DIRECTED)
+
 CASES = {
     "rc_right_edge": right_edge_case,
     "rc_frame_end": frame_end_case,
@@ -362,4 +456,8 @@ CASES = {
     "rc_tournament": tournament_case,
     "rc_bricks": brick_wall_case,
     "rc_bank_flood": bank_flood_case,
+    "rc_comb_rows": comb_rows_case,
+    "rc_staircases": staircases_case,
+    "rc_bursts": bursts_case,
+    "rc_stranded": stranded_case,
 }

@@ -4,6 +4,7 @@ import json
 import pathlib
 import subprocess
 import sys
+import threading
 import time
 import zlib
 from dataclasses import dataclass, field
@@ -65,12 +66,17 @@ CI_LABELS = [
     Test("rc_few_live", "frames", "rc_few_live"),
     Test("rc_dense", "frames", "rc_dense"),
     Test("rc_late", "collector_late", "rc_starved"),
-    Test("rc_candidates_full", "candidates_full", "rc_combs"),
+    Test("rc_candidates_held", "candidates_held", "rc_combs"),
     Test("rc_fold_reset_pix", "fold_reset_pix", "rc_rake"),
     Test("rc_fold_lock_loss", "fold_lock_loss", "rc_rake", status_period_us=100.0),
     Test("rc_pairs", "pair_depth", "rc_tournament"),
     Test("rc_pair_overflow", "pair_overflow", "rc_bricks"),
     Test("rc_queue_overflow", "queue_overflow", "rc_bank_flood"),
+    Test("rc_comb_rows", "candidate_bound", "rc_comb_rows"),
+    Test("rc_staircases", "candidate_bound", "rc_staircases"),
+    Test("rc_bursts", "candidate_bound", "rc_bursts"),
+    Test("rc_stranded", "stranded", "rc_stranded",
+         ["+stranded_sets=2", "+stranded_members=2046", "+control_labels=2146"]),
 ]
 
 # link, losses and control; the polled link tests spend their first 15.2 ms
@@ -104,10 +110,36 @@ SMOKE = [
 SUITES = {"ci": CI, "release": RELEASE, "smoke": SMOKE}
 
 
-def run_one(test, sim, cases, out_root, coverage):
+# simulators in flight
+class Runner:
+    def __init__(self):
+        self.lock = threading.Lock()
+        self.processes = set()
+        self.stopping = None
+
+    def start(self, command, log, cwd):
+        with self.lock:
+            if self.stopping:
+                return None
+            process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, cwd=cwd)
+            self.processes.add(process)
+            return process
+
+    def finish(self, process):
+        with self.lock:
+            self.processes.discard(process)
+
+    def stop(self, reason):
+        with self.lock:
+            self.stopping = self.stopping or reason
+            for process in self.processes:
+                process.kill()
+
+
+def run_one(test, sim, cases, out_root, coverage, runner):
     out = out_root / test.name
     out.mkdir(parents=True, exist_ok=True)
-    for stale in ("events.txt", "datagrams.txt", "sim.log", "coverage.dat"):
+    for stale in ("events.txt", "datagrams.txt", "sim.log", "coverage.dat", "result.json"):
         (out / stale).unlink(missing_ok=True)
     seed = zlib.crc32(test.name.encode()) % 100000 + 1
     command = [str(sim), f"+test={test.sequence}", f"+out={out}", f"+seed={seed}",
@@ -129,14 +161,22 @@ def run_one(test, sim, cases, out_root, coverage):
     log = out / "sim.log"
     try:
         with open(log, "w") as handle:
-            completed = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
-                                       timeout=test.wall_s, cwd=out)
-        code = completed.returncode
-    except subprocess.TimeoutExpired:
-        return test, [f"wall-clock time-out after {test.wall_s:.0f} s"], {}, time.monotonic() - started
+            process = runner.start(command, handle, out)
+            if process is None:
+                return test, None, {}, 0.0
+            try:
+                code = process.wait(timeout=test.wall_s)
+            except subprocess.TimeoutExpired:
+                process.kill()
+                process.wait()
+                return test, [f"wall-clock time-out after {test.wall_s:.0f} s"], {}, time.monotonic() - started
+            finally:
+                runner.finish(process)
     except OSError as error:
         return test, [f"simulator cannot run: {error}"], {}, time.monotonic() - started
     elapsed = time.monotonic() - started
+    if runner.stopping:
+        return test, None, {}, elapsed
 
     try:
         problems, info = check_run(out, case_dir, log, forwarding=test.forwarding,
@@ -157,31 +197,48 @@ def main():
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--suite", default="ci", choices=sorted(SUITES))
     parser.add_argument("--only", nargs="*", help="test names")
+    parser.add_argument("--first", nargs="*", default=[], help="tests started before the others, in this order")
     parser.add_argument("--jobs", type=int, default=15)
     parser.add_argument("--coverage", action="store_true")
+    parser.add_argument("--stop-on-failure", action="store_true",
+                        help="stop at the first failure of a test not named by --known-failures")
+    parser.add_argument("--known-failures", nargs="*", default=[])
+    parser.add_argument("--time-limit", type=float, help="seconds for the whole run")
     args = parser.parse_args()
     args.sim = args.sim.resolve()
     args.cases = args.cases.resolve()
     args.out = args.out.resolve()
 
     tests = SUITES[args.suite]
+    names = {test.name for test in tests}
+    unknown = (set(args.only or []) | set(args.first)) - names
+    if unknown:
+        raise SystemExit(f"unknown tests: {', '.join(sorted(unknown))}")
     if args.only:
-        unknown = set(args.only) - {test.name for test in tests}
-        if unknown:
-            raise SystemExit(f"unknown tests: {', '.join(sorted(unknown))}")
         tests = [test for test in tests if test.name in args.only]
     if not args.sim.exists():
         print(f"FAIL all: simulator {args.sim} does not exist")
         print(f"0 passed, {len(tests)} failed")
         return 1
 
-    # longest first, so that the slow tests do not start last
-    order = sorted(tests, key=lambda test: -test.timeout_us)
+    # named tests first, then the longest, so that the slow tests do not start last
+    rank = {name: place for place, name in enumerate(args.first)}
+    order = sorted(tests, key=lambda test: (rank.get(test.name, len(rank)), -test.timeout_us))
+    runner = Runner()
     passed = failed = 0
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_one, test, args.sim, args.cases, args.out, args.coverage) for test in order]
+    unfinished = {test.name for test in order}
+    pool = concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs)
+    futures = [pool.submit(run_one, test, args.sim, args.cases, args.out, args.coverage, runner) for test in order]
+    timer = None
+    if args.time_limit:
+        timer = threading.Timer(args.time_limit, runner.stop, ("time limit",))
+        timer.start()
+    try:
         for future in concurrent.futures.as_completed(futures):
             test, problems, info, elapsed = future.result()
+            if problems is None:
+                continue
+            unfinished.discard(test.name)
             figures = [f"wall {elapsed:.0f} s"]
             if "sim_us" in info:
                 figures.append(f"sim {info['sim_us']:.0f} us")
@@ -191,9 +248,25 @@ def main():
                 failed += 1
                 more = f" (+{len(problems) - 1} more in {args.out / test.name / 'result.json'})" if len(problems) > 1 else ""
                 print(f"FAIL {test.name}, {', '.join(figures)}: {problems[0]}{more}", flush=True)
+                if args.stop_on_failure and test.name not in args.known_failures:
+                    runner.stop("new failure")
+                    print(f"STOP at the first new failure, {len(unfinished)} tests not run", flush=True)
+                    break
             else:
                 passed += 1
                 print(f"PASS {test.name}, {', '.join(figures)}", flush=True)
+    finally:
+        if timer:
+            timer.cancel()
+        for future in futures:
+            future.cancel()
+        pool.shutdown(wait=True)
+
+    # a stop at the time limit is a failure of every test it cut short
+    if runner.stopping == "time limit" and unfinished:
+        print(f"TIMEOUT after {args.time_limit:.0f} s: {len(unfinished)} tests unfinished "
+              f"({', '.join(sorted(unfinished))})", flush=True)
+        failed += len(unfinished)
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

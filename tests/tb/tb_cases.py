@@ -21,6 +21,7 @@ from lampmodel import FrameState, Registers, process_frame  # noqa: E402
 
 from cases import recycling  # noqa: E402
 from cases.scenes import build_scene  # noqa: E402
+from reference.sets import label_sets  # noqa: E402
 
 BACKGROUND = 60
 CORE = 4095
@@ -395,6 +396,45 @@ def bank_flood_check(results):
     require(len(results[0].collected) == 480, "comb and cores not separate")
 
 
+def painted(results, painters, what):
+    for result, painter in zip(results, painters):
+        require(np.array_equal(result.opened, painter.mask), f"{what}: opened mask is not the painted cores")
+
+
+def comb_rows_check(results):
+    painted(results, [recycling.comb_rows()], "comb rows")
+    require(len(results[0].collected) == 5, "combs not one set each")
+    require_clean(results, "comb rows")
+
+
+def staircases_check(results):
+    painted(results, [recycling.staircases()], "staircases")
+    require(len(results[0].collected) == 3 * 3840 // (4 * recycling.STAIR_TEETH), "staircases not one set each")
+    require_clean(results, "staircases")
+
+
+def bursts_check(results):
+    painted(results, [recycling.bursts()], "bursts")
+    given = sum(count for _, count in recycling.BURSTS)
+    require(results[0].labels_given == given and len(results[0].collected) == given, "bursts not one set a core")
+    require_clean(results, "bursts")
+
+
+# the stranded sets hold all 2,046 labels, so nothing is given past the
+# counter and the late cores get 2047; without the bases they get labels
+def stranded_check(results):
+    painted(results, [recycling.stranded(), recycling.stranded(bases=False)], "stranded")
+    stranded, control = results
+    swept = label_sets(stranded.opened).swept
+    require(sorted(found.allocations for found in swept) == sorted(recycling.STRANDED_SETS)
+            and all(found.tainted for found in swept), "sets not stranded with every label")
+    require(stranded.label_overflow and stranded.labels_given == recycling.LAST_LABEL, "labels given past the counter")
+    require(stranded.tainted_count == len(recycling.STRANDED_SETS) and stranded.untainted_count == 0,
+            "tainted count is not the stranded sets")
+    require(not control.label_overflow and not label_sets(control.opened).swept, "frame without bases strands a set")
+    require(control.labels_given == recycling.LAST_LABEL + recycling.LATE_CORES, "late cores without labels")
+
+
 def capacity_scene_case(seed, width, height):
     frames, settings, _ = scene_case("overflow", (seed,), width, height)
     result = model_results(frames, settings)[0]
@@ -432,6 +472,10 @@ CASES = {
     "rc_tournament": lambda: recycling_case("rc_tournament", tournament_check),
     "rc_bricks": lambda: recycling_case("rc_bricks", brick_check),
     "rc_bank_flood": lambda: recycling_case("rc_bank_flood", bank_flood_check),
+    "rc_comb_rows": lambda: recycling_case("rc_comb_rows", comb_rows_check),
+    "rc_staircases": lambda: recycling_case("rc_staircases", staircases_check),
+    "rc_bursts": lambda: recycling_case("rc_bursts", bursts_check),
+    "rc_stranded": lambda: recycling_case("rc_stranded", stranded_check),
 }
 
 

@@ -440,7 +440,7 @@ bind fritillary_top tb_label_check u_tb_label_check (
   .set_done        (u_labeler.set_done),
   .collect_done    (u_labeler.collect_done),
   .collector_late  (u_labeler.collector_late),
-  .candidates_empty(u_labeler.u_collector.u_candidates.empty)
+  .candidates_empty(u_labeler.u_collector.queue_empty)
 );
 
 bind label_collector tb_free_check u_tb_free_check (
@@ -458,4 +458,53 @@ bind merge_queue tb_queue_depth u_tb_queue_depth (
   .full      (full),
   .pop       (pop),
   .head_valid(head_valid)
+);
+
+// pending candidates, at most one per label
+module tb_pending_check
+  import lamp_pkg::*;
+(
+  input logic        clk,
+  input logic        rst,
+  input logic        frame_start,
+  input int unsigned pending
+);
+  int unsigned peak = 0;
+  int unsigned overall_peak = 0;
+  int          frames = 0;
+  int          errors = 0;
+
+  task automatic close_frame();
+    if (frames != 0 || peak != 0)
+      $display("%0t ps: note: candidates_pending frame=%0d peak=%0d", $time, frames, peak);
+    if (peak > overall_peak) overall_peak = peak;
+    frames++;
+    peak = 0;
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst && frame_start) begin
+      close_frame();
+    end else if (!rst) begin
+      if (pending > peak) peak = pending;
+      if (pending > LAST_LABEL) begin
+        if (errors < 20)
+          $display("%0t ps: error: %0d candidates pending in frame %0d, at most %0d", $time, pending,
+                   frames, LAST_LABEL);
+        errors++;
+      end
+    end
+  end
+
+  final begin
+    close_frame();
+    $display("note: candidates_pending peak=%0d frames=%0d", overall_peak, frames);
+  end
+endmodule
+
+bind fritillary_top tb_pending_check u_tb_pending_check (
+  .clk        (clk_pix),
+  .rst        (rst_pix),
+  .frame_start(frame_start),
+  .pending    (u_labeler.u_collector.candidates_pending)
 );

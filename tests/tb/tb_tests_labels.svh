@@ -109,10 +109,11 @@
     check_totals(3, 0, 0, late_frames);
   endtask
 
-  // Combs of one label queue 960 candidates each. Frame 0 runs free; in
-  // frame 1 the halo gate is held from row 2 to row 35, so the third comb's
-  // candidates meet a full queue; the frame is withheld with flag 6.
-  task automatic test_candidates_full();
+  // Combs of one label push 960 candidates each. Frame 0 runs free; in
+  // frame 1 the halo gate is held from row 2 to row 35, so the collector is
+  // late and the frame is withheld with flag 6, while the candidate list,
+  // which keeps one entry per label, refuses nothing.
+  task automatic test_candidates_held();
     int refused;
     int late_frames;
     start_after_reset();
@@ -127,7 +128,7 @@
     join
     send_frame(2);
     quiesce();
-    check(candidate_refusals() > refused, "candidate queue full in frame number 2");
+    check(candidate_refusals() == refused, "no candidate refused in frame number 2");
     check(late_rose.exists(2), "collector late in frame number 2");
     check(list_flag(2, 6) && list_count(2) == 0, "frame number 2 withheld with flag 6");
     check(!list_flag(3, 6), "frame number 3 sent without flag 6");
@@ -265,6 +266,120 @@
     check_totals(2, 0, 0, 1);
   endtask
 
+  // frames that queue the most candidates, lists sent without flag 2 or 6
+  task automatic test_candidate_bound();
+    start_after_reset();
+    send_frames(0, frames);
+    quiesce();
+    for (int number = 1; number <= frames; number++)
+      check(list_count(number) >= 0 && !list_flag(number, 2) && !list_flag(number, 6),
+            $sformatf("frame number %0d sent without flag 2 or 6", number));
+    check_totals(frames);
+  endtask
+
+  // header counts of each frame's list
+  int list_tainted [int];
+  int list_labels [int];
+  int list_untainted [int];
+
+  always @(phy.object_received) begin
+    int number;
+    number = int'(phy.last_object_frame);
+    list_tainted[number] = int'({phy.frame_bytes[65], phy.frame_bytes[64]});
+    list_labels[number] = int'({phy.frame_bytes[73], phy.frame_bytes[72]});
+    list_untainted[number] = int'({phy.frame_bytes[75], phy.frame_bytes[74]});
+  end
+
+  // sets collected by the end-of-frame sweep, by frame number
+  int swept_sets [int];
+  int swept_members [int];
+  int swept_clean [int];
+
+`ifndef NETLIST
+  real sweep_start = 0.0;
+
+  always @(posedge dut.u_labeler.u_collector.scan_active) sweep_start = $realtime;
+
+  always @(negedge dut.u_labeler.u_collector.scan_active)
+    if (!dut.rst_pix)
+      log_line($sformatf("sweep number=%0d sets=%0d members=%0d us=%0.3f", accepted,
+                         swept_sets.exists(accepted) ? swept_sets[accepted] : 0,
+                         swept_members.exists(accepted) ? swept_members[accepted] : 0,
+                         ($realtime - sweep_start) / 1.0e6));
+
+  always @(posedge dut.clk_pix) begin
+    if (!dut.rst_pix && dut.u_labeler.u_collector.scan_active && dut.u_labeler.member.valid
+        && dut.u_labeler.member_ready) begin
+      if (!swept_members.exists(accepted)) begin
+        swept_sets[accepted] = 0;
+        swept_members[accepted] = 0;
+        swept_clean[accepted] = 0;
+      end
+      swept_members[accepted]++;
+      if (dut.u_labeler.member.first) begin
+        swept_sets[accepted]++;
+        swept_clean[accepted] += int'(!dut.u_labeler.member.taint);
+      end
+    end
+  end
+`endif
+
+  function automatic int count_of(input int counts [int], input int number);
+    return counts.exists(number) ? counts[number] : -1;
+  endfunction
+
+  // Frame 0 strands sets holding every label, frame 1 is the same frame
+  // without the overflow bases. The stranded sets are collected by the sweep
+  // and counted as tainted, no label is given past the counter, and the
+  // labels of frame 1 come back in time for its last cores.
+  task automatic test_stranded();
+    int sets;
+    int members;
+    int control_labels;
+    if (!$value$plusargs("stranded_sets=%d", sets) || !$value$plusargs("stranded_members=%d", members)
+        || !$value$plusargs("control_labels=%d", control_labels)) begin
+      fail("stranded test needs +stranded_sets, +stranded_members and +control_labels");
+      return;
+    end
+    start_after_reset();
+    send_frames(0, frames);
+    quiesce();
+    log_line($sformatf("stranded header tainted=%0d labels=%0d untainted=%0d", count_of(list_tainted, 1),
+                       count_of(list_labels, 1), count_of(list_untainted, 1)));
+    check(list_flag(1, 1) && list_count(1) == 0, "frame number 1 flags label overflow and sends no record");
+    check(!list_flag(1, 2) && !list_flag(1, 6), "frame number 1 sent without flag 2 or 6");
+    check(count_of(list_labels, 1) == 2046, "frame number 1 gives 2,046 labels");
+    check(count_of(list_tainted, 1) == sets && count_of(list_untainted, 1) == 0,
+          $sformatf("frame number 1 counts %0d tainted objects and none untainted", sets));
+`ifndef NETLIST
+    check(count_of(swept_sets, 1) == sets && count_of(swept_members, 1) == members
+          && count_of(swept_clean, 1) == 0,
+          $sformatf("frame number 1 sweeps %0d tainted sets of %0d labels", sets, members));
+    check(!swept_sets.exists(2), "frame number 2 sweeps nothing");
+`endif
+    check(!list_flag(2, 1) && count_of(list_tainted, 2) == 0 && count_of(list_labels, 2) == control_labels,
+          $sformatf("frame number 2 gives %0d labels with no overflow", control_labels));
+    check_totals(frames);
+  endtask
+
+  initial begin
+    wait (test_started);
+    if (test_name == "candidate_bound") begin
+      test_known = 1'b1;
+      test_candidate_bound();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "stranded") begin
+      test_known = 1'b1;
+      test_stranded();
+      test_finished = 1'b1;
+    end
+  end
+
   initial begin
     wait (test_started);
     if (test_name == "collector_late") begin
@@ -276,9 +391,9 @@
 
   initial begin
     wait (test_started);
-    if (test_name == "candidates_full") begin
+    if (test_name == "candidates_held") begin
       test_known = 1'b1;
-      test_candidates_full();
+      test_candidates_held();
       test_finished = 1'b1;
     end
   end
