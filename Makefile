@@ -18,18 +18,30 @@ DEVICE := --85k --package CABGA554 --speed 7
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: all test ci lint model-test pins-test unit-test sim faults synth pack-only pnr pack full tb-full test-nice tb-full-nice ooc model seeds clean
+# processes of make test: the testbench runs JOBS simulations beside the other
+# checks (PARTS - 1 at a time), and the planted faults run alone after them
+CORES ?= $(shell nproc)
+PARTS ?= 3
+JOBS ?= $(shell echo $$(( $(CORES) > $(PARTS) ? $(CORES) - $(PARTS) + 1 : 1 )))
+FAULT_JOBS ?= $(CORES)
+
+.PHONY: all test ci lint model-test pins-test unit-test sim faults order-check synth pack-only pnr pack full tb-full test-nice tb-full-nice ooc model seeds clean
 
 all: test
 
 # checks run by CI; the planted faults come last because their baseline is
-# the testbench result of sim and their pack uses the netlist of synth
+# the testbench result of sim and their pack uses the netlist of synth. The
+# order check runs beside them on a build that evaluates in another order.
 test:
-	$(MAKE) -k -j3 --output-sync=target lint model-test pins-test unit-test sim pack-only; status=$$?; \
-	  $(MAKE) faults || status=1; exit $$status
+	$(MAKE) -k -j$(PARTS) --output-sync=target sim pack-only lint model-test pins-test unit-test; status=$$?; \
+	  $(MAKE) -k -j2 --output-sync=target faults order-check || status=1; exit $$status
+
+order-check:
+	$(MAKE) -C tests/tb order-check JOBS=$(JOBS)
 
 faults:
-	$(PYTHON) tests/mutation/faults.py run --baseline build/tb/ci_results.txt
+	$(PYTHON) tests/mutation/faults.py run --baseline build/tb/ci_results.txt --folder build/faults \
+	  --jobs $(FAULT_JOBS)
 
 ci: test
 
@@ -46,11 +58,11 @@ pins-test:
 	$(PYTHON) -m pytest -q tests/pins
 
 unit-test:
-	$(MAKE) -C tests/unit/halo_offset
+	$(MAKE) -C tests/unit/halo_offset JOBS=1
 
 sim:
 	@mkdir -p build/tb
-	set -o pipefail; $(MAKE) -C tests/tb run | tee build/tb/ci_results.txt
+	set -o pipefail; $(MAKE) -C tests/tb run JOBS=$(JOBS) | tee build/tb/ci_results.txt
 
 # implementation
 synth:
@@ -65,7 +77,7 @@ pack-only: synth
 
 pnr: synth
 	@mkdir -p build/pnr/seed$(SEED)
-	$(STAGE) pnr_seed$(SEED) --inputs build/synth/$(TOP).json $(LPF) flow/pnr.sh flow/cdc_bounds.txt \
+	$(STAGE) pnr_seed$(SEED) --inputs build/synth/$(TOP).json $(LPF) flow/pnr.sh flow/ebr_floorplan.py flow/cdc_bounds.txt \
 	  flow/timing_summary.py flow/placement_png.py flow/floorplan_report.py \
 	  --outputs build/pnr/seed$(SEED)/$(TOP).config \
 	  --run "flow/pnr.sh $(SEED)"
@@ -87,12 +99,23 @@ seeds: synth
 seed-%:
 	$(MAKE) pack SEED=$*
 
+# Each router keeps one core and the simulations share the others. The release
+# suite, coverage with its build, the netlist build and the race check have
+# their own counts, and tests/tb runs four of its release targets at once.
+FULL_TEST_JOBS ?= 2
+FULL_TB_JOBS ?= 2
+FULL_RELEASE_JOBS ?= 4
+FULL_RACE_JOBS ?= 1
+FULL_TB_PARALLEL ?= 4
+
 tb-full:
-	$(MAKE) -C tests/tb full JOBS=4
+	$(MAKE) -C tests/tb full JOBS=$(FULL_TB_JOBS) RELEASE_JOBS=$(FULL_RELEASE_JOBS) \
+	  RACE_JOBS=$(FULL_RACE_JOBS) FULL_PARALLEL=$(FULL_TB_PARALLEL)
 
 full:
 	$(MAKE) synth
-	$(MAKE) -C tests/tb sim cases
+	$(MAKE) -C tests/tb sim cov-sim JOBS=$(CORES)
+	$(MAKE) -C tests/tb -j$(CORES) cases
 	$(MAKE) -k -j3 --output-sync=target test-nice seeds tb-full-nice; status=$$?; \
 	  $(PYTHON) flow/timing_summary.py --bounds flow/cdc_bounds.txt $(addprefix build/pnr/seed,$(SEEDS)) \
 	    || status=1; \
@@ -100,7 +123,7 @@ full:
 
 # the seeds set the length of a full run, so the simulations yield to them
 test-nice:
-	nice -n 10 $(MAKE) test
+	nice -n 10 $(MAKE) test PARTS=1 JOBS=$(FULL_TEST_JOBS) FAULT_JOBS=$(FULL_TEST_JOBS)
 
 tb-full-nice:
 	nice -n 10 $(MAKE) tb-full

@@ -10,7 +10,7 @@ mkdir -p "$out"
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json build/synth/$top.json --lpf constraints/fritillary.lpf \
-  --placer static --seed "$seed" \
+  --placer static --seed "$seed" --pre-place flow/ebr_floorplan.py \
   --textcfg "$out/$top.config" --report "$out/report.json" \
   --write "$out/routed.json" \
   --log "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
