@@ -653,14 +653,17 @@ The whole design was synthesized with the source list of the project flow,
 ``read_slang --keep-hierarchy`` and ``synth_ecp5 -top fritillary_top
 -noflatten -nowidelut -abc9``, and the cells of each unit were read from
 ``stat`` including its submodules. ``flow/unit_resources.py`` runs this
-synthesis and prints the table. LUT4 figures count every LUT4 as one, every
-CCU2C as two and every TRELLIS_DPR16X4 as six, which is the number of logic
-cells (TRELLIS_COMB) that nextpnr packs for one, as a 16 x 16 memory of four
-of them shows (24 cells). The raw window capture (``raw_window``, 501 LUT4,
-454 flip-flops, 6 EBR) is counted with control, as in the estimate, and the
-rest of ``eth_path`` with Ethernet. The label collector and the free-label
-FIFO sit inside ``labeler`` and are counted with it. Input capture has no row
-in the estimate. The top level itself holds 50 flip-flops, the camera input
+synthesis and prints the table. The LUT4 and flip-flop figures come from the
+RTL before the candidate list, the registered select copies and the registered
+``labels_given`` count. The EBR figures include the candidate list, which adds
+5 EBR to the labeler. LUT4 figures count every LUT4 as one, every CCU2C as two
+and every TRELLIS_DPR16X4 as six, which is the number of logic cells
+(TRELLIS_COMB) that nextpnr packs for one, as a 16 x 16 memory of four of them
+shows (24 cells). The raw window capture (``raw_window``, 501 LUT4, 454
+flip-flops, 6 EBR) is counted with control, as in the estimate, and the rest
+of ``eth_path`` with Ethernet. The label collector and the free-label FIFO sit
+inside ``labeler`` and are counted with it. Input capture has no row in the
+estimate. The top level itself holds 50 flip-flops, the camera input
 registers.
 
 .. list-table:: Units against the requirements estimate
@@ -709,7 +712,7 @@ registers.
    * - labeler, merge engine and collector (``labeler``)
      - 3,064
      - 9,500
-     - 20
+     - 25
      - 10
      - 0
      - 0
@@ -758,7 +761,7 @@ registers.
    * - total
      - 34,509
      - 48,200
-     - 168
+     - 173
      - 150
      - 37
      - 80
@@ -775,9 +778,10 @@ window size that is checked before a window is accepted. The column table
 keeps a read-back copy in 2 EBR, and the PHY management poller (``phy_link``)
 adds 263 LUT4.
 
-Label recycling added 22 EBR in two units. The labeler uses 20 EBR against
-10, of which the collector takes 7, the merge engine 8, the row buffer 3 and
-the free-label FIFO 2. The classifier, fold, store and list builder use 13 EBR
+Label recycling added 27 EBR in two units. The labeler uses 25 EBR against
+10, of which the collector takes 12 (given and last tables 4, candidate input
+queue 2, candidate list 6), the merge engine 8, the row buffer 3 and the
+free-label FIFO 2. The classifier, fold, store and list builder use 13 EBR
 against 2, all of them in the object store, and 4,119 LUT4 against 3,500
 (619 over), of which the collector fold takes 2,369. Pixel conditioning uses
 11 multipliers against 8, the 8 of the lanes and 3 for the row gain. Halo
@@ -785,9 +789,9 @@ attribution uses 8 multipliers, where the estimate has none, for ``R * C``
 and ``C * C`` in each lane.
 
 Every other figure is inside its estimate. The design as a whole uses 72% of
-the LUT4 and 46% of the multipliers that were estimated, and 168 EBR against
-150, which is 18 over. Recycling was expected to bring the device to about 168
-of its 208 EBR, and that is the count built.
+the LUT4 and 46% of the multipliers that were estimated, and 173 EBR against
+150, which is 23 over. Recycling was expected to bring the device to about 168
+of its 208 EBR, which was the count built until the candidate list added 5.
 
 .. list-table:: Device totals, LFE5U-85F
    :header-rows: 1
@@ -818,9 +822,9 @@ of its 208 EBR, and that is the count built.
      - 83,640
      - 38.9%
    * - EBR (DP16KD)
-     - 168
+     - 173
      - 208
-     - 80.8%
+     - 83.2%
    * - MULT18X18D
      - 37
      - 156

@@ -3,9 +3,10 @@ Design review
 
 Each row is a fault that was shown with a concrete case, either in the plan
 before design work started (R1 to R13, and S1 to S4 from a second reading),
-while the specification was written and the units were built (D1 to D8), or
+while the specification was written and the units were built (D1 to D9), or
 in the label recycling revision (L1 to L6 from a reading of the revised plan,
-L7 from the model check of the label lifecycle). The
+L7 from the model check of the label lifecycle, L8 and L9 from limits of the
+recycling RTL as first built). The
 last column names the model tests (``tests/model``) and testbench tests
 (``tests/tb/run_tests.py``) that exercise the case, or the budget that covers
 it. Severity is critical when records sent or the frame sequence would be
@@ -243,6 +244,19 @@ missing result, and minor otherwise.
      - the unit testbench ``tests/unit/halo_offset`` at offsets 0, 17 and
        511 (equal to the model) and at -1 and 512 (different, so the check
        can fail), and every testbench frame test at the built offset
+   * - D9
+     - The DP16KD simulation model clocked its ports through a continuous
+       assignment, which the ``--coverage-line`` build keeps as a signal of
+       its own. The datagram buffer then returned the second word of the
+       first datagram in place of the third (``heartbeat``). Tests failed
+       in the coverage build and passed in the normal build, and the
+       coverage step still reported its figure as met.
+     - minor
+     - Each port of the model is clocked by its pin and applies the
+       inversion inside its process. The coverage figure is refused when
+       any coverage run fails.
+     - the CI tests in both builds, ``order-check`` (failed on the old
+       model, passes now)
    * - L1
      - A lamp whose last core row is ``r - 1`` reaches column 3836, so pixel
        ``(r + 2, 3839)`` is its halo in lane 3. A coalescing register that
@@ -285,8 +299,8 @@ missing result, and minor otherwise.
      - major
      - Freed labels are released 16 rows after the candidate's stamp, the
        store order is the candidate order, and a collector that misses a
-       release row or a full candidate queue withholds the frame with flag 6
-       and LATE_FRAMES.
+       release row withholds the frame with flag 6 and LATE_FRAMES. A full
+       candidate queue was a second cause of flag 6 until L8 removed it.
      - ``rc_capacity`` and ``full_capacity`` (label-capacity frames against
        the model), ``test_labels_come_back_exactly_sixteen_rows_after_the_stamp``,
        ``rc_reuse``, ``test_late_collector_withholds_the_frame``, ``rc_late``
@@ -294,7 +308,7 @@ missing result, and minor otherwise.
      - The recycling tables were counted at 163 EBR in total, not about 168.
      - minor
      - The resource figures were corrected. Synthesis of the whole design
-       uses 168 of 208 EBR.
+       used 168 of 208 EBR, and 173 with the candidate list of L8.
      - resource table of the budgets document
    * - L6
      - With union by rank the root is not the smallest label, so a run can
@@ -316,3 +330,31 @@ missing result, and minor otherwise.
        ``collect_done`` in a frame that was not withheld.
      - ``test_top_stranded_by_its_overflow_base_is_counted_at_the_end_of_frame``,
        ``test_random_blocks``, and the ``NO_SWEEP`` counterexample
+   * - L8
+     - The labeler queued one candidate for every run that ended untouched.
+       A comb, or a set that sheds a run in every row, queues candidates
+       without using labels, so a frame could fill the 2,048-entry candidate
+       queue and be withheld under flag 6. Frames of one-label sets already
+       reached 1,920 entries.
+     - major
+     - At most one candidate per label is pending, in a linked list over the
+       label slots behind a 1,024-entry input queue. A candidate replaces
+       its label's earlier one and a repeat of the same stamp is dropped,
+       which collects the same sets in the same order. The list holds at
+       most 2,046 entries and has no full state.
+     - ``rc_comb_rows``, ``rc_staircases``, ``rc_bursts``, the collector's
+       assertions on the pending count and the input queue,
+       ``rc_candidates_held``, and the ``KEEP_EARLIER`` counterexample
+   * - L9
+     - A tainted set that ends without a candidate (L7) keeps its labels
+       until the end-of-frame sweep. Sets stranded on row 20 of a 2,160-row
+       frame can hold all 2,046 labels, which costs up to 229,152
+       allocations.
+     - minor
+     - None in the RTL, because a set is stranded only when every label is
+       live and the frame already flags label overflow. The specification
+       bounds the allocations lost, and the sweep collects every stranded
+       set and counts it as tainted.
+     - ``rc_stranded``, and
+       ``test_stranded_sets_hold_every_label_until_the_sweep`` with the other
+       tests of ``tests/model/test_stranded_labels.py``

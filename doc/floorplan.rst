@@ -2,25 +2,32 @@ Floorplan
 =========
 
 The design is placed by the static placer of nextpnr-ecp5 (``--placer
-static``, seed 1) with no region, group or location constraint on any logic
-cell. Only the pins of the pin and bank plan are fixed, together with the
-cells that have to sit at a pin or at a clock resource. Every other placement
-follows from where the pins are, from where the device keeps its block RAM
-and multipliers, and from the number of connections between the units.
+static``, seed 1). The pins of the pin and bank plan are fixed, together with
+the cells that have to sit at a pin or at a clock resource, and
+``flow/ebr_floorplan.py`` binds 167 of the 173 block RAMs to fixed sites
+before placement (``--pre-place``, from ``flow/pnr.sh``). No logic cell has a
+region, group or location constraint. Every other placement follows from
+where the pins and the bound block RAMs are, from where the device keeps its
+multipliers, and from the number of connections between the units.
 
-The figures in this document come from the run record First full-size place
-and route with label recycling (seed 1, synthesis of the RTL of commit
-daf8c5d, nextpnr-ecp5 0.11.1, router1). They were read by
-``flow/floorplan_report.py`` from the routed netlist and the nextpnr log.
-Every clock met its target in that run, and no hold violation was reported.
-The RTL commits after daf8c5d change the labeler's frame-start sweep, the MDC
-count and a package type, and none of them lies near a limiting path.
+The figures of the sections Units, Block RAM without the floorplan, Longest
+paths and Congestion come from the run record First full-size place and
+route with label recycling (seed 1, synthesis of the RTL of commit daf8c5d,
+nextpnr-ecp5 0.11.1, router1), which was placed without the block RAM
+floorplan. They were read by ``flow/floorplan_report.py`` from the routed
+netlist and the nextpnr log. Every clock met its target in that run, and no
+hold violation was reported. The RTL since then adds the candidate list of
+the labeler (5 EBR), registers the wide pipeline selects in one copy per
+group of 32 bits and counts ``labels_given`` a clock late. The placement of
+daf8c5d is the case that the block RAM floorplan was made for. This document
+gives no routed figures with the floorplan.
 
 .. figure:: ../runs/placement-release.png
 
-   The committed placement picture, seed 2 of the release run, whose unit
-   extents are close to those of the run above. Each tile is coloured by the
-   unit with the most cells in it: object list and accumulator banks red,
+   The committed placement picture, seed 2 of the release run, placed
+   without the block RAM floorplan, whose unit extents are close to those of
+   the run above. Each tile is coloured by the unit with the most cells in
+   it: object list and accumulator banks red,
    halo attribution green, control yellow, Ethernet blue, labeler orange,
    red-plane reconstruction purple, top-level I/O registers cyan, pixel
    conditioning magenta.
@@ -60,13 +67,16 @@ y = 22, 46, 70 and 82. The multipliers lie in the rows y = 10, 34 and 58.
    * - five clock buffers (DCCA)
      - chosen by nextpnr
      - one per clock domain
+   * - 167 block RAMs (DP16KD)
+     - rows 22, 46, 70 and 82, see Block RAM floorplan
+     - bound by ``flow/ebr_floorplan.py`` before placement
 
 The camera input registers and their delays, the RGMII DDR cells and their
 delays, and the SPI_MISO output register are packed into the I/O cells of
 their pins (61 IOLOGIC and 1 SIOLOGIC), so none of them is placed in the
 fabric.
 
-.. list-table:: Device use, seed 1
+.. list-table:: Device use, seed 1 of daf8c5d
    :header-rows: 1
 
    * - Resource
@@ -95,19 +105,120 @@ fabric.
      - 21%
 
 The static placer pads each group of cells with spacers up to a density of
-70%. Block RAM is the only group already above that (80.77%), so the EBR
-sites, more than the logic, decide where the memory-heavy units can go.
+70%. Block RAM is the only group already above that (80.77%, and 83.2% with
+the 173 EBR of the current RTL), so the EBR sites, more than the logic,
+decide where the memory-heavy units can go.
+
+Block RAM floorplan
+-------------------
+
+``flow/ebr_floorplan.py`` runs inside nextpnr before placement and binds the
+memories below to fixed EBR sites with user strength, so the placer cannot
+move them. The four EBR rows are over 80% full. Left to the placer, the eight
+core and six halo block RAMs of an accumulator bank were spread along whole
+rows, the logic at their ports spread over up to 69 tiles, and the record buses of
+273 and 187 bits ran along the rows, which was where routing congested on
+every seed. The plan gives each bank a column of its own, with its core RAMs
+in row 46 and its halo RAMs in row 70 at the same x. The other large
+memories are kept together in the same way, in the order of the pixel stream
+from the camera pins on the left edge, and the Ethernet buffers sit at the
+right, next to the PHY pins.
+
+.. list-table:: EBR sites bound before placement
+   :header-rows: 1
+
+   * - Row
+     - x of the sites
+     - Memory
+     - EBR
+   * - 22
+     - 4 to 58
+     - labeler, merge engine and collector (``u_labeler``)
+     - 25
+   * - 22
+     - 62 to 102
+     - halo label window (``u_halo_attr.window``)
+     - 18
+   * - 46
+     - 4 to 28
+     - reconstruction line buffers (``u_red_recon``)
+     - 12
+   * - 46
+     - 31 to 35
+     - halo R and C delay FIFO (``u_halo_attr.rc_delay.fifo``)
+     - 3
+   * - 46
+     - 49 to 64, 69 to 84, 87 to 102, 105 to 120
+     - core records of banks 0, 1, 2 and 3 (``u_bank.u_core``)
+     - 8 each
+   * - 70
+     - 4 to 42
+     - halo R and C delay slots 0 to 2 (``u_halo_attr.rc_delay.g_slot``)
+     - 18
+   * - 70
+     - 49 to 60, 69 to 80, 87 to 98, 105 to 116
+     - halo records of banks 0, 1, 2 and 3 (``u_bank.u_halo``)
+     - 6 each
+   * - 82
+     - 4 to 28
+     - halo R and C delay slots 3 and 4
+     - 12
+   * - 82
+     - 49 to 78
+     - object store (``u_object_list.u_store``)
+     - 13
+   * - 82
+     - 100 to 111
+     - raw window capture (``u_eth.u_raw``)
+     - 6
+   * - 82
+     - 114 to 120
+     - object packet buffer (``u_eth.u_objects``)
+     - 4
+
+The plan takes 43 sites of row 22, 47 of row 46, 42 of row 70 and 35 of row
+82. The memories that the script does not name are left to the placer: the
+two row buffers of the core opening, the column table of pixel conditioning
+and its read-back copy in control, 6 EBR in all, for which 41 sites stay
+free. The script stops the run with an error when a memory of the plan
+matches no block RAM, when a group runs past the end of its row or when a
+site is given twice, so a renamed memory cannot fall back to the placer
+unnoticed. It prints the number of block RAMs it bound.
+
+Two placements of seed 1 of one netlist, without and with the floorplan, were
+compared before routing. The routing demand was estimated as in RUDY: the
+half-perimeter wire length of each net is spread evenly over the tiles of its
+bounding box and summed per tile.
+
+.. list-table:: Placement of seed 1 without and with the floorplan
+   :header-rows: 1
+
+   * - Figure
+     - Without
+     - With
+   * - peak routing demand per tile (RUDY)
+     - 267, along EBR row 46
+     - 187
+   * - wire length after placement
+     - 389,132
+     - 351,452
+
+The cells that connect to a bank's core RAMs span 42 to 69 tiles in x without
+the floorplan and 12 to 15 with it (10th to 90th percentile). The bank as a
+whole still spreads wider, because its queues and halo pipeline sit between
+the rows.
 
 Units
 -----
 
-The table gives the extent of each unit as the range that holds 90% of its
-logic cells, flip-flops, RAMs and multipliers, because a few cells of every
-unit are pulled out towards the units it talks to. Cells that nextpnr made
-itself for carry chains carry no hierarchical name and are counted with the
-unit that most of their neighbours belong to.
+This section describes the placement of seed 1 of daf8c5d, without the
+floorplan. The table gives the extent of each unit as the range that holds
+90% of its logic cells, flip-flops, RAMs and multipliers, because a few cells
+of every unit are pulled out towards the units it talks to. Cells that
+nextpnr made itself for carry chains carry no hierarchical name and are
+counted with the unit that most of their neighbours belong to.
 
-.. list-table:: Placement, seed 1
+.. list-table:: Placement, seed 1 of daf8c5d
    :header-rows: 1
 
    * - Unit (name prefix)
@@ -211,7 +322,8 @@ banks overlap almost completely. Their centres lie within 16 tiles of each
 other in x and 13 in y, and each bank spreads over 59 to 66 tiles
 horizontally. The placer does not separate them, because 28 of the 32 EBR of
 the core records share row 70 (x 42 to 120), and each bank reaches along the
-row to its own sites. The rest of the object list (core delta, fold, object
+row to its own sites. This is why the block RAM floorplan gives each bank
+columns of its own. The rest of the object list (core delta, fold, object
 store, classifier and list writer) lies below the banks. Its 13 multipliers
 are in the DSP rows at y = 34 (2) and y = 58 (11).
 
@@ -223,10 +335,14 @@ control (1,362 links between them), at the cost of the few links to the pins
 The links to the PHY start or end at the DDR registers in the I/O cells or at
 a fabric register, so each has a whole 8 ns period for its routing.
 
-Block RAM
----------
+Block RAM without the floorplan
+-------------------------------
 
-.. list-table:: EBR sites, seed 1
+The table gives the sites that the placer chose for seed 1 of daf8c5d. The
+labeler then had 20 EBR, with a candidate queue of 3 EBR in place of the
+input queue and candidate list of the current RTL.
+
+.. list-table:: EBR sites, seed 1 of daf8c5d
    :header-rows: 1
 
    * - Memory
@@ -364,7 +480,9 @@ labeler, but the ``labels_given`` flip-flops at its end were placed at
 take 4.10 ns of the 9.87 ns of routing. The path leaves 1.48 ns of slack
 against the 13.47 ns period, a margin of 12% over 74.25 MHz against 26%
 before label recycling. In the placement estimate, before routing, pix was
-at 66.46 MHz.
+at 66.46 MHz. The current RTL counts ``labels_given`` a clock late from the
+registered given-table write, so the allocation select no longer reaches the
+count.
 
 The eth_rx path crosses from the RGMII side at x = 102 to the receive MAC at
 (86, 91) in one hop of 2.80 ns. The sck path is the widest. It runs from the
@@ -527,22 +645,23 @@ the fold's tag. Each bank select fans out to every bit of a 187-bit or
 ``clk_pix``. Whether nextpnr times its release at every load was not
 checked.
 
-Duplicating the bank selects, one copy per group of fields, is the change to
-try first if routing time or the pix margin must be recovered. It was not
-made, because the design closes as it is.
+The current RTL registers these selects, the slot select of the R and C
+delay and the fold's bank select and first-member flag in one copy per group
+of 32 bits (registers named ``copy_*``). ``flow/synth.tcl`` marks the copies
+``keep``, so synthesis does not merge them again. No placement or routing
+figure with the copies alone is given here.
 
 Placement constraints
 ---------------------
 
-There is no placement constraint beyond the pins. None is needed, because
-every clock meets its target with the free placement and no hold violation
-is reported. The smallest margins are 8% on eth_tx, inside the object packet
-buffer, and 12% on pix. The worst pix path starts and ends in the labeler,
-and all but one of the long links between units start at a register or a
-synchronized pin. A region for the accumulator banks was not
-tried. It is not expected to help, because the congested nets fan out inside
-each bank to record EBR whose sites lie in the fixed EBR rows, and a region
+Beyond the pins, the only placement constraints are the block RAM sites of
+the section Block RAM floorplan. No logic cell is constrained. In the free
+placement of daf8c5d the smallest margins were 8% on eth_tx, inside the
+object packet buffer, and 12% on pix, and all but one of the long links
+between units started at a register or a synchronized pin. A region for the
+accumulator banks was not tried. The congested nets fan out inside each bank
+to its record EBR, which the floorplan places side by side, and a region
 would pack the same nets into fewer tiles.
 
-This rests on seed 1 alone. The other seeds of a release are reported in the
-run record Release place and route, four seeds.
+The figures of the free placement rest on seed 1 alone. The other seeds of a
+release are reported in the run record Release place and route, four seeds.

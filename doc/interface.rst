@@ -430,8 +430,7 @@ pixel domain in the shadow load at the next accepted frame start.
      - LATE_FRAMES
      - RO
      - 0
-     - frames withheld because the collector was late or the candidate
-       queue was full (flag 6)
+     - frames withheld because the collector was late (flag 6)
    * - 0x041
      - DROPPED_DATAGRAMS
      - RO
@@ -516,7 +515,7 @@ payload starts with a 32-byte header whose first eight bytes are common.
      - flags: 0 last datagram of the frame, 1 label overflow, 2 queue
        overflow (objects withheld), 3 geometry error (objects withheld),
        4 truncated, 5 records of an earlier frame dropped, 6 collector late
-       or candidate queue full (objects withheld)
+       (objects withheld)
    * - 14-15
      - tainted objects, which are collected sets with the taint bit and are
        not sent, saturating at 65,535

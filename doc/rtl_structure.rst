@@ -96,8 +96,8 @@ Hierarchy
      - ``front_line_buffer``
    * - ``u_labeler``
      - ``labeler``
-     - ``merge_engine``, ``label_collector``, ``label_free_fifo``,
-       ``merge_queue``, ``label_ram``
+     - ``merge_engine``, ``label_collector`` with ``candidate_list``,
+       ``label_free_fifo``, ``merge_queue``, ``label_ram``
    * - ``u_halo_attr``
      - ``halo_attr``
      - ``halo_window``, ``halo_rc_delay``, ``halo_select``,
@@ -175,7 +175,8 @@ Pixel path
 of row 0. ``frame_bad``, ``label_overflow``, ``pair_overflow`` and
 ``collector_late`` are valid from the clock after ``frame_start``, and the
 last three are levels that ``frame_start`` clears. ``labels_given`` counts the
-allocations of the frame from the counter and the free FIFO together.
+allocations of the frame from the counter and the free FIFO together, each a
+clock after it is made.
 
 The labeler and the object list meet in three loops. ``member`` is a valid
 and ready stream, and a member moves in a clock with ``member.valid`` and
@@ -233,6 +234,11 @@ Labeler
        ``table_reset_label``, ``free_push`` with ``free_label``,
        ``released[11:0]``, ``member``, ``collector_late``,
        ``collect_done``
+   * - ``candidate_list``
+     - ``clear`` (``frame_start``), the input queue's head (``input_valid``,
+       ``input_label``, ``input_row``), ``input_backlog``, ``pop``
+     - ``input_pop``, the head register (``head_valid``, ``head_label``,
+       ``head_row``), ``empty``, ``pending[11:0]``
    * - ``label_free_fifo``
      - ``clear`` (``frame_start``), ``push`` with ``push_label``,
        ``released``, ``pop``
@@ -244,10 +250,12 @@ Labeler
 Labels are 11 bits wide unless given otherwise. ``parent_data`` carries the
 parent with the root's taint bit. ``released`` is the free FIFO's write count
 up to which labels may be given again, and the collector advances it at the
-start of each release row. ``merge_queue`` serves as
-the pair queue (1,024 entries) and the candidate queue (``CAND_DEPTH``, 2,048
-entries). The collector and the merge engine share the parent, hint and next
-tables, and ``engine_enable`` hands them over at job boundaries.
+start of each release row. ``merge_queue`` serves as the pair queue and as
+the candidate input queue in front of ``candidate_list``, 1,024 entries each.
+``input_backlog`` is high while the input queue holds 512 candidates or more.
+The collector and the merge
+engine share the parent, hint and next tables, and ``engine_enable`` hands
+them over at job boundaries.
 
 Object list
 ~~~~~~~~~~~
@@ -310,6 +318,14 @@ an update in the clock, and ``collect_fold`` issues a read-clear to a bank
 only in a clock that both leave free. The row-end mark (``mark``) is taken
 in every bank the clock after ``halo_row_end``, and ``halo_rows_done``
 advances once every bank has passed it.
+
+The selects that drive every bit of a wide word (the forwarding and
+read-clear selects of ``accum_rmw``, the bank select and first-member flag of
+``collect_fold``, and the slot select of ``halo_rc_delay``) are registered in
+one copy per group of 32 bits. The copies are named ``copy_*``, and
+``flow/synth.tcl`` and the out-of-context script mark them ``keep`` so that
+synthesis does not merge them back into one register. Simulation asserts
+that the copies agree.
 
 Ethernet
 --------

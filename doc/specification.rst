@@ -290,6 +290,27 @@ streams one background row, so every run of the last row becomes a candidate
 stamped ``H``. A per-label table holds the row in which each label was given
 and the last row in which a run ended with it.
 
+The candidate queue holds at most one candidate per label. A candidate whose
+label already has one queued with the same stamp is dropped, because it would
+repeat the same check. A candidate whose label has one queued with an earlier
+stamp replaces it: the earlier one is removed and the new one is appended at
+the tail. The earlier one would have been dropped in any case, either because
+its label ended a run at or after its stamp, so the set goes on, or because
+the label has been given again since. The new one carries the later end. The
+queue therefore collects the same sets in the same order as a queue of every
+candidate, and it never holds more than 2,046 entries, so it cannot overflow.
+
+Candidates enter the queue through an input queue of 1,024 entries. The
+queue takes a candidate every second clock, except that a read of the next
+head for the collector goes first while the input queue is less than half
+full. No run of row ``r`` touches a run of row ``r - 1`` that gives a
+candidate in row ``r``, so the runs of row ``r`` and the candidate runs of row
+``r - 1`` each cover at least four columns of their own, counting the gap
+after each run. Two consecutive rows therefore push at most ``W`` candidates,
+at most one per clock while their groups stream. Once the input queue holds
+512 candidates it gains at most ``W / 2 = 480`` more, so it never holds more
+than 992.
+
 The collector takes candidates in queue order. A candidate stamped ``r`` waits
 until the merge engine has retired every pair queued up to the end of row
 ``r`` and every halo update of rows up to ``r + 2`` has been written to the
@@ -312,9 +333,8 @@ label, and the order in which objects are stored, therefore depend on the mask
 alone. The collector reads and clears records only in clocks that the update
 streams leave free, so it can never cause a queue overflow. If any candidate
 stamped ``y - 16`` or earlier is not finished at the start of a row ``y <
-H``, or a candidate meets a full candidate queue (2,048 entries), the frame is
-withheld with the collector-late flag and counted, because labels given after
-that point would no longer follow this rule.
+H``, the frame is withheld with the collector-late flag and counted, because
+labels given after that point would no longer follow this rule.
 
 A tainted set can end without a candidate. A run that began with 2047 and
 joined the set further right passes 2047 as its hint, so when every last-row
@@ -322,6 +342,23 @@ run of the set is of this kind and touched only by runs that keep 2047, the
 set holds its labels until the frame ends. In a frame with label overflow the
 collector therefore sweeps every label still live after the flush-row
 candidates and collects its set, which is always tainted, so it is counted.
+
+A set is stranded only on a row where a run needed a label and got 2047. At
+that row the counter was spent, the free list was empty and every provisional
+label was live. The labels held by stranded sets are therefore bounded only by
+the 2,046 provisional labels, and one frame can strand all of them, after
+which every run that needs a new label gets 2047 until the frame ends. A
+label is given at most once every 19 rows. The first pixel of a run that takes
+a new label lies in a 3x3 square of the opened mask, and that square cannot
+reach the row above, whose pixels next to the run's start are background. The
+label's set therefore has runs in the row where the label was given and in
+the two rows below it, its stamp comes at least 3 rows after that row, and its
+labels return 16 rows after the stamp. A set stranded on row ``e`` would have
+released its labels from row ``e + 17``, so a frame of ``H`` rows loses at
+most ``2,046 * (floor((H - e - 18) / 19) + 1)`` allocations. For sets stranded
+on row 20 of a 2,160-row frame this is 2,046 x 112 = 229,152. The end-of-frame
+sweep collects every stranded set and counts it as tainted. Its scan of 2,046
+labels adds 27.6 us to the collection of the sets it finds.
 
 The number of labels live at once (given and not yet released) bounds
 allocation, not the number given in the frame. A label is live from the run

@@ -191,7 +191,8 @@ after the commit and whether or not the side is open, and holds the record
 count of the last such commit in ``taken_records``. In DRAIN, once the
 settle time has passed and every published datagram has been sent or
 dropped, the read side compares the synchronized taken count with the
-commit count. When they differ it reports one more drop with
+commit count, a clock ahead into a register (``counts_differ``). When they
+differ it reports one more drop with
 ``taken_records`` through the same handshake, then goes to HOLD. Commits are
 at least four pix clocks apart (a datagram has at least four words) and the
 closing holds back at most the last two clocks, so at most one commit can be
@@ -211,11 +212,17 @@ Arbitration and framing
 
 The framer picks at datagram boundaries only, while ``link_ok`` is high:
 object list first, then status, then ARP reply, then raw window. A raw
-datagram already on the wire delays an object datagram by at most
-12.3 us. ``link_ok`` is high when the transmit domain has been out of reset
-for 32 clocks, the addresses have crossed from ctl, and ``link_usable`` from
-ctl is high after its two-flop synchronizer. The receive clock plays no
-part unless the control unit takes the link from the in-band status.
+datagram already on the wire delays an object datagram by at most 12.3 us. The
+ARP FIFO's empty flag reaches the pick through two registers, ``arp_ready``
+for a waiting request and ``arp_idle`` for an empty FIFO, which keep the
+FIFO's pointer compare out of the pick logic. ``arp_ready`` stays low in the
+clock of a pop and the clock after, while the flag is not yet current. The
+FIFO is popped a clock after the pick (``arp_pop``), and the reply's addresses
+are loaded in that clock. ``link_ok`` is high when the transmit domain has
+been out of reset for 32 clocks, the addresses have crossed from ctl, and
+``link_usable`` from ctl is high after its two-flop synchronizer. The receive
+clock plays no part unless the control unit takes the link from the in-band
+status.
 
 Every frame has a 7-byte preamble, the SFD and a 42-byte header, then the
 payload, zero padding to 60 bytes and the FCS. Frames are separated by at

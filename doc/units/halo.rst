@@ -240,7 +240,9 @@ Memories
 The store is split into one memory per slot so that the slot multiplexer sits
 behind a register. A single 4800-deep memory puts that multiplexer directly
 behind the EBR output, which has a clock-to-output time of about 5 ns on this
-grade.
+grade. The slot select drives the multiplexer on all 100 bits, so it is
+registered in one copy per group of 32 bits (``copy_slot``), which synthesis
+keeps apart.
 
 A read that meets a write on the same address happens only on idle clocks,
 and its data is discarded. The memories are therefore declared with

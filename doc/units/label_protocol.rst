@@ -46,9 +46,12 @@ the sets not yet counted, while the tables follow through the merge engine.
    * - release rows ``K``
      - 2
      - 16
-   * - bank queue, pair queue, candidate queue
-     - 2, 2, 3 entries
-     - 16 per lane, 1,024, 2,048
+   * - bank queue, pair queue
+     - 2, 2 entries
+     - 16 per lane, 1,024
+   * - candidate queue
+     - one entry per label
+     - one entry per label, behind an input queue of 1,024
 
 The collector gate for a candidate stamped ``r`` is the design's: the labeler
 has finished row ``r`` and no pair of rows up to ``r`` is queued, and
@@ -56,11 +59,15 @@ has finished row ``r`` and no pair of rows up to ``r`` is queued, and
 candidate are the design's: the label is live, was given at or before row
 ``r - 1``, and no member has ``last >= r``. A collection reads, clears and
 frees the whole set in one step and counts it as tainted or untainted by the
-root's taint bit. In a frame with label overflow the sweep starts once the
-labeler has streamed the flush row, the pair queue and the halo path are empty
-and the flush-row candidates have been taken. It visits the labels in order
-and takes every live one as a candidate stamped ``HEIGHT + 1``. The frame then
-loops back to a frame-start sweep of the tables.
+root's taint bit. A candidate is queued as in the design: it is dropped when
+its label has one queued with the same stamp, and replaces the queued one
+when that has an earlier stamp. Labels are compared without their
+generation, as in the hardware. In a frame with label overflow the sweep
+starts once the labeler has streamed the flush row, the pair queue and the
+halo path are empty and the flush-row candidates have been taken. It visits
+the labels in order and takes every live one as a candidate stamped
+``HEIGHT + 1``. The frame then loops back to a frame-start sweep of the
+tables.
 
 Properties
 ----------
@@ -90,19 +97,20 @@ Properties
    * - end of frame
      - a label is still live (the error names the set as tainted or
        untainted), the candidate queue is not empty, a ghost set that formed
-       in the frame was not counted, or the sweep finds an untainted set.
-       The live-label and count checks are skipped in a frame that dropped a
-       candidate at a full queue, which the design withholds
+       in the frame was not counted, or the sweep finds an untainted set
+   * - bound
+     - a candidate finds the candidate queue full
 
 Results
 -------
 
-``formal/run.sh`` builds the verifier with ``-O2 -mcx16``, runs it with two
-threads and a limit of 300 s, and fails on an error, a time-out or an
+``formal/run.sh`` builds the verifier with ``-O2 -mcx16``, runs it on one
+thread, so that a failure mode always meets the same first error, with a
+limit of 300 s, and fails on an error, a time-out or an
 undecided run. Each failure mode is a constant that is 0 in the design, and
 set to 1 it must give its counterexample. The sizes are those of the table
-above, and none had to be cut to keep a run under the limit. The whole script,
-seven builds and runs, took 2 min 28 s.
+above, and none had to be cut to keep a run under the limit. The figures
+below are from the run of the model with one candidate per label.
 
 .. list-table:: Runs of ``formal/run.sh``
    :header-rows: 1
@@ -113,43 +121,53 @@ seven builds and runs, took 2 min 28 s.
      - Time
    * - design
      - no error
-     - 3,842,695
-     - 51 s
+     - 3,444,846
+     - 68 s
    * - ``HELD_HALO``
      - halo update arrives behind its row-end mark
-     - 200
+     - 20,899
      - under 1 s
    * - ``HELD_HALO`` with ``ORDER_CHECK = 0``
      - update of a collected label still in flight
-     - 210,938
-     - 3 s
+     - 528,714
+     - 10 s
    * - ``FRAME_STATE``
      - a free label is neither live nor 2047 (invariant)
-     - 333,857
-     - 5 s
+     - 2,805,189
+     - 51 s
    * - ``OVERFLOW_LINKED``
      - table entries of a live label stay in its set (invariant)
-     - 920
+     - 470
      - under 1 s
    * - ``NO_SWEEP``
      - tainted set left uncollected at the end of the frame
-     - 10,291
-     - under 1 s
+     - 3,135,708
+     - 66 s
    * - ``REUSE_WITNESS``
      - a label is given a second time in one frame
-     - 69,814
-     - 1 s
+     - 737,645
+     - 15 s
+   * - ``KEEP_EARLIER``
+     - untainted set left uncollected at the end of the frame
+     - 3,160,180
+     - 60 s
 
-The design run takes 93 s on one thread. Before the sweep and the strict end
-of frame were added it explored 3,842,319 states, so the sweep cursor adds 376
-states, while the ghost taint and the count of uncounted sets add none because
-both follow from the rest of the state. The states explored before an error
-depend on the order in which the two threads meet it (a trial run of
-``NO_SWEEP`` stopped after 234,044 states, with a longer trace). To show that
-the taint check can fail, a copy of the model whose merge engine does not move
-the taint to the new root was run once by hand. It gave "collected set
-counted with the wrong taint" after 92,948 states. That copy is not part of
-the script.
+With the earlier queue of three candidates, which dropped a candidate when
+full and skipped the end-of-frame checks in such a frame, the design run
+explored 3,842,695 states. On two threads the states explored before an
+error depended on the order in which the threads met it, and ``FRAME_STATE``
+met a deadlock first in one of five runs, which is why the script now runs
+on one thread.
+
+The constant ``KEEP_EARLIER`` keeps a label's queued candidate and drops the
+later one, so the later end of the set is lost. On two threads it gave "sweep
+finds an untainted set" or "untainted set left uncollected at the end of the
+frame" in six runs by hand, and on one thread the second. The script requires
+a message with "untainted set".
+To show that the taint check can fail, a copy of the model whose merge engine
+does not move the taint to the new root was run once by hand. It gave
+"collected set counted with the wrong taint" after 92,948 states. That copy is
+not part of the script.
 
 .. list-table:: Counterexamples
    :header-rows: 1
@@ -183,10 +201,15 @@ the script.
    * - ``REUSE_WITNESS``
      - a label given twice in one frame, which shows that reuse is reached
      - label-capacity frames against the model
+   * - ``KEEP_EARLIER`` (L8)
+     - a label's earlier candidate is kept and the later one dropped, so an
+       untainted set is left to the sweep or stays uncollected
+     - sets that end a run at several consecutive stamps (``rc_staircases``)
 
 The stranded-top scene is run by the bit-exact model's tests, which check that
 the top is collected by the sweep as a tainted set stamped ``H + 1``. It is
-not yet a testbench case.
+not a testbench case, but ``rc_stranded`` runs two stranded sets that hold
+every label through the testbench.
 
 A tainted set without a candidate
 ---------------------------------
@@ -209,8 +232,9 @@ The design fixes this with the end-of-frame sweep given in the specification
 flush-row candidates, the collector takes every label still live as a
 candidate stamped ``H + 1`` and collects its set, which is always tainted and
 so only counted. The labels of such a set stay live until the end of the
-frame, which the specification accepts. With the sweep the model passes the
-strict end-of-frame check, and it never finds an untainted set in the sweep.
+frame, which the specification accepts and bounds. With the sweep the model
+passes the strict end-of-frame check, and it never finds an untainted set in
+the sweep.
 
 Decisions made for the model
 ----------------------------
@@ -247,11 +271,11 @@ Not modelled
   forwarding. It was not written, so the rule that a read-clear returns every
   update issued before the gate and none after is checked only by the
   testbench.
-- Frames that drop a candidate at a full queue. They are withheld, so the
-  end-of-frame checks and the check that the sweep finds only tainted sets
-  are skipped in them.
+- The input queue in front of the candidate queue and the clocks of the
+  list that keeps one candidate per label. The model queues a candidate in
+  the step of its row end.
 - Path halving, more than two runs per row, a run that takes a new label and
-  then joins two runs above, queue overflow and the candidate-queue-full path
-  beyond setting the flag, bank banking by label and several lanes.
+  then joins two runs above, queue overflow, bank banking by label and
+  several lanes.
 - Determinism of allocation (L4) and the store order, which are properties of
   the frame model and the testbench.

@@ -15,8 +15,8 @@ from a counter of never-used labels first and then from that FIFO, 16 rows
 after the row that ended the set.
 
 The unit is ``labeler`` (``rtl/labeler.sv``) with ``merge_engine``,
-``label_collector``, ``label_free_fifo``, ``merge_queue`` and ``label_ram``
-below it. It runs in the pix domain.
+``label_collector``, ``candidate_list``, ``label_free_fifo``, ``merge_queue``
+and ``label_ram`` below it. It runs in the pix domain.
 
 .. list-table:: Memories
    :header-rows: 1
@@ -53,16 +53,24 @@ below it. It runs in the pix domain.
      - 2048 x 12
      - last row in which a run ended under the label
      - 2
-   * - Candidate queue
-     - 2048 x 23
-     - candidates (label, stamp row)
-     - 3
+   * - Candidate input queue
+     - 1024 x 23
+     - candidates (label, stamp row) in the order pushed
+     - 2
+   * - Candidate list links
+     - 2 x 2048 x 11
+     - next and previous pending candidate of each label
+     - 4
+   * - Candidate stamps
+     - 2048 x 12
+     - stamp of the label's pending candidate, all ones when it has none
+     - 2
    * - Free FIFO
      - 2048 x 11
      - collected labels in the order collected
      - 2
 
-The unit uses 20 EBR. The rank shares the parent table's EBR, which are 18
+The unit uses 25 EBR. The rank shares the parent table's EBR, which are 18
 bits wide.
 
 Ports
@@ -115,7 +123,7 @@ Ports
    * - ``labels_given[15:0]``
      - out
      - allocations in the frame, counter and FIFO together, saturating at
-       65,535
+       65,535, counted a clock after the allocation
    * - ``label_overflow``
      - out
      - set when a run needs a new label and none is available, cleared by
@@ -125,8 +133,7 @@ Ports
      - set when a pair meets a full queue, cleared by ``frame_start``
    * - ``collector_late``
      - out
-     - set when a release row is missed or a candidate meets a full queue,
-       cleared by ``frame_start``
+     - set when a release row is missed, cleared by ``frame_start``
    * - ``collect_done``
      - out
      - level, set when the end-of-frame collection has finished, cleared by
@@ -218,8 +225,9 @@ A new label comes from the counter while it has labels left (1 to 2046 in
 order). After that it is the head of the free FIFO, if that entry has been
 released, and otherwise 2047, which also sets ``label_overflow``. The FIFO
 keeps a two-entry head buffer in registers, so a label can be taken in every
-clock. Every allocation of a real label counts in ``labels_given`` and writes
-the given table entry with the current row.
+clock. Every allocation of a real label writes the given table entry with the
+current row. ``labels_given`` counts the registered write (``given_write``) a
+clock later, which keeps the allocation select off the count's enable.
 
 A label is released by row. When ``set_done`` returns for a set collected from
 a candidate stamped r, the FIFO position after the set's last member is
@@ -246,8 +254,49 @@ most one per group.
 The last-pixel label is the run's final label, so a run that started as an
 overflow run and met a real hint still ends its set. For the flush row after
 the last frame row the current mask is background, so every run of the last
-row becomes a candidate stamped ``cfg.height``. A full candidate queue drops
-the candidate and sets ``collector_late``.
+row becomes a candidate stamped ``cfg.height``.
+
+Candidate queue
+~~~~~~~~~~~~~~~
+
+The candidate queue of the specification is a 1024-entry input queue
+(``merge_queue``) in front of ``candidate_list``, which keeps at most one
+pending candidate per label in a doubly linked list over the label slots. The
+stamp table holds each label's pending stamp. The list's head is moved into a
+head register, from which the collector takes it.
+
+.. list-table:: Candidate taken from the input queue
+   :header-rows: 1
+
+   * - Label state
+     - Action
+   * - no candidate pending
+     - appended at the tail
+   * - pending with the same stamp
+     - dropped
+   * - pending with an earlier stamp, at the tail of the list
+     - restamped in place
+   * - pending with an earlier stamp, elsewhere in the list
+     - unlinked and appended at the tail with the new stamp
+   * - pending with an earlier stamp, in the head register
+     - the head register is emptied and the candidate appended at the tail
+
+The specification shows that this collects the same sets in the same order as
+a queue of every candidate. Because a later candidate can take the head
+away, the collector starts a job only while the head register is still
+valid. The list never holds more than 2,046 candidates, head register
+included, so it has no full state.
+
+A candidate passes three stages (read of the three tables, data, write), and
+the link from the old tail is written a clock after the write stage. A table
+write in the read or the data clock is forwarded to the entry being read. The
+list takes a candidate at most every second clock. A fetch of the list head,
+made when the head register is empty or being taken, uses the read and data
+stages and goes first while the input queue holds fewer than 512 candidates.
+From 512 on, candidates take every second clock and no fetch is made, which
+bounds the input queue at 992 entries as the specification derives.
+``frame_start`` empties both queues and sweeps the stamp table to all ones in
+2,048 clocks, during which candidates wait in the input queue.
 
 Per-label rows
 --------------
@@ -426,8 +475,8 @@ The scan was checked in a unit-level simulation of the labeler with a stand-in
 for the object list, on frames in which 20 sets (30 labels) are left without a
 candidate. Every such set was collected once, tainted, and no label was live
 when ``collect_done`` rose. That frame took 2,209 scan clocks, and frames
-without ``label_overflow`` showed no scan. The top-level testbench was not run
-on such a frame.
+without ``label_overflow`` showed no scan. In the top-level testbench,
+``rc_stranded`` runs a frame whose two stranded sets hold all 2,046 labels.
 
 Sizing
 ------
@@ -462,8 +511,10 @@ every group cannot overflow an empty queue even with the engine stopped. A
 full queue sets ``pair_overflow`` and drops the pair. The frame is withheld,
 because a dropped pair cannot be recorded.
 
-The candidate queue holds 2048 candidates. At most 960 are queued per row, and
-a candidate is taken once its gates open, about five rows later.
+The candidate list holds at most one candidate per label and cannot be full.
+The input queue holds at most 992 of its 1024 entries. At most 960 candidates
+are pushed per row, and a candidate is taken once its gates open, about five
+rows later.
 
 Drain time
 ~~~~~~~~~~
@@ -518,8 +569,9 @@ Label k is restored k + 1 clocks after ``frame_start``. The labeler gives at
 most one label per clock, starting with label 1 when row 0 arrives four rows
 later, so every label is restored before it is given. ``frame_start`` also
 restarts the counter, empties the pair queue, the candidate queue, the free
-FIFO, the release table and the set_done queue, stops the engine and the
-collector, and clears the flags and ``collect_done``.
+FIFO, the release table and the set_done queue, starts the sweep of the
+candidate stamps, stops the engine and the collector, and clears the flags and
+``collect_done``.
 
 Overflow and taint
 ------------------
@@ -560,9 +612,15 @@ The RTL asserts the following in simulation (outside ``SYNTHESIS``):
   monitors.
 * ``set_done`` never arrives without a set waiting for it, and the candidate
   queue is empty while ``collect_done`` is high.
+* The input queue never refuses a candidate, and no more than 2,046
+  candidates are pending (``candidates_pending``). In ``candidate_list`` the
+  pending count equals the candidates appended less those removed and taken,
+  a label is never both in the head register and in the list, and a
+  candidate never replaces one with a later stamp.
 * No label is live when ``collect_done`` rises, unless ``pair_overflow`` or
-  ``collector_late`` is set. A dropped pair or candidate can leave a set
-  without a candidate, and such a frame is withheld.
+  ``collector_late`` is set. A dropped pair can leave a set without a
+  candidate, a late collector leaves sets uncollected, and such a frame is
+  withheld.
 * The end-of-frame scan runs only with ``label_overflow`` set and never while
   a candidate is queued.
 
@@ -588,9 +646,11 @@ static --seed 1``, clock constrained to 99 MHz). It met the target.
      - 2182
      - 20
 
-The worst path runs from the next table's EBR output through the compare with
-the root into ``member_last`` of the collector (9.10 ns). Before the
-end-of-frame scan was added the unit reached 109.1 MHz with 2625 LUT4, 170
+The table was taken before the candidate list (which brings the unit to 25
+EBR) and the registered ``labels_given`` count were added. The worst path
+runs from the next table's EBR output through the compare with the root into
+``member_last`` of the collector (9.10 ns). Before the end-of-frame scan was
+added the unit reached 109.1 MHz with 2625 LUT4, 170
 CCU2C and 2131 FF, and its worst path ran from the free FIFO's head and count
 registers through the allocation select into the clock enable of
 ``labels_given`` (9.17 ns). A first run reached 91.2 MHz on the late rule,

@@ -254,11 +254,10 @@ follows, and the RTL must do the same:
    * - withheld frame (``bad_frame``, ``queue_overflow`` or
        ``collector_late``)
      - one datagram with no record and zero records in the list. Flag 3
-       (geometry), 2 (queue overflow) or 6 (collector late or candidate queue
-       full) is set, each for its own cause, so two causes set two flags. The
-       label overflow flag, the tainted count, the labels given and the
-       untainted count are reported as found, and the truncated counts and
-       flag are zero.
+       (geometry), 2 (queue overflow) or 6 (collector late) is set, each for
+       its own cause, so two causes set two flags. The label overflow flag,
+       the tainted count, the labels given and the untainted count are
+       reported as found, and the truncated counts and flag are zero.
    * - flag 5, records of an earlier frame dropped
      - set by the caller in ``state.earlier_drop``. It is carried by every
        datagram of the next processed frame and then cleared.
@@ -311,8 +310,8 @@ The model does not see queue overflow, a late collector, geometry errors, the
 list deadline or the MAC. The caller passes ``queue_overflow=True`` for a
 frame whose pair queue or accumulator queue overflowed,
 ``collector_late=True`` for a frame in which the collector missed a release
-row or the candidate queue was full, passes ``bad_frame=True`` with the raw
-frame as capture emitted it (zero from the first violation on), and sets
+row, passes ``bad_frame=True`` with the raw frame as capture emitted it (zero
+from the first violation on), and sets
 ``state.earlier_drop`` after a frame whose records were dropped. Halo
 coalescing is not modelled, because it changes no sum.
 

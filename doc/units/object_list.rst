@@ -195,7 +195,11 @@ undefined data. Both take ``u``'s result from ``res3``. Operations three or
 more clocks behind read the memory. Every distance therefore sees the latest
 record. The address compares are made a clock before they are used, so every
 mux select is a register and the loop from ``res3`` back to ``res3`` holds one
-2:1 mux and the adders.
+2:1 mux and the adders. The sweep and read-clear slot selects are registered
+in the same way, from the sweep state and the c0 valid bits. Each select
+fans out to a whole record of 187 or 273 bits, so it is registered in one
+copy per group of 32 bits (``copy_fwd1``, ``copy_fwd2``, ``copy_near2``,
+``copy_clear2`` and ``copy_cleared``), which synthesis keeps apart.
 
 A read-clear enters the same pipeline in a clock in which no update enters
 it. In c1 both operands are loaded with the cleared record, as the sweep
@@ -289,6 +293,11 @@ clock per member.
      - object ready after the last member, classifier input
    * - ``a + 11``
      - object written to the store, or counted
+
+The bank select of the returned records and the first-member flag drive
+every bit of both records, so each is registered in one copy per group of 32
+bits (``copy_bank``, ``copy_first``). The bank copies are loaded from the
+tag one stage earlier, so the pipeline above is unchanged.
 
 A busy bank only delays the member. For the collector to starve, both
 pipelines of one bank would have to take updates for thousands of clocks,

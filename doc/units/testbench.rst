@@ -209,10 +209,14 @@ lines that the check reads.
      - ``label_collector``
      - labels 0 and 2047 are never pushed onto the free FIFO
    * - queue depth
-     - every ``merge_queue`` (the pair queue and the candidate queue)
+     - every ``merge_queue`` (the pair queue and the candidate input queue)
      - reports per frame the peak depth, the longest stretch for which the
        queue was never empty with the entries taken in it, and the pushes
        refused while full
+   * - pending candidates
+     - ``fritillary_top`` (the collector's ``candidates_pending``)
+     - no more than 2,046 candidates pending in the candidate list, and a
+       ``candidates_pending`` note with the peak of every frame
 
 The record checker also counts updates to one address at distances of one,
 two and three clocks. The ``r12_lanes`` test requires every distance to
@@ -366,6 +370,31 @@ over a few rows.
      - 2
      - comb teeth and small cores that bring one bank three halo updates
        every two clocks, then a quiet frame
+   * - ``rc_comb_rows``
+     - 960 x 32
+     - 1
+     - five combs 6 rows apart, each a bar with 960 one-row teeth that end
+       on one row, so each comb pushes 960 candidates of one label with one
+       stamp
+   * - ``rc_staircases``
+     - 960 x 40
+     - 1
+     - three rows of 120 sets, each a bar with 8 teeth 1 to 8 rows long, so
+       every set ends a run at each of 8 consecutive stamps
+   * - ``rc_bursts``
+     - 960 x 48
+     - 1
+     - bursts of one-core sets, 960 ending at stamp 4 and 960 at stamp 8
+       before the collector takes the first, and 126 more that spend the
+       counter, repeated on the labels freed 16 rows after each stamp,
+       5,052 labels given
+   * - ``rc_stranded``
+     - 960 x 46
+     - 2
+     - two sets of 1,919 and 127 labels, which hold all 2,046 labels, are
+       stranded on row 23 by bases that start with 2047, so the 100 cores
+       of row 41 get 2047. The same frame follows without the bases, and its
+       labels come back on row 39 for those cores (2,146 labels given).
    * - ``full``
      - 960 x 2160
      - 1
@@ -388,7 +417,7 @@ refuses writes for the 76.8 us it is cleared. The tests outside
 ``tb_tests_link.svh`` write LINK_CONTROL 0x301, so they take the link state
 from the PHY model's in-band status.
 
-``run_tests.py`` holds three suites. The CI suite has 50 tests. The release
+``run_tests.py`` holds three suites. The CI suite has 54 tests. The release
 suite has the two full-size frames and the five tests that wait for the
 PHY's 15 ms start-up (``poll_link_up``, ``poll_link_down``,
 ``poll_link_100``, ``phy_reset`` and ``mdio_host``), which take 11 to 17
@@ -537,13 +566,13 @@ Label recycling
        camera row 2 to row 22, past the release row of stamp 4: that frame
        withheld with flag 6 and no records, LATE_FRAMES and IRQ_STATUS bit
        11 set, the quiet frame after it sent without flag 6
-   * - ``rc_candidates_full``
-     - ``candidates_full``
+   * - ``rc_candidates_held``
+     - ``candidates_held``
      - ``rc_combs``
      - the frame run free, then the same frame with the halo gate held from
-       camera row 2 to row 35, so the third comb's candidates meet a full
-       candidate queue: pushes refused, the frame withheld with flag 6, the
-       next frame sent without it
+       camera row 2 to row 35: the collector late and the frame withheld
+       with flag 6, no candidate refused by the input queue, the next frame
+       sent without flag 6
    * - ``rc_fold_reset_pix``
      - ``fold_reset_pix``
      - ``rc_rake``
@@ -575,8 +604,28 @@ Label recycling
      - a halo lane queue overflowing on a legal frame with no pair queue
        overflow: the frame withheld with flag 2, the next frame sent
        without it
+   * - ``rc_comb_rows``, ``rc_staircases``, ``rc_bursts``
+     - ``candidate_bound``
+     - same name
+     - frames that repeat candidates of one label (combs, staircases) or
+       hold as many pending candidates as the bound allows (bursts), each
+       list exact and sent without flag 2 or 6. A withheld frame or either
+       flag fails the test.
+   * - ``rc_stranded``
+     - ``stranded``
+     - ``rc_stranded``
+     - the first frame flags label overflow, sends no record, gives 2,046
+       labels and counts 2 tainted and no untainted objects, and its sweep
+       collects 2 tainted sets of 2,046 labels. The second gives 2,146
+       labels with no overflow and sweeps nothing.
 
-The ``rc_late`` and ``rc_candidates_full`` sequences hold
+The test ``rc_candidates_full``, which forced a full candidate queue, was
+removed with the cause it covered, because the candidate list cannot be
+full. The bound is checked by the collector's own assertions and the
+pending-candidates checker, and flag 6 stays covered by ``rc_late``. Its comb
+frames remain as ``rc_candidates_held``.
+
+The ``rc_late`` and ``rc_candidates_held`` sequences hold
 ``u_labeler.halo_rows_done`` at zero and ``u_labeler.halo_all_done`` low, and
 ``rc_pair_overflow`` holds ``u_labeler.engine_enable`` low, for a span of
 camera rows, because no legal frame made the collector late or overflowed
@@ -871,12 +920,29 @@ which all passed.
    * - netlist smoke test
      - passes after a fix to the DP16KD simulation model
 
-No run record yet covers the current suites, that is, the 50 CI tests, the
+No run record yet covers the current suites, that is, the 54 CI tests, the
 ``full_capacity`` frame, coverage, the netlist smoke test and the four-state
 run on the current RTL, or the halo attribution unit testbench.
 ``tb_xprop.sv`` writes its MDIO command within the first millisecond after
 reset, well inside the 15 ms for which the current RTL holds management
 frames back, so MDC and MDIO would stay idle in that run.
+
+Evaluation order
+----------------
+
+Every cell model takes its clock straight from the pin. The DP16KD model once
+clocked its ports through a continuous assignment that applied the CLKAMUX
+and CLKBMUX inversion. The normal Verilator build folds that assignment into
+the pin. The ``--coverage-line`` build counts its branch and keeps the clock
+as a signal of its own, so the RAM was evaluated out of step with the logic
+that drives it. In that build ``heartbeat`` received the second word of its
+first datagram twice, in place of the third, while the normal build passed.
+The ports now apply the inversion inside their processes. The PLL model
+updates its measured reference period with a nonblocking assignment, because
+its output process reads the period at the same instants.
+``make order-check`` runs ``heartbeat``, ``raw_window`` and ``arp_skew_1000``
+on the coverage build in CI, and ``coverage`` refuses its figure when any of
+its runs fails.
 
 Limits
 ------

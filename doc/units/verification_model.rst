@@ -347,6 +347,11 @@ Tests
        come back, release exactly 16 rows after the stamp, many allocations
        with few live labels, a late collector alone and with other causes,
        and counts that saturate at 65,535
+   * - ``test_stranded_labels``
+     - two sets stranded with all 2,046 labels are collected by the
+       end-of-frame sweep as two tainted sets and nothing is sent, the same
+       frame without the overflow bases gives its late cores recycled
+       labels, and the frame after a stranded one starts with every label
    * - ``test_classify_run``
      - the scoring of the classification run on two 1280 x 720 scenes
 
