@@ -73,6 +73,43 @@ module cam_capture
     end
   end
 
+  // the row sequencer's own copy of the frame size and its end counts. the
+  // broadcast cfg register is placed among its many consumers, far from
+  // here, so the sequencer keeps its compares on registers of its own
+  // (flow/synth.tcl keeps the copies)
+  logic [GROUP_W-1:0] copy_width;
+  logic [GROUP_W-1:0] copy_last_group;
+  logic [ROW_W-1:0]   copy_last_row;
+  logic [ROW_W-1:0]   copy_flush_row;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      copy_width      <= '0;
+      copy_last_group <= '1;
+      copy_last_row   <= '1;
+      copy_flush_row  <= ROW_W'(FLUSH_ROWS - 1);
+    end else if (accept) begin
+      copy_width      <= cfg_next.width;
+      copy_last_group <= cfg_next.width - 1'b1;
+      copy_last_row   <= cfg_next.height - 1'b1;
+      copy_flush_row  <= cfg_next.height + ROW_W'(FLUSH_ROWS - 1);
+    end
+  end
+
+`ifndef SYNTHESIS
+  bit reset_seen;
+
+  always @(posedge clk or posedge rst)
+    if (rst) reset_seen <= 1'b1;
+
+  always @(posedge clk)
+    if (reset_seen && !rst)
+      assert (copy_width == cfg.width && copy_last_group == cfg.width - 1'b1
+              && copy_last_row == cfg.height - 1'b1
+              && copy_flush_row == cfg.height + ROW_W'(FLUSH_ROWS - 1))
+        else $error("cam_capture: frame size copy differs from cfg");
+`endif
+
   always_ff @(posedge clk or posedge rst_hard) begin
     if (rst_hard) frame_number <= '0;
     else if (accept) frame_number <= frame_number + 1'b1;
@@ -106,10 +143,10 @@ module cam_capture
   logic last_flush_row;
 
   assign line_on        = fv_q && lv_q;
-  assign line_full      = group_count == cfg.width;
-  assign last_group     = group_count == cfg.width - 1'b1;
-  assign last_frame_row = row == cfg.height - 1'b1;
-  assign last_flush_row = row == cfg.height + ROW_W'(FLUSH_ROWS - 1);
+  assign line_full      = group_count == copy_width;
+  assign last_group     = group_count == copy_last_group;
+  assign last_frame_row = row == copy_last_row;
+  assign last_flush_row = row == copy_flush_row;
 
   always_comb begin
     state_d       = state;
