@@ -67,8 +67,10 @@ sim:
 # implementation
 synth:
 	@mkdir -p build/synth
-	$(STAGE) synth --inputs $(RTL) flow/synth.tcl flow/read_design.tcl --outputs build/synth/$(TOP).json \
-	  --run "yosys -c flow/synth.tcl -l build/synth/yosys.log > /dev/null"
+	$(STAGE) synth --inputs $(RTL) flow/synth.tcl flow/read_design.tcl flow/global_resets.py \
+	  --outputs build/synth/$(TOP).json \
+	  --run "yosys -c flow/synth.tcl -l build/synth/yosys.log > /dev/null && \
+	    $(PYTHON) flow/global_resets.py build/synth/$(TOP).json > build/synth/global_resets.txt"
 
 # pins, standards and fit, without placement
 pack-only: synth

@@ -4,6 +4,15 @@
 // as black boxes, for the runs on the synthesized netlist and on the RTL
 // converted to plain Verilog. Plain Verilog, so that Icarus takes it too.
 
+// clock buffer, which the flow inserts on the large reset nets
+module DCCA (
+  input  CLKI,
+  input  CE,
+  output CLKO
+);
+  assign CLKO = CLKI & CE;
+endmodule
+
 // The simulated clock tree has no insertion delay, so the matching data delay
 // is zero here.
 module DELAYG (
