@@ -125,6 +125,14 @@ Resets
 RESET_N and the PLL lock reset the ctl domain. Each other domain has its own
 reset, asserted asynchronously and released synchronously to its own clock.
 
+The pix and ctl resets reach about 5,050 and 2,630 flip-flops. In the
+synthesis stage ``flow/global_resets.py`` moves every flip-flop reset input
+of the two nets onto a DCCA, and nextpnr routes them on two of the eight
+fabric globals. Their few other loads, the synchronizers that carry a reset
+into another domain and three LUTs, stay on the fabric net. Left in the
+fabric, the two nets spanned the die and the router spent most of its time
+ripping them up (runs/pnr-ebr-floorplan-trial.md).
+
 .. list-table::
    :header-rows: 1
 

@@ -655,7 +655,10 @@ Placement constraints
 ---------------------
 
 Beyond the pins, the only placement constraints are the block RAM sites of
-the section Block RAM floorplan. No logic cell is constrained. In the free
+the section Block RAM floorplan. No logic cell is constrained. A region for
+the Ethernet logic was tried, but the static placer's strict legalization did
+not finish in over 20 minutes. ``flow/pnr.sh`` stops a seed whose router has
+not converged after 5,400 s and fails it with the router's last line. In the free
 placement of daf8c5d the smallest margins were 8% on eth_tx, inside the
 object packet buffer, and 12% on pix, and all but one of the long links
 between units started at a register or a synchronized pin. A region for the
