@@ -1,5 +1,34 @@
 # Out-of-context timing of every unit
 
+## Run with the candidate list and the select copies
+
+Command `nice -n 19 make ooc`, on commit 430100b, whose RTL is that of the release commit 5c149c9. The machine was running the release place and route and simulations at the same time, so the figures are timing, not run time. The settings are those of the runs below: `synth_ecp5 -nowidelut -abc9` with the `copy_*` registers kept, `--placer static --seed 1`, every clock a third above its domain's clock.
+
+Every unit meets every target. The closest is still `object_list` at 100.96 MHz, through the round-robin grant of a halo lane queue (2.54 ns logic, 7.36 ns routing). The labeler, with the candidate list, reaches 101.99 MHz, its worst path from the merge engine into `above_touched_next` (2.92 ns logic, 6.89 ns routing), not in the new list.
+
+| Unit | Clock | Domain | Achieved (MHz) | Target (MHz) | Run with recycling (MHz) |
+| --- | --- | --- | --- | --- | --- |
+| labeler | clk | pix | 101.99 | 99 | 111.62 |
+| accum_bank | clk | pix | 111.20 | 99 | 113.66 |
+| object_list | clk | pix | 100.96 | 99 | 101.08 |
+| halo_attr | clk | pix | 159.54 | 99 | 157.88 |
+| red_recon | clk | pix | 157.90 | 99 | 157.90 |
+| pixel_cond | clk | pix | 130.77 | 99 | 130.77 |
+| pixel_cond | clk_ctl | ctl | no interior path | 67 | no interior path |
+| cam_capture | clk | pix | 134.44 | 99 | 132.36 |
+| core_open | clk | pix | 143.88 | 99 | 143.88 |
+| eth_path | clk_pix | pix | 148.61 | 99 | 153.92 |
+| eth_path | clk_tx | eth_tx | 191.57 | 166 | 179.47 |
+| eth_path | clk_rx | eth_rx | 184.98 | 166 | 193.65 |
+| eth_path | clk_ctl | ctl | 260.28 | 67 | 263.16 |
+| ctl_top | clk_ctl | ctl | 112.37 | 67 | 112.37 |
+| ctl_top | clk_sck | sck | 116.63 | 33 | 116.63 |
+| ctl_top | clk_pix | pix | 289.77 | 99 | 289.77 |
+| ctl_top | clk_tx | eth_tx | 1206.27 | 166 | 1206.27 |
+| ctl_top | clk_rx | eth_rx | 510.20 | 166 | 510.20 |
+
+The labeler lost 9.6 MHz of its margin to the candidate list, and it now keeps 3% over its out-of-context target. The global resets and the block RAM floorplan belong to the full-size flow and are not part of these runs.
+
 ## Run with label recycling
 
 Command, from the repository root (Yosys 0.69, nextpnr-ecp5 0.11.1, ten units in parallel on a shared machine):
