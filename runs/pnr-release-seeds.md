@@ -1,6 +1,27 @@
 # Release place and route, four seeds
 
-## Release 1.0
+## First run with the floorplan and global resets, stopped
+
+`make full` was started in a fresh clone of 5c149c9 with an empty build folder and an empty HOME. Seeds 1 to 3 met every clock with no hold violation, but each failed one crossing bound, so the run was stopped 47 minutes after it started, with seed 4 still routing (8,169 overused wires after 1,557 s) and the release simulations running.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 |
+| --- | --- | --- | --- | --- |
+| pix (CAM_PCLK) | 74.25 | 84.41 | 83.51 | 85.71 |
+| eth_tx (clk_tx) | 125 | 160.69 | 157.70 | 155.91 |
+| eth_rx (RGMII_RXC) | 125 | 151.45 | 155.59 | 159.72 |
+| ctl (clk_ctl) | 50 | 94.62 | 93.44 | 95.74 |
+| SPI_SCK | 25 | 99.90 | 90.99 | 85.32 |
+| router1 time | | 1,558 s | 1,266 s | 1,463 s |
+
+```
+FAIL seed1: crossing $glbnet$clk_ctl -> $glbnet$clk_tx 8.03 ns exceeds 8.0 ns
+FAIL seed2: crossing $glbnet$clk_ctl -> $glbnet$clk_tx 8.21 ns exceeds 8.0 ns
+FAIL seed3: crossing $glbnet$clk_ctl -> $glbnet$clk_tx 8.28 ns exceeds 8.0 ns
+```
+
+The path was the assertion of `rst_ctl` into a reset synchronizer of the transmit domain, routed from the reset flop to its DCCA at the top edge of the die and down the global (seed 3: 0.82 ns logic, 7.46 ns routing, ending at `u_eth.u_raw.u_rst_raw.stages` LSR). ca35cbe keeps the reset inputs of flip-flops in other clock domains (54 of `rst_ctl`) on the fabric net, and the release run was started again from that commit. Before it was stopped, the CI suite had passed 31 tests with no failure and the four-state run had reported no unknown control output in 170,195 samples.
+
+## Earlier attempt at 6620706
 
 `make full`, started in a fresh clone of 729c28c with an empty build folder, synthesized the design (Yosys 0.69, `synth_ecp5 -nowidelut -abc9`) and started nextpnr-ecp5 0.11.1 on seeds 1 to 4 side by side, `--placer static`, the committed LPF, and no `--timing-allow-fail` or `--lpf-allow-unconstrained`. The RTL, constraints and flow are the same at the release commit 6620706. The machine also ran the CI checks, the release simulations and coverage meanwhile.
 
