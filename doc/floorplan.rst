@@ -4,7 +4,7 @@ Floorplan
 The design is placed by the static placer of nextpnr-ecp5 (``--placer
 static``, seed 1). The pins of the pin and bank plan are fixed, together with
 the cells that have to sit at a pin or at a clock resource, and
-``flow/ebr_floorplan.py`` binds 167 of the 173 block RAMs to fixed sites
+``flow/ebr_floorplan.py`` binds all 173 block RAMs to fixed sites
 before placement (``--pre-place``, from ``flow/pnr.sh``). No logic cell has a
 region, group or location constraint. Every other placement follows from
 where the pins and the bound block RAMs are, from where the device keeps its
@@ -19,16 +19,16 @@ netlist and the nextpnr log. Every clock met its target in that run, and no
 hold violation was reported. The RTL since then adds the candidate list of
 the labeler (5 EBR), registers the wide pipeline selects in one copy per
 group of 32 bits and counts ``labels_given`` a clock late. The placement of
-daf8c5d is the case that the block RAM floorplan was made for. This document
-gives no routed figures with the floorplan.
+daf8c5d is the case that the block RAM floorplan was made for. The section
+Release placement gives the figures of seed 1 of the release run of
+00055ad, placed with the floorplan and routed with the global reset nets.
 
 .. figure:: ../runs/placement-release.png
 
-   The committed placement picture, seed 2 of the release run, placed
-   without the block RAM floorplan, whose unit extents are close to those of
-   the run above. Each tile is coloured by the unit with the most cells in
-   it: object list and accumulator banks red,
-   halo attribution green, control yellow, Ethernet blue, labeler orange,
+   The committed placement picture, seed 1 of the release run of 00055ad,
+   placed with the block RAM floorplan. Each tile is coloured by the unit
+   with the most cells in it: object list and accumulator banks red,
+   halo attribution green, Ethernet yellow, control blue, labeler orange,
    red-plane reconstruction purple, top-level I/O registers cyan, pixel
    conditioning magenta.
 
@@ -67,7 +67,7 @@ y = 22, 46, 70 and 82. The multipliers lie in the rows y = 10, 34 and 58.
    * - five clock buffers (DCCA)
      - chosen by nextpnr
      - one per clock domain
-   * - 167 block RAMs (DP16KD)
+   * - 173 block RAMs (DP16KD)
      - rows 22, 46, 70 and 82, see Block RAM floorplan
      - bound by ``flow/ebr_floorplan.py`` before placement
 
@@ -148,6 +148,10 @@ right, next to the PHY pins.
      - halo R and C delay FIFO (``u_halo_attr.rc_delay.fifo``)
      - 3
    * - 46
+     - 37 and 40
+     - row buffers of the core opening (``u_core_open``)
+     - 2
+   * - 46
      - 49 to 64, 69 to 84, 87 to 102, 105 to 120
      - core records of banks 0, 1, 2 and 3 (``u_bank.u_core``)
      - 8 each
@@ -164,6 +168,14 @@ right, next to the PHY pins.
      - halo R and C delay slots 3 and 4
      - 12
    * - 82
+     - 31 and 33
+     - column table of pixel conditioning (``u_pixel_cond.coltab``)
+     - 2
+   * - 82
+     - 35 and 37
+     - read-back copy of the column table (``u_ctl.u_coltab``)
+     - 2
+   * - 82
      - 49 to 78
      - object store (``u_object_list.u_store``)
      - 13
@@ -176,14 +188,14 @@ right, next to the PHY pins.
      - object packet buffer (``u_eth.u_objects``)
      - 4
 
-The plan takes 43 sites of row 22, 47 of row 46, 42 of row 70 and 35 of row
-82. The memories that the script does not name are left to the placer: the
-two row buffers of the core opening, the column table of pixel conditioning
-and its read-back copy in control, 6 EBR in all, for which 41 sites stay
-free. The script stops the run with an error when a memory of the plan
-matches no block RAM, when a group runs past the end of its row or when a
-site is given twice, so a renamed memory cannot fall back to the placer
-unnoticed. It prints the number of block RAMs it bound.
+The plan takes 43 sites of row 22, 49 of row 46, 42 of row 70 and 39 of row
+82, all 173, and 35 sites stay free. A block RAM left to the placer stalled
+the static placer's spreading of the few that remained (run record Block
+RAM floorplan and global resets), so every one has a site. The script stops the run
+with an error when a memory of the plan matches no block RAM, when a block
+RAM matches no memory of the plan, when a group runs past the end of its row
+or when a site is given twice, so a renamed memory cannot fall back to the
+placer unnoticed. It prints the number of block RAMs it bound.
 
 Two placements of seed 1 of one netlist, without and with the floorplan, were
 compared before routing. The routing demand was estimated as in RUDY: the
@@ -207,6 +219,105 @@ The cells that connect to a bank's core RAMs span 42 to 69 tiles in x without
 the floorplan and 12 to 15 with it (10th to 90th percentile). The bank as a
 whole still spreads wider, because its queues and halo pipeline sit between
 the rows.
+
+Release placement
+-----------------
+
+Seed 1 of the release run of 00055ad (run record Release place and route,
+four seeds), placed with the block RAM floorplan and routed with the global
+reset nets, read by ``flow/floorplan_report.py``. Every clock met its
+target, pix at 88.46 MHz, with no hold violation. The wire length after
+placement was 361,558, router1 took 683 s, and the other three seeds of the
+run routed in 556 to 667 s.
+
+.. list-table:: Placement, seed 1 of the release run
+   :header-rows: 1
+
+   * - Unit (name prefix)
+     - Cells
+     - x, 5% to 95%
+     - y, 5% to 95%
+     - Centre
+   * - input capture (``u_capture``)
+     - 1,129
+     - 14 to 102
+     - 26 to 84
+     - 32, 53
+   * - pixel conditioning (``u_pixel_cond``)
+     - 1,170
+     - 12 to 44
+     - 52 to 77
+     - 27, 63
+   * - red-plane reconstruction (``u_red_recon``)
+     - 3,464
+     - 5 to 29
+     - 45 to 64
+     - 16, 55
+   * - core mask and opening (``u_core_open``)
+     - 490
+     - 22 to 40
+     - 30 to 67
+     - 34, 42
+   * - labeler, merge engine and collector (``u_labeler``)
+     - 4,284
+     - 13 to 56
+     - 18 to 31
+     - 37, 24
+   * - halo attribution (``u_halo_attr``)
+     - 9,011
+     - 20 to 97
+     - 17 to 72
+     - 64, 40
+   * - accumulator bank 0
+     - 6,145
+     - 36 to 88
+     - 37 to 73
+     - 55, 55
+   * - accumulator bank 1
+     - 6,113
+     - 36 to 90
+     - 37 to 72
+     - 70, 55
+   * - accumulator bank 2
+     - 6,718
+     - 39 to 105
+     - 35 to 72
+     - 85, 53
+   * - accumulator bank 3
+     - 6,869
+     - 36 to 118
+     - 31 to 72
+     - 93, 53
+   * - rest of the object list (``u_object_list``)
+     - 12,027
+     - 21 to 85
+     - 32 to 92
+     - 58, 65
+   * - Ethernet (``u_eth``)
+     - 6,353
+     - 79 to 124
+     - 61 to 92
+     - 110, 79
+   * - control (``u_ctl``)
+     - 5,748
+     - 35 to 105
+     - 76 to 93
+     - 83, 84
+
+The Ethernet logic now lies at the right edge, next to the PHY pins and its
+buffers in row 82, and each accumulator bank sits over its own column of
+core and halo records. Input capture spreads widest, because its frame
+events and the raw window's pixel copy reach the labeler at the top and the
+raw window at the right.
+
+The worst pix path runs from the frame-start event of input capture
+(``ev_accepted``, 855 loads, reaching 117 tiles) into the candidate list's
+hit register in the labeler, 11.30 ns with 8.97 ns of routing, one hop of
+4.35 ns from (38, 81) to (21, 19). The worst paths of the other clocks stay
+inside their units: ctl 10.85 ns in the register file, eth_tx 5.94 ns in the
+object packet buffer's taken count, eth_rx 5.57 ns in the receive MAC, and
+sck 4.18 ns in the SPI shift logic. The worst crossing, clk_ctl to clk_tx,
+is 4.20 ns against 8 ns.
 
 Units
 -----

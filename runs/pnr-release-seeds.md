@@ -1,5 +1,43 @@
 # Release place and route, four seeds
 
+## Release 1.0
+
+`make full` in a fresh clone of 00055ad with an empty build folder and an empty HOME, on a machine of the project's usual kind (15 cores), uninterrupted. Synthesis (Yosys 0.69, `synth_ecp5 -nowidelut -abc9`, the `copy_*` registers kept, `flow/global_resets.py` moving 5,053 reset inputs of `rst_pix` and 2,577 of `rst_ctl` onto their DCCAs, 54 of `rst_ctl` in other clock domains kept on the fabric net) took under two minutes. nextpnr-ecp5 0.11.1 then ran seeds 1 to 4 side by side, `--placer static`, every block RAM bound by `flow/ebr_floorplan.py`, the committed LPF, and no `--timing-allow-fail` or `--lpf-allow-unconstrained`, while the CI checks and the release simulations ran at lower priority on the other cores.
+
+Every seed meets every clock, with no hold violation and every crossing inside its bound, and packs. pix is at least 11.7% above 74.25 MHz on every seed. Each seed took 14 to 16 minutes of wall time from the start of placement to its bitstream.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| pix (CAM_PCLK) | 74.25 | 88.46 | 82.90 | 84.93 | 83.31 |
+| eth_tx (clk_tx) | 125 | 168.24 | 165.02 | 163.75 | 164.77 |
+| eth_rx (RGMII_RXC) | 125 | 179.47 | 161.37 | 190.48 | 173.22 |
+| ctl (clk_ctl) | 50 | 92.18 | 91.42 | 95.47 | 99.72 |
+| SPI_SCK | 25 | 119.47 | 119.76 | 120.92 | 135.39 |
+| pix estimate after placement | | 66.19 | 62.07 | 66.14 | 61.12 |
+| wire length after placement | | 361,558 | 359,940 | 361,316 | 362,767 |
+| router1 time | | 683 s | 556 s | 606 s | 667 s |
+| crossing clk_ctl to clk_tx (bound 8.0 ns) | | 4.20 ns | 4.52 ns | 4.29 ns | 4.47 ns |
+
+```
+seed 1  Info: Max frequency for clock  '$glbnet$CAM_PCLK$TRELLIS_IO_IN': 88.46 MHz (PASS at 74.25 MHz)
+seed 1  Info: Router1 time 682.61s
+seed 1  hold violations: 0
+seed 1  crossing $glbnet$clk_ctl -> $glbnet$clk_tx: 4.20 ns, bound 8.00 ns
+```
+
+| Resource | Used | Device |
+| --- | --- | --- |
+| TRELLIS_COMB | 35,709 | 83,640 |
+| TRELLIS_FF | 33,138 | 83,640 |
+| DP16KD | 173 | 208 |
+| MULT18X18D | 37 | 156 |
+| DCCA | 7 | 56 |
+| TRELLIS_IO | 79 | 365 |
+
+The worst pix path of seeds 1, 3 and 4 runs from the frame-start event of input capture (`u_capture.ev_accepted`) into the candidate list's hit registers (`stamp_hit`, `next_hit`), 2.33 to 2.54 ns of logic and 8.97 to 9.67 ns of routing: capture sits low on the die and the collector's block RAMs on EBR row 22. Seed 2's runs through the round-robin grant of a halo lane queue in accumulator bank 2 (2.33 ns logic, 9.73 ns routing), the path that is also the tightest out of context. A registered copy of the frame-start event beside the collector would take the first path off the limit; it was not made for this release.
+
+Against the earlier runs, the clk_ctl to clk_tx crossing fell from 8.03 to 8.28 ns to 4.20 to 4.52 ns once the reset inputs of other domains stayed off the global reset net (ca35cbe), and router1 fell from 1,266 to 1,558 s (first run with the floorplan and global resets, below) and from 3,430 to 4,946 s (runs/pnr-select-copies-trial.md) to 556 to 683 s. The placement picture `placement-release.png` is seed 1 of this run: red object list and accumulator banks, green halo attribution, yellow Ethernet next to the PHY pins on the right edge, blue control, orange labeler, purple reconstruction.
+
 ## First run with the floorplan and global resets, stopped
 
 `make full` was started in a fresh clone of 5c149c9 with an empty build folder and an empty HOME. Seeds 1 to 3 met every clock with no hold violation, but each failed one crossing bound, so the run was stopped 47 minutes after it started, with seed 4 still routing (8,169 overused wires after 1,557 s) and the release simulations running.
