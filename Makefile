@@ -25,7 +25,7 @@ PARTS ?= 3
 JOBS ?= $(shell echo $$(( $(CORES) > $(PARTS) ? $(CORES) - $(PARTS) + 1 : 1 )))
 FAULT_JOBS ?= $(CORES)
 
-.PHONY: all test ci lint model-test pins-test unit-test sim faults order-check synth pack-only pnr pack full tb-full test-nice tb-full-nice ooc model seeds clean
+.PHONY: all test ci lint model-test pins-test unit-test sim faults order-check order-build synth pack-only pnr pack full tb-full test-nice tb-full-nice ooc model seeds clean
 
 all: test
 
@@ -33,11 +33,16 @@ all: test
 # the testbench result of sim and their pack uses the netlist of synth. The
 # order check runs beside them on a build that evaluates in another order.
 test:
-	$(MAKE) -k -j$(PARTS) --output-sync=target sim pack-only lint model-test pins-test unit-test; status=$$?; \
+	$(MAKE) -k -j$(PARTS) --output-sync=target sim pack-only lint model-test pins-test unit-test order-build; status=$$?; \
 	  $(MAKE) -k -j2 --output-sync=target faults order-check || status=1; exit $$status
 
 order-check:
 	$(MAKE) -C tests/tb order-check JOBS=$(JOBS)
+
+# the order check's simulator is built beside the CI tests, on few cores
+ORDER_BUILD_JOBS ?= 4
+order-build:
+	$(MAKE) -C tests/tb cov-sim JOBS=$(ORDER_BUILD_JOBS)
 
 faults:
 	$(PYTHON) tests/mutation/faults.py run --baseline build/tb/ci_results.txt --folder build/faults \

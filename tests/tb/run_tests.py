@@ -22,6 +22,9 @@ class Test:
     wall_s: float = 900.0
     forwarding: bool = False
     status_period_us: float = None
+    # wall seconds of the slow tests in the CI run of 00055ad on 13 jobs, so
+    # that they start first; it orders the run and limits nothing
+    expect_s: float = 100.0
 
 
 CI = [
@@ -32,7 +35,7 @@ CI = [
     Test("traffic_regs", "frames", "traffic_regs"),
     Test("crowd", "frames", "crowd"),
     Test("r6_band", "frames", "r6_band"),
-    Test("overflow", "frames", "overflow"),
+    Test("overflow", "frames", "overflow", expect_s=163.0),
     Test("r1_halo", "frames", "r1_halo"),
     Test("r2_bloom_u", "frames", "r2_bloom_u"),
     Test("r11_edges", "frames", "r11_edges"),
@@ -60,30 +63,30 @@ CI = [
 CI_LABELS = [
     Test("rc_capacity", "frames", "rc_capacity"),
     Test("rc_right_edge", "frames", "rc_right_edge"),
-    Test("rc_boundary", "frames", "rc_boundary"),
+    Test("rc_boundary", "frames", "rc_boundary", expect_s=166.0),
     Test("rc_overflow", "frames", "rc_overflow"),
     Test("rc_reuse", "frames", "rc_reuse"),
     Test("rc_few_live", "frames", "rc_few_live"),
     Test("rc_dense", "frames", "rc_dense"),
-    Test("rc_late", "collector_late", "rc_starved"),
-    Test("rc_candidates_held", "candidates_held", "rc_combs"),
-    Test("rc_fold_reset_pix", "fold_reset_pix", "rc_rake"),
-    Test("rc_fold_lock_loss", "fold_lock_loss", "rc_rake", status_period_us=100.0),
-    Test("rc_pairs", "pair_depth", "rc_tournament"),
+    Test("rc_late", "collector_late", "rc_starved", expect_s=259.0),
+    Test("rc_candidates_held", "candidates_held", "rc_combs", expect_s=182.0),
+    Test("rc_fold_reset_pix", "fold_reset_pix", "rc_rake", expect_s=257.0),
+    Test("rc_fold_lock_loss", "fold_lock_loss", "rc_rake", status_period_us=100.0, expect_s=257.0),
+    Test("rc_pairs", "pair_depth", "rc_tournament", expect_s=156.0),
     Test("rc_pair_overflow", "pair_overflow", "rc_bricks"),
     Test("rc_queue_overflow", "queue_overflow", "rc_bank_flood"),
     Test("rc_comb_rows", "candidate_bound", "rc_comb_rows"),
     Test("rc_staircases", "candidate_bound", "rc_staircases"),
     Test("rc_bursts", "candidate_bound", "rc_bursts"),
     Test("rc_stranded", "stranded", "rc_stranded",
-         ["+stranded_sets=2", "+stranded_members=2046", "+control_labels=2146"]),
+         ["+stranded_sets=2", "+stranded_members=2046", "+control_labels=2146"], expect_s=150.0),
 ]
 
 # link, losses and control; the polled link tests spend their first 15.2 ms
 # in the PHY reset, the PHY ready time and the first poll
 CI_LINK = [
     Test("loss_pix_reset", "loss_pix_reset", "multi"),
-    Test("loss_commit_reset", "loss_commit_reset", "multi"),
+    Test("loss_commit_reset", "loss_commit_reset", "multi", expect_s=321.0),
     Test("loss_tx_reset", "loss_tx_reset", "multi"),
     Test("loss_arp", "loss_arp", "multi"),
     Test("loss_raw", "loss_raw", "multi"),
@@ -223,7 +226,7 @@ def main():
 
     # named tests first, then the longest, so that the slow tests do not start last
     rank = {name: place for place, name in enumerate(args.first)}
-    order = sorted(tests, key=lambda test: (rank.get(test.name, len(rank)), -test.timeout_us))
+    order = sorted(tests, key=lambda test: (rank.get(test.name, len(rank)), -test.timeout_us, -test.expect_s))
     runner = Runner()
     passed = failed = 0
     unfinished = {test.name for test in order}
