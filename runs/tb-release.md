@@ -2,6 +2,40 @@
 
 ## Release 1.0
 
+`make full` in a fresh clone of 00055ad with an empty build folder and an empty HOME, on a machine of the project's usual kind (15 cores), uninterrupted: one start, nothing changed or rerun during it. It ended with exit status 0 after 3,279 s. The four seeds (run record Release place and route, four seeds) finished within 20 minutes of the start; the simulations below ran beside them at lower priority, with the job counts of the Makefile (two CI jobs, two coverage jobs, four release runs at once). Verilator 5.046, Icarus Verilog 13, Python 3.11.
+
+| Run | Result |
+| --- | --- |
+| CI suite, 54 tests on short frames | 54 passed |
+| Model tests | 135 passed |
+| Pin check tests, pin check on the LPF and on the packed netlist, pack | 12 passed; pin check and pack passed |
+| Halo attribution at stream offsets 0, 17 and 511 (blanking 140 and 16), -1 and 512 | 12,622 updates over 2 frames equal to the model inside the range; -1 and 512 differ |
+| Order check: `heartbeat`, `raw_window`, `arp_skew_1000` in the coverage build | 3 passed |
+| Planted faults | all four caught: 1 by `r2_bloom_u` in 12 s, 2 by `traffic_regs` in 120 s, 3 by `lock_loss` in 89 s, each the first test named for it, against a limit of 11,600 s; 4 by the pin check and the pack stage |
+| Full-size frame, crowd scene (`full_frame`), 3840x2160 in the 4400x2250 timing | passed: datagrams equal to the model and records to the two-pass reference, 600 sets, list 389.3 us after the last active line, 32.6 ms simulated, 2,213 s wall |
+| Full-size label-capacity frame (`full_capacity`) | passed: datagrams equal to the model and records to the two-pass reference, 2,300 sets, list 389.4 us after the last active line, 2,213 s wall |
+| `poll_link_up` | passed, 23.0 ms simulated, 989 s wall |
+| `poll_link_down` | passed, 19.1 ms simulated, 713 s wall |
+| `poll_link_100` | passed, 25.1 ms simulated, 1,060 s wall |
+| `phy_reset` | passed, 30.5 ms simulated, 1,034 s wall |
+| `mdio_host` | passed, 15.4 ms simulated, 509 s wall |
+| Line coverage over the CI tests | 3,247 of 3,418 lines, 95.0% against 90%, over 54 runs that all passed in the coverage build; lowest `mdio_master.sv` 34.4%, `phy_link.sv` 45.1% (their PHY start-up paths run only in the link tests, which coverage does not include), `halo_select.sv` 52.6% |
+| Netlist smoke test on the synthesized netlist | passed, 440 us simulated, list 50.5 us after the last line, 51 s wall |
+| Four-state run in Icarus | no unknown control output in 170,195 samples |
+| Classification on 21 full-size scenes (model) | 9,135 of 9,188 sources, 99.42% against 95%; scored scenes 98.78%, label-capacity scenes 99.64% |
+
+```
+PASS full_frame, wall 2213 s, sim 32575 us, worst list latency 389.3 us
+PASS full_capacity, wall 2213 s, sim 32575 us, worst list latency 389.4 us
+line coverage 95.0% over 54 passing runs meets the bar of 90%
+caught 2: rtl rtl/pixel_cond.sv eq_to_ne: ... (by traffic_regs, named; build 16 s, tests 120 s of 11600 s)
+make full: exit 0 after 3279 s
+```
+
+The coverage build, which evaluates processes in another order than the CI build, passed all 54 tests, where it had failed 35 to 37 before the block RAM model took its clocks from its pins (429403c). After the seeds finished, the simulations used four to eight of the 15 cores, so the full-size frames, not the routers, set the length of the run.
+
+## Earlier attempt at 6620706
+
 `make full` was started in a fresh clone of 729c28c with an empty build folder and an empty HOME, as the release run (run record Release place and route, four seeds, has its place-and-route part). Its CI checks and release simulations failed to start: the CI run and the release simulations built the shared simulator into one folder at the same time, which left invalid precompiled headers, and the coverage run then lost case folders that the CI run was rewriting. `make full` now builds both first (3c9eb83, 6620706). The fix was pulled into the same clone and the CI checks and release simulations were run there again, beside the four seeds, which the fix does not touch. Three more failures were found and fixed in that clone before the runs below: the four-state run could not elaborate the design with unknown device cells in the installed Yosys and now reads them as blackboxes (5717251), `mdio_host` ran on the in-band link by mistake and now runs on the polled link (82bcb4d), and two planted faults timed out, see below. The RTL is the same in 729c28c and 6620706.
 
 The machine ran four place-and-route seeds, the 50 CI tests, the release suite, coverage and the planted faults at once, with the simulations at lower priority, so the wall times below are long.
@@ -23,11 +57,11 @@ The machine ran four place-and-route seeds, the 50 CI tests, the release suite, 
 | Netlist smoke test on the synthesized netlist | passed, 440 us simulated, list 50.5 us after the last line, 1,277 s wall |
 | Four-state run in Icarus | no unknown control output in 170,195 samples, after the fix of its netlist step |
 
-## Planted faults
+### Planted faults
 
 The planted faults ran after the CI suite, while the four seeds, the release suite and coverage ran too. Faults 1 and 4 were caught. The checks of faults 2 (`pixel_cond.sv`, `==` to `!=`) and 3 (`ctl_status.sv`, `||` to `&&`) timed out after 1,800 s, which is a failure, not a pass. A rerun of those two could not be made in the same clone, because the fault runner refuses a baseline older than the testbench inputs, which the `mdio_host` fix had changed. Both were caught by `traffic_regs` and `lock_loss` in the CI run of 0b122be with the new CI flow, before label recycling.
 
-## Coverage build
+### Coverage build
 
 In the coverage build 37 of the 50 CI tests failed, while all 50 pass in the normal build of the same sources. The first differences are header counts (byte 16, truncated white objects, 0x16 against 0), lists that did not arrive and datagrams with version 0. The coverage simulator was built from the sources of 41532fd, the same RTL and testbench as the normal build apart from the list of link tests. The cause was not investigated. The line figure counts the lines that those runs executed.
 
