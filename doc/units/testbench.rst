@@ -420,11 +420,14 @@ from the PHY model's in-band status.
 ``run_tests.py`` holds three suites. The CI suite has 54 tests. The release
 suite has the two full-size frames and the five tests that wait for the
 PHY's 15 ms start-up (``poll_link_up``, ``poll_link_down``,
-``poll_link_100``, ``phy_reset`` and ``mdio_host``), which take 11 to 17
-minutes each and so run in ``make full`` rather than in CI. The smoke suite
+``poll_link_100``, ``phy_reset`` and ``mdio_host``), which took 8 to 18
+minutes each in the release run and so run in ``make full`` rather than in CI. The smoke suite
 has the netlist test. The
 seeds of the camera, the PHY and the sequence derive from the test name, so
-a test runs with the same seeds every time.
+a test runs with the same seeds every time. The runner starts the tests with
+the longest simulated time limit first and, among equal limits, the nine CI
+tests that took 150 s or more in the CI run of 00055ad (``expect_s``), so
+that a slow test does not start last.
 
 Frames, camera and control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

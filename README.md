@@ -35,7 +35,7 @@ from the PHY over MDIO.
 | Command | What it runs | Where |
 | --- | --- | --- |
 | `bash .ci/run` | installs what it needs, then `make test` | CI |
-| `make test` | lint, model tests, pin check, halo offset unit test, top-level testbench on short frames (50 tests), synthesis and nextpnr's pack step with the pin check on the packed netlist, then the planted faults | CI |
+| `make test` | lint, model tests, pin check, halo offset unit test, top-level testbench on short frames (54 tests), synthesis and nextpnr's pack step with the pin check on the packed netlist, then the planted faults beside the order check (three tests on a build that evaluates processes in another order) | CI |
 | `make full` | everything of `make test`, four seeds placed and routed with no timing waiver, every clock, hold and crossing checked, bitstreams packed, the release simulations (two full-size frames, five link tests with the PHY's 15 ms start-up, coverage, netlist smoke test, four-state run) and the classification run | release, outside CI |
 | `make ooc` | each unit alone, out of context, at a third above its clock | outside CI |
 | `make model` | the label lifecycle model check with rumur | outside CI |
@@ -44,57 +44,78 @@ The test command is `make test`. `build/` holds every result. A stage is redone
 only when the content of its inputs changes (`flow/stage.py`), and `make full`
 rebuilds every result from the committed files.
 
+`make full` took 3,279 s in the release run. It gives each of the four routers one core and shares the other cores
+among the simulations (`CORES`, `FULL_TEST_JOBS`, `FULL_TB_JOBS`,
+`FULL_RELEASE_JOBS` in the Makefile). A seed whose router has not converged
+after 90 minutes is stopped and fails (`PNR_LIMIT` in `flow/pnr.sh`). Each
+planted fault runs the tests named for it in `tests/mutation/faults.tsv`
+first, with a limit taken from the baseline's wall times, and an unfinished
+check is a failure.
+
 ## Release 1.0
 
-Release 1.0 is commit 6620706. Its figures come from `make full` in a fresh clone with an empty build folder and an empty HOME (run records Release place and route, four seeds, and Release simulations). The run was started at 729c28c. Its CI checks and release simulations failed to start, because two of its parts built the same simulator and case folders at once. That was fixed in `make full` (3c9eb83, 6620706), and the four-state run and `mdio_host` were fixed on the way (5717251, 82bcb4d). The fixes were pulled into the same clone and those parts were run again there, while the four seeds of the first start, whose inputs the fixes do not change, went on. The RTL, constraints and flow are the same in 729c28c and 6620706.
+Release 1.0 is commit 00055ad. Every figure of this section comes from one
+uninterrupted `make full` in a fresh clone of that commit with an empty build
+folder and an empty HOME, which ended with exit status 0 after 3,279 s (run
+records Release place and route, four seeds, and Release simulations). The
+CI time alone needs an idle machine and was measured afterwards (run record
+CI time).
 
 | Target | Figure | Result |
 | --- | --- | --- |
-| Place and route, four seeds, no waiver, every clock and hold on the committed seed and one other | seed 2 meets every clock (pix 77.37 MHz against 74.25) with no hold violation and every crossing bounded, and packs; seeds 1, 3 and 4 had not finished routing when the run was stopped | not shown |
-| CI checks in the release clone | 50 of 50 testbench tests, 128 model tests, pin check, halo offset test, synthesis and pack | met |
-| Planted faults | faults 1 and 4 caught; the checks of faults 2 and 3 timed out on the loaded machine | not shown |
-| Link tests at the PHY's 15 ms start-up | `poll_link_up`, `poll_link_down`, `poll_link_100`, `phy_reset` pass; `mdio_host` passes after its fix | met |
-| Full-size frames against the model, crowd and label capacity | not finished when the run was stopped | not shown |
-| Line coverage | 94.6% of 3,251 lines against 90%, with 37 of the 50 tests failing in the coverage build | met, with a miss listed |
+| Every clock and hold met on seed 1 and one other, no waiver | all four seeds meet every clock with no hold violation and every crossing inside its bound, and pack | met |
+| pix at least 10% above 74.25 MHz on every seed | 88.46, 82.90, 84.93 and 83.31 MHz on seeds 1 to 4, 11.7% above at the least | met |
+| Other clocks | eth_tx 163.75 to 168.24 MHz against 125, eth_rx 161.37 to 190.48 against 125, ctl 91.42 to 99.72 against 50, sck 119.47 to 135.39 against 25 | met |
+| Four seeds side by side within about 75 minutes | router1 556 to 683 s; each seed 14 to 16 minutes from placement to bitstream | met |
+| CI checks in the release clone | 54 of 54 testbench tests, 135 model tests, pin check and its 12 tests, halo offset test, synthesis and pack | met |
+| Order check (another evaluation order) | `heartbeat`, `raw_window` and `arp_skew_1000` pass in the coverage build, and all 54 coverage runs pass | met |
+| Planted faults, each decided | all four caught: 1 by `r2_bloom_u`, 2 by `traffic_regs`, 3 by `lock_loss`, 4 by the pin check and pack | met |
+| Full-size frames against the model, crowd and label capacity | both pass; list 389.3 us and 389.4 us after the last active line, against 1.0 ms | met |
+| Link tests at the PHY's 15 ms start-up | `poll_link_up`, `poll_link_down`, `poll_link_100`, `phy_reset` and `mdio_host` pass | met |
+| Line coverage over passing runs | 95.0% of 3,418 lines against 90%, all 54 runs passing | met |
 | Netlist smoke test | passes, list 50.5 us after the last line | met |
 | Four-state run | no unknown control output in 170,195 samples | met |
-| Classification | 99.42% of 9,188 sources against 95% | met (adeb818, same model) |
+| Classification | 99.42% of 9,188 sources against 95% | met |
+| Device use | 35,709 logic cells, 33,138 flip-flops, 173 of 208 EBR, 37 multipliers, 79 I/O | EBR over the 150 estimate, see known issues |
+| CI time, `.ci/run` in a fresh clone with an empty HOME, alone | 1,001 s at fa156ab, which starts the slow tests first (1,236 s at 00055ad) | met |
 
 ## Status
 
-Figures come from the commits named.
+Figures come from the commits named. 00055ad is the release commit; the
+out-of-context figures come from 430100b, whose RTL is that of the release.
 
 | Unit or deliverable | State | Figures | Commit |
 | --- | --- | --- | --- |
-| Pin and bank plan, LPF, pin check | met | 79 ports, every one with a pin and standard, banks 3, 4, 6, 7; checked on the packed netlist too | d5b2437, 6620706 |
-| Input capture | met | 132.4 MHz out of context against 99 MHz | 68aae2e |
-| Pixel conditioning, 4 lanes | met | 130.8 MHz | 68aae2e |
-| Red-plane reconstruction, 4 lanes | met | 157.9 MHz | 68aae2e |
-| Core mask and opening, 4 lanes | met | 143.9 MHz | 68aae2e |
-| Four-wide labeler with merge engine and collector | met | 111.6 MHz; union by rank, drain of a full pair queue at most 358.9 us | 68aae2e |
-| Halo ring attribution | met | 157.9 MHz; pairing at stream offsets 0, 17 and 511 equal to the model | 68aae2e |
-| Banked label accumulators | met | one bank 113.7 MHz | 68aae2e |
-| Collector fold, classifier, object store and list builder (with the banks) | met | 101.1 MHz against 99 MHz, the tightest unit | 68aae2e |
-| Ethernet MAC, UDP framer, ARP, link poll | met | eth_tx 179.5, eth_rx 193.7 MHz against 166 MHz | 68aae2e |
-| Control, SPI, health, loss of lock, MDIO, PHY reset, raw window | met | ctl 112.4 MHz against 67, sck 116.6 MHz against 33 | 68aae2e |
-| Full-size place and route, four seeds | open | release run: seed 2 meets every clock, pix 77.37 MHz, no hold violation, every crossing bounded, packed; seeds 1, 3 and 4 not finished (run record Release place and route, four seeds). Seed 1 on the netlist of daf8c5d met every clock at pix 83.37 MHz | 6620706 |
-| Label recycling in the bit-exact model and the two-pass reference | met | 128 model tests pass, including every review finding L1 to L7 and the tainted count by sets | 6620706 |
-| Label lifecycle model check | met | 3,842,695 states with no error in 51 s, and each of the six failure modes shows its counterexample | a4947b1 |
-| Top-level testbench on short frames | met | 50 of 50 pass in the release clone | 6620706 |
-| Link poll, PHY reset and host MDIO at the PHY's 15 ms start-up | met | `poll_link_up`, `poll_link_down`, `poll_link_100`, `phy_reset` and `mdio_host` pass; PHY_RST_N low 10,001 us, first MDIO access 5,000.7 us after its release | 6620706 |
-| Full-size frames in Verilator | open | the crowd and label-capacity frames had not finished when the release run was stopped; before recycling the crowd frame matched the model with the list 417.5 us after the last line (8df6bcb) | 6620706 |
-| Line coverage | met | 94.6% of 3,251 lines against 90%, see known issues | 6620706 |
-| Four-state run (Icarus) | met | no unknown control output in 170,195 samples, rerun after the fix of its netlist step | 6620706 |
-| Netlist smoke test | met | passes on the synthesized netlist, list 50.5 us after the last line | 6620706 |
-| Halo attribution at both ends of its stream offset | met | offsets 0, 17 and 511 equal to the model, -1 and 512 differ | 6620706 |
-| Classification on synthetic scenes | met | 99.42% of 9,188 sources against 95% (run record Model classification on full-size scenes) | adeb818 |
-| Planted faults | open | faults 1 and 4 caught in the release run, the checks of faults 2 and 3 timed out there; all four caught in the CI run of 0b122be with the new CI flow | 6620706 |
-| Object-list latency | met |  908.5 us worst case calculated, against 1.0 ms | 68aae2e |
-| Loss of lock | met | camera invalid 47 ns after LOCK falls, 10.06 us after the pixel clock stops, in simulation, against two frame times; `lock_loss` passes in the release clone | d5b2437, 6620706 |
-| Out-of-context timing of every unit | met | every unit a third above its clock (run record Out-of-context timing of every unit) | 68aae2e |
-| Floorplan | met | `doc/floorplan.rst`, from the first full-size placement with recycling | 14e6483 |
+| Pin and bank plan, LPF, pin check | met | 79 ports, every one with a pin and standard, banks 3, 4, 6, 7; checked on the packed netlist too | d5b2437, 00055ad |
+| Input capture | met | 134.44 MHz out of context against 99 MHz | 430100b |
+| Pixel conditioning, 4 lanes | met | 130.77 MHz | 430100b |
+| Red-plane reconstruction, 4 lanes | met | 157.90 MHz | 430100b |
+| Core mask and opening, 4 lanes | met | 143.88 MHz | 430100b |
+| Four-wide labeler with merge engine, collector and candidate list | met | 101.99 MHz; union by rank, drain of a full pair queue at most 358.9 us; one pending candidate per label, so the candidate list cannot fill | 430100b, c52c1c1 |
+| Halo ring attribution | met | 159.54 MHz; pairing at stream offsets 0, 17 and 511 equal to the model | 430100b |
+| Banked label accumulators | met | one bank 111.20 MHz | 430100b |
+| Collector fold, classifier, object store and list builder (with the banks) | met | 100.96 MHz against 99 MHz, the tightest unit | 430100b |
+| Ethernet MAC, UDP framer, ARP, link poll | met | eth_tx 191.57, eth_rx 184.98 MHz against 166 MHz | 430100b |
+| Control, SPI, health, loss of lock, MDIO, PHY reset, raw window | met | ctl 112.37 MHz against 67, sck 116.63 MHz against 33 | 430100b |
+| Full-size place and route, four seeds | met | release run: all four seeds meet every clock with no hold violation and every crossing bounded, pix 88.46, 82.90, 84.93 and 83.31 MHz, router1 556 to 683 s, packed (run record Release place and route, four seeds) | 00055ad |
+| Label recycling in the bit-exact model and the two-pass reference | met | 135 model tests pass, including the review findings L1 to L7 and L9 (L8 is a property of the RTL queue, tested in the testbench) | 00055ad |
+| Label lifecycle model check | met | 3,444,846 states with no error in 68 s on one thread, and each of the six failure-mode constants shows its counterexample | c52c1c1 |
+| Top-level testbench on short frames | met | 54 of 54 pass in the release run | 00055ad |
+| Order check | met | three tests pass on the build that evaluates processes in another order; all 54 pass there in the coverage run | 00055ad |
+| Link poll, PHY reset and host MDIO at the PHY's 15 ms start-up | met | `poll_link_up`, `poll_link_down`, `poll_link_100`, `phy_reset` and `mdio_host` pass in the release run | 00055ad |
+| Full-size frames in Verilator | met | crowd and label-capacity frames at 3840x2160 equal to the model and the two-pass reference, list 389.3 and 389.4 us after the last active line | 00055ad |
+| Line coverage | met | 95.0% of 3,418 lines against 90%, over 54 passing runs | 00055ad |
+| Four-state run (Icarus) | met | no unknown control output in 170,195 samples | 00055ad |
+| Netlist smoke test | met | passes on the synthesized netlist, list 50.5 us after the last line | 00055ad |
+| Halo attribution at both ends of its stream offset | met | offsets 0, 17 and 511 equal to the model, -1 and 512 differ | 00055ad |
+| Classification on synthetic scenes | met | 99.42% of 9,188 sources against 95% (run record Release simulations) | 00055ad |
+| Planted faults | met | all four caught in the release run, each decided within its limit | 00055ad |
+| Object-list latency | met | 908.5 us worst case calculated, against 1.0 ms; 389.4 us measured at full size | 68aae2e, 00055ad |
+| Loss of lock | met | camera invalid 47 ns after LOCK falls, 10.06 us after the pixel clock stops, in simulation, against two frame times; `lock_loss` passes in the release run | d5b2437, 00055ad |
+| Out-of-context timing of every unit | met | every unit a third above its clock (run record Out-of-context timing of every unit) | 430100b |
+| Floorplan | met | `doc/floorplan.rst`; every block RAM bound to a site by `flow/ebr_floorplan.py` | 39ec61f |
 | Interface budgets with sources | met | every assumed figure names its source, margins at both ends of each range; RGMII transmit 0.10 ns, receive 0.58 ns at the worst ends | c2f40cd |
-| CI time | open | not measured alone at the release commit; the 50-test suite took 27 minutes inside the loaded release run, and the whole of `.ci/run` took 24.2 minutes in a fresh clone of 0b122be with the new CI flow and 29 tests | c2f40cd |
+| CI time | met | `.ci/run` 1,001 s (16.7 minutes) alone on an idle machine in a fresh clone with an empty HOME, against 20 minutes (run record CI time) | fa156ab |
 | Amber release | not built | the record layout holds the amber moment in bits 511:465 | 6b660c4 |
 
 ## Known issues
@@ -104,22 +125,19 @@ way, each with its reason.
 
 | Issue | Reason |
 | --- | --- |
-| Release place and route incomplete | Seeds 1, 3 and 4 were still routing when the release run had to be stopped to land the work, so every clock on the committed seed is not shown for the release netlist. Seed 2 meets every clock with 4% pix margin, limited by the `labels_given` counter placed far from the labeler, which a register would take off the path. |
-| Full-size frames not simulated at the release | The crowd and label-capacity frames were still running when the release run was stopped. The label-capacity scenes are compared with the model on short frames (`rc_capacity`) and the crowd frame matched the model before recycling. |
-| Coverage build fails 37 of the 50 tests | The same tests pass in the normal build. The first differences are header counts and missing lists. The cause was not investigated, and the coverage figure counts the lines those runs executed. |
-| Planted faults 2 and 3 not decided in the release run | Their checks timed out after 1,800 s on the loaded machine, and a rerun was refused because the baseline was older than a testbench fix. They were caught in the CI run of 0b122be with the new CI flow. |
-| CI time at the release not measured | The 50 CI tests took 27 minutes inside the loaded release run. The last whole `.ci/run` in a fresh clone took 24.2 minutes, at 0b122be with the new CI flow and 29 tests, against the 20-minute aim. |
-| Routing takes over an hour a seed | The design grew to 35,263 logic cells and 168 of 208 EBR, and router1 spends most of its time in the accumulator banks, whose forwarding and read-clear selects fan out to every bit of a record (run record First full-size place and route with label recycling). router2 did not converge. Duplicating those selects is the first change to try. |
-| The collector-late, full candidate queue and pair overflow tests force internal signals | No legal frame made the collector late or filled the pair queue: a starved frame peaked at 1,270 queued candidates and stayed on time, and a brick wall peaked at 959 pairs. `rc_late` and `rc_candidates_full` hold the halo gate and `rc_pair_overflow` holds the merge engine. |
+| Routing depends on the reset nets, the floorplan and the seed | Without the global reset nets and the block RAM floorplan, two of four seeds did not converge in 90 minutes (runs/pnr-select-copies-trial.md, runs/pnr-ebr-floorplan-trial.md). The release run routed all four seeds, router1 taking 556 to 683 s. A larger design or another nextpnr version may need the floorplan widened. |
+| Reset release is timed only as nextpnr's setup into LSR | The resets are asserted asynchronously and released through two flip-flops in each domain. nextpnr times the release into the LSR pins with its data setup figure; no recovery or removal figure from the data sheet is checked. |
+| The collector-late, held-candidate and pair overflow tests force internal signals | No legal frame made the collector late or filled the pair queue: a brick wall peaked at 959 pairs. `rc_late` and `rc_candidates_held` hold the halo gate shut and `rc_pair_overflow` holds the merge engine off. |
 | The worst drain and the worst collection are calculated, not simulated | The deepest directed pair case drained 899 pairs in 72.6 us against the 358.9 us bound, and no frame collected 2,046 live labels through the sweep. The 908.5 us latency rests on the unit figures. |
-| The candidate queue has little headroom | Frames of one-label sets reached 1,920 of 2,048 entries. Objects with many separate bottom edges add candidates without labels, so a real scene could fill it and lose its frame under flag 6. |
-| A stranded tainted set keeps its labels to the end of the frame | A set whose last runs began with 2047 gets no candidate and is collected only by the end-of-frame sweep, so in a frame with label overflow its labels are not given again. |
+| A frame with label overflow can lose up to 229,152 label allocations to stranded sets | A set whose last runs began with label 2047 gets no candidate and is collected by the end-of-frame sweep, so its labels are not given again in that frame. The specification bounds the loss (label recycling, stranded sets) and `rc_stranded` tests it; such a frame is already marked overflowed. |
 | Classification misses | 28 distant lamps under about 1.9 px radius lose their core to the 3x3 opening, and 25 glints of radius 2.3 have halo slopes within 0.026 of the threshold, where the classes overlap by 0.050. |
 | Ethernet losses that are not counted | ARP requests that a transmit or receive reset empties from the FIFO, and datagrams sent into a failed link before the next poll sees it (LINK_DOWNS counts the failure). A commit lost at a pixel reset is counted on a design argument (commits at least four pixel clocks apart), which simulation cannot show. |
 | Control cases without a test | The 1 us PIPE_BUSY guard after ENABLE falls, records dropped by the list deadline, two loss events in one ctl clock and the rise of `mac_ready` when the link is usable again. Some loss counts are checked against a bound, because what was committed to the buffer is not visible at the pins. |
 | The four-state run does not exercise MDIO | The PHY's 15 ms start-up holds management frames back, and the run ends before that, so MDC and MDIO stay idle in it. |
+| The order check covers three tests | The build that evaluates processes in another order (the coverage build) runs `heartbeat`, `raw_window` and `arp_skew_1000` in CI, and all CI tests in `make full` through coverage. A race outside the paths that these exercise shows only in `make full`. |
 | I/O timing rests on assumed figures | No PHY, deserializer or host part is chosen. RGMII transmit keeps 0.10 ns at the worst ends of the assumed ranges. The testbench cell models have no delay, so the RGMII skew tests check function only. |
-| Resource estimates exceeded | The accumulators use 13,875 LUT4 against 7,600, control 3,876 against 2,000 with 8 EBR against 6, the labeler 20 EBR against 10, the object store 13 EBR against 2, pixel conditioning 11 multipliers against 8 and halo attribution 8 against 0. The whole design uses 34,509 LUT4 against 48,200 and 168 EBR against 150. |
+| Resource estimates exceeded | The accumulators use 13,875 LUT4 against 7,600, control 3,876 against 2,000 with 8 EBR against 6, the labeler 25 EBR against 10, the object store 13 EBR against 2, pixel conditioning 11 multipliers against 8 and halo attribution 8 against 0. The whole design uses 173 EBR against 150 and 34,509 LUT4 against 48,200 (budgets, resources). |
+| The labeler keeps 3% out of context | It reaches 101.99 MHz against 99 MHz, after the candidate list took 9.6 MHz. |
 | The label lifecycle model is small and came with the RTL | It checks two labels and one bank, leaves out the cycle-level read-clear pipeline, and was written alongside the recycling RTL, not before it. |
 | Amber release not built | Its record layout is fixed. The budgets estimate about 1,600 more LUTs, at the limit of a tenth of the accumulators and classifier. |
 | Out-of-context runs used seed 1 only | Each unit was placed once. |
