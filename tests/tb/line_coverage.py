@@ -4,7 +4,8 @@ usage: line_coverage.py MERGED.info RTL_FOLDER BAR_PERCENT TEST_SUMMARY
 
 Prints the figure of every RTL file and the total, and exits non-zero when
 the total is below the bar, no RTL line was found, or the summary of the
-runs that produced the coverage (the output of run_tests.py) is missing or
+runs that produced the coverage (the output of run_tests.py) is missing,
+holds a line that is not a test's PASS or FAIL or its closing count, or
 reports a failed test, because a failing run can execute lines that a
 correct one would not.
 """
@@ -49,9 +50,9 @@ def main(argv):
     if absent:
         print(f"files without coverage points: {', '.join(absent)}")
 
-    runs = test_runs(summary)
-    if runs is None:
-        print(f"line coverage {percent:.1f}% is not accepted: no test summary in {summary}")
+    runs, problem = test_runs(summary)
+    if problem:
+        print(f"line coverage {percent:.1f}% is not accepted: {problem}")
         return 1
     passed, failed = runs
     if failed or not passed:
@@ -63,14 +64,29 @@ def main(argv):
 
 
 def test_runs(summary):
+    """(passed, failed) from the runner's output, or a problem: every line
+    must be a PASS or FAIL line of one test, and the closing count must agree
+    with them; a stop, a time-out or any other line is a problem."""
     try:
-        lines = summary.read_text().splitlines()
-    except OSError:
-        return None
-    found = re.fullmatch(r"(\d+) passed, (\d+) failed", lines[-1].strip()) if lines else None
+        lines = [line.strip() for line in summary.read_text().splitlines() if line.strip()]
+    except OSError as error:
+        return None, f"no test summary: {error}"
+    if not lines:
+        return None, f"no test summary in {summary}"
+    found = re.fullmatch(r"(\d+) passed, (\d+) failed", lines[-1])
     if not found:
-        return None
-    return int(found.group(1)), int(found.group(2))
+        return None, f"the last line of {summary} is not the runner's count: {lines[-1]!r}"
+    counts = {"PASS": 0, "FAIL": 0}
+    for line in lines[:-1]:
+        kind = line.split(" ", 1)[0]
+        if kind not in counts:
+            return None, f"unexpected line in {summary}: {line!r}"
+        counts[kind] += 1
+    passed, failed = int(found.group(1)), int(found.group(2))
+    if (counts["PASS"], counts["FAIL"]) != (passed, failed):
+        return None, (f"{counts['PASS']} PASS and {counts['FAIL']} FAIL lines against the count "
+                      f"{passed} passed, {failed} failed")
+    return (passed, failed), None
 
 
 if __name__ == "__main__":
