@@ -19,7 +19,8 @@ SEED ?= 1
 SEEDS ?= 1 2 3 4
 
 # processes of make test: the testbench runs JOBS simulations beside the other
-# checks (PARTS - 1 at a time), and the planted faults run alone after them
+# checks (PARTS - 1 at a time), and the planted faults (FAULT_JOBS) run after
+# them, beside the order check's three tests
 CORES ?= $(shell nproc)
 PARTS ?= 3
 JOBS ?= $(shell echo $$(( $(CORES) > $(PARTS) ? $(CORES) - $(PARTS) + 1 : 1 )))
