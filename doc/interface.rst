@@ -371,6 +371,16 @@ pixel domain in the shadow load at the next accepted frame start.
      - RW
      - 40000
      - microseconds without an accepted frame start before camera invalid
+   * - 0x02A
+     - AMBER_WINDOW
+     - RW frame
+     - 0x0080_0040
+     - 8:0 lower and 24:16 upper amber threshold, halo slope in 1/256
+   * - 0x02B
+     - FIT_THRESHOLD
+     - RW frame
+     - 230
+     - 8:0 least fit of an amber object, squared correlation in 1/256
    * - 0x030
      - RAW_X
      - RW frame
@@ -520,11 +530,11 @@ payload starts with a 32-byte header whose first eight bytes are common.
      - tainted objects, which are collected sets with the taint bit and are
        not sent, saturating at 65,535
    * - 16-17
-     - truncated white objects
+     - truncated white objects, saturating at 65,535
    * - 18-19
-     - truncated red objects
+     - truncated red objects, saturating at 65,535
    * - 20-21
-     - truncated amber objects, 0 in this release
+     - truncated amber objects, saturating at 65,535
    * - 22-23
      - label allocations in the frame, new and recycled labels alike,
        saturating at 65,535
@@ -554,7 +564,7 @@ pending until a later frame writes its datagram 0.
    * - Bits
      - Field
    * - 1:0
-     - class (0 white, 1 red, 2 amber in the amber release)
+     - class (0 white, 1 red, 2 amber)
    * - 2
      - low confidence
    * - 3
@@ -592,7 +602,7 @@ pending until a later frame writes its datagram 0.
    * - 464:418
      - halo sum_cc
    * - 511:465
-     - amber moment, 47 bits, zero in this release
+     - halo sum_rr, the amber moment
 
 Every sum is sent at full width, so the host can form a variance such as
 ``sum_xx - sum_x * sum_x / area`` exactly even for a 3x3 core.

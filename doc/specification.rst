@@ -126,16 +126,17 @@ object are widened in the accumulators (see Accumulators).
      - label 11, row 12, ``x0`` 12, ``x1`` 12
      -
    * - lane halo update (``halo_update_t``)
-     - label 11, count 10, ``sum R`` and ``sum C`` 22, ``sum R*C`` and
-       ``sum C*C`` 34
+     - label 11, count 10, ``sum R`` and ``sum C`` 22, ``sum R*C``,
+       ``sum C*C`` and ``sum R*R`` 34
      - one lane of one row: at most 960 pixels, sums at most 3,931,200,
-       products at most 16,094,332,800
+       products with C at most 16,094,332,800, ``sum R*R`` at most
+       16,098,264,000, below 2^34
    * - member of a collected set (``member_t``)
      - label 11, first 1, last 1, taint 1
      -
 
-A lane's products use ``C <= 4094``, because a halo pixel has ``C <
-sat_level`` and ``sat_level`` is at most 4095.
+A lane's products with C use ``C <= 4094``, because a halo pixel has ``C <
+sat_level`` and ``sat_level`` is at most 4095. R of a halo pixel can reach 4095.
 
 Frame acceptance
 ----------------
@@ -422,8 +423,8 @@ whose chosen label is 2047 is dropped.
 Each lane coalesces its halo pixels while they carry one label. An update
 (``halo_update_t``) is issued when a halo pixel of another label arrives in the
 lane and at the end of every row. Non-halo pixels do not break a coalesced
-update. The sums are ``count``, ``sum R``, ``sum C``, ``sum R*C`` and ``sum
-C*C``.
+update. The sums are ``count``, ``sum R``, ``sum C``, ``sum R*C``, ``sum
+C*C`` and ``sum R*R``.
 
 Accumulators
 ------------
@@ -470,8 +471,8 @@ With ``n = x1 - x0 + 1``, ``sx = (x0 + x1) * n / 2`` and ``S2(k) = k(k+1)(2k+1)
      - 17,186,828,313,600
 
 The halo record holds ``count`` (23 bits), ``sum_r`` and ``sum_c`` (35 bits
-each, at most 33,965,568,000) and ``sum_rc`` and ``sum_cc`` (47 bits each, at
-most 139,089,000,960,000). The full-frame column is the value for an object
+each, at most 33,965,568,000) and ``sum_rc``, ``sum_cc`` and ``sum_rr`` (47
+bits each, at most 139,089,000,960,000), 234 bits in all. The full-frame column is the value for an object
 covering all 3840 x 2160 pixels, so no sum wraps. A cleared core record has
 ``xmin`` and ``ymin`` at all ones and ``xmax`` and ``ymax`` at zero, and every
 sum at zero. A label can carry halo data and no core update (a run that starts
@@ -588,10 +589,41 @@ the latency limit.
 Classification
 --------------
 
-With the halo sums of an object, the object is red when ``count > 0`` and
-``sum_rc * 256 >= red_threshold * sum_cc``, and white otherwise. The object is
-flagged low confidence when ``count < min_halo``, which includes an object with
-no halo pixel.
+The class comes from the halo sums of the object: the count ``n``, ``sum_rc``,
+``sum_cc`` and ``sum_rr``. The three wide sums are first shifted right by one
+common amount to 18-bit mantissas, so every product below fits one 18 x 18
+multiplier::
+
+   k = max(0, bitlen(sum_cc | sum_rr) - 18)
+   a = sum_rc >> k
+   b = sum_cc >> k
+   c = sum_rr >> k
+
+``bitlen(0)`` is 0, and the shift drops the low ``k`` bits. Because ``sum_rc``
+is at most the larger of ``sum_cc`` and ``sum_rr``, ``a`` fits 18 bits as
+well. The slope ``a / b`` is the red fraction of the halo, and the fit ``a * a
+/ (b * c)`` is the squared correlation of R with C through the origin, 1 for a
+halo whose R is one fixed fraction of its C. Every comparison is made by
+cross-multiplication in integers, with the thresholds in 1/256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Condition, tested in this order
+   * - white
+     - ``n = 0`` or ``b = 0``
+   * - red
+     - ``256 a >= red_threshold * b``
+   * - amber
+     - ``amber_low * b <= 256 a < amber_high * b`` and ``256 a * a >=
+       fit_threshold * b * c``
+   * - white
+     - otherwise
+
+The object is flagged low confidence when ``n < min_halo`` (which includes an
+object with no halo pixel), when ``b = 0``, or when it is not red and its slope
+lies in the amber window but the fit test fails.
 
 Object list
 -----------
@@ -607,22 +639,26 @@ dropped and counted, and the walk still completes.
 Amber release
 ~~~~~~~~~~~~~
 
-The record layout of the interface specification is the same in the amber
-release. Class value 2 marks an amber object in bits 1:0, the amber moment
-fills bits 511:465 and header bytes 20-21 count truncated amber objects. In
-this release the moment and the count are zero.
+The record layout of the interface specification is the same as in release
+1.0. Class value 2 marks an amber object in bits 1:0, the amber moment
+``sum_rr`` fills bits 511:465 and header bytes 20-21 count truncated amber
+objects. Truncation and the priority band treat amber like the other classes.
 
-The fields of this release take bits 0 to 464 packed without padding, which
+The fields of release 1.0 take bits 0 to 464 packed without padding, which
 leaves 47 bits. The amber moment is one more halo sum of the product of two
 12-bit values. Like ``sum_rc`` it is at most 4095 x 4095 x 8,294,400 =
 139,089,000,960,000 for an object covering the whole frame, below 2^47 =
-140,737,488,355,328, so it fits at full width and every sum of both releases
-is sent exactly.
+140,737,488,355,328, so it fits at full width and every sum is sent exactly.
 
 The accumulators grow with it. The halo record widens from 187 to 234 bits,
 which takes seven EBR per bank at 512 x 36 instead of six. The lane halo update
 gains a 34-bit product sum, so each halo queue entry widens from 131 to 165
 bits.
+
+The collector hands the fold at most one set every 4 clocks, the time it takes
+for a one-label set, and a set of ``k`` members takes at least ``4 + 4 (k -
+1)`` clocks. The classifier accepts an object on every clock, so it never
+holds up the fold or the collector.
 
 Resets
 ------

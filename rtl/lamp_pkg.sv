@@ -66,6 +66,9 @@ package lamp_pkg;
     logic [11:0]        sat_level;
     logic [11:0]        halo_floor;
     logic [8:0]         red_threshold;
+    logic [8:0]         amber_low;
+    logic [8:0]         amber_high;
+    logic [8:0]         fit_threshold;
     logic [15:0]        min_halo;
     logic [ROW_W-1:0]   band_top;
     logic [ROW_W-1:0]   band_bottom;
@@ -95,6 +98,7 @@ package lamp_pkg;
     logic [LSUM_W-1:0]  sum_c;
     logic [LPRD_W-1:0]  sum_rc;
     logic [LPRD_W-1:0]  sum_cc;
+    logic [LPRD_W-1:0]  sum_rr;
   } halo_update_t;
 
   typedef struct packed {
@@ -116,6 +120,7 @@ package lamp_pkg;
     logic [HSUM_W-1:0] sum_c;
     logic [HPRD_W-1:0] sum_rc;
     logic [HPRD_W-1:0] sum_cc;
+    logic [HPRD_W-1:0] sum_rr;
   } halo_record_t;
 
   localparam core_record_t CORE_CLEARED = {
