@@ -107,8 +107,8 @@ collector_late=False)`` advances ``state.frame_number`` and returns a
      - the objects of ``collected`` in increasing label order
    * - ``sent``
      - the objects of the list in send order
-   * - ``truncated_white``, ``truncated_red``, ``tainted_count``,
-       ``untainted_count``
+   * - ``truncated_white``, ``truncated_red``, ``truncated_amber``,
+       ``tainted_count``, ``untainted_count``
      - header counts
    * - ``frame_number``, ``flags``, ``withheld``
      - header frame number, header flags without bit 0, and whether the
@@ -118,12 +118,12 @@ collector_late=False)`` advances ``state.frame_number`` and returns a
 
 A ``LampObject`` holds ``label`` (the first allocation number of its set),
 ``tainted``, the record fields under their interface names (``xmin`` to
-``sum_xy``, ``halo_count`` to ``halo_sum_cc``), ``cls`` (0 white, 1 red),
-``low_conf``, ``in_band``, and the ``stamp``, ``column`` and ``members``
-(member count) of the collection. ``pack_record(obj)``
-returns its 64-byte record. ``unpack_record(data)`` returns a dictionary with
-the same field names and raises ``ValueError`` when the reserved bit or the
-amber moment is not zero or the class is neither white nor red.
+``sum_xy``, ``halo_count`` to ``halo_sum_rr``), ``cls`` (0 white, 1 red, 2
+amber), ``low_conf``, ``in_band``, and the ``stamp``, ``column`` and
+``members`` (member count) of the collection. ``pack_record(obj)`` returns its
+64-byte record. ``unpack_record(data)`` returns a dictionary with the same
+field names and raises ``ValueError`` when the reserved bit is set or the
+class is 3.
 ``raw_window_datagrams(raw, regs, frame_number)`` returns the raw window
 payloads of a frame.
 
@@ -213,11 +213,20 @@ Objects and store
 
 Core records start at the cleared state (``xmin`` and ``ymin`` at 4095,
 ``xmax`` and ``ymax`` at 0, sums at 0) and halo records at zero, one pair per
-allocation number. Each collected set folds the records of its members with
-sums added and extremes taken into one object, classified and flagged by the
-rules of the specification on the full-width sums. A tainted object is counted
-and not stored. The others pass, in collection order, through the
-finished-object store of ``N = min(max_records, 512)`` entries:
+allocation number. The halo record of an allocation holds the count and the
+sums of R, C, R*C, C*C and R*R over the halo pixels given to it. Each
+collected set folds the records of its members with sums added and extremes
+taken into one object.
+
+The object is classified in Python integers by the class rule of the
+specification, on the 18-bit mantissas of ``sum_rc``, ``sum_cc`` and
+``sum_rr`` after their common shift. An object that is not red, whose slope
+lies in the amber window and whose fit fails is sent as white with the
+low-confidence flag.
+
+A tainted object is counted and not stored. The others pass, in collection
+order, through the finished-object store of ``N = min(max_records, 512)``
+entries:
 
 * while fewer than ``N`` objects are stored, the object is stored, band
   objects (``band_top <= ymin <= band_bottom``) from one end and the others
@@ -269,7 +278,9 @@ follows, and the RTL must do the same:
        runs counts once per set, a component made only of overflow runs is
        not counted. Sets collected by the end-of-frame sweep are counted.
    * - truncated objects
-     - saturate at 65,535 for each class.
+     - counted by class (white, red and amber in header bytes 16 to 21),
+       each saturating at 65,535. A displaced object is counted under its
+       class. Flag 4 is set when any of the three is nonzero.
    * - raw window outside the frame
      - the window is clipped to the active area. The groups-in-window field
        counts the clipped groups, and the RAW registers are echoed as written.
@@ -349,7 +360,8 @@ when a file is missing, a field is unknown or a value is out of range.
        digits of word address, a space, eight hex digits of data. Nonzero
        column offsets come first (address ``0x1000`` plus column, data the
        9-bit two's complement value), then every frame register from 0x010
-       to 0x01F and 0x030 to 0x033, then CONTROL with ENABLE set, last.
+       to 0x01F, AMBER_WINDOW (0x02A), FIT_THRESHOLD (0x02B) and 0x030 to
+       0x033, then CONTROL with ENABLE set, last.
    * - ``frameN.hex``
      - frame ``N`` of the case, counting from 0. One line per active group in
        raster order, twelve hex digits of the 48-bit CAM_D value with lane
@@ -363,7 +375,7 @@ when a file is missing, a field is unknown or a value is out of range.
        with one entry per frame holding ``frame``, ``datagrams``, ``records``,
        ``labels_given``, ``label_overflow``, ``live_peak``, ``collected``
        (sets collected, tainted ones included), ``untainted``, ``tainted``,
-       ``truncated_white`` and ``truncated_red``.
+       ``truncated_white``, ``truncated_red`` and ``truncated_amber``.
 
 Hex digits are lower case. The expected datagrams assume that the testbench
 applies ctl reset before the case, writes ``regs.txt`` and then sends the

@@ -35,6 +35,7 @@ class FrameResult:
     sent: list
     truncated_white: int
     truncated_red: int
+    truncated_amber: int
     tainted_count: int
     untainted_count: int
     withheld: bool
@@ -81,15 +82,16 @@ def process_frame(raw, regs, state, bad_frame=False, queue_overflow=False, colle
     if withheld:
         flags |= ((FLAG_GEOMETRY if bad_frame else 0) | (FLAG_QUEUE_OVERFLOW if queue_overflow else 0)
                   | (FLAG_COLLECTOR_LATE if collector_late else 0))
-        sent, truncated_white, truncated_red = [], 0, 0
+        sent, truncated_white, truncated_red, truncated_amber = [], 0, 0, 0
     else:
-        sent, truncated_white, truncated_red = store_objects(collected, regs)
-        if truncated_white or truncated_red:
+        sent, truncated_white, truncated_red, truncated_amber = store_objects(collected, regs)
+        if truncated_white or truncated_red or truncated_amber:
             flags |= FLAG_TRUNCATED
     datagrams = object_datagrams(
         frame_number, [pack_record(obj) for obj in sent], flags,
         tainted=tainted_count, truncated_white=truncated_white,
-        truncated_red=truncated_red, labels_given=labeling.labels_given,
+        truncated_red=truncated_red, truncated_amber=truncated_amber,
+        labels_given=labeling.labels_given,
         untainted=untainted_count)
 
     runs = list(zip(labeling.rows.tolist(), labeling.x0.tolist(), labeling.x1.tolist(),
@@ -105,5 +107,6 @@ def process_frame(raw, regs, state, bad_frame=False, queue_overflow=False, colle
         pairs=labeling.pairs, collected=collected, set_index=labeling.set_index(),
         objects=sorted(collected, key=lambda obj: obj.label), sent=sent,
         truncated_white=truncated_white, truncated_red=truncated_red,
+        truncated_amber=truncated_amber,
         tainted_count=tainted_count, untainted_count=untainted_count,
         withheld=withheld, flags=flags, datagrams=datagrams)

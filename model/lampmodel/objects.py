@@ -7,10 +7,13 @@ from .registers import MAX_RECORDS
 
 CLASS_WHITE = 0
 CLASS_RED = 1
+CLASS_AMBER = 2
 CLEARED_MIN = 4095
+MANTISSA_BITS = 18
 
 CORE_SUMS = ("area", "sum_x", "sum_y", "sum_xx", "sum_yy", "sum_xy")
-HALO_SUMS = ("halo_count", "halo_sum_r", "halo_sum_c", "halo_sum_rc", "halo_sum_cc")
+HALO_SUMS = ("halo_count", "halo_sum_r", "halo_sum_c", "halo_sum_rc", "halo_sum_cc",
+             "halo_sum_rr")
 
 
 @dataclass
@@ -32,6 +35,7 @@ class LampObject:
     halo_sum_c: int
     halo_sum_rc: int
     halo_sum_cc: int
+    halo_sum_rr: int
     cls: int
     low_conf: bool
     in_band: bool
@@ -84,6 +88,7 @@ def label_records(labeling, halo_labels, r, c):
     np.add.at(record["halo_sum_c"], label, hc)
     np.add.at(record["halo_sum_rc"], label, hr * hc)
     np.add.at(record["halo_sum_cc"], label, hc * hc)
+    np.add.at(record["halo_sum_rr"], label, hr * hr)
     return record
 
 
@@ -109,9 +114,24 @@ def fold_into_roots(record, labeling):
     return folded, [int(label) for label in labels[roots == labels]]
 
 
-def classify(halo_count, halo_sum_rc, halo_sum_cc, regs):
-    red = halo_count > 0 and halo_sum_rc * 256 >= regs.red_threshold * halo_sum_cc
-    return (CLASS_RED if red else CLASS_WHITE), halo_count < regs.min_halo
+def classify(halo_count, halo_sum_rc, halo_sum_cc, halo_sum_rr, regs):
+    # one common shift to 18-bit mantissas
+    halo_sum_rc, halo_sum_cc, halo_sum_rr = int(halo_sum_rc), int(halo_sum_cc), int(halo_sum_rr)
+    shift = max(0, (halo_sum_cc | halo_sum_rr).bit_length() - MANTISSA_BITS)
+    a = halo_sum_rc >> shift
+    b = halo_sum_cc >> shift
+    c = halo_sum_rr >> shift
+
+    few = halo_count < regs.min_halo
+    if halo_count == 0 or b == 0:
+        return CLASS_WHITE, True
+    if 256 * a >= regs.red_threshold * b:
+        return CLASS_RED, few
+    if regs.amber_low * b <= 256 * a < regs.amber_high * b:
+        if 256 * a * a >= regs.fit_threshold * b * c:
+            return CLASS_AMBER, few
+        return CLASS_WHITE, True
+    return CLASS_WHITE, few
 
 
 def build_objects(labeling, halo_labels, r, c, regs):
@@ -127,7 +147,7 @@ def build_objects(labeling, halo_labels, r, c, regs):
     for index, collected in enumerate(sets):
         fields = {name: values[index] for name, values in columns.items()}
         cls, low_conf = classify(fields["halo_count"], fields["halo_sum_rc"],
-                                 fields["halo_sum_cc"], regs)
+                                 fields["halo_sum_cc"], fields["halo_sum_rr"], regs)
         objects.append(LampObject(
             label=collected.root, tainted=collected.tainted, cls=cls, low_conf=low_conf,
             in_band=regs.band_top <= fields["ymin"] <= regs.band_bottom,
@@ -140,7 +160,7 @@ def store_objects(collected, regs):
     # band objects from one end, others from the other, a band object displacing the last other
     limit = min(regs.max_records, MAX_RECORDS)
     band, other = [], []
-    truncated = {CLASS_WHITE: 0, CLASS_RED: 0}
+    truncated = {CLASS_WHITE: 0, CLASS_RED: 0, CLASS_AMBER: 0}
     for obj in collected:
         if obj.tainted:
             continue
@@ -151,5 +171,5 @@ def store_objects(collected, regs):
             band.append(obj)
         else:
             truncated[obj.cls] += 1
-    return (band + other, min(truncated[CLASS_WHITE], COUNT_LIMIT),
-            min(truncated[CLASS_RED], COUNT_LIMIT))
+    counts = {cls: min(count, COUNT_LIMIT) for cls, count in truncated.items()}
+    return band + other, counts[CLASS_WHITE], counts[CLASS_RED], counts[CLASS_AMBER]

@@ -40,10 +40,10 @@ RECORD_FIELDS = (
     ("halo_sum_c", 336, 35),
     ("halo_sum_rc", 371, 47),
     ("halo_sum_cc", 418, 47),
+    ("halo_sum_rr", 465, 47),
 )
 RESERVED_BIT = 4
-AMBER_LSB = 465
-CLASSES = (0, 1)
+CLASSES = (0, 1, 2)
 FLAG_FIELDS = ("low_conf", "in_band")
 
 
@@ -61,13 +61,13 @@ def unpack_record(data):
     if len(data) != RECORD_BYTES:
         raise ValueError(f"a record is {RECORD_BYTES} bytes, got {len(data)}")
     value = int.from_bytes(data, "little")
-    if (value >> RESERVED_BIT) & 1 or value >> AMBER_LSB:
-        raise ValueError("reserved bit or amber moment is not zero")
+    if (value >> RESERVED_BIT) & 1:
+        raise ValueError("reserved bit is not zero")
     fields = {}
     for name, lsb, width in RECORD_FIELDS:
         fields[name] = (value >> lsb) & ((1 << width) - 1)
     if fields["cls"] not in CLASSES:
-        raise ValueError(f"class {fields['cls']} does not exist in this release")
+        raise ValueError(f"class {fields['cls']} does not exist")
     for name in FLAG_FIELDS:
         fields[name] = bool(fields[name])
     return fields
@@ -78,7 +78,7 @@ def common_header(kind, index, frame_number):
 
 
 def object_datagrams(frame_number, records, flags, *, tainted, truncated_white,
-                     truncated_red, labels_given, untainted):
+                     truncated_red, truncated_amber, labels_given, untainted):
     chunks = [records[start:start + RECORDS_PER_DATAGRAM]
               for start in range(0, len(records), RECORDS_PER_DATAGRAM)] or [[]]
     datagrams = []
@@ -86,7 +86,7 @@ def object_datagrams(frame_number, records, flags, *, tainted, truncated_white,
         last = FLAG_LAST if index == len(chunks) - 1 else 0
         header = common_header(TYPE_OBJECTS, index, frame_number) + struct.pack(
             "<HHHHHHHHH6x", len(chunk), len(records), flags | last, tainted,
-            truncated_white, truncated_red, 0, labels_given, untainted)
+            truncated_white, truncated_red, truncated_amber, labels_given, untainted)
         datagrams.append(header + b"".join(chunk))
     return datagrams
 

@@ -28,6 +28,9 @@ class Registers:
     sat_level: int = 4000
     halo_floor: int = 256
     red_threshold: int = 154
+    amber_low: int = 64
+    amber_high: int = 128
+    fit_threshold: int = 230
     min_halo: int = 8
     band_top: int = 960
     band_bottom: int = 1200
@@ -66,6 +69,9 @@ FIELD_RANGES = {
     "band_bottom": (0, 4095),
     "max_records": (0, 1023),
     "list_deadline": (0, 65535),
+    "amber_low": (0, 511),
+    "amber_high": (0, 511),
+    "fit_threshold": (0, 511),
     "raw_x": (0, 1023),
     "raw_y": (0, 4095),
     "raw_width": (1, 960),
@@ -90,6 +96,8 @@ FRAME_REGISTERS = [
     (0x01D, [("band_bottom", 0)]),
     (0x01E, [("max_records", 0)]),
     (0x01F, [("list_deadline", 0)]),
+    (0x02A, [("amber_low", 0), ("amber_high", 16)]),
+    (0x02B, [("fit_threshold", 0)]),
     (0x030, [("raw_x", 0)]),
     (0x031, [("raw_y", 0)]),
     (0x032, [("raw_width", 0)]),

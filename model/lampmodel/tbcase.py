@@ -64,6 +64,7 @@ def write_case(frames, regs, folder):
                 "tainted": result.tainted_count,
                 "truncated_white": result.truncated_white,
                 "truncated_red": result.truncated_red,
+                "truncated_amber": result.truncated_amber,
             })
 
     case = {
