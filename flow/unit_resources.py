@@ -86,12 +86,15 @@ class Design:
         return self.totals[module]
 
     def resolve(self, path):
-        """Modules of an instance name, or of every instance of a module below a parent."""
-        parent, _, rest = path.partition("/")
-        kind = dict(self.children(TOP))[parent]
-        if not rest:
-            return [kind]
-        return [child for _, child in self.children(kind) if module_base(child) == rest]
+        """Modules of an instance name, then of every instance of each named module below it."""
+        first, *rest = path.split("/")
+        kinds = [dict(self.children(TOP))[first]]
+        for name in rest:
+            kinds = [child for kind in kinds for _, child in self.children(kind)
+                     if module_base(child) == name]
+        if not kinds:
+            raise SystemExit(f"unit_resources: no module at {path}")
+        return kinds
 
 
 def lut_sites(count):
@@ -102,10 +105,36 @@ def add(left, right, sign=1):
     return {column: left[column] + sign * right[column] for column in COLUMNS}
 
 
+SINGLE = ["u_eth/raw_window", "u_ctl/regfile", "u_labeler/label_collector",
+          "u_labeler/label_free_fifo", "u_labeler/merge_engine", "u_object_list/accum_bank",
+          "u_object_list/collect_fold", "u_object_list/object_store",
+          "u_object_list/object_store/classifier", "u_object_list/list_writer", "u_ctl/phy_link"]
+
+# rows whose growth over the release 1.0 figures is limited, and the limit
+GROWTH_ROWS = ("label accumulators", "classifier, fold, store and list builder")
+GROWTH_LIMIT = 0.10
+
+
+def line(name, count, base=None):
+    text = (f"{name:42} {lut_sites(count):>10} {count['LUT4']:>6} {count['CCU2C']:>6} "
+            f"{count['TRELLIS_DPR16X4']:>7} {count['DP16KD']:>4} {count['MULT18X18D']:>4} "
+            f"{count['TRELLIS_FF']:>6}")
+    if base is not None:
+        grown = lut_sites(count) - lut_sites(base)
+        share = grown / lut_sites(base) if lut_sites(base) else 0.0
+        text += (f" {lut_sites(base):>10} {grown:>+7} {share:>+7.1%} {base['DP16KD']:>5} "
+                 f"{base['MULT18X18D']:>5}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/resources")
     parser.add_argument("--netlist", help="count an existing netlist instead of synthesizing")
+    parser.add_argument("--json", help="write the figures to this file")
+    parser.add_argument("--baseline", help="figures of an earlier release, written by --json")
+    parser.add_argument("--check-growth", action="store_true",
+                        help="fail when the accumulators and the classifier row grow past the limit")
     arguments = parser.parse_args()
 
     build = pathlib.Path(arguments.build)
@@ -126,22 +155,47 @@ def main():
     rows.append(("top level itself", design.own(TOP)))
     rows.append(("whole design", design.total(TOP)))
 
-    print(f"{'unit':42} {'LUT4 sites':>10} {'LUT4':>6} {'CCU2C':>6} {'DPR16X4':>7} "
-          f"{'EBR':>4} {'MULT':>4} {'FF':>6}")
+    singles = []
+    for path in SINGLE:
+        modules = design.resolve(path)
+        count = dict.fromkeys(COLUMNS, 0)
+        for module in modules:
+            count = add(count, design.total(module))
+        singles.append((path if len(modules) == 1 else f"{path} ({len(modules)})", count))
+
+    if arguments.json:
+        pathlib.Path(arguments.json).write_text(json.dumps(
+            {"units": dict(rows), "single": dict(singles)}, indent=1) + "\n")
+
+    base = {"units": {}, "single": {}}
+    if arguments.baseline:
+        base = json.loads(pathlib.Path(arguments.baseline).read_text())
+        for name, _ in rows + singles:
+            if name not in base["units"] and name not in base["single"]:
+                raise SystemExit(f"unit_resources: {name} is missing from {arguments.baseline}")
+
+    header = (f"{'unit':42} {'LUT4 sites':>10} {'LUT4':>6} {'CCU2C':>6} {'DPR16X4':>7} "
+              f"{'EBR':>4} {'MULT':>4} {'FF':>6}")
+    if arguments.baseline:
+        header += f" {'baseline':>10} {'grown':>7} {'share':>7} {'bEBR':>5} {'bMULT':>5}"
+    print(header)
     for unit, count in rows:
-        print(f"{unit:42} {lut_sites(count):>10} {count['LUT4']:>6} {count['CCU2C']:>6} "
-              f"{count['TRELLIS_DPR16X4']:>7} {count['DP16KD']:>4} {count['MULT18X18D']:>4} "
-              f"{count['TRELLIS_FF']:>6}")
+        print(line(unit, count, base["units"].get(unit) if arguments.baseline else None))
     print()
     print("single units")
-    for path in ["u_eth/raw_window", "u_ctl/regfile", "u_labeler/label_collector",
-                 "u_labeler/label_free_fifo", "u_labeler/merge_engine", "u_object_list/collect_fold",
-                 "u_object_list/object_store", "u_object_list/list_writer", "u_ctl/phy_link"]:
-        for module in design.resolve(path):
-            count = design.total(module)
-            print(f"{path:42} {lut_sites(count):>10} {count['LUT4']:>6} {count['CCU2C']:>6} "
-                  f"{count['TRELLIS_DPR16X4']:>7} {count['DP16KD']:>4} {count['MULT18X18D']:>4} "
-                  f"{count['TRELLIS_FF']:>6}")
+    for path, count in singles:
+        print(line(path, count, base["single"].get(path) if arguments.baseline else None))
+
+    if arguments.baseline:
+        now = sum(lut_sites(count) for unit, count in rows if unit in GROWTH_ROWS)
+        before = sum(lut_sites(base["units"][unit]) for unit in GROWTH_ROWS)
+        share = (now - before) / before
+        verdict = "within" if share <= GROWTH_LIMIT else "over"
+        print()
+        print(f"accumulators and classifier rows: {before} -> {now} LUT4 sites, {share:+.1%}, "
+              f"{verdict} the limit of {GROWTH_LIMIT:.0%}")
+        if arguments.check_growth and share > GROWTH_LIMIT:
+            raise SystemExit(1)
 
 
 if __name__ == "__main__":
