@@ -293,7 +293,7 @@ pixel domain in the shadow load at the next accepted frame start.
    * - 0x01A
      - RED_THRESHOLD
      - RW frame
-     - 154
+     - 181
      - 8:0, halo slope in 1/256
    * - 0x01B
      - MIN_HALO
@@ -374,12 +374,12 @@ pixel domain in the shadow load at the next accepted frame start.
    * - 0x02A
      - AMBER_WINDOW
      - RW frame
-     - 0x0080_0040
+     - 0x007F_006B
      - 8:0 lower and 24:16 upper amber threshold, halo slope in 1/256
    * - 0x02B
      - FIT_THRESHOLD
      - RW frame
-     - 230
+     - 176
      - 8:0 least fit of an amber object, squared correlation in 1/256
    * - 0x030
      - RAW_X

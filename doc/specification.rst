@@ -625,6 +625,313 @@ The object is flagged low confidence when ``n < min_halo`` (which includes an
 object with no halo pixel), when ``b = 0``, or when it is not red and its slope
 lies in the amber window but the fit test fails.
 
+The reset values of the thresholds are set by the classification run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Reset value
+     - As a slope or fit
+   * - ``red_threshold``
+     - 181
+     - 0.707
+   * - ``amber_low``
+     - 107
+     - 0.418
+   * - ``amber_high``
+     - 127
+     - 0.496
+   * - ``fit_threshold``
+     - 176
+     - 0.688
+
+Small and degenerate halos are classed as follows, with ``min_halo`` at its
+reset value of 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Halo
+     - Class
+     - Low confidence
+   * - no pixel
+     - white
+     - yes
+   * - one pixel
+     - by its slope ``r / c`` (its fit is 1)
+     - yes
+   * - two pixels
+     - by the slope through the origin
+     - yes
+   * - ``b = 0``
+     - white
+     - yes
+   * - slope in the amber window, fit below ``fit_threshold``
+     - white
+     - yes
+
+Two halo pixels with (R, C) of (72, 300) and (78, 310) have a slope of 0.246
+and are white. A taillight on a lit road whose first ring is dropped for
+clipped red samples, with 24 pixels at (812, 950) and 32 at (327, 450), has a
+slope of 0.825 and is red.
+
+The slope and fit are taken through the origin. The same rule about the means,
+with its thresholds set in the same way, classed fewer sources correctly on
+every scene set of the classification run (69.6% of every source on the scored
+seeds against 80.4%, and 78.7% against 85.3% without the label-capacity
+scenes), and its centred sums would need 70-bit products before the shift.
+About the means a halogen lamp's slope rises to the red lamps' slopes, while
+through the origin a lit background only pulls a halo toward the background's
+own red fraction, which the red threshold absorbs.
+
+Source colours
+~~~~~~~~~~~~~~
+
+An RCCC sensor gives one colour figure, the red fraction R/C of the light.
+It is derived from an emission spectrum and an assumed sensor model:
+
+* the clear response is flat from 380 nm up to an IR cut at 680 nm, a
+  logistic edge 10 nm wide from 10 to 90%;
+* the red response is the clear response times a logistic edge at 595 nm,
+  26 nm wide from 10 to 90%, with the channel gains making both equal in the
+  red passband;
+* R/C of a source is the integral of its spectrum times the red response over
+  the integral times the clear response.
+
+Amber LEDs are taken from 587 to 597 nm, where the amber boundaries of the
+vehicle lighting regulations (towards green ``y <= x - 0.120``, towards red
+``y >= 0.390``) meet the spectral locus, with the dominant wavelength taken as
+the peak. Every emission figure below is assumed. The halo slopes are those of
+an assumed halo of rings 1 to 3 outside a core of radius 3, with a glow of
+``4200 / (1 + d/2)^2``, read and shot noise as in the scene generator and the
+pixels outside the halo floor and saturation dropped. The background is 60
+with a red fraction of 0.5 on a dark road and 400 with 0.4 on a lit road.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Class
+     - Emission (assumed)
+     - R/C
+     - Edge at 590 nm
+     - Edge at 600 nm
+     - Halo slope, dark road
+     - Halo slope, lit road
+   * - cool white LED
+     - white
+     - blue pump at 450 nm, phosphor peak 555 to 570 nm, blue share 30 to 22%
+     - 0.15 to 0.24
+     - 0.17 to 0.26
+     - 0.13 to 0.21
+     - 0.17 to 0.25
+     - 0.21 to 0.28
+   * - 4000 K white LED
+     - white
+     - blue pump at 450 nm, phosphor peak 575 to 590 nm, blue share 20 to 15%
+     - 0.27 to 0.37
+     - 0.30 to 0.40
+     - 0.24 to 0.34
+     - 0.28 to 0.37
+     - 0.30 to 0.38
+   * - halogen
+     - white
+     - Planck at 3,200 to 2,900 K
+     - 0.46 to 0.51
+     - 0.49 to 0.53
+     - 0.44 to 0.48
+     - 0.47 to 0.51
+     - 0.45 to 0.48
+   * - amber LED
+     - amber
+     - Gaussian at 587 to 597 nm, 16 nm FWHM
+     - 0.25 to 0.57
+     - 0.40 to 0.72
+     - 0.14 to 0.40
+     - 0.26 to 0.56
+     - 0.29 to 0.53
+   * - filament, amber lens
+     - amber
+     - Planck at 3,000 K behind a long-pass edge at 565 to 580 nm, 20 nm wide
+     - 0.79 to 0.87
+     - 0.82 to 0.90
+     - 0.75 to 0.83
+     - 0.77 to 0.85
+     - 0.69 to 0.76
+   * - low-pressure sodium
+     - amber
+     - 589.0 and 589.6 nm lines, 0.5 to 1.5 nm wide
+     - 0.28 to 0.28
+     - 0.47 to 0.47
+     - 0.14 to 0.15
+     - 0.29 to 0.29
+     - 0.31 to 0.31
+   * - high-pressure sodium
+     - amber
+     - Lorentzian band at 589.3 nm, 20 to 40 nm wide, 90% reversal 3 to 8 nm wide, lines at 498, 515, 569 and 616 nm
+     - 0.38 to 0.41
+     - 0.47 to 0.47
+     - 0.29 to 0.35
+     - 0.38 to 0.41
+     - 0.38 to 0.41
+   * - red LED
+     - red
+     - Gaussian at 615 to 635 nm, 18 nm FWHM
+     - 0.94 to 1.00
+     - 0.97 to 1.00
+     - 0.88 to 0.99
+     - 0.92 to 0.98
+     - 0.81 to 0.85
+   * - filament, red lens
+     - red
+     - Planck at 3,000 K behind a long-pass edge at 600 to 612 nm, 15 nm wide
+     - 0.97 to 0.99
+     - 0.98 to 1.00
+     - 0.95 to 0.99
+     - 0.95 to 0.97
+     - 0.83 to 0.85
+
+The white LEDs, halogen and the filament lamps keep their order when the red
+edge moves 5 nm either way. Sources of narrow lines move with it, low-pressure sodium from 0.28 to
+0.47 and 0.15 and the amber LEDs across most of the range, so the amber window
+holds only for the assumed red edge and must be set again for another sensor.
+
+On the classification run the measured slope of a lamp outside the crowd and
+label-capacity scenes follows ``0.841 R/C + 0.108`` (residual spread 0.043), so the amber window covers R/C
+from 0.37 to 0.46 and red starts at 0.71. High-pressure sodium and amber LEDs
+from about 590 to 593 nm are amber. Low-pressure sodium lies with the cool
+white LEDs below the window and is white. Halogen lies just above the window
+and is white. A filament behind an amber lens is red. The overlaps that
+remain, with the share of each kind that the derivation puts in another class
+and the share missed on the scored seeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Class given instead
+     - Share, derivation
+     - Share, scored seeds
+   * - amber LED
+     - white below 590 and above 593 nm
+     - 71%
+     - 79%
+   * - low-pressure sodium
+     - white
+     - 100%
+     - 88%
+   * - filament, amber lens
+     - red
+     - 100%
+     - 100% (52% red, 48% white)
+   * - high-pressure sodium
+     - white
+     - 0%
+     - 72%
+   * - 4000 K white LED
+     - amber
+     - 1%
+     - 32%
+   * - halogen
+     - red or amber
+     - 0%
+     - 3%
+   * - red LED and filament, red lens
+     - white
+     - 0%
+     - 6%
+   * - cool white LED
+     - amber
+     - 0%
+     - 1%
+
+The shares above the derivation's come from the spread of the measured slope
+on small sources (``0.683 R/C + 0.148``, spread 0.105, on the label-capacity
+glints).
+
+Scene sources
+~~~~~~~~~~~~~
+
+Every source's red fraction is drawn from the range of its emitter's parameter
+in the table above. The emitters of each kind of source:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Emitters
+     - Reason
+   * - headlamp
+     - cool white LED 70%, halogen 30%
+     - halogen is the white nearest amber and needs enough lamps to measure
+   * - taillight
+     - red LED 60%, filament behind a red lens 40%
+     - both red emitters measured
+   * - turn signal
+     - amber LED 80%, filament behind an amber lens 20%
+     - the LED as the main case, the filament lamps for their overlap with
+       red
+   * - reversing lamp
+     - cool white LED 60%, halogen 40%
+     - the white that blends into a rear cluster
+   * - street light, white
+     - 4000 K white LED
+     - the white street lighting that overlaps sodium
+   * - street light, sodium
+     - high-pressure 75%, low-pressure 25%
+     - both kinds measured, low pressure as the minority
+   * - other white, red, amber
+     - white: cool LED 60%, halogen 30%, 4000 K LED 10%; red as taillight;
+       amber: amber LED 50%, high-pressure sodium 30%, low-pressure sodium
+       10%, filament behind an amber lens 10%
+     - every emitter of the class present, the overlapping ones in a minority
+
+The scene kinds and their classes, per full frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Sources
+     - Reason
+   * - pairs, bloom, u_merge, distant, traffic
+     - as in release 1.0, white and red
+     - the release 1.0 cases with their emitters drawn from the spectra
+   * - crowd
+     - 540 city lights above the band (white 60%, red 20%, amber 20%), 58 below
+       (white 45%, red 35%, amber 20%), a headlamp pair in the band
+     - sodium lamps and signs among the lights above the road
+   * - overflow
+     - 2,300 glints, white 55%, red 25%, amber 20%
+     - label capacity with every class present
+   * - signals
+     - 9 oncoming and 9 leading vehicles, a turn signal on one side in 60% of
+       them and on both in 15%, a reversing lamp on 25% of the leading ones
+     - turn signals next to headlamps and in rear clusters, many blooming
+       into them
+   * - sodium
+     - two rows of sodium lamps 25 to 40 m apart up to 320 m, their
+       reflections on the road below the core threshold, 6 leading and 4
+       oncoming vehicles
+     - traffic under sodium light
+   * - hard
+     - 6 taillight pairs on a lit road (300 to 600 counts of sodium light),
+       30 distant lamps whose halo has a few pixels (white 40%, red 30%,
+       amber 30%)
+     - the hard cases of the rule
+
+A turn signal or reversing lamp whose bloom joins its vehicle's headlamps or
+taillights forms one object. Such an object counts as correct when it is
+white for an oncoming vehicle and red for a leading one. An object that joins
+sources of different classes in any other way has no correct class.
+
+A distant lamp's halo consists mostly of the red sites beside its core, whose
+clear value is interpolated from the saturated core and whose red value is
+their own faint sample. Its slope is mostly below 0.35 whatever its colour, so
+such a lamp is white. The scenes give these lamps 1 to 7 halo pixels, most of them 3
+to 5.
+
 Object list
 -----------
 

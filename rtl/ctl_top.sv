@@ -103,10 +103,10 @@ module ctl_top
     c.core_threshold = 12'd4000;
     c.sat_level      = 12'd4000;
     c.halo_floor     = 12'd256;
-    c.red_threshold  = 9'd154;
-    c.amber_low      = 9'd64;
-    c.amber_high     = 9'd128;
-    c.fit_threshold  = 9'd230;
+    c.red_threshold  = 9'd181;
+    c.amber_low      = 9'd107;
+    c.amber_high     = 9'd127;
+    c.fit_threshold  = 9'd176;
     c.min_halo       = 16'd8;
     c.band_top       = ROW_W'(960);
     c.band_bottom    = ROW_W'(1200);

@@ -7,7 +7,7 @@ model sends must equal its match. A label-value simulation of the recycling
 rules checks the set-level collection of the model. Directed frames reproduce the failing cases
 of the design review. A classification run scores the model's red and white
 decision against the ground truth of full-size synthetic night scenes. The
-first two run in CI with ``make model-test`` (``pytest tests/model``, about 30
+first two run in CI with ``make model-test`` (``pytest tests/model``, about 40
 seconds). The classification run is outside CI.
 
 Synthetic scenes
@@ -147,7 +147,9 @@ Halo pixels follow the rule of the specification: not in the opened mask,
 ``halo_floor <= C < sat_level``, red flag clear, and given to the component of
 the first opened pixel in the 48 offsets ordered by ring, then row, then
 column. The reference gives each halo pixel to a component, never to a
-provisional label, because every label of a set folds into one root.
+provisional label, because every label of a set folds into one root. Over
+those pixels it sums the count, R, C, R*C, C*C and R*R (the amber moment), so
+every halo sum, the amber moment included, comes from its own attribution.
 
 Label allocation and taint
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -249,13 +251,19 @@ The simulation is not committed, so CI does not run it.
 Objects, order and header
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each rooted component becomes an object with its root label. It is red when
-its halo count is nonzero and ``sum_rc * 256 >= red_threshold * sum_cc``, low
-confidence when the count is below ``min_halo``, and in the band when
-``band_top <= ymin <= band_bottom``. Untainted objects in the band are listed
-first, then the others, each in root order, and the list stops at
-``min(max_records, 512)``. The rest are counted by class as truncated. The
-reference also builds the expected datagrams, with 22 records per datagram.
+Each rooted component becomes an object with its root label, and is in the
+band when ``band_top <= ymin <= band_bottom``. Its class and low-confidence
+flag follow the Classification section of the specification, written again
+from the text: ``sum_rc``, ``sum_cc`` and ``sum_rr`` are shifted right by
+``max(0, bitlen(sum_cc | sum_rr) - 18)``, and the rows white (``n = 0`` or
+``b = 0``), red, amber and white are tried in that order with
+cross-multiplied integer compares. The thresholds come from the frame
+registers that the test passes in, so the reset values are those of the
+model's ``Registers``. Objects are stored in the order their sets end, band
+objects first, up to ``min(max_records, 512)``. The rest are counted by class
+as truncated, white, red and amber apart, each count saturating at 65,535.
+The reference also builds the expected datagrams, with 22 records per
+datagram.
 
 Record comparison
 -----------------
@@ -263,21 +271,23 @@ Record comparison
 ``check_frame(result, regs)`` builds the reference from a ``FrameResult`` and
 raises ``AssertionError`` listing the first 40 differences. It compares:
 
-* the root labels of the model's objects with the reference roots, their
-  taint, and for every untainted root all record fields and the class, low
-  confidence and band flags;
-* ``labels_given``, ``label_overflow`` and the tainted, untainted and truncated
-  counts of the result;
+* the untainted objects of the model with those of the reference, matched by
+  core box and area, with every record field at full width (``halo_sum_rr``
+  included) and the class, low-confidence and band flags;
+* ``labels_given``, ``label_overflow``, the tainted and untainted counts and
+  the white, red and amber truncated counts of the result;
 * every datagram of the frame, decoded with the byte offsets and bit ranges
   typed from the interface tables: type, version, datagram index, one frame
   number for the whole frame, the records field against the body length (22
   at most), the last-datagram flag on the last datagram only, every header
-  count and flag, the zero bytes, and every field of every record (the amber
-  moment and the reserved bit included) against the reference in send order.
+  count and flag (bytes 20-21, truncated amber objects, included), the zero
+  bytes, and every field of every record (the amber moment in bits 511:465
+  and the reserved bit included) against the reference in send order.
 
 A missing, extra or reordered record, any changed bit of a record field and a
-changed header byte each make the comparison fail, which the tests show on
-altered copies of real datagrams.
+changed header byte (either byte of the truncated amber count among them)
+each make the comparison fail, which the tests show on altered copies of real
+datagrams.
 
 Where the specification is silent the comparison expects what the model
 documents: the first accepted frame after reset carries frame number 1, and a
@@ -285,16 +295,8 @@ withheld frame sends one header with no record, its cause in flag 2, 3 or 6,
 label overflow, labels given, tainted and untainted counts as found, and zero
 truncated counts.
 
-``check_frame`` compares objects in label order and datagrams in the
-reference's send order, with labels given capped at 2,046. Against the
-recycling model it therefore fails on every frame whose store order differs
-from label order, and on every frame with more than 2,046 allocations. The
-last run of ``pytest tests/model`` gave 49 passed, 26 failed and 29 errors.
-Every failure and error comes from ``check_frame`` or from an expectation of
-the fixed supply (a scene that no longer overflows). In every failing scene
-comparison the model's objects equal the reference objects by label, and its
-datagrams equal the reference datagrams reordered and truncated by the rule
-of the section Order of collection.
+The last run of ``pytest tests/model`` gave 192 passed and no failure in 37
+seconds.
 
 Tests
 -----
@@ -313,12 +315,25 @@ Tests
      - the record table covers bits 0 to 511 once with the field widths of
        the specification, the full-frame sums fit, ``pack_record`` and
        ``unpack_record`` agree with the typed table on random, single-bit and
-       full-width values, an oversized field is refused, and a saturated
-       3840 x 2160 frame gives one record with the full-frame sums of the
-       specification and a zero amber field (R10)
+       full-width values of every field and class, an oversized field is
+       refused, and a saturated 3840 x 2160 frame gives one record with the
+       full-frame sums of the specification and, having no halo pixel, zero
+       halo sums (R10)
+   * - ``test_amber``
+     - the class rule on the model's ``classify`` and the reference's: halos
+       of zero, one and two pixels, ``b = 0`` from ``C = 0`` and from a
+       shift of 6 over a one-pixel ``sum_cc`` of 1, a slope in the window
+       with a failed and a good fit, the three sources of A2, mantissas at
+       ``2^18 - 1``, ``2^18`` and full width, ``sum_rc`` equal to the larger
+       sum, and three cases whose class is set by the shift and differs from
+       a compare of the whole sums; the same small halos, the taillight and
+       the zero denominators as planes through the model's labeling, halo
+       attribution and fold against the reference; the amber moment at bits
+       511:465 up to its full-frame value; ``store_objects`` with 70,000
+       objects of one class counting 65,535 truncated
    * - ``test_model_reference``
-     - eleven scenes of every kind at 640 x 360 to 1280 x 720, and three other
-       CFA phases, equal to the reference; the opening recomputed from C; an
+     - fourteen scenes of every kind at 640 x 360 to 1280 x 720, and three
+       other CFA phases, equal to the reference; the opening recomputed from C; an
        altered bit in each record field, altered header bytes, a missing and
        a swapped record and an altered object each fail the comparison
    * - ``test_directed``
@@ -330,15 +345,17 @@ Tests
        more than 512 objects precede it in raster order; R11: cores on the last
        row of one frame and the first row of the next; R13: a 3x3 core with its
        ring below the halo floor is white with low confidence; a white core
-       with clipped red stays white, and would turn red without the red flag;
+       with clipped red is not red, and would turn red without the red flag;
        the variance of a 3x3 core at column 3833 from the record's sums is
        exact; label overflow sets the flag and taints the U that needs label
        2047; a bad frame and a queue overflow give one header-only datagram
-       with their flag; frame numbers 1, 2, 3 from reset
+       with their flag; frame numbers 1, 2, 3 from reset; the rule's edges at
+       the red threshold and at both ends of the amber window
    * - ``test_scenes``
      - every kind builds, repeats for its seed and changes with the seed; the
-       red share of every source lies in its class range, and for large lamps
-       matches the share measured in the raw halo; the CFA phase moves the red
+       red share of every source lies in the range of its emitter and its
+       class is the emitter's, and for large lamps the share matches the one
+       measured in the raw halo; the CFA phase moves the red
        sites; the crowd layout; the overflow scene overflows the labels
    * - ``test_recycling``
      - directed recycling frames: lamps at the right edge that end in
@@ -359,6 +376,15 @@ Directed frames are painted from flat blocks with the gradient gain at 0 and
 the core threshold at 3000. A red site then interpolates C from its four clear
 neighbours, so a saturated block whose corners are clear sites is exactly its
 own core, and halo rows of a known value lie where the test puts them.
+
+The painted halo of the directed frames has a red share of 0.333, which lies
+in the amber window of the reset registers, so those objects are amber. The
+class cases of ``test_amber`` need exact halo values that interpolation at a
+core's edge cannot give, so they start from the opened mask, R, C and red
+flag planes instead of raw pixels, and leave out the pixel conditioning and
+reconstruction. Cases whose slope is placed against a threshold first check
+that the reset registers still put it on the stated side, so a changed reset
+value fails there and the stated class is looked at again.
 
 Classification run
 ------------------

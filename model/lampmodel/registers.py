@@ -27,10 +27,10 @@ class Registers:
     core_threshold: int = 4000
     sat_level: int = 4000
     halo_floor: int = 256
-    red_threshold: int = 154
-    amber_low: int = 64
-    amber_high: int = 128
-    fit_threshold: int = 230
+    red_threshold: int = 181
+    amber_low: int = 107
+    amber_high: int = 127
+    fit_threshold: int = 176
     min_halo: int = 8
     band_top: int = 960
     band_bottom: int = 1200

@@ -1,10 +1,10 @@
 import numpy as np
 import pytest
-from lampmodel import FrameState
+from lampmodel import FrameState, Registers
 from lampmodel.labeling import attribute_halo, find_runs, label_plane, label_runs
 from lampmodel.objects import fold_into_roots, label_records
 
-from reference import (RED, WHITE, check_frame, classify, decode_header, decode_record,
+from reference import (AMBER, RED, WHITE, check_frame, classify, decode_header, decode_record,
                        reference_frame, split_datagram)
 from support import directed_registers, paint, run, run_and_check, scene
 
@@ -115,7 +115,8 @@ def test_label_with_halo_and_no_core_update():
     assert roots == [obj.label for obj in ref.objects] == [1]
     expected = ref.objects[0]
     for name in ("xmin", "ymin", "xmax", "ymax", "area", "sum_x", "sum_y", "sum_xx", "sum_yy",
-                 "sum_xy", "halo_count", "halo_sum_r", "halo_sum_c", "halo_sum_rc", "halo_sum_cc"):
+                 "sum_xy", "halo_count", "halo_sum_r", "halo_sum_c", "halo_sum_rc", "halo_sum_cc",
+                 "halo_sum_rr"):
         assert int(folded[name][1]) == getattr(expected, name), name
 
 
@@ -132,7 +133,7 @@ def test_pair_in_band_is_sent_among_600_sources():
     raw, sources, regs = scene("crowd", 1, 1280, 720)
     assert len(sources) == 600
     result, ref = run_and_check(raw, regs)
-    assert result.truncated_white + result.truncated_red > 0
+    assert result.truncated_white + result.truncated_red + result.truncated_amber > 0
 
     pair = [source for source in sources if source.tag == "band_pair"]
     assert len(pair) == 2
@@ -201,7 +202,8 @@ def test_clipped_red_next_to_white_core_stays_white():
                          block(top, bottom, left, right, (4095, 4095))])
     regs = directed_registers(raw)
     result, ref = run_and_check(raw, regs)
-    assert len(result.sent) == 1 and result.sent[0].cls == WHITE
+    # the halo's own ratio is 0.333, which the amber window may take, but never red
+    assert len(result.sent) == 1 and result.sent[0].cls != RED
     assert result.sent[0].halo_count > 0
 
     ring = chebyshev_ring(raw.shape, top, bottom, left, right, 1)
@@ -253,7 +255,8 @@ def test_label_overflow_taints_the_sets_concerned():
     assert header["flags"] & 0x2 and header["flags"] & 0x10
     assert header["tainted"] == 1 and header["untainted"] == 2046
     assert header["labels_given"] == 2047
-    assert header["truncated_white"] + header["truncated_red"] == 2046 - 512
+    truncated = header["truncated_white"] + header["truncated_red"] + header["truncated_amber"]
+    assert truncated == 2046 - 512
 
 
 @pytest.mark.parametrize("name,reason,flag", [("pairs", "bad_frame", 0x8),
@@ -278,7 +281,14 @@ def test_withheld_frame_is_header_only(name, reason, flag):
 
 
 def test_classify_rule_edges():
-    assert classify(10, 154, 256, 154, 8) == (RED, False)
-    assert classify(10, 153, 256, 154, 8) == (WHITE, False)
-    assert classify(7, 154, 256, 154, 8) == (RED, True)
-    assert classify(0, 0, 0, 154, 8) == (WHITE, True)
+    # sums below 2^18 are their own mantissas
+    regs = Registers(red_threshold=154, amber_low=64, amber_high=128, fit_threshold=230, min_halo=8)
+    assert classify(10, 154, 256, 100, regs) == (RED, False)
+    assert classify(10, 153, 256, 100, regs) == (WHITE, False)
+    assert classify(7, 154, 256, 100, regs) == (RED, True)
+    assert classify(0, 0, 0, 0, regs) == (WHITE, True)
+    assert classify(10, 64, 256, 16, regs) == (AMBER, False)
+    assert classify(10, 63, 256, 16, regs) == (WHITE, False)
+    assert classify(10, 127, 256, 64, regs) == (AMBER, False)
+    assert classify(10, 128, 256, 64, regs) == (WHITE, False)
+    assert classify(10, 120, 256, 64, regs) == (WHITE, True)

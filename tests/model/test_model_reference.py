@@ -20,6 +20,9 @@ SCENES = [
     ("overflow", 1, 480, 272),
     ("traffic", 1, 1280, 720),
     ("traffic", 4, 640, 360),
+    ("signals", 1, 1280, 720),
+    ("sodium", 1, 1280, 720),
+    ("hard", 1, 1280, 720),
 ]
 
 
@@ -85,14 +88,18 @@ def test_altered_record_fails(pairs_frame, field):
 
 
 @pytest.mark.parametrize("offset,name", [(1, "version"), (4, "frame"), (10, "list_records"),
-                                          (14, "tainted"), (22, "labels_given"), (24, "untainted"),
+                                          (14, "tainted"), (16, "truncated_white"),
+                                          (18, "truncated_red"), (20, "truncated_amber"),
+                                          (21, "truncated_amber"), (22, "labels_given"),
+                                          (24, "untainted"),
                                           (30, "zero")])
 def test_altered_header_fails(pairs_frame, offset, name):
     result, ref, number = pairs_frame
     payload = bytearray(result.datagrams[0])
     payload[offset] ^= 1
     differences = compare_datagrams([bytes(payload)] + list(result.datagrams[1:]), ref, number)
-    assert differences
+    shown = "frame number" if name == "frame" else f"header {name} "
+    assert any(shown in line for line in differences), differences
 
 
 def test_missing_and_reordered_records_fail(pairs_frame):

@@ -131,7 +131,8 @@ def test_overflow_run_taints_a_lamp_and_labels_come_back():
     values = header(result)
     assert values["flags"] == FLAG_LABEL_OVERFLOW | FLAG_TRUNCATED
     assert (values["tainted"], values["untainted"], values["labels_given"]) == (1, 2246, 2247)
-    assert (values["truncated_white"], values["truncated_red"]) == (2246 - 512, 0)
+    assert (values["truncated_white"], values["truncated_red"], values["truncated_amber"]) == (
+        2246 - 512, 0, 0)
 
     # the first band ends first and is sent in column order
     records = sent_records(result.datagrams)
@@ -218,7 +219,7 @@ def test_late_collector_withholds_the_frame():
     values = header(late)
     assert values["flags"] == FLAG_COLLECTOR_LATE | FLAG_LAST
     assert values["records"] == values["list_records"] == 0
-    assert values["truncated_white"] == values["truncated_red"] == 0
+    assert values["truncated_white"] == values["truncated_red"] == values["truncated_amber"] == 0
     assert (values["tainted"], values["untainted"], values["labels_given"]) == (
         on_time.tainted_count, on_time.untainted_count, on_time.labels_given)
 
@@ -269,4 +270,5 @@ def test_counts_saturate_at_65535():
     values = header(result)
     assert values["labels_given"] == 65535 and values["untainted"] == 65535
     assert values["tainted"] == 0
-    assert values["truncated_white"] == 65535 and values["truncated_red"] == 0
+    assert values["truncated_white"] == 65535
+    assert values["truncated_red"] == values["truncated_amber"] == 0

@@ -1,6 +1,7 @@
 import numpy as np
 import pytest
 
+from cases import spectra
 from cases.scenes import build_scene, scene_names
 from support import red_sites, run, run_and_check, scene, scaled_band
 
@@ -17,7 +18,7 @@ def test_scene_builds_and_repeats(name):
     assert np.array_equal(raw, again) and sources == same
     other, _ = build_scene(name, 12, *size)
     assert not np.array_equal(raw, other)
-    assert sources and {source.cls for source in sources} <= {"white", "red"}
+    assert sources and {source.cls for source in sources} <= {"white", "red", "amber"}
 
 
 def test_unknown_scene_and_small_frames_are_refused():
@@ -28,11 +29,15 @@ def test_unknown_scene_and_small_frames_are_refused():
 
 
 def test_source_colours():
+    # the red share of every source lies in the range of its emitter, and its class is the
+    # emitter's
+    ranges = {emitter: spectra.ratio_range(emitter) for emitter in spectra.EMITTERS}
     for name in scene_names():
         _, sources = build_scene(name, 3, *((480, 272) if name == "overflow" else SMALL))
         for source in sources:
-            low, high = (0.28, 0.40) if source.cls == "white" else (0.85, 0.95)
-            assert low <= source.ratio <= high
+            low, high = ranges[source.emitter]
+            assert low - 1e-9 <= source.ratio <= high + 1e-9, source
+            assert source.cls == spectra.EMITTERS[source.emitter][1], source
             assert source.radius > 0 and source.width > 0
 
 

@@ -3,7 +3,7 @@ from .records import FLAG_LAST, RECORD_FIELDS, RECORDS_PER_DATAGRAM, decode_reco
 
 OBJECT_FIELDS = ("xmin", "ymin", "xmax", "ymax", "area", "sum_x", "sum_y", "sum_xx", "sum_yy",
                  "sum_xy", "halo_count", "halo_sum_r", "halo_sum_c", "halo_sum_rc", "halo_sum_cc",
-                 "cls", "low_conf", "in_band")
+                 "halo_sum_rr", "cls", "low_conf", "in_band")
 
 
 def value(obj, name):
@@ -27,8 +27,7 @@ def compare_datagrams(datagrams, ref, frame_number=None):
             differences.append(f"{where}: {error}")
             continue
         last = index == len(datagrams) - 1
-        expected = {"type": 1, "version": 1, "index": index, "records": len(body),
-                    "truncated_amber": 0, "zero": 0}
+        expected = {"type": 1, "version": 1, "index": index, "records": len(body), "zero": 0}
         for name, want in expected.items():
             if header[name] != want:
                 differences.append(f"{where}: header {name} {header[name]}, expected {want}")
@@ -42,7 +41,8 @@ def compare_datagrams(datagrams, ref, frame_number=None):
         flags = header["flags"] & ~FLAG_LAST
         wanted = {"list_records": len(ref.sent), "flags": ref.flags(),
                   "tainted": ref.tainted_count, "truncated_white": ref.truncated_white,
-                  "truncated_red": ref.truncated_red, "labels_given": ref.labels_given,
+                  "truncated_red": ref.truncated_red, "truncated_amber": ref.truncated_amber,
+                  "labels_given": ref.labels_given,
                   "untainted": ref.untainted_count}
         for name, want in wanted.items():
             got = flags if name == "flags" else header[name]
@@ -63,9 +63,9 @@ def compare_datagrams(datagrams, ref, frame_number=None):
         got = decode_record(data)
         want = obj.record()
         for name, _, _ in RECORD_FIELDS:
-            if got[name] != int(want.get(name, 0)):
+            if got[name] != int(want[name]):
                 differences.append(f"record {position} (label {obj.label}, component "
-                                   f"{obj.component}): {name} {got[name]}, expected {want.get(name, 0)}")
+                                   f"{obj.component}): {name} {got[name]}, expected {want[name]}")
     return differences
 
 
@@ -107,7 +107,8 @@ def check_frame(result, regs, bad_frame=False, queue_overflow=False, collector_l
     differences = compare_objects(result.objects, ref)
     for name, want in (("labels_given", ref.labels_given), ("label_overflow", ref.label_overflow),
                        ("tainted_count", ref.tainted_count), ("untainted_count", ref.untainted_count),
-                       ("truncated_white", ref.truncated_white), ("truncated_red", ref.truncated_red)):
+                       ("truncated_white", ref.truncated_white), ("truncated_red", ref.truncated_red),
+                       ("truncated_amber", ref.truncated_amber)):
         got = getattr(result, name)
         if int(got) != int(want):
             differences.append(f"result {name} {got}, expected {want}")

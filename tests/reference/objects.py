@@ -9,6 +9,8 @@ from .records import (FLAG_COLLECTOR_LATE, FLAG_GEOMETRY, FLAG_LABEL_OVERFLOW, F
                       encode_record)
 
 MAX_RECORDS = 512
+COUNT_LIMIT = 65535
+MANTISSA_BITS = 18
 
 # window offsets by ring, then row, then column
 HALO_OFFSETS = tuple(sorted(
@@ -17,6 +19,7 @@ HALO_OFFSETS = tuple(sorted(
 
 WHITE = 0
 RED = 1
+AMBER = 2
 
 
 @dataclass
@@ -39,6 +42,7 @@ class ReferenceObject:
     halo_sum_c: int = 0
     halo_sum_rc: int = 0
     halo_sum_cc: int = 0
+    halo_sum_rr: int = 0
     cls: int = WHITE
     low_conf: bool = False
     in_band: bool = False
@@ -46,7 +50,6 @@ class ReferenceObject:
 
     def record(self):
         values = {f.name: int(getattr(self, f.name)) for f in fields(self) if f.name != "end_column"}
-        values["amber"] = 0
         values["reserved"] = 0
         return values
 
@@ -62,6 +65,7 @@ class ReferenceFrame:
     sent: list
     truncated_white: int
     truncated_red: int
+    truncated_amber: int
     tainted_count: int
     untainted_count: int
     halo_owner: np.ndarray
@@ -74,7 +78,7 @@ class ReferenceFrame:
         flags = self.withheld_flags
         if self.label_overflow:
             flags |= FLAG_LABEL_OVERFLOW
-        if not self.withheld_flags and self.truncated_white + self.truncated_red:
+        if not self.withheld_flags and self.truncated_white + self.truncated_red + self.truncated_amber:
             flags |= FLAG_TRUNCATED
         return flags
 
@@ -89,7 +93,8 @@ class ReferenceFrame:
                 "type": 1, "version": 1, "index": index, "frame": frame_number,
                 "records": len(chunk), "list_records": len(records), "flags": flags,
                 "tainted": self.tainted_count, "truncated_white": self.truncated_white,
-                "truncated_red": self.truncated_red, "labels_given": self.labels_given,
+                "truncated_red": self.truncated_red, "truncated_amber": self.truncated_amber,
+                "labels_given": self.labels_given,
                 "untainted": self.untainted_count,
             })
             payloads.append(header + b"".join(chunk))
@@ -134,9 +139,27 @@ def halo_owner(opened, components, c, rflag, halo_floor, sat_level, use_flag=Tru
     return owner
 
 
-def classify(halo_count, sum_rc, sum_cc, red_threshold, min_halo):
-    red = halo_count > 0 and int(sum_rc) * 256 >= int(red_threshold) * int(sum_cc)
-    return (RED if red else WHITE), halo_count < min_halo
+def mantissas(sum_rc, sum_cc, sum_rr):
+    shift = max(0, (int(sum_cc) | int(sum_rr)).bit_length() - MANTISSA_BITS)
+    return int(sum_rc) >> shift, int(sum_cc) >> shift, int(sum_rr) >> shift
+
+
+def classify(halo_count, sum_rc, sum_cc, sum_rr, regs):
+    red_threshold = _register(regs, "red_threshold")
+    amber_low = _register(regs, "amber_low")
+    amber_high = _register(regs, "amber_high")
+    fit_threshold = _register(regs, "fit_threshold")
+    low = halo_count < _register(regs, "min_halo")
+
+    a, b, c = mantissas(sum_rc, sum_cc, sum_rr)
+    if halo_count == 0 or b == 0:
+        return WHITE, True
+    if 256 * a >= red_threshold * b:
+        return RED, low
+    window = amber_low * b <= 256 * a < amber_high * b
+    if window and 256 * a * a >= fit_threshold * b * c:
+        return AMBER, low
+    return WHITE, low or window
 
 
 def store(objects, limit):
@@ -144,7 +167,7 @@ def store(objects, limit):
     # end and the others the other, and a band object arriving at a full store
     # displaces the most recently stored other object
     band, other = [], []
-    truncated = {WHITE: 0, RED: 0}
+    truncated = {WHITE: 0, RED: 0, AMBER: 0}
     for obj in sorted(objects, key=lambda obj: (obj.ymax + 1, obj.end_column)):
         if len(band) + len(other) < limit:
             (band if obj.in_band else other).append(obj)
@@ -153,7 +176,7 @@ def store(objects, limit):
             band.append(obj)
         else:
             truncated[obj.cls] += 1
-    return band + other, truncated
+    return band + other, {cls: min(count, COUNT_LIMIT) for cls, count in truncated.items()}
 
 
 def reference_frame(opened, r, c, rflag, regs, bad_frame=False, queue_overflow=False,
@@ -184,7 +207,7 @@ def reference_frame(opened, r, c, rflag, regs, bad_frame=False, queue_overflow=F
     halo, _ = _group(owner[hy, hx], count, {
         "halo_count": (np.ones_like(hr), np.add), "halo_sum_r": (hr, np.add),
         "halo_sum_c": (hc, np.add), "halo_sum_rc": (hr * hc, np.add),
-        "halo_sum_cc": (hc * hc, np.add),
+        "halo_sum_cc": (hc * hc, np.add), "halo_sum_rr": (hr * hr, np.add),
     })
 
     # first column of each component's last row, where its set ends
@@ -205,8 +228,6 @@ def reference_frame(opened, r, c, rflag, regs, bad_frame=False, queue_overflow=F
     in_set[run_component[np.asarray(labeled.run_set) >= 0]] = True
     np.logical_or.at(tainted, run_component, run_tainted)
 
-    red_threshold = _register(regs, "red_threshold")
-    min_halo = _register(regs, "min_halo")
     band_top = _register(regs, "band_top")
     band_bottom = _register(regs, "band_bottom")
     objects = []
@@ -217,7 +238,7 @@ def reference_frame(opened, r, c, rflag, regs, bad_frame=False, queue_overflow=F
         values = {name: int(column[component]) for name, column in core.items()}
         values.update({name: int(column[component]) for name, column in halo.items()})
         cls, low_conf = classify(values["halo_count"], values["halo_sum_rc"], values["halo_sum_cc"],
-                                 red_threshold, min_halo)
+                                 values["halo_sum_rr"], regs)
         objects.append(ReferenceObject(
             label=label, component=component, tainted=bool(tainted[component]),
             cls=cls, low_conf=low_conf, in_band=band_top <= values["ymin"] <= band_bottom,
@@ -230,13 +251,14 @@ def reference_frame(opened, r, c, rflag, regs, bad_frame=False, queue_overflow=F
                 | (FLAG_COLLECTOR_LATE if collector_late else 0))
     sent, truncated = store(untainted, limit)
     if withheld:
-        sent, truncated = [], {WHITE: 0, RED: 0}
+        sent, truncated = [], {WHITE: 0, RED: 0, AMBER: 0}
 
     return ReferenceFrame(
         components=components, count=count, labels_needed=allocation.labels_needed,
         labels_given=labeled.labels_given, label_overflow=labeled.label_overflow,
         objects=objects, sent=sent,
         truncated_white=truncated[WHITE], truncated_red=truncated[RED],
+        truncated_amber=truncated[AMBER],
         tainted_count=labeled.tainted_count, untainted_count=labeled.untainted_count,
         halo_owner=owner, root=allocation.root, tainted=tainted,
         withheld_flags=withheld, by_label={obj.label: obj for obj in objects})

@@ -23,7 +23,7 @@ RECORD_FIELDS = (
     ("halo_sum_c", 370, 336),
     ("halo_sum_rc", 417, 371),
     ("halo_sum_cc", 464, 418),
-    ("amber", 511, 465),
+    ("halo_sum_rr", 511, 465),
 )
 
 # object list header, byte offsets as in the interface tables
