@@ -4,7 +4,7 @@ Floorplan
 The design is placed by the static placer of nextpnr-ecp5 (``--placer
 static``, seed 1). The pins of the pin and bank plan are fixed, together with
 the cells that have to sit at a pin or at a clock resource, and
-``flow/ebr_floorplan.py`` binds all 173 block RAMs to fixed sites
+``flow/ebr_floorplan.py`` binds all 179 block RAMs to fixed sites
 before placement (``--pre-place``, from ``flow/pnr.sh``). No logic cell has a
 region, group or location constraint. Every other placement follows from
 where the pins and the bound block RAMs are, from where the device keeps its
@@ -67,7 +67,7 @@ y = 22, 46, 70 and 82. The multipliers lie in the rows y = 10, 34 and 58.
    * - five clock buffers (DCCA)
      - chosen by nextpnr
      - one per clock domain
-   * - 173 block RAMs (DP16KD)
+   * - 179 block RAMs (DP16KD)
      - rows 22, 46, 70 and 82, see Block RAM floorplan
      - bound by ``flow/ebr_floorplan.py`` before placement
 
@@ -105,8 +105,8 @@ fabric.
      - 21%
 
 The static placer pads each group of cells with spacers up to a density of
-70%. Block RAM is the only group already above that (80.77%, and 83.2% with
-the 173 EBR of the current RTL), so the EBR sites, more than the logic,
+70%. Block RAM is the only group already above that (80.77%, and 86.1% with
+the 179 EBR of the current RTL), so the EBR sites, more than the logic,
 decide where the memory-heavy units can go.
 
 Block RAM floorplan
@@ -160,9 +160,9 @@ right, next to the PHY pins.
      - halo R and C delay slots 0 to 2 (``u_halo_attr.rc_delay.g_slot``)
      - 18
    * - 70
-     - 49 to 60, 69 to 80, 87 to 98, 105 to 116
+     - 49 to 62, 69 to 82, 87 to 100, 105 to 118
      - halo records of banks 0, 1, 2 and 3 (``u_bank.u_halo``)
-     - 6 each
+     - 7 each
    * - 82
      - 4 to 28
      - halo R and C delay slots 3 and 4
@@ -176,9 +176,9 @@ right, next to the PHY pins.
      - read-back copy of the column table (``u_ctl.u_coltab``)
      - 2
    * - 82
-     - 49 to 78
+     - 49 to 82
      - object store (``u_object_list.u_store``)
-     - 13
+     - 15
    * - 82
      - 100 to 111
      - raw window capture (``u_eth.u_raw``)
@@ -188,8 +188,13 @@ right, next to the PHY pins.
      - object packet buffer (``u_eth.u_objects``)
      - 4
 
-The plan takes 43 sites of row 22, 49 of row 46, 42 of row 70 and 39 of row
-82, all 173, and 35 sites stay free. A block RAM left to the placer stalled
+The plan takes 43 sites of row 22, 49 of row 46, 46 of row 70 and 41 of row
+82, all 179, and 29 sites stay free. The 234-bit halo record takes seven
+block RAMs at 512 x 36. The seventh of each bank sits on the site after its
+sixth (x 62, 82, 100 and 118), which the six-RAM plan left free, so it lies
+under the last core RAM of the same bank in row 46. The object store, whose
+records now carry the amber moment, takes two more sites at x 80 and 82 of
+row 82, which were free as well. A block RAM left to the placer stalled
 the static placer's spreading of the few that remained (run record Block
 RAM floorplan and global resets), so every one has a site. The script stops the run
 with an error when a memory of the plan matches no block RAM, when a block
@@ -757,9 +762,11 @@ the fold's tag. Each bank select fans out to every bit of a 187-bit or
 checked.
 
 The current RTL registers these selects, the slot select of the R and C
-delay and the fold's bank select and first-member flag in one copy per group
-of 32 bits (registers named ``copy_*``). ``flow/synth.tcl`` marks the copies
-``keep``, so synthesis does not merge them again. No placement or routing
+delay and the fold's first-member flag in one copy per group of 32 bits, each
+a ``select_copy`` instance. ``flow/synth.tcl`` marks their registers
+(``copy_select``) ``keep``, so synthesis does not merge them again. The fold
+has no bank select, because each bank returns zero outside its read-clear
+and the fold merges the four returned records with an or. No placement or routing
 figure with the copies alone is given here.
 
 Placement constraints

@@ -1,12 +1,14 @@
 # block RAM sites, bound before placement (nextpnr --pre-place)
 #
-# The four EBR rows are 80% full. Left to the placer, the eight core and six
+# The four EBR rows are 85% full. Left to the placer, the eight core and six
 # halo block RAMs of an accumulator bank were spread along whole rows, and
 # their read and write buses of 273 and 187 bits ran the length of the row,
 # which was where every seed's routing congested. Each bank therefore takes
-# a column: its core RAMs in row 46 and its halo RAMs in row 70, at the same
-# sites across. The other large memories are kept together in the same way,
-# in the order of the pixel stream from the camera pins on the left edge.
+# a column: its eight core RAMs in row 46 and its seven halo RAMs in row 70,
+# at the same sites across, so the seventh halo RAM of a bank lies under the
+# last core RAM of the bank. The other large memories are kept together in
+# the same way, in the order of the pixel stream from the camera pins on the
+# left edge.
 
 import re
 

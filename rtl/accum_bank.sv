@@ -66,7 +66,7 @@ module accum_bank import lamp_pkg::*; #(
     .busy        (core_busy)
   );
 
-  accum_rmw #(.CORE(1'b0)) u_halo (
+  accum_rmw #(.CORE(1'b0), .LATE(1'b1)) u_halo (
     .clk         (clk),
     .rst         (rst),
     .sweep_start (sweep_start),

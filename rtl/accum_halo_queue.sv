@@ -21,7 +21,7 @@ module accum_halo_queue import lamp_pkg::*; #(
   localparam int PTR_W = $clog2(DEPTH);
 
   // address and sums of one update, without the bank bits of the label
-  localparam int ENTRY_W = 9 + LCNT_W + 2 * LSUM_W + 2 * LPRD_W;
+  localparam int ENTRY_W = 9 + LCNT_W + 2 * LSUM_W + 3 * LPRD_W;
 
   logic [LANES-1:0]               hit, full, nonempty, push, pop;
   logic [LANES-1:0][ENTRY_W-1:0]  head;
@@ -48,7 +48,8 @@ module accum_halo_queue import lamp_pkg::*; #(
     always_ff @(posedge clk)
       if (push[l])
         mem[wr_ptr[PTR_W-1:0]] <= {label[10:2], halo_upd[l].count, halo_upd[l].sum_r,
-                                   halo_upd[l].sum_c, halo_upd[l].sum_rc, halo_upd[l].sum_cc};
+                                   halo_upd[l].sum_c, halo_upd[l].sum_rc, halo_upd[l].sum_cc,
+                                   halo_upd[l].sum_rr};
 
     // every lane is read at the slot popped in the previous clock
     assign head[l]    = mem[pop_slot];
@@ -123,11 +124,29 @@ module accum_halo_queue import lamp_pkg::*; #(
     pop_slot   <= rd_slot[grant];
   end
 
-  logic [LCNT_W-1:0] count;
-  logic [LSUM_W-1:0] sum_r, sum_c;
-  logic [LPRD_W-1:0] sum_rc, sum_cc;
+  assign out_addr = head[grant_lane][ENTRY_W-1 -: 9];
 
-  assign {out_addr, count, sum_r, sum_c, sum_rc, sum_cc} = head[grant_lane];
+  // the sums follow the address a clock later, because the accumulator
+  // reads its record first. each lane's head is held only while its lane is
+  // granted, so the four merge with an or at a third of the lane mux.
+  localparam int SUMS_W = ENTRY_W - 9;
+
+  logic [LANES-1:0][SUMS_W-1:0] lane_sums;
+  logic [SUMS_W-1:0]            sums;
+  logic [LCNT_W-1:0]            count;
+  logic [LSUM_W-1:0]            sum_r, sum_c;
+  logic [LPRD_W-1:0]            sum_rc, sum_cc, sum_rr;
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < LANES; l++)
+      lane_sums[l] <= grant_lane == 2'(l) ? head[l][SUMS_W-1:0] : '0;
+
+  always_comb begin
+    sums = '0;
+    for (int l = 0; l < LANES; l++) sums |= lane_sums[l];
+  end
+
+  assign {count, sum_r, sum_c, sum_rc, sum_cc, sum_rr} = sums;
 
   always_comb begin
     out_delta.count  = HCNT_W'(count);
@@ -135,6 +154,7 @@ module accum_halo_queue import lamp_pkg::*; #(
     out_delta.sum_c  = HSUM_W'(sum_c);
     out_delta.sum_rc = HPRD_W'(sum_rc);
     out_delta.sum_cc = HPRD_W'(sum_cc);
+    out_delta.sum_rr = HPRD_W'(sum_rr);
   end
 
   always_ff @(posedge clk or posedge rst) begin

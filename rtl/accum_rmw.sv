@@ -1,5 +1,6 @@
 module accum_rmw import lamp_pkg::*; #(
   parameter bit CORE  = 1'b1,
+  parameter bit LATE  = 1'b0,
   parameter int WIDTH = CORE ? $bits(core_record_t) : $bits(halo_record_t)
 ) (
   input  logic             clk,
@@ -24,19 +25,19 @@ module accum_rmw import lamp_pkg::*; #(
   (* no_rw_check *) logic [WIDTH-1:0] mem [0:511];
 
   // the pipeline selects fan out to every bit of the record, so each group of
-  // SLICE bits has its own registered copy (flow/synth.tcl keeps the copies)
+  // SLICE bits has its own registered copy
   localparam int SLICE  = 32;
   localparam int GROUPS = (WIDTH + SLICE - 1) / SLICE;
 
   logic             valid0, valid1, valid2, write2;
   logic             clear0, clear1, clear2;
   logic [8:0]       addr0, addr1, addr2;
-  logic [WIDTH-1:0] delta0, delta1, delta2;
+  logic [WIDTH-1:0] delta1, delta2;
   logic [WIDTH-1:0] base2, found2, result, res3, prev;
-  logic             fwd1;
   logic [WIDTH-1:0] q;
   logic [8:0]       sweep_addr;
-  logic             sweep_slot, cleared_slot, sweeping_next;
+  logic             sweep_slot, cleared_slot, sweeping_next, cleared_next;
+  logic             fwd1_next, fwd2_next, near2_next;
   logic [GROUPS-1:0] fwd1_copy, fwd2_copy, near2_copy, clear2_copy, cleared_copy;
 
   // memory ports
@@ -68,7 +69,7 @@ module accum_rmw import lamp_pkg::*; #(
       clear1       <= clear0;
       clear2       <= clear1;
       sweep_slot   <= sweeping_next && !valid0;
-      cleared_slot <= (sweeping_next && !valid0) || clear0;
+      cleared_slot <= cleared_next;
     end
   end
 
@@ -80,12 +81,26 @@ module accum_rmw import lamp_pkg::*; #(
   // register and the accumulate loop holds one 2:1 mux and the adders.
   always_ff @(posedge clk) begin
     addr0 <= upd_valid ? upd_addr : clear_addr;
-    delta0 <= upd_delta;
     addr1 <= addr0;
-    delta1 <= delta0;
-    fwd1  <= valid2 && addr2 == addr1 && !cleared_slot;
     res3  <= result;
   end
+
+  // with LATE the delta arrives a clock after its address and skips c0
+  if (LATE) begin : g_late
+    always_ff @(posedge clk) delta1 <= upd_delta;
+  end else begin : g_early
+    logic [WIDTH-1:0] delta0;
+
+    always_ff @(posedge clk) begin
+      delta0 <= upd_delta;
+      delta1 <= delta0;
+    end
+  end
+
+  assign cleared_next = (sweeping_next && !valid0) || clear0;
+  assign near2_next   = valid2 && addr2 == addr1;
+  assign fwd1_next    = near2_next && !cleared_slot;
+  assign fwd2_next    = valid2 && addr2 == addr0;
 
   // the sweep takes c2 whenever no update is entering it, and a read-clear
   // takes its own c2. clearing both operands makes the combine produce the
@@ -97,87 +112,46 @@ module accum_rmw import lamp_pkg::*; #(
     localparam int LOW  = g * SLICE;
     localparam int BITS = WIDTH - LOW < SLICE ? WIDTH - LOW : SLICE;
 
-    logic copy_fwd1, copy_fwd2, copy_near2, copy_clear2, copy_cleared;
+    select_copy #(.WIDTH(2), .RESET(1'b1)) clear_copy (
+      .clk  (clk),
+      .rst  (rst),
+      .next ({clear1, cleared_next}),
+      .copy ({clear2_copy[g], cleared_copy[g]})
+    );
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        copy_clear2  <= 1'b0;
-        copy_cleared <= 1'b0;
-      end else begin
-        copy_clear2  <= clear1;
-        copy_cleared <= (sweeping_next && !valid0) || clear0;
-      end
-
-    always_ff @(posedge clk) begin
-      copy_fwd1  <= valid2 && addr2 == addr1 && !cleared_slot;
-      copy_fwd2  <= valid2 && addr2 == addr0;
-      copy_near2 <= valid2 && addr2 == addr1;
-    end
-
-    assign fwd1_copy[g]    = copy_fwd1;
-    assign fwd2_copy[g]    = copy_fwd2;
-    assign near2_copy[g]   = copy_near2;
-    assign clear2_copy[g]  = copy_clear2;
-    assign cleared_copy[g] = copy_cleared;
+    select_copy #(.WIDTH(3)) forward_copy (
+      .clk  (clk),
+      .rst  (rst),
+      .next ({fwd1_next, fwd2_next, near2_next}),
+      .copy ({fwd1_copy[g], fwd2_copy[g], near2_copy[g]})
+    );
 
     always_ff @(posedge clk) begin
-      found2[LOW +: BITS] <= copy_fwd2 ? res3[LOW +: BITS] : q[LOW +: BITS];
-      if (copy_cleared) begin
+      found2[LOW +: BITS] <= fwd2_copy[g] ? res3[LOW +: BITS] : q[LOW +: BITS];
+      if (cleared_copy[g]) begin
         base2[LOW +: BITS]  <= CLEARED[LOW +: BITS];
         delta2[LOW +: BITS] <= CLEARED[LOW +: BITS];
       end else begin
-        base2[LOW +: BITS]  <= copy_fwd2 ? res3[LOW +: BITS] : q[LOW +: BITS];
+        base2[LOW +: BITS]  <= fwd2_copy[g] ? res3[LOW +: BITS] : q[LOW +: BITS];
         delta2[LOW +: BITS] <= delta1[LOW +: BITS];
       end
     end
 
-    // record before the read-clear, forwarded like an update
+    // record before the read-clear, forwarded like an update. it is zero in
+    // every other clock, so the fold can merge the banks with an or.
     always_ff @(posedge clk)
-      if (copy_clear2)
-        clear_data[LOW +: BITS] <= copy_near2 ? res3[LOW +: BITS] : found2[LOW +: BITS];
+      clear_data[LOW +: BITS] <= !clear2_copy[g] ? '0
+                                 : near2_copy[g] ? res3[LOW +: BITS] : found2[LOW +: BITS];
 
-    assign prev[LOW +: BITS] = copy_fwd1 ? res3[LOW +: BITS] : base2[LOW +: BITS];
+    assign prev[LOW +: BITS] = fwd1_copy[g] ? res3[LOW +: BITS] : base2[LOW +: BITS];
   end
 
   // combine
-  generate
-    if (CORE) begin : g_core
-      core_record_t prev_record, delta, sum;
-
-      assign prev_record = prev;
-      assign delta       = delta2;
-
-      always_comb begin
-        sum.xmin   = delta.xmin < prev_record.xmin ? delta.xmin : prev_record.xmin;
-        sum.ymin   = delta.ymin < prev_record.ymin ? delta.ymin : prev_record.ymin;
-        sum.xmax   = delta.xmax > prev_record.xmax ? delta.xmax : prev_record.xmax;
-        sum.ymax   = delta.ymax > prev_record.ymax ? delta.ymax : prev_record.ymax;
-        sum.area   = prev_record.area   + delta.area;
-        sum.sum_x  = prev_record.sum_x  + delta.sum_x;
-        sum.sum_y  = prev_record.sum_y  + delta.sum_y;
-        sum.sum_xx = prev_record.sum_xx + delta.sum_xx;
-        sum.sum_yy = prev_record.sum_yy + delta.sum_yy;
-        sum.sum_xy = prev_record.sum_xy + delta.sum_xy;
-      end
-
-      assign result = sum;
-    end else begin : g_halo
-      halo_record_t prev_record, delta, sum;
-
-      assign prev_record = prev;
-      assign delta       = delta2;
-
-      always_comb begin
-        sum.count  = prev_record.count  + delta.count;
-        sum.sum_r  = prev_record.sum_r  + delta.sum_r;
-        sum.sum_c  = prev_record.sum_c  + delta.sum_c;
-        sum.sum_rc = prev_record.sum_rc + delta.sum_rc;
-        sum.sum_cc = prev_record.sum_cc + delta.sum_cc;
-      end
-
-      assign result = sum;
-    end
-  endgenerate
+  if (CORE) begin : g_core
+    assign result = core_merge(prev, delta2);
+  end else begin : g_halo
+    assign result = halo_merge(prev, delta2);
+  end
 
   // frame-start sweep, yielding the write port to updates
   always_comb begin
@@ -211,7 +185,7 @@ module accum_rmw import lamp_pkg::*; #(
   // arrives, or a fold would inherit a stale bounding box
   always @(posedge clk) begin
     if (valid2 && !clear2 && !touched[addr2])
-      assert (base2 == CLEARED && !fwd1)
+      assert (base2 == CLEARED && !fwd1_copy[0])
         else $error("accum_rmw: first read of address %0d is not cleared", addr2);
     if (valid0 && sweeping)
       assert (addr0 + 9'd1 < sweep_addr)
@@ -223,12 +197,16 @@ module accum_rmw import lamp_pkg::*; #(
 
   // the registered slot selects and their copies match the combinational
   // definitions they replace
+  logic fwd1_reference;
+
+  always_ff @(posedge clk) fwd1_reference <= valid2 && addr2 == addr1 && !cleared_slot;
+
   always @(posedge clk)
     if (!rst) begin
       assert (sweep_slot == (sweeping && !valid1) && cleared_slot == (sweep_slot || clear1))
         else $error("accum_rmw: sweep slot select out of step");
       assert (cleared_copy == {GROUPS{cleared_slot}} && clear2_copy == {GROUPS{clear2}}
-              && fwd1_copy == {GROUPS{fwd1}} && (&fwd2_copy || !(|fwd2_copy))
+              && fwd1_copy == {GROUPS{fwd1_reference}} && (&fwd2_copy || !(|fwd2_copy))
               && (&near2_copy || !(|near2_copy)))
         else $error("accum_rmw: select copies differ");
     end

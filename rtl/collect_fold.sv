@@ -57,11 +57,10 @@ module collect_fold import lamp_pkg::*; (
 
   // member flags alongside the read-clear, which returns four clocks later
   typedef struct packed {
-    logic       valid;
-    logic       first;
-    logic       last;
-    logic       taint;
-    logic [1:0] bank;
+    logic valid;
+    logic first;
+    logic last;
+    logic taint;
   } pending_t;
 
   pending_t tag [RETURN];
@@ -70,7 +69,7 @@ module collect_fold import lamp_pkg::*; (
     if (rst) begin
       for (int s = 0; s < RETURN; s++) tag[s] <= '0;
     end else begin
-      tag[0] <= '{take, waiting.first, waiting.last, waiting.taint, bank};
+      tag[0] <= '{take, waiting.first, waiting.last, waiting.taint};
       for (int s = 1; s < RETURN; s++) tag[s] <= tag[s-1];
     end
   end
@@ -96,23 +95,28 @@ module collect_fold import lamp_pkg::*; (
     fold_taint <= tag[RETURN-1].taint;
   end
 
-  // the bank select and the first-member flag drive every bit of both
-  // records, so each group of SLICE bits has its own registered copies
-  // (flow/synth.tcl keeps the copies)
-  localparam int CORE_W = $bits(core_record_t);
-  localparam int FOLD_W = CORE_W + $bits(halo_record_t);
+  // a bank returns zero outside its read-clear, and one member is taken at a
+  // time, so the returned records merge with an or instead of a bank mux
+  localparam int FOLD_W = $bits(core_record_t) + $bits(halo_record_t);
+
+  logic [FOLD_W-1:0] returned;
+  logic [FOLD_W-1:0] fold_bits;
+
+  always_comb begin
+    returned = '0;
+    for (int b = 0; b < BANKS; b++) returned |= {clear_halo[b], clear_core[b]};
+  end
+
+  always_ff @(posedge clk) fold_bits <= returned;
+
+  // the first-member flag drives every bit of both records, so each group
+  // of SLICE bits has its own registered copy
   localparam int SLICE  = 32;
   localparam int GROUPS = (FOLD_W + SLICE - 1) / SLICE;
 
-  logic [FOLD_W-1:0] returned [BANKS];
-  logic [FOLD_W-1:0] fold_bits;
   logic [FOLD_W-1:0] cleared_bits;
   logic [FOLD_W-1:0] prev_bits;
   logic [FOLD_W-1:0] object_bits;
-
-  for (genvar b = 0; b < BANKS; b++) begin : g_returned
-    assign returned[b] = {clear_halo[b], clear_core[b]};
-  end
 
   assign cleared_bits = {$bits(halo_record_t)'(0), CORE_CLEARED};
   assign object_bits  = {object_halo, object_core};
@@ -121,23 +125,20 @@ module collect_fold import lamp_pkg::*; (
     localparam int LOW  = g * SLICE;
     localparam int BITS = FOLD_W - LOW < SLICE ? FOLD_W - LOW : SLICE;
 
-    logic [1:0] copy_bank;
-    logic       copy_first;
+    logic first_copy;
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) copy_bank <= '0;
-      else     copy_bank <= tag[RETURN-2].bank;
+    select_copy #(.WIDTH(1)) first_select (
+      .clk  (clk),
+      .rst  (rst),
+      .next (tag[RETURN-1].first),
+      .copy (first_copy)
+    );
 
-    always_ff @(posedge clk) begin
-      copy_first             <= tag[RETURN-1].first;
-      fold_bits[LOW +: BITS] <= returned[copy_bank][LOW +: BITS];
-    end
-
-    assign prev_bits[LOW +: BITS] = copy_first ? cleared_bits[LOW +: BITS] : object_bits[LOW +: BITS];
+    assign prev_bits[LOW +: BITS] = first_copy ? cleared_bits[LOW +: BITS] : object_bits[LOW +: BITS];
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-      assert (copy_bank == tag[RETURN-1].bank && copy_first == fold_first)
+      assert (first_copy == fold_first)
         else $error("collect_fold: select copy differs");
 `endif
   end
@@ -152,23 +153,8 @@ module collect_fold import lamp_pkg::*; (
 
   assign {prev_halo, prev_core} = prev_bits;
 
-  always_comb begin
-    core_sum.xmin   = fold_core.xmin < prev_core.xmin ? fold_core.xmin : prev_core.xmin;
-    core_sum.ymin   = fold_core.ymin < prev_core.ymin ? fold_core.ymin : prev_core.ymin;
-    core_sum.xmax   = fold_core.xmax > prev_core.xmax ? fold_core.xmax : prev_core.xmax;
-    core_sum.ymax   = fold_core.ymax > prev_core.ymax ? fold_core.ymax : prev_core.ymax;
-    core_sum.area   = prev_core.area   + fold_core.area;
-    core_sum.sum_x  = prev_core.sum_x  + fold_core.sum_x;
-    core_sum.sum_y  = prev_core.sum_y  + fold_core.sum_y;
-    core_sum.sum_xx = prev_core.sum_xx + fold_core.sum_xx;
-    core_sum.sum_yy = prev_core.sum_yy + fold_core.sum_yy;
-    core_sum.sum_xy = prev_core.sum_xy + fold_core.sum_xy;
-    halo_sum.count  = prev_halo.count  + fold_halo.count;
-    halo_sum.sum_r  = prev_halo.sum_r  + fold_halo.sum_r;
-    halo_sum.sum_c  = prev_halo.sum_c  + fold_halo.sum_c;
-    halo_sum.sum_rc = prev_halo.sum_rc + fold_halo.sum_rc;
-    halo_sum.sum_cc = prev_halo.sum_cc + fold_halo.sum_cc;
-  end
+  assign core_sum = core_merge(prev_core, fold_core);
+  assign halo_sum = halo_merge(prev_halo, fold_halo);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) object_valid <= 1'b0;

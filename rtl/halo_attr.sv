@@ -124,6 +124,7 @@ module halo_attr
   logic [LANES-1:0]              product_ok;
   logic [LANES-1:0][2*PIX_W-1:0] product_rc;
   logic [LANES-1:0][2*PIX_W-1:0] product_cc;
+  logic [LANES-1:0][2*PIX_W-1:0] product_rr;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
@@ -135,6 +136,7 @@ module halo_attr
       product_ok[l] <= range_ok[l];
       product_rc[l] <= range_r[l] * range_c[l];
       product_cc[l] <= range_c[l] * range_c[l];
+      product_rr[l] <= range_r[l] * range_r[l];
     end
   end
 
@@ -186,6 +188,7 @@ module halo_attr
       .c          (product_c[l]),
       .rc         (product_rc[l]),
       .cc         (product_cc[l]),
+      .rr         (product_rr[l]),
       .update     (halo_upd[l])
     );
   end

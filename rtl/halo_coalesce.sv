@@ -11,6 +11,7 @@ module halo_coalesce
   input  logic [PIX_W-1:0]     c,
   input  logic [2*PIX_W-1:0]   rc,
   input  logic [2*PIX_W-1:0]   cc,
+  input  logic [2*PIX_W-1:0]   rr,
   output halo_update_t         update
 );
 
@@ -21,6 +22,7 @@ module halo_coalesce
   logic [LSUM_W-1:0]  acc_c;
   logic [LPRD_W-1:0]  acc_rc;
   logic [LPRD_W-1:0]  acc_cc;
+  logic [LPRD_W-1:0]  acc_rr;
 
   logic issue;
   logic same;
@@ -49,6 +51,7 @@ module halo_coalesce
         update.sum_c  <= acc_c;
         update.sum_rc <= acc_rc;
         update.sum_cc <= acc_cc;
+        update.sum_rr <= acc_rr;
       end
       if (pixel)      open <= 1'b1;
       else if (flush) open <= 1'b0;
@@ -63,6 +66,7 @@ module halo_coalesce
       acc_c     <= (same ? acc_c     : '0) + LSUM_W'(c);
       acc_rc    <= (same ? acc_rc    : '0) + LPRD_W'(rc);
       acc_cc    <= (same ? acc_cc    : '0) + LPRD_W'(cc);
+      acc_rr    <= (same ? acc_rr    : '0) + LPRD_W'(rr);
     end
   end
 

@@ -129,7 +129,7 @@ module halo_rc_delay
   end
 
   // the slot select drives a 5:1 mux on every bit, so each group of SLICE
-  // bits has its own registered copy (flow/synth.tcl keeps the copies)
+  // bits has its own registered copy
   localparam int SAMPLE_W = $bits(sample_t);
   localparam int SLICE    = 32;
   localparam int GROUPS   = (SAMPLE_W + SLICE - 1) / SLICE;
@@ -140,16 +140,20 @@ module halo_rc_delay
     localparam int LOW  = g * SLICE;
     localparam int BITS = SAMPLE_W - LOW < SLICE ? SAMPLE_W - LOW : SLICE;
 
-    logic [SLOT_W-1:0] copy_slot;
+    logic [SLOT_W-1:0] slot_copy;
 
-    always_ff @(posedge clk) begin
-      copy_slot              <= write_slot;
-      push_bits[LOW +: BITS] <= slot_data[copy_slot][LOW +: BITS];
-    end
+    select_copy #(.WIDTH(SLOT_W)) slot_select (
+      .clk  (clk),
+      .rst  (rst),
+      .next (write_slot),
+      .copy (slot_copy)
+    );
+
+    always_ff @(posedge clk) push_bits[LOW +: BITS] <= slot_data[slot_copy][LOW +: BITS];
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-      assert (copy_slot == select_slot)
+      assert (slot_copy == select_slot)
         else $error("halo_rc_delay: slot select copy differs");
 `endif
   end

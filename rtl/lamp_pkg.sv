@@ -128,6 +128,33 @@ package lamp_pkg;
     {(AREA_W + SX_W + SY_W + SXX_W + SYY_W + SXY_W){1'b0}}
   };
 
+  // record of two parts of one object, in the accumulators and the fold
+  function automatic core_record_t core_merge(core_record_t a, core_record_t b);
+    core_record_t sum;
+    sum.xmin   = a.xmin < b.xmin ? a.xmin : b.xmin;
+    sum.ymin   = a.ymin < b.ymin ? a.ymin : b.ymin;
+    sum.xmax   = a.xmax > b.xmax ? a.xmax : b.xmax;
+    sum.ymax   = a.ymax > b.ymax ? a.ymax : b.ymax;
+    sum.area   = a.area   + b.area;
+    sum.sum_x  = a.sum_x  + b.sum_x;
+    sum.sum_y  = a.sum_y  + b.sum_y;
+    sum.sum_xx = a.sum_xx + b.sum_xx;
+    sum.sum_yy = a.sum_yy + b.sum_yy;
+    sum.sum_xy = a.sum_xy + b.sum_xy;
+    return sum;
+  endfunction
+
+  function automatic halo_record_t halo_merge(halo_record_t a, halo_record_t b);
+    halo_record_t sum;
+    sum.count  = a.count  + b.count;
+    sum.sum_r  = a.sum_r  + b.sum_r;
+    sum.sum_c  = a.sum_c  + b.sum_c;
+    sum.sum_rc = a.sum_rc + b.sum_rc;
+    sum.sum_cc = a.sum_cc + b.sum_cc;
+    sum.sum_rr = a.sum_rr + b.sum_rr;
+    return sum;
+  endfunction
+
   // one label of an ended set, from the collector walk to the fold
   typedef struct packed {
     logic               valid;

@@ -153,8 +153,8 @@ chunk needs no flag and an empty chunk yields label 0. The nonzero flags are
 formed once per window pixel as it enters the shift register and are shared
 by the lanes.
 
-The products ``R * C`` and ``C * C`` use two MULT18X18D per lane, with
-registers before and after the multiplier.
+The products ``R * C``, ``C * C`` and ``R * R`` use three MULT18X18D per
+lane, with registers before and after the multiplier.
 
 Coalescing
 ----------
@@ -174,7 +174,8 @@ made one clock ahead from the next pixel's label, to keep it out of the adder
 carry chains.
 
 A lane sees at most 960 pixels of a row, so the field widths of
-``halo_update_t`` cannot wrap:
+``halo_update_t`` cannot wrap. R of a halo pixel can reach 4095, because the
+halo test bounds only C:
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +192,9 @@ A lane sees at most 960 pixels of a row, so the field widths of
    * - ``sum_rc``, ``sum_cc``
      - 34
      - 16,094,332,800
+   * - ``sum_rr``
+     - 34
+     - 16,098,264,000
 
 Latency
 -------
@@ -241,8 +245,8 @@ The store is split into one memory per slot so that the slot multiplexer sits
 behind a register. A single 4800-deep memory puts that multiplexer directly
 behind the EBR output, which has a clock-to-output time of about 5 ns on this
 grade. The slot select drives the multiplexer on all 100 bits, so it is
-registered in one copy per group of 32 bits (``copy_slot``), which synthesis
-keeps apart.
+registered in one copy per group of 32 bits. Each copy is a ``select_copy``
+instance, whose register synthesis keeps apart.
 
 A read that meets a write on the same address happens only on idle clocks,
 and its data is discarded. The memories are therefore declared with
@@ -286,28 +290,36 @@ Implementation
 
 Out of context, Yosys ``synth_ecp5`` followed by ``nextpnr-ecp5 --85k
 --package CABGA554 --speed 7 --out-of-context --placer static --seed 1`` with
-a 99 MHz clock constraint gives, with ``halo_row_end`` and ``halo_row`` in:
+a 99 MHz clock constraint gives, with the ``R * R`` product and ``sum_rr`` in:
 
 .. list-table::
    :header-rows: 1
 
    * - Resource or figure
      - Value
+     - Without ``sum_rr``
    * - LUT4
+     - 3,430
      - 3,277
    * - CCU2C carry cells
+     - 429
      - 366
    * - logic cells after packing (TRELLIS_COMB)
+     - 4,466
      - 4,175
    * - flip-flops
+     - 5,159
      - 4,782
    * - EBR
      - 51
+     - 51
    * - MULT18X18D
+     - 12
      - 8
    * - Fmax, target 99 MHz
+     - 152.9 MHz
      - 157.9 MHz
 
-The worst path (6.33 ns) runs from the multiplier input register through the
-MULT18X18D (3.5 ns) to the product register. The row-end outputs add 25
-flip-flops and are not near it.
+The worst path (6.54 ns, 5.04 ns of it routing) now runs from a write enable
+of the label line buffers through five LUTs of the window's nonzero flags to
+their register. The multiplier path, the worst one before, is not near it.
