@@ -20,13 +20,14 @@ SEEDS ?= 1 2 3 4
 
 # processes of make test: the testbench runs JOBS simulations beside the other
 # checks (PARTS - 1 at a time), and the planted faults (FAULT_JOBS) run after
-# them, beside the order check's three tests
+# them, beside the order check's three tests (ORDER_JOBS)
 CORES ?= $(shell nproc)
 PARTS ?= 3
 JOBS ?= $(shell echo $$(( $(CORES) > $(PARTS) ? $(CORES) - $(PARTS) + 1 : 1 )))
-FAULT_JOBS ?= $(CORES)
+ORDER_JOBS ?= $(shell echo $$(( $(JOBS) < 3 ? $(JOBS) : 3 )))
+FAULT_JOBS ?= $(shell echo $$(( $(CORES) > $(ORDER_JOBS) ? $(CORES) - $(ORDER_JOBS) : 1 )))
 
-.PHONY: all test ci lint model-test pins-test unit-test sim faults order-check order-build synth pack-only pnr pack full tb-full test-nice tb-full-nice ooc model seeds clean
+.PHONY: all test ci lint model-test pins-test unit-test sim faults order-check order-build synth pack-only pnr pack full tb-full full-seeds full-test full-release full-coverage full-classify ooc model seeds clean
 
 all: test
 
@@ -38,7 +39,7 @@ test:
 	  $(MAKE) -k -j2 --output-sync=target faults order-check || status=1; exit $$status
 
 order-check:
-	$(MAKE) -C tests/tb order-check JOBS=$(JOBS)
+	$(MAKE) -C tests/tb order-check JOBS=$(ORDER_JOBS)
 
 # the order check's simulator is built beside the CI tests, on few cores
 ORDER_BUILD_JOBS ?= 4
@@ -107,34 +108,52 @@ seeds: synth
 seed-%:
 	$(MAKE) pack SEED=$*
 
-# Each router keeps one core and the simulations share the others. The release
-# suite, coverage with its build, the netlist build and the race check have
-# their own counts, and tests/tb runs four of its release targets at once.
-FULL_TEST_JOBS ?= 2
-FULL_TB_JOBS ?= 2
+# Each router keeps one core while the seeds run. Beside them the release
+# suite starts both full-size frames first, and the netlist smoke test, the
+# four-state run and the CI checks take the other cores. Coverage waits for
+# the seeds and the CI checks, the classification for the seeds, and both
+# then take the cores given back. A part that others wait for records its
+# exit status and succeeds, so the waiting parts run when it fails.
+at_least_one = $(shell echo $$(( $(1) > 1 ? $(1) : 1 )))
 FULL_RELEASE_JOBS ?= 4
-FULL_RACE_JOBS ?= 1
-FULL_TB_PARALLEL ?= 4
+FULL_TB_JOBS ?= 2
+FULL_TEST_JOBS ?= $(call at_least_one,$(CORES) - $(words $(SEEDS)) - $(FULL_RELEASE_JOBS) - $(FULL_TB_JOBS) - 1)
+FULL_COVERAGE_JOBS ?= $(call at_least_one,$(CORES) - $(FULL_RELEASE_JOBS) - $(FULL_TB_JOBS) - 1)
+FULL_PARTS := full-seeds full-test full-release full-coverage full-classify
 
 tb-full:
-	$(MAKE) -C tests/tb full JOBS=$(FULL_TB_JOBS) RELEASE_JOBS=$(FULL_RELEASE_JOBS) \
-	  RACE_JOBS=$(FULL_RACE_JOBS) FULL_PARALLEL=$(FULL_TB_PARALLEL)
+	$(MAKE) -C tests/tb full JOBS=$(FULL_TB_JOBS) RELEASE_JOBS=$(FULL_RELEASE_JOBS)
 
 full:
 	$(MAKE) synth
 	$(MAKE) -C tests/tb sim cov-sim JOBS=$(CORES)
 	$(MAKE) -C tests/tb -j$(CORES) cases
-	$(MAKE) -k -j3 --output-sync=target test-nice seeds tb-full-nice; status=$$?; \
-	  $(PYTHON) flow/timing_summary.py --bounds flow/cdc_bounds.txt $(addprefix build/pnr/seed,$(SEEDS)) \
-	    || status=1; \
-	  $(PYTHON) tests/model/classify_run.py || status=1; exit $$status
+	@mkdir -p build/full
+	rm -f build/full/seeds.status build/full/test.status
+	$(MAKE) -k -j$(words $(FULL_PARTS)) --output-sync=target $(FULL_PARTS); status=$$?; \
+	  for part in seeds test; do \
+	    test "$$(cat build/full/$$part.status 2> /dev/null)" = 0 || { echo "full: $$part failed"; status=1; }; \
+	  done; \
+	  $(PYTHON) flow/timing_summary.py --bounds flow/cdc_bounds.txt --resets $(addprefix build/pnr/seed,$(SEEDS)) \
+	    || status=1; exit $$status
 
-# the seeds set the length of a full run, so the simulations yield to them
-test-nice:
-	nice -n 10 $(MAKE) test PARTS=1 JOBS=$(FULL_TEST_JOBS) FAULT_JOBS=$(FULL_TEST_JOBS)
+full-seeds:
+	$(MAKE) seeds; echo $$? > build/full/seeds.status
 
-tb-full-nice:
-	nice -n 10 $(MAKE) tb-full
+# the seeds set the length of the first part, so the simulations beside them
+# yield to them
+full-test:
+	nice -n 10 $(MAKE) test PARTS=1 CORES=$(FULL_TEST_JOBS) ORDER_JOBS=1; echo $$? > build/full/test.status
+
+full-release:
+	nice -n 10 $(MAKE) -C tests/tb full FULL_PARTS="full-frame netlist-smoke xprop" FULL_PARALLEL=3 \
+	  JOBS=$(FULL_TB_JOBS) RELEASE_JOBS=$(FULL_RELEASE_JOBS)
+
+full-coverage: full-seeds full-test
+	$(MAKE) -C tests/tb full FULL_PARTS=coverage JOBS=$(FULL_COVERAGE_JOBS)
+
+full-classify: full-seeds
+	$(PYTHON) tests/model/classify_run.py
 
 # label lifecycle model check, outside CI
 model:

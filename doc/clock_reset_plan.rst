@@ -168,3 +168,40 @@ its reader acknowledges, so neither pointer is left behind by the other. A
 toggle receiver takes the sender's toggle as its reference when either side
 leaves reset, so a toggle lost to a reset is never counted as an event
 (design review R3).
+
+Release timing
+~~~~~~~~~~~~~~
+
+nextpnr times the release of ``rst_pix`` and ``rst_ctl`` as a data path. Its
+ECP5 model takes the LSR pin of a flip-flop as a register input with the
+setup figure of the slice, and the DCCA as a buffer of zero delay, so the
+path from each reset flip-flop through its DCCA to every LSR pin on the
+global is checked against the period of the flip-flop's own clock, setup and
+hold. Recovery and removal, the figures that the data sheet gives for an
+asynchronous reset, are not analysed. The per-pin figures appear only in a
+report written with ``--detailed-timing-report``, from which
+``flow/timing_summary.py --resets`` prints the worst pin of each reset. In the
+seed 1 runs of the release RTL and of 06a4883, the worst path of every clock
+lay elsewhere, so a report without that option names no reset path. The
+figures below come from 06a4883, seed 1, with the option:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset flip-flop
+     - LSR pins on the DCCA
+     - Worst arrival
+     - Clock period
+   * - ``rst_pix``
+     - 5,055
+     - 6.86 ns
+     - 13.47 ns (pix)
+   * - ``rst_ctl``
+     - 2,577
+     - 8.22 ns
+     - 20.00 ns (ctl)
+
+The arrival runs from the clock edge through the reset flip-flop, the fabric
+route to the DCCA and the global to the LSR pin, before the 0.36 ns setup.
+The 54 reset inputs of ``rst_ctl`` in other clock domains stay on the fabric
+net and are timed as crossings against ``flow/cdc_bounds.txt``.

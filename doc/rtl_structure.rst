@@ -97,7 +97,7 @@ Hierarchy
    * - ``u_labeler``
      - ``labeler``
      - ``merge_engine``, ``label_collector`` with ``candidate_list``,
-       ``label_free_fifo``, ``merge_queue``, ``label_ram``
+       ``label_free_fifo``, ``merge_queue``, ``label_sweep``, ``label_ram``
    * - ``u_halo_attr``
      - ``halo_attr``
      - ``halo_window``, ``halo_rc_delay``, ``halo_select``,
@@ -134,7 +134,9 @@ Pixel path
      - ``cam_d``, ``cam_fv``, ``cam_lv`` (registered in the I/O cells),
        ``lock`` (synchronized), ``enable`` (synchronized), ``cfg_next``,
        ``eof_done``
-     - ``cfg`` (latched at frame accept), ``frame_start``, ``frame_bad``,
+     - ``cfg`` (latched at frame accept), ``frame_start`` with its copies
+       ``frame_start_labeler``, ``frame_start_halo`` and
+       ``frame_start_objects``, ``frame_bad``,
        ``frame_number[31:0]``, ``cap_tag``, ``cap_pix[3:0][11:0]``,
        ``ev_accepted``, ``ev_skipped``, ``ev_geometry``
    * - ``pixel_cond``
@@ -245,17 +247,25 @@ Labeler
      - ``available``, ``head``
    * - ``merge_queue``
      - ``clear``, ``push`` with ``push_data``, ``pop``
-     - ``full``, ``head_valid``, ``head_data``, ``empty``
+     - ``full``, ``head_valid``, ``head_data``, ``empty``, ``used[10:0]``
+   * - ``label_sweep``
+     - ``start``, ``step``
+     - ``active``, ``label``
 
 Labels are 11 bits wide unless given otherwise. ``parent_data`` carries the
 parent with the root's taint bit. ``released`` is the free FIFO's write count
 up to which labels may be given again, and the collector advances it at the
 start of each release row. ``merge_queue`` serves as the pair queue and as
 the candidate input queue in front of ``candidate_list``, 1,024 entries each.
-``input_backlog`` is high while the input queue holds 512 candidates or more.
-The collector and the merge
-engine share the parent, hint and next tables, and ``engine_enable`` hands
-them over at job boundaries.
+``used`` counts the entries of a queue, those in its RAM, the one being
+fetched and the head register, and ``input_backlog`` is high while the input
+queue's ``used`` is 512 or more. The collector and the merge engine share the
+parent, hint and next tables, and ``engine_enable`` hands them over at job
+boundaries. ``label_sweep`` counts the frame-start sweep of the merge engine,
+the collector and the candidate list from label 0 to 2047, one label in each
+clock with ``step``. The candidate list's sweep is also active out of reset
+(parameter ``ACTIVE_AT_RESET``), and the collector holds ``step`` low in the
+clocks in which the labeler writes its tables.
 
 Object list
 ~~~~~~~~~~~
@@ -322,10 +332,15 @@ advances once every bank has passed it.
 The selects that drive every bit of a wide word (the forwarding and
 read-clear selects of ``accum_rmw``, the bank select and first-member flag of
 ``collect_fold``, and the slot select of ``halo_rc_delay``) are registered in
-one copy per group of 32 bits. The copies are named ``copy_*``, and
-``flow/synth.tcl`` and the out-of-context script mark them ``keep`` so that
-synthesis does not merge them back into one register. Simulation asserts
-that the copies agree.
+one copy per group of 32 bits. ``frame_start`` is registered in one copy for
+each of the labeler, halo attribution and the object list
+(``frame_start_labeler``, ``frame_start_halo``, ``frame_start_objects``),
+each loaded from the same accept condition as ``frame_start``, so all of them
+pulse in the same clock. ``frame_start`` itself drives ``eth_path`` and
+``ev_accepted`` drives ``ctl_top``, and synthesis merges these two with the
+object list's copy. The copies are named ``copy_*``, and ``flow/synth.tcl``
+and the out-of-context script mark them ``keep`` so that synthesis does not
+merge them back into one register. Simulation asserts that the copies agree.
 
 Ethernet
 --------

@@ -13,7 +13,7 @@ status=0
 timeout "$limit" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json build/synth/$top.json --lpf constraints/fritillary.lpf \
   --placer static --seed "$seed" --pre-place flow/ebr_floorplan.py \
-  --textcfg "$out/$top.config" --report "$out/report.json" \
+  --textcfg "$out/$top.config" --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" \
   --log "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
 if [ $status -eq 124 ]; then

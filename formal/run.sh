@@ -10,9 +10,14 @@ LIMIT=${LIMIT:-300}
 THREADS=${THREADS:-1}
 mkdir -p "$BUILD"
 
+# rumur from its Debian package, installed when absent
 if ! command -v rumur > /dev/null; then
-  echo "rumur not found (apt package rumur)" >&2
-  exit 1
+  export DEBIAN_FRONTEND=noninteractive
+  if ! { apt-get update -q && apt-get install -y -q rumur; } >&2; then
+    echo "rumur not found, and apt-get could not install the package rumur" >&2
+    exit 1
+  fi
+  command -v rumur > /dev/null || { echo "rumur not found after installing it" >&2; exit 1; }
 fi
 
 status=0

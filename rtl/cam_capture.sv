@@ -13,6 +13,9 @@ module cam_capture
   input  logic                        eof_done,
   output frame_cfg_t                  cfg,
   output logic                        frame_start,
+  output logic                        frame_start_labeler,
+  output logic                        frame_start_halo,
+  output logic                        frame_start_objects,
   output logic                        frame_bad,
   output logic [31:0]                 frame_number,
   output tag_t                        cap_tag,
@@ -73,6 +76,29 @@ module cam_capture
     end
   end
 
+  // frame start copies for the labeler, halo attribution and the object list.
+  // these are placed apart, and one register for all of them spent up to
+  // 9.7 ns of the 13.5 ns clock in routing (flow/synth.tcl keeps the copies)
+  logic copy_start_labeler;
+  logic copy_start_halo;
+  logic copy_start_objects;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      copy_start_labeler <= 1'b0;
+      copy_start_halo    <= 1'b0;
+      copy_start_objects <= 1'b0;
+    end else begin
+      copy_start_labeler <= accept;
+      copy_start_halo    <= accept;
+      copy_start_objects <= accept;
+    end
+  end
+
+  assign frame_start_labeler = copy_start_labeler;
+  assign frame_start_halo    = copy_start_halo;
+  assign frame_start_objects = copy_start_objects;
+
   // the row sequencer's own copy of the frame size and its end counts. the
   // broadcast cfg register is placed among its many consumers, far from
   // here, so the sequencer keeps its compares on registers of its own
@@ -108,6 +134,12 @@ module cam_capture
               && copy_last_row == cfg.height - 1'b1
               && copy_flush_row == cfg.height + ROW_W'(FLUSH_ROWS - 1))
         else $error("cam_capture: frame size copy differs from cfg");
+
+  always @(posedge clk)
+    if (!rst)
+      assert (copy_start_labeler == frame_start && copy_start_halo == frame_start
+              && copy_start_objects == frame_start)
+        else $error("cam_capture: frame start copy differs from frame_start");
 `endif
 
   always_ff @(posedge clk or posedge rst_hard) begin

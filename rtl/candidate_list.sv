@@ -29,18 +29,14 @@ module candidate_list
   logic   sweep_active;
   label_t sweep_label;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      sweep_active <= 1'b1;
-      sweep_label  <= '0;
-    end else if (clear) begin
-      sweep_active <= 1'b1;
-      sweep_label  <= '0;
-    end else if (sweep_active) begin
-      sweep_label <= sweep_label + 1'b1;
-      if (sweep_label == LABEL_OVERFLOW) sweep_active <= 1'b0;
-    end
-  end
+  label_sweep #(.ACTIVE_AT_RESET(1'b1)) u_sweep (
+    .clk,
+    .rst,
+    .start(clear),
+    .step(1'b1),
+    .active(sweep_active),
+    .label(sweep_label)
+  );
 
   // list state
   label_t           list_head;
@@ -111,13 +107,20 @@ module candidate_list
   // every second clock, which bounds the input queue. a fetch reads
   // list_head, so it overlaps a candidate's write stage only when that stage
   // cannot move the head of the list
-  assign fetch_start     = !sweep_active && !clear && (!head_valid || pop) && list_count != '0
+  logic fetch_ready;
+
+  assign fetch_ready     = !sweep_active && (!head_valid || pop) && list_count != '0
                            && !data_candidate && !data_fetch && !input_backlog
                            && (!write_valid || write_label != list_head);
+  assign fetch_start     = fetch_ready && !clear;
   assign candidate_start = !sweep_active && !clear && input_valid && !data_candidate
-                           && !fetch_start;
+                           && !fetch_ready;
   assign input_pop       = candidate_start;
-  assign read_label      = fetch_start ? list_head : input_label;
+
+  // the read address ignores clear, which keeps the frame-start net off the
+  // table reads. a read in the clear clock is never used, because clear
+  // empties every stage that would take its data
+  assign read_label      = fetch_ready ? list_head : input_label;
 
   // bypass of writes in the read clock and, for candidates, the data clock
   logic   next_hit;
@@ -133,14 +136,33 @@ module candidate_list
   label_t prev_q;
   row_t   stamp_q;
 
+  // each write address is compared with both read addresses, and the read
+  // select, registered, picks the result. this keeps the scheduling decision,
+  // which waits for the collector's pop, off the compares
+  logic read_head;
+  logic next_hit_head;
+  logic next_hit_input;
+  logic prev_hit_head;
+  logic prev_hit_input;
+  logic stamp_hit_head;
+  logic stamp_hit_input;
+
   always_ff @(posedge clk) begin
-    next_hit       <= next_we && next_waddr == read_label;
-    next_hit_data  <= next_wdata;
-    prev_hit       <= prev_we && prev_waddr == read_label;
-    prev_hit_data  <= prev_wdata;
-    stamp_hit      <= stamp_we && stamp_waddr == read_label;
-    stamp_hit_data <= stamp_wdata;
+    read_head       <= fetch_ready;
+    next_hit_head   <= next_we && next_waddr == list_head;
+    next_hit_input  <= next_we && next_waddr == input_label;
+    next_hit_data   <= next_wdata;
+    prev_hit_head   <= prev_we && prev_waddr == list_head;
+    prev_hit_input  <= prev_we && prev_waddr == input_label;
+    prev_hit_data   <= prev_wdata;
+    stamp_hit_head  <= stamp_we && stamp_waddr == list_head;
+    stamp_hit_input <= stamp_we && stamp_waddr == input_label;
+    stamp_hit_data  <= stamp_wdata;
   end
+
+  assign next_hit  = read_head ? next_hit_head : next_hit_input;
+  assign prev_hit  = read_head ? prev_hit_head : prev_hit_input;
+  assign stamp_hit = read_head ? stamp_hit_head : stamp_hit_input;
 
   assign next_read  = next_hit ? next_hit_data : next_rdata;
   assign prev_read  = prev_hit ? prev_hit_data : prev_rdata;

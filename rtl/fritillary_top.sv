@@ -268,6 +268,9 @@ module fritillary_top
 
   frame_cfg_t                    cfg;
   logic                          frame_start;
+  logic                          frame_start_labeler;
+  logic                          frame_start_halo;
+  logic                          frame_start_objects;
   logic                          frame_bad;
   logic [31:0]                   frame_number;
   logic                          eof_done;
@@ -305,25 +308,28 @@ module fritillary_top
   logic                          mac_ready;
 
   cam_capture u_capture (
-    .clk         (clk_pix),
-    .rst         (rst_pix),
-    .rst_hard    (rst_pix_hard),
-    .cam_d       (cam_d),
-    .cam_fv      (cam_fv),
-    .cam_lv      (cam_lv),
-    .lock        (pix_lock),
-    .enable      (pix_enable),
-    .cfg_next    (cfg_next),
-    .eof_done    (eof_done),
-    .cfg         (cfg),
-    .frame_start (frame_start),
-    .frame_bad   (frame_bad),
-    .frame_number(frame_number),
-    .cap_tag     (cap_tag),
-    .cap_pix     (cap_pix),
-    .ev_accepted (ev_accepted),
-    .ev_skipped  (ev_skipped),
-    .ev_geometry (ev_geometry)
+    .clk                (clk_pix),
+    .rst                (rst_pix),
+    .rst_hard           (rst_pix_hard),
+    .cam_d              (cam_d),
+    .cam_fv             (cam_fv),
+    .cam_lv             (cam_lv),
+    .lock               (pix_lock),
+    .enable             (pix_enable),
+    .cfg_next           (cfg_next),
+    .eof_done           (eof_done),
+    .cfg                (cfg),
+    .frame_start        (frame_start),
+    .frame_start_labeler(frame_start_labeler),
+    .frame_start_halo   (frame_start_halo),
+    .frame_start_objects(frame_start_objects),
+    .frame_bad          (frame_bad),
+    .frame_number       (frame_number),
+    .cap_tag            (cap_tag),
+    .cap_pix            (cap_pix),
+    .ev_accepted        (ev_accepted),
+    .ev_skipped         (ev_skipped),
+    .ev_geometry        (ev_geometry)
   );
 
   pixel_cond u_pixel_cond (
@@ -368,7 +374,7 @@ module fritillary_top
     .mask_tag      (mask_tag),
     .mask          (mask),
     .cfg           (cfg),
-    .frame_start   (frame_start),
+    .frame_start   (frame_start_labeler),
     .halo_rows_done(halo_rows_done),
     .halo_all_done (halo_all_done),
     .member_ready  (member_ready),
@@ -394,7 +400,7 @@ module fritillary_top
     .rc_c        (rc_c),
     .rc_flag     (rc_flag),
     .cfg         (cfg),
-    .frame_start (frame_start),
+    .frame_start (frame_start_halo),
     .halo_upd    (halo_upd),
     .halo_row_end(halo_row_end),
     .halo_row    (halo_row),
@@ -409,7 +415,7 @@ module fritillary_top
     .halo_row_end  (halo_row_end),
     .halo_row      (halo_row),
     .halo_done     (halo_done),
-    .frame_start   (frame_start),
+    .frame_start   (frame_start_objects),
     .frame_bad     (frame_bad),
     .frame_number  (frame_number),
     .cfg           (cfg),

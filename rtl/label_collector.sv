@@ -80,18 +80,14 @@ module label_collector
 
   assign sweep_write = sweep_active && !given_write && !last_write;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      sweep_active <= 1'b0;
-      sweep_label  <= '0;
-    end else if (frame_start) begin
-      sweep_active <= 1'b1;
-      sweep_label  <= '0;
-    end else if (sweep_write) begin
-      sweep_label <= sweep_label + 1'b1;
-      if (sweep_label == LABEL_OVERFLOW) sweep_active <= 1'b0;
-    end
-  end
+  label_sweep u_sweep (
+    .clk,
+    .rst,
+    .start(frame_start),
+    .step(!given_write && !last_write),
+    .active(sweep_active),
+    .label(sweep_label)
+  );
 
   // scan for labels left live at the end of a frame with an overflow run.
   // a set whose last runs are all touched by runs that carry 2047 never gets
@@ -141,7 +137,8 @@ module label_collector
     .pop(input_pop),
     .head_valid(input_valid),
     .head_data(input_data),
-    .empty(input_empty)
+    .empty(input_empty),
+    .used(input_used)
   );
 
   candidate_list u_list (
@@ -163,13 +160,6 @@ module label_collector
 
   assign queue_empty   = input_empty && list_empty;
   assign input_backlog = input_used >= ($clog2(INPUT_DEPTH)+1)'(INPUT_DEPTH / 2);
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) input_used <= '0;
-    else if (frame_start) input_used <= '0;
-    else input_used <= input_used + ($clog2(INPUT_DEPTH)+1)'(candidate_push && !input_full)
-                                  - ($clog2(INPUT_DEPTH)+1)'(input_pop);
-  end
 
   // given row table, all ones when the label is not live
   logic   given_we;

@@ -98,18 +98,14 @@ module merge_engine
   logic   sweep_active;
   label_t sweep_label;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      sweep_active <= 1'b0;
-      sweep_label  <= '0;
-    end else if (frame_start) begin
-      sweep_active <= 1'b1;
-      sweep_label  <= '0;
-    end else if (sweep_active) begin
-      sweep_label <= sweep_label + 1'b1;
-      if (sweep_label == LABEL_OVERFLOW) sweep_active <= 1'b0;
-    end
-  end
+  label_sweep u_sweep (
+    .clk,
+    .rst,
+    .start(frame_start),
+    .step(1'b1),
+    .active(sweep_active),
+    .label(sweep_label)
+  );
 
   // pair queue
   logic              queue_full;
@@ -121,6 +117,7 @@ module merge_engine
   label_t            head_high;
   logic [ROW_W-1:0]  head_row;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   merge_queue #(.DEPTH(QUEUE_DEPTH), .WIDTH(PAIR_W)) u_queue (
     .clk,
     .rst,
@@ -131,8 +128,10 @@ module merge_engine
     .pop(queue_pop),
     .head_valid(queue_valid),
     .head_data(queue_pair),
-    .empty(queue_empty)
+    .empty(queue_empty),
+    .used()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign {head_low, head_high, head_row} = queue_pair;
 

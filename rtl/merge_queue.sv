@@ -12,7 +12,8 @@ module merge_queue #(
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
-  output logic             empty
+  output logic             empty,
+  output logic [ADDR_W:0]  used
 );
 
   logic [ADDR_W-1:0] write_ptr;
@@ -37,12 +38,15 @@ module merge_queue #(
     .read_data(read_data)
   );
 
-  // the head is a fabric register to keep the ram output delay off the reader
+  // the head is a fabric register to keep the ram output delay off the reader.
+  // used counts the ram, the fetch in flight and the head, and is kept as a
+  // register of its own so that a reader's compare does not wait for the sum
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       write_ptr  <= '0;
       read_ptr   <= '0;
       stored     <= '0;
+      used       <= '0;
       fetched    <= 1'b0;
       head_valid <= 1'b0;
       head_data  <= '0;
@@ -50,12 +54,14 @@ module merge_queue #(
       write_ptr  <= '0;
       read_ptr   <= '0;
       stored     <= '0;
+      used       <= '0;
       fetched    <= 1'b0;
       head_valid <= 1'b0;
     end else begin
       if (write) write_ptr <= write_ptr + 1'b1;
       if (fetch) read_ptr <= read_ptr + 1'b1;
       stored  <= stored + (ADDR_W+1)'(write) - (ADDR_W+1)'(fetch);
+      used    <= used + (ADDR_W+1)'(write) - (ADDR_W+1)'(pop && head_valid);
       fetched <= fetch;
       if (fetched) begin
         head_valid <= 1'b1;
@@ -65,5 +71,14 @@ module merge_queue #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk or posedge rst) begin
+    if (!rst)
+      assert (used == stored + (ADDR_W+1)'(fetched) + (ADDR_W+1)'(head_valid))
+        else $error("merge_queue: used %0d against %0d stored, %0d in flight, %0d at the head",
+                    used, stored, fetched, head_valid);
+  end
+`endif
 
 endmodule

@@ -15,8 +15,9 @@ from a counter of never-used labels first and then from that FIFO, 16 rows
 after the row that ended the set.
 
 The unit is ``labeler`` (``rtl/labeler.sv``) with ``merge_engine``,
-``label_collector``, ``candidate_list``, ``label_free_fifo``, ``merge_queue``
-and ``label_ram`` below it. It runs in the pix domain.
+``label_collector``, ``candidate_list``, ``label_free_fifo``, ``merge_queue``,
+``label_sweep`` and ``label_ram`` below it. It runs in the pix domain, and
+its ``frame_start`` is a copy of its own, registered in input capture.
 
 .. list-table:: Memories
    :header-rows: 1
@@ -289,14 +290,21 @@ included, so it has no full state.
 
 A candidate passes three stages (read of the three tables, data, write), and
 the link from the old tail is written a clock after the write stage. A table
-write in the read or the data clock is forwarded to the entry being read. The
+write in the read or the data clock is forwarded to the entry being read. For
+the read clock, each write address is compared with both possible read
+addresses (the list head and the input queue's head), and the registered read
+select picks the result, so the collector's pop does not reach the compares. The
 list takes a candidate at most every second clock. A fetch of the list head,
 made when the head register is empty or being taken, uses the read and data
 stages and goes first while the input queue holds fewer than 512 candidates.
 From 512 on, candidates take every second clock and no fetch is made, which
-bounds the input queue at 992 entries as the specification derives.
+bounds the input queue at 992 entries as the specification derives. The
+count compared with 512 is the input queue's own ``used`` output.
 ``frame_start`` empties both queues and sweeps the stamp table to all ones in
-2,048 clocks, during which candidates wait in the input queue.
+2,048 clocks, during which candidates wait in the input queue. The table read
+address does not look at ``frame_start``, which keeps that net off the
+forwarding compares. A read made in the ``frame_start`` clock is discarded,
+because every stage that would take its data is emptied in the same clock.
 
 Per-label rows
 --------------
@@ -565,7 +573,8 @@ Frame-start sweep
 The sweep starts on ``frame_start`` and writes labels 0 to 2047 in increasing
 order, one per clock, into every table: parent equal to the label with taint
 and rank clear, hint and next equal to the label, given all ones and last 0.
-Label k is restored k + 1 clocks after ``frame_start``. The labeler gives at
+The merge engine, the collector and the candidate list each count their sweep
+in a ``label_sweep`` of their own. Label k is restored k + 1 clocks after ``frame_start``. The labeler gives at
 most one label per clock, starting with label 1 when row 0 arrives four rows
 later, so every label is restored before it is given. ``frame_start`` also
 restarts the counter, empties the pair queue, the candidate queue, the free

@@ -48,15 +48,17 @@ $(CASES)/%/case.json: tb_cases.py $(ROOT)/tests/cases/scenes.py $(ROOT)/tests/ca
 	  $$(test -f $(CASES)/$*/src/coloff.npy && echo --coloff $(CASES)/$*/src/coloff.npy) \
 	  $$(ls $(CASES)/$*/src/frame*.npy | sort -V)
 
-# release runs, outside ci; every run goes ahead when another fails
+# release runs, outside ci; every run goes ahead when another fails. The
+# top-level make full runs coverage apart from the others (FULL_PARTS)
 RELEASE_JOBS ?= $(JOBS)
 RACE_JOBS ?= $(JOBS)
 FULL_PARALLEL ?= 4
+FULL_PARTS ?= full-frame coverage netlist-smoke xprop
 
 full:
 	@mkdir -p $(BUILD)/full
-	$(MAKE) -k -j$(FULL_PARALLEL) full-frame coverage netlist-smoke xprop; status=$$?; \
-	  tail -q -n 3 $(addprefix $(BUILD)/full/,full_frame.txt coverage.txt netlist_smoke.txt xprop.txt) \
+	$(MAKE) -k -j$(FULL_PARALLEL) $(FULL_PARTS); status=$$?; \
+	  tail -q -n 3 $(addprefix $(BUILD)/full/,$(addsuffix .txt,$(subst -,_,$(FULL_PARTS)))) \
 	  2> /dev/null; exit $$status
 
 full-frame: $(BUILD)/sim/Vtb_top $(CASES)/full/case.json $(CASES)/full_capacity/case.json
