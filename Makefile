@@ -27,7 +27,7 @@ JOBS ?= $(shell echo $$(( $(CORES) > $(PARTS) ? $(CORES) - $(PARTS) + 1 : 1 )))
 ORDER_JOBS ?= $(shell echo $$(( $(JOBS) < 3 ? $(JOBS) : 3 )))
 FAULT_JOBS ?= $(shell echo $$(( $(CORES) > $(ORDER_JOBS) ? $(CORES) - $(ORDER_JOBS) : 1 )))
 
-.PHONY: all test ci lint model-test pins-test unit-test sim faults order-check order-build synth pack-only pnr pack full tb-full full-seeds full-test full-release full-coverage full-classify ooc model seeds clean
+.PHONY: all test ci lint model-test pins-test unit-test sim faults order-check order-build synth pack-only pnr pack full tb-full full-seeds full-test full-release full-coverage full-classify full-model ooc model seeds clean
 
 all: test
 
@@ -111,15 +111,15 @@ seed-%:
 # Each router keeps one core while the seeds run. Beside them the release
 # suite starts both full-size frames first, and the netlist smoke test, the
 # four-state run and the CI checks take the other cores. Coverage waits for
-# the seeds and the CI checks, the classification for the seeds, and both
-# then take the cores given back. A part that others wait for records its
+# the seeds and the CI checks, the classification and the lifecycle model
+# check for the seeds, and they then take the cores given back. A part that others wait for records its
 # exit status and succeeds, so the waiting parts run when it fails.
 at_least_one = $(shell echo $$(( $(1) > 1 ? $(1) : 1 )))
 FULL_RELEASE_JOBS ?= 4
 FULL_TB_JOBS ?= 2
 FULL_TEST_JOBS ?= $(call at_least_one,$(CORES) - $(words $(SEEDS)) - $(FULL_RELEASE_JOBS) - $(FULL_TB_JOBS) - 1)
 FULL_COVERAGE_JOBS ?= $(call at_least_one,$(CORES) - $(FULL_RELEASE_JOBS) - $(FULL_TB_JOBS) - 1)
-FULL_PARTS := full-seeds full-test full-release full-coverage full-classify
+FULL_PARTS := full-seeds full-test full-release full-coverage full-classify full-model
 
 tb-full:
 	$(MAKE) -C tests/tb full JOBS=$(FULL_TB_JOBS) RELEASE_JOBS=$(FULL_RELEASE_JOBS)
@@ -154,6 +154,9 @@ full-coverage: full-seeds full-test
 
 full-classify: full-seeds
 	$(PYTHON) tests/model/classify_run.py
+
+full-model: full-seeds
+	$(MAKE) model
 
 # label lifecycle model check, outside CI
 model:
