@@ -66,6 +66,7 @@ pins-test:
 
 unit-test:
 	$(MAKE) -C tests/unit/halo_offset JOBS=1
+	$(MAKE) -C tests/unit/truncation_count JOBS=1
 
 sim:
 	@mkdir -p build/tb

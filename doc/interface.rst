@@ -159,7 +159,7 @@ pixel domain in the shadow load at the next accepted frame start.
    * - 0x001
      - VERSION
      - RO
-     - 0x00010000
+     - 0x00010001
      - major in 31:16, minor in 15:0
    * - 0x002
      - CONTROL

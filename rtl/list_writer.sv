@@ -9,6 +9,7 @@ module list_writer import lamp_pkg::*; (
   input  logic [COUNT_W-1:0] tainted,
   input  logic [COUNT_W-1:0] truncated_white,
   input  logic [COUNT_W-1:0] truncated_red,
+  input  logic [COUNT_W-1:0] truncated_amber,
   input  logic [COUNT_W-1:0] labels_given,
   input  logic [COUNT_W-1:0] untainted,
   input  logic               deadline_passed,
@@ -16,7 +17,7 @@ module list_writer import lamp_pkg::*; (
   output logic               rd_en,
   output logic [9:0]         rd_index,
   input  logic               rd_valid,
-  input  logic               rd_red,
+  input  logic [1:0]         rd_class,
   input  logic               rd_low_confidence,
   input  logic               rd_in_band,
   input  core_record_t       rd_core,
@@ -89,10 +90,10 @@ module list_writer import lamp_pkg::*; (
 
   always_ff @(posedge clk)
     if (fetch_wait && rd_valid)
-      hold <= {47'b0, rd_halo.sum_cc, rd_halo.sum_rc, rd_halo.sum_c, rd_halo.sum_r,
+      hold <= {rd_halo.sum_rr, rd_halo.sum_cc, rd_halo.sum_rc, rd_halo.sum_c, rd_halo.sum_r,
                rd_halo.count, rd_core.sum_xy, rd_core.sum_yy, rd_core.sum_xx,
                rd_core.sum_y, rd_core.sum_x, rd_core.area, rd_core.ymax, rd_core.xmax,
-               rd_core.ymin, rd_core.xmin, 1'b0, rd_in_band, rd_low_confidence, 1'b0, rd_red};
+               rd_core.ymin, rd_core.xmin, 1'b0, rd_in_band, rd_low_confidence, rd_class};
 
   always_ff @(posedge clk)
     if (take) current <= hold;
@@ -112,7 +113,7 @@ module list_writer import lamp_pkg::*; (
     case (word[1:0])
       2'd0:    head_word = {frame_number, index, DGRAM_VERSION, DGRAM_OBJECTS};
       2'd1:    head_word = {tainted, flag_word, 6'b0, records, 11'b0, batch};
-      2'd2:    head_word = {labels_given, 16'b0, truncated_red, truncated_white};
+      2'd2:    head_word = {labels_given, truncated_amber, truncated_red, truncated_white};
       default: head_word = {48'b0, untainted};
     endcase
   end

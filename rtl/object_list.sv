@@ -203,11 +203,12 @@ module object_list import lamp_pkg::*; (
     .busy          (fold_busy)
   );
 
-  logic               rd_en, rd_valid, rd_red, rd_low_confidence, rd_in_band;
+  logic               rd_en, rd_valid, rd_low_confidence, rd_in_band;
+  logic [1:0]         rd_class;
   logic [9:0]         rd_index, records;
   core_record_t       rd_core;
   halo_record_t       rd_halo;
-  logic [COUNT_W-1:0] tainted, untainted, truncated_white, truncated_red;
+  logic [COUNT_W-1:0] tainted, untainted, truncated_white, truncated_red, truncated_amber;
 
   object_store u_store (
     .clk               (clk),
@@ -219,13 +220,16 @@ module object_list import lamp_pkg::*; (
     .object_halo       (object_halo),
     .max_records       (cfg.max_records),
     .red_threshold     (cfg.red_threshold),
+    .amber_low         (cfg.amber_low),
+    .amber_high        (cfg.amber_high),
+    .fit_threshold     (cfg.fit_threshold),
     .min_halo          (cfg.min_halo),
     .band_top          (cfg.band_top),
     .band_bottom       (cfg.band_bottom),
     .rd_en             (rd_en),
     .rd_index          (rd_index),
     .rd_valid          (rd_valid),
-    .rd_red            (rd_red),
+    .rd_class          (rd_class),
     .rd_low_confidence (rd_low_confidence),
     .rd_in_band        (rd_in_band),
     .rd_core           (rd_core),
@@ -235,6 +239,7 @@ module object_list import lamp_pkg::*; (
     .untainted         (untainted),
     .truncated_white   (truncated_white),
     .truncated_red     (truncated_red),
+    .truncated_amber   (truncated_amber),
     .busy              (store_busy)
   );
 
@@ -246,7 +251,7 @@ module object_list import lamp_pkg::*; (
   logic [COUNT_W-1:0] given;
 
   assign flags = {late_seen, drop_reported,
-                  !withheld && (truncated_white != '0 || truncated_red != '0),
+                  !withheld && (truncated_white != '0 || truncated_red != '0 || truncated_amber != '0),
                   bad_seen, pair_overflow_seen | queue_overflow_seen, label_overflow_seen};
 
   list_writer u_writer (
@@ -259,13 +264,14 @@ module object_list import lamp_pkg::*; (
     .tainted           (tainted),
     .truncated_white   (withheld ? '0 : truncated_white),
     .truncated_red     (withheld ? '0 : truncated_red),
+    .truncated_amber   (withheld ? '0 : truncated_amber),
     .labels_given      (given),
     .untainted         (untainted),
     .deadline_passed   (deadline_passed),
     .rd_en             (rd_en),
     .rd_index          (rd_index),
     .rd_valid          (rd_valid),
-    .rd_red            (rd_red),
+    .rd_class          (rd_class),
     .rd_low_confidence (rd_low_confidence),
     .rd_in_band        (rd_in_band),
     .rd_core           (rd_core),

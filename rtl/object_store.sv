@@ -10,6 +10,9 @@ module object_store import lamp_pkg::*; (
 
   input  logic [9:0]          max_records,
   input  logic [8:0]          red_threshold,
+  input  logic [8:0]          amber_low,
+  input  logic [8:0]          amber_high,
+  input  logic [8:0]          fit_threshold,
   input  logic [15:0]         min_halo,
   input  logic [ROW_W-1:0]    band_top,
   input  logic [ROW_W-1:0]    band_bottom,
@@ -17,7 +20,7 @@ module object_store import lamp_pkg::*; (
   input  logic                rd_en,
   input  logic [9:0]          rd_index,
   output logic                rd_valid,
-  output logic                rd_red,
+  output logic [1:0]          rd_class,
   output logic                rd_low_confidence,
   output logic                rd_in_band,
   output core_record_t        rd_core,
@@ -28,17 +31,21 @@ module object_store import lamp_pkg::*; (
   output logic [COUNT_W-1:0]  untainted,
   output logic [COUNT_W-1:0]  truncated_white,
   output logic [COUNT_W-1:0]  truncated_red,
+  output logic [COUNT_W-1:0]  truncated_amber,
   output logic                busy
 );
 
-  localparam int ENTRY_W = 2 + $bits(core_record_t) + $bits(halo_record_t);
+  localparam int OBJECT_W = $bits(core_record_t) + $bits(halo_record_t);
+  localparam int ENTRY_W  = 3 + OBJECT_W;
+  localparam int DELAY    = 5;
 
   function automatic logic [COUNT_W-1:0] saturate_up(input logic [COUNT_W-1:0] value);
     return value == '1 ? value : value + 1'b1;
   endfunction
 
   // class, with the object alongside
-  logic               class_valid, class_red, class_low, class_band;
+  logic               class_valid, class_low, class_band;
+  logic [1:0]         class_value;
   /* verilator lint_off UNUSEDSIGNAL */
   logic               class_busy;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -51,46 +58,54 @@ module object_store import lamp_pkg::*; (
     .in_count           (object_halo.count),
     .in_sum_rc          (object_halo.sum_rc),
     .in_sum_cc          (object_halo.sum_cc),
+    .in_sum_rr          (object_halo.sum_rr),
     .red_threshold      (red_threshold),
+    .amber_low          (amber_low),
+    .amber_high         (amber_high),
+    .fit_threshold      (fit_threshold),
     .min_halo           (min_halo),
     .band_top           (band_top),
     .band_bottom        (band_bottom),
     .out_valid          (class_valid),
-    .out_red            (class_red),
+    .out_class          (class_value),
     .out_low_confidence (class_low),
     .out_in_band        (class_band),
     .busy               (class_busy)
   );
 
-  logic [2:0]                                           delay_taint;
-  logic [2:0][$bits(core_record_t)+$bits(halo_record_t)-1:0] delay_object;
+  logic [DELAY-1:0]               delay_taint;
+  logic [DELAY-1:0][OBJECT_W-1:0] delay_object;
 
   always_ff @(posedge clk) begin
-    delay_taint  <= {delay_taint[1:0], object_taint};
-    delay_object <= {delay_object[1:0], {object_core, object_halo}};
+    delay_taint  <= {delay_taint[DELAY-2:0], object_taint};
+    delay_object <= {delay_object[DELAY-2:0], {object_core, object_halo}};
   end
+
+  logic taint;
+
+  assign taint = delay_taint[DELAY-1];
 
   // placement
   // band objects fill the store from slot 0 up and the others from slot 511
-  // down. the red bits of the stored other objects form a stack whose top,
+  // down. the classes of the stored other objects form a stack whose top,
   // the next one a band object would displace, is kept in a register. the
   // rest sit in distributed RAM, read at a registered address, so the
   // decision never waits on a RAM read.
   logic [9:0] limit, band_count, other_count, total;
-  logic       other_red [0:MAX_RECORDS-1];
+  logic [1:0] other_class [0:MAX_RECORDS-1];
   logic [8:0] top_index, below_index;
-  logic       top_red;
+  logic [1:0] top_class, left_class;
   logic       keep, displace, push_other;
 
   always_ff @(posedge clk)
     limit <= max_records > 10'(MAX_RECORDS) ? 10'(MAX_RECORDS) : max_records;
 
   assign keep       = total < limit;
-  assign displace   = class_valid && !delay_taint[2] && !keep && class_band && other_count != '0;
-  assign push_other = class_valid && !delay_taint[2] && keep && !class_band;
+  assign displace   = class_valid && !taint && !keep && class_band && other_count != '0;
+  assign push_other = class_valid && !taint && keep && !class_band;
 
   always_ff @(posedge clk)
-    if (push_other && other_count != '0) other_red[top_index] <= top_red;
+    if (push_other && other_count != '0) other_class[top_index] <= top_class;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -109,8 +124,11 @@ module object_store import lamp_pkg::*; (
   end
 
   always_ff @(posedge clk)
-    if (push_other)    top_red <= class_red;
-    else if (displace) top_red <= other_red[below_index];
+    if (push_other)    top_class <= class_value;
+    else if (displace) top_class <= other_class[below_index];
+
+  // class of the object left out when the store is full
+  assign left_class = class_band && other_count != '0 ? top_class : class_value;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -121,6 +139,7 @@ module object_store import lamp_pkg::*; (
       untainted       <= '0;
       truncated_white <= '0;
       truncated_red   <= '0;
+      truncated_amber <= '0;
     end else if (frame_start) begin
       band_count      <= '0;
       other_count     <= '0;
@@ -129,8 +148,9 @@ module object_store import lamp_pkg::*; (
       untainted       <= '0;
       truncated_white <= '0;
       truncated_red   <= '0;
+      truncated_amber <= '0;
     end else if (class_valid) begin
-      if (delay_taint[2]) begin
+      if (taint) begin
         tainted <= saturate_up(tainted);
       end else begin
         untainted <= saturate_up(untainted);
@@ -138,14 +158,16 @@ module object_store import lamp_pkg::*; (
           total <= total + 1'b1;
           if (class_band) band_count  <= band_count + 1'b1;
           else            other_count <= other_count + 1'b1;
-        end else if (class_band && other_count != '0) begin
-          band_count  <= band_count + 1'b1;
-          other_count <= other_count - 1'b1;
-          if (top_red) truncated_red   <= saturate_up(truncated_red);
-          else            truncated_white <= saturate_up(truncated_white);
         end else begin
-          if (class_red) truncated_red   <= saturate_up(truncated_red);
-          else           truncated_white <= saturate_up(truncated_white);
+          if (class_band && other_count != '0) begin
+            band_count  <= band_count + 1'b1;
+            other_count <= other_count - 1'b1;
+          end
+          case (left_class)
+            CLASS_RED:   truncated_red   <= saturate_up(truncated_red);
+            CLASS_AMBER: truncated_amber <= saturate_up(truncated_amber);
+            default:     truncated_white <= saturate_up(truncated_white);
+          endcase
         end
       end
     end
@@ -162,12 +184,12 @@ module object_store import lamp_pkg::*; (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) write_en <= 1'b0;
-    else     write_en <= class_valid && !delay_taint[2] && (keep || class_band && other_count != '0);
+    else     write_en <= class_valid && !taint && (keep || class_band && other_count != '0);
   end
 
   always_ff @(posedge clk) begin
     write_slot <= class_band ? band_count[8:0] : 9'(10'd511 - other_count);
-    write_data <= {class_red, class_low, delay_object[2]};
+    write_data <= {class_value, class_low, delay_object[DELAY-1]};
   end
 
   always_ff @(posedge clk)
@@ -193,14 +215,28 @@ module object_store import lamp_pkg::*; (
     read_band    <= {read_band[0], rd_index < band_count};
     read_q       <= store[read_slot];
     rd_in_band   <= read_band[1];
-    {rd_red, rd_low_confidence, rd_core, rd_halo} <= read_q;
+    {rd_class, rd_low_confidence, rd_core, rd_halo} <= read_q;
   end
 
   assign busy = object_valid | class_busy | write_en;
 
 `ifndef SYNTHESIS
+  // the object delay must match the classifier's latency
+  logic [DELAY-1:0] sim_valid;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) sim_valid <= '0;
+    else     sim_valid <= {sim_valid[DELAY-2:0], object_valid};
+  end
+
   always @(posedge clk)
-    if (!rst && class_valid && !delay_taint[2] && keep) begin
+    if (!rst) begin
+      assert (class_valid == sim_valid[DELAY-1])
+        else $error("object_store: classifier out of step with the object delay");
+    end
+
+  always @(posedge clk)
+    if (!rst && class_valid && !taint && keep) begin
       assert (band_count + other_count == total && total < 10'(MAX_RECORDS) + 1)
         else $error("object_store: counts out of step");
     end

@@ -78,7 +78,7 @@ module regfile
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h4C4D_5044;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
 
   localparam logic [14:0] A_ID                = 15'h000;
   localparam logic [14:0] A_VERSION           = 15'h001;
@@ -113,6 +113,8 @@ module regfile
   localparam logic [14:0] A_STATUS_PERIOD     = 15'h027;
   localparam logic [14:0] A_HEARTBEAT_TIMEOUT = 15'h028;
   localparam logic [14:0] A_FRAME_TIMEOUT     = 15'h029;
+  localparam logic [14:0] A_AMBER_WINDOW      = 15'h02A;
+  localparam logic [14:0] A_FIT_THRESHOLD     = 15'h02B;
   localparam logic [14:0] A_RAW_X             = 15'h030;
   localparam logic [14:0] A_RAW_Y             = 15'h031;
   localparam logic [14:0] A_RAW_WIDTH         = 15'h032;
@@ -245,6 +247,11 @@ module regfile
           A_SAT_LEVEL:         cfg.sat_level <= wd[11:0];
           A_HALO_FLOOR:        cfg.halo_floor <= wd[11:0];
           A_RED_THRESHOLD:     cfg.red_threshold <= wd[8:0];
+          A_AMBER_WINDOW: begin
+            cfg.amber_low  <= wd[8:0];
+            cfg.amber_high <= wd[24:16];
+          end
+          A_FIT_THRESHOLD:     cfg.fit_threshold <= wd[8:0];
           A_MIN_HALO:          cfg.min_halo <= wd[15:0];
           A_BAND_TOP:          cfg.band_top <= wd[11:0];
           A_BAND_BOTTOM:       cfg.band_bottom <= wd[11:0];
@@ -276,6 +283,7 @@ module regfile
         endcase
 
         cfg_write <= (bus_address >= A_ACTIVE_WIDTH && bus_address <= A_LIST_DEADLINE)
+                  || bus_address == A_AMBER_WINDOW || bus_address == A_FIT_THRESHOLD
                   || (bus_address >= A_RAW_X && bus_address <= A_RAW_HEIGHT);
       end
 
@@ -373,6 +381,8 @@ module regfile
       A_STATUS_PERIOD:     read_word = status_period;
       A_HEARTBEAT_TIMEOUT: read_word = heartbeat_timeout;
       A_FRAME_TIMEOUT:     read_word = frame_timeout;
+      A_AMBER_WINDOW:      read_word = {7'b0, cfg.amber_high, 7'b0, cfg.amber_low};
+      A_FIT_THRESHOLD:     read_word = 32'(cfg.fit_threshold);
       A_RAW_X:             read_word = 32'(cfg.raw_x);
       A_RAW_Y:             read_word = 32'(cfg.raw_y);
       A_RAW_WIDTH:         read_word = 32'(cfg.raw_width);

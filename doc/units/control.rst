@@ -289,6 +289,10 @@ points that the map leaves open are decided as follows.
   still marks the frame configuration dirty, which only repeats the
   crossing.
 * STATUS_PERIOD, HEARTBEAT_TIMEOUT and FRAME_TIMEOUT use all 32 bits.
+* AMBER_WINDOW (0x02A) and FIT_THRESHOLD (0x02B) are frame registers like
+  RED_THRESHOLD. Their 9-bit fields are taken as written and read back in the
+  same bits. A lower amber threshold at or above the upper one is accepted and
+  leaves the amber window empty.
 * A write to MDIO_CMD while a host command is pending or running is
   ignored, fields included. MDIO_CMD reads back its fields with BUSY in
   bit 31, and STATUS.MDIO_BUSY is the same bit.

@@ -27,7 +27,7 @@ datagrams into the object packet buffer. It runs entirely in the pixel domain
    * - ``object_store``
      - classification, placement and the 512-entry finished-object store
    * - ``classifier``
-     - red or white, low confidence, priority band, three clocks
+     - white, red or amber, low confidence, priority band, five clocks
    * - ``list_writer``
      - datagram assembly, pacing and drop
 
@@ -69,7 +69,8 @@ Ports
    * - ``cfg``
      - in
      - uses ``max_records``, ``list_deadline``, ``red_threshold``,
-       ``min_halo``, ``band_top`` and ``band_bottom``
+       ``amber_low``, ``amber_high``, ``fit_threshold``, ``min_halo``,
+       ``band_top`` and ``band_bottom``
    * - ``labels_given[15:0]``
      - in
      - allocations in the frame, sampled when the list starts
@@ -133,23 +134,23 @@ halo queues.
      - 8 EBR at 512 x 36
      - 32 EBR
    * - halo records
-     - ``halo_record_t``, 187 bits
-     - 6 EBR at 512 x 36
-     - 24 EBR
+     - ``halo_record_t``, 234 bits
+     - 7 EBR at 512 x 36
+     - 28 EBR
    * - halo queues
-     - 131 bits (address, count and four sums at lane width), 16 deep
-     - 4 queues, 132 ``TRELLIS_DPR16X4``
-     - 528 ``TRELLIS_DPR16X4``
+     - 165 bits (address, count and five sums at lane width), 16 deep
+     - 4 queues, 168 ``TRELLIS_DPR16X4``
+     - 672 ``TRELLIS_DPR16X4``
    * - finished-object store
-     - red, low confidence, core and halo record, 462 bits
+     - class, low confidence, core and halo record, 510 bits
      -
-     - 13 EBR, 512 entries
-   * - red bits of stored other objects
-     - 1 bit
+     - 15 EBR, 512 entries
+   * - classes of stored other objects
+     - 2 bits
      -
      - 32 ``TRELLIS_DPR16X4``, 512 entries
 
-The core sums use 10 ``MULT18X18D`` and the classifier 3.
+The core sums use 10 ``MULT18X18D`` and the classifier 13.
 
 Core sums
 ---------
@@ -197,9 +198,10 @@ record. The address compares are made a clock before they are used, so every
 mux select is a register and the loop from ``res3`` back to ``res3`` holds one
 2:1 mux and the adders. The sweep and read-clear slot selects are registered
 in the same way, from the sweep state and the c0 valid bits. Each select
-fans out to a whole record of 187 or 273 bits, so it is registered in one
-copy per group of 32 bits (``copy_fwd1``, ``copy_fwd2``, ``copy_near2``,
-``copy_clear2`` and ``copy_cleared``), which synthesis keeps apart.
+fans out to a whole record of 234 or 273 bits, so it is registered in one
+copy per group of 32 bits (``fwd1_copy``, ``fwd2_copy``, ``near2_copy``,
+``clear2_copy`` and ``cleared_copy``, each from a ``select_copy``), which
+synthesis keeps apart.
 
 A read-clear enters the same pipeline in a clock in which no update enters
 it. In c1 both operands are loaded with the cleared record, as the sweep
@@ -291,17 +293,61 @@ clock per member.
        record)
    * - ``a + 7``
      - object ready after the last member, classifier input
-   * - ``a + 11``
+   * - ``a + 13``
      - object written to the store, or counted
 
-The bank select of the returned records and the first-member flag drive
-every bit of both records, so each is registered in one copy per group of 32
-bits (``copy_bank``, ``copy_first``). The bank copies are loaded from the
-tag one stage earlier, so the pipeline above is unchanged.
+A bank returns zero outside its read-clear and one member is read-cleared
+at a time, so the returned records of the four banks are merged with an OR
+instead of a bank multiplexer. The first-member flag drives every bit of
+both records, so it is registered in one copy per group of 32 bits
+(``first_copy``, from a ``select_copy``).
 
 A busy bank only delays the member. For the collector to starve, both
 pipelines of one bank would have to take updates for thousands of clocks,
 and the 140 blanking clocks of every line are free of updates.
+
+Classifier
+----------
+
+The classifier applies the class rule of the specification to the folded
+halo sums and accepts an object in every clock, which is four times the
+collector's highest set rate. The thresholds come straight from ``cfg``,
+which cannot change while an object is in the pipeline because
+``frame_start`` finds the unit idle. The object store carries the object and
+its taint beside the pipeline in five registers (``delay_object``), and a
+simulation assertion checks that the classifier's output valid matches the
+delayed input valid.
+
+.. list-table:: Classifier pipeline
+   :header-rows: 1
+
+   * - Clock
+     - Step
+   * - 1
+     - the highest set bit of ``sum_cc | sum_rr`` selects the step of 16
+       (taken when ``k`` is 16 or more) and the one-hot scale ``2^(15 - k
+       mod 16)`` without encoding ``k``, the three sums are cut to 33 bits,
+       count and band tests
+   * - 2
+     - each sum times the scale, its low 18 and high 15 bits in separate
+       multipliers, the two products joined by OR into the mantissas ``a``,
+       ``b`` and ``c``
+   * - 3
+     - ``256 a``, ``a * a`` and the products of ``b`` with
+       ``red_threshold``, ``amber_low`` and ``amber_high``, and
+       ``fit_threshold * c``
+   * - 4
+     - red and window tests, and ``fit_threshold * c * b`` as two products
+       of ``b`` with the low 18 and high 9 bits of ``fit_threshold * c``
+   * - 5
+     - the two products added into the 45-bit fit limit and compared with
+       ``256 a * a``, class and low confidence
+
+The shift by 0 to 15 is made in multipliers because a LUT shifter of that
+range costs about 95 LUT4 per sum. The two products of one sum cannot
+overlap, because the low one is below ``2^(33 - k mod 16)`` and the high one
+is a multiple of it. Of the 13 multipliers, 6 make the shift, 5 are in clock
+3 and 2 in clock 4.
 
 Finished-object store
 ---------------------
@@ -326,11 +372,12 @@ upward and the others from slot 511 downward.
    * - store full, other object
      - the object is counted as truncated
 
-The red bits of the stored other objects form a stack. Its top, the object
+The classes of the stored other objects form a stack. Its top, the object
 that a band object would displace next, is kept in a register, and the rest
 sit in distributed RAM at a registered address, so the placement decision
-never waits on a RAM read. The tainted, untainted and truncated counts
-saturate at 65,535.
+never waits on a RAM read. A truncated object is counted as white, red or
+amber by the class of the object left out. The tainted, untainted and the
+three truncated counts saturate at 65,535.
 
 The list is sent band slots first in the order stored (0 upward), then other
 slots in the order stored (511 downward). The store is read at slot
@@ -352,8 +399,8 @@ datagram follows at once.
      - Time at 74.25 MHz
    * - 2,046 one-label sets still live at the end, first member to the last
        store write, members offered one per clock
-     - ``2,046 + 13`` = 2,059
-     - 27.7 us
+     - ``2,046 + 15`` = 2,061
+     - 27.8 us
    * - list start to datagram 0 committed (header and 22 records)
      - 186
      - 2.5 us
@@ -377,10 +424,12 @@ Datagrams
 Datagram ``d`` carries ``min(22, records left)`` records. Its header words
 follow the interface specification. Every datagram of a frame carries the
 same frame fields: frame number, records in the list, flags 1 to 6, tainted
-objects, truncated white and red objects, labels given and untainted
+objects, truncated white, red and amber objects, labels given and untainted
 objects. Only the index, the record count and flag 0 change. A record's class
-is 1 for red and 0 for white, bit 3 is set for band slots and the amber field
-is zero. Header bytes 14-15, 16-17, 18-19, 22-23 and 24-25 are 16-bit counts.
+is 0 for white, 1 for red and 2 for amber, bit 3 is set for band slots and
+bits 511:465 carry ``sum_rr``. Header bytes 14-15, 16-17, 18-19, 20-21, 22-23
+and 24-25 are 16-bit counts. Flag 4 is set when any of the three truncated
+counts is above zero.
 
 .. list-table:: Pacing and drop rules, checked before each datagram
    :header-rows: 1
@@ -447,7 +496,8 @@ pipeline. A read-clear and the sweep do not raise them. Assertions check that
 the first update of a record in a frame reads the cleared record, that no
 update reads an address the sweep has not written, that a read-clear never
 meets an update or precedes the sweep, that members come first to last, that
-marks never overlap, and that ``frame_start`` finds the unit idle.
+marks never overlap, that the object delay matches the classifier, and that
+``frame_start`` finds the unit idle.
 
 The unit testbench drives core and halo updates, row-end pulses and member
 streams and checks, against a reference kept in pipeline order: every folded
@@ -459,12 +509,22 @@ its own label, a withheld frame with flag 6, a reset in mid-traffic, a link
 loss followed by flag 5, and a paced buffer. Each row report is checked to
 come after every update pushed before its pulse was written.
 
+The truncation count test (``tests/unit/truncation_count``) drives
+``object_store`` with 65,600 truncated objects of each class, one every four
+clocks, and checks each count after every object against the lesser of the
+objects sent and 65,535. A count that wraps fails at the 65,536th object. The
+test also checks that a displaced object is counted by its own class and
+that ``frame_start`` clears the counts. It builds in 8 to 13 s and runs in
+0.6 s.
+
 Implementation
 --------------
 
 Out-of-context runs of Yosys (``synth_ecp5``) and nextpnr-ecp5 (LFE5U-85F,
 CABGA554, grade 7, static placer, seed 1, target 99 MHz) gave the results
-below.
+below. The ``object_list`` and ``object_store`` rows are for the amber
+release, with ``sum_rr`` carried through the halo path and the classifier of
+this document. The ``accum_bank`` row is from release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -484,19 +544,26 @@ below.
      - 0
      - 113.7 MHz
    * - ``object_list``
-     - 11,151
-     - 18,523
-     - 17,118
-     - 69
+     - 10,469
+     - 19,035
+     - 22,263
+     - 75
+     - 23
+     - 105.7 MHz
+   * - ``object_store`` with the classifier
+     - 563
+     - 1,239
+     - 4,197
+     - 15
      - 13
-     - 101.1 MHz
+     - 133.1 MHz
 
-The logic cells include the carry cells and the LUTs used as distributed RAM.
-In one bank and in ``object_list`` the limiting path runs from a lane write
-pointer through the round-robin grant of a halo queue to the read pointer
-(9.89 ns in ``object_list``, 7.35 ns of it routing). The read-clear slot
-test, the mark and the store placement are not on it. About 6,900 of the
-flip-flops hold records for the collector: the found and returned record of
-every read-clear pipeline (3,680), the fold input and accumulator, the three
-stages that carry an object beside the classifier, and the store's write and
-read registers.
+The logic cells include the carry cells, and the LUTs used as distributed
+RAM are counted apart (704 ``TRELLIS_RAMW`` in ``object_list``). In one bank
+and in ``object_list`` the limiting path runs from a lane write pointer
+through the round-robin grant of a halo queue to the read pointer (9.46 ns in
+``object_list``, 6.92 ns of it routing). The read-clear slot test, the mark,
+the classifier and the store placement are not on it. In ``object_store``
+alone the limiting path runs from the stored count through the placement
+decision to the stack index (7.51 ns). The five stages that carry an object
+beside the classifier hold 2,535 flip-flops.
