@@ -6,7 +6,8 @@ before design work started (R1 to R13, and S1 to S4 from a second reading),
 while the specification was written and the units were built (D1 to D9), or
 in the label recycling revision (L1 to L6 from a reading of the revised plan,
 L7 from the model check of the label lifecycle, L8 and L9 from limits of the
-recycling RTL as first built). The
+recycling RTL as first built), or in the amber release (A1 to A4 from a
+reading of the amber plan). The
 last column names the model tests (``tests/model``) and testbench tests
 (``tests/tb/run_tests.py``) that exercise the case, or the budget that covers
 it. Severity is critical when records sent or the frame sequence would be
@@ -358,3 +359,62 @@ missing result, and minor otherwise.
      - ``rc_stranded``, and
        ``test_stranded_sets_hold_every_label_until_the_sweep`` with the other
        tests of ``tests/model/test_stranded_labels.py``
+   * - A1
+     - With amber as every slope between an amber threshold and the red
+       threshold, the band must reach from 0.25 (an amber LED at 587 nm) to
+       0.85 (a filament behind an amber lens), and a halogen headlamp at
+       0.52 to 0.56 with a fit near 1 is classed amber.
+     - major
+     - Amber has a window of its own below the red threshold. The
+       specification derives the slope of every source kind from its
+       spectrum and an assumed sensor, places the window on high-pressure
+       sodium and the amber LEDs of about 590 to 593 nm, classes a filament
+       behind an amber lens red and halogen white, and lists each overlap
+       that remains with its share of misses. The overlaps are spectral, so
+       the classification bar is missed (see the known issues).
+     - the derivation table of the specification's Classification section,
+       ``test_classes_in_order_of_red_fraction``,
+       ``test_broadband_order_survives_a_moved_edge_and_the_lines_do_not``,
+       and the classification run with its confusion table by class
+   * - A2
+     - Through the origin, a taillight on a lit road whose first ring is
+       dropped (24 pixels at C 950, R 812 and 32 at C 450, R 327) has a
+       slope of 0.825. About the means, one halo pixel gives ``0 >= T x 0``
+       and two pixels (C 300 and 310, R 72 and 78) give a slope of 0.6.
+     - major
+     - The classification run compared both forms (80.41% of every source
+       through the origin, 69.63% about the means, on the scored seeds), so
+       the slope and fit stay through the origin. The rule table gives the
+       class and low-confidence flag for halos of zero, one and two pixels,
+       a zero denominator and a failed fit. The taillight is red at the
+       reset red threshold of 0.707, and the two pixels are white.
+     - ``test_taillight_with_its_first_ring_dropped``,
+       ``test_two_pixels_through_the_origin_are_white``,
+       ``test_one_halo_pixel_takes_its_own_slope``,
+       ``test_no_halo_is_white_with_low_confidence``,
+       ``test_denominator_shifted_to_zero_is_white``,
+       ``test_slope_in_window_with_a_failed_fit``, the ``planes`` tests of
+       ``tests/model/test_amber.py``, the hard scene of the classification
+       run, and ``a2_halos`` and ``a2_zero``
+   * - A3
+     - Two 47 x 47 products take 9 multipliers each and about 320 LUT4 of
+       adders, the centred form 69 to 78 multipliers, against a growth
+       allowance of a tenth. The plan also asked for an object on every
+       clock, where the collector folds at most one set every 4 clocks.
+     - major
+     - The three wide sums are shifted by one common amount to 18-bit
+       mantissas, stated bit for bit, and every product takes one or two
+       18 x 18 multipliers. The specification derives the collector's
+       highest set rate, and the classifier takes an object every clock.
+       The accumulators and the classifier rows grew by 2.4% in LUT4 sites.
+     - the per-unit resource table of ``flow/unit_resources.py`` against
+       release 1.0, the out-of-context timing of the object list, the
+       mantissa tests of ``tests/model/test_amber.py``, and ``a3_sets``
+   * - A4
+     - A frame of 3 x 3 amber glints at an 8 x 8 pitch truncates 129,088
+       objects. A 16-bit count that wraps shows 63,552.
+     - minor
+     - Every truncation count saturates at 65,535, amber included, and the
+       interface says so.
+     - ``tests/unit/truncation_count`` (65,600 objects of each class),
+       ``test_truncation_count_saturates``

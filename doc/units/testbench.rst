@@ -225,8 +225,11 @@ occur in the halo pipelines. The live-label checker prints a
 ``collect_done`` a note with the sets collected and the labels still live.
 Labels still live at that point belong to sets that no candidate could end
 (their last runs carry 2047), so they are reported and do not fail the
-test. The depth reports of the pair queue in ``rc_pairs`` give the drain
-figures of design review D6.
+test. A ``set_spacing`` note at ``collect_done`` gives the shortest spacing
+in clocks between the first members of consecutive sets in the frame, how
+many sets came at that spacing and the longest run of them. The depth
+reports of the pair queue in ``rc_pairs`` give the drain figures of design
+review D6.
 
 Cases
 -----
@@ -238,6 +241,14 @@ with the gradient gain at 0 and the core threshold at 3000, and each checks
 with the model that it shows what it was built for. The label recycling cases
 come from ``tests/cases/recycling.py`` and use the full width of 960 groups
 over a few rows.
+
+The directed amber cases write RED_THRESHOLD 154, an amber window of 64 to
+128 and FIT_THRESHOLD 230, so that their intent does not follow the reset
+values. Except in ``a2_halos`` and ``a2_zero``, their halos are painted at a
+clear value of 3600 under a core threshold of 4000, which keeps the clear
+interpolated beside a core close to the painted value and the slope close to
+the red fraction. Each amber case also classifies every object by the rule
+table of the specification on its own and requires the model to agree.
 
 .. list-table::
    :header-rows: 1
@@ -395,6 +406,48 @@ over a few rows.
        stranded on row 23 by bases that start with 2047, so the 100 cores
        of row 41 get 2047. The same frame follows without the bases, and its
        labels come back on row 39 for those cores (2,146 labels given).
+   * - ``amber_kinds``
+     - 128 x 40
+     - 1
+     - 3x3 cores with halos at the red fraction of every emitter kind of
+       ``tests/cases/spectra.py``, at both ends and the middle of its
+       range, and five blends of a white emitter beside a warmer one, four
+       of them with a slope inside the amber window and a failing fit
+   * - ``amber_window``
+     - 128 x 40
+     - 1
+     - the ``amber_kinds`` frame with AMBER_WINDOW at 100 and 150, which
+       changes the class of nine sources
+   * - ``a2_halos``
+     - 64 x 32
+     - 1
+     - no noise: a red taillight on a lit road whose clipped red samples
+       drop its first ring, lone cores with halos of one, two (C 300 and
+       310, R 72 and 78) and three pixels, and a blend with a slope inside
+       the amber window and a failing fit (design review A2)
+   * - ``a2_zero``
+     - 32 x 24
+     - 1
+     - no noise, HALO_FLOOR 0, SAT_LEVEL 960 and BLACK_C 24: a halo whose C
+       is 0 everywhere and one whose sum of C squared shifts to a zero
+       mantissa, both white with low confidence, and an amber lamp
+   * - ``a3_sets``
+     - 960 x 40
+     - 1
+     - four bands of 960 one-label sets, each band ending on one row and
+       the last two on recycled labels, in blocks of 32 amber, white and
+       red cores, so that 3,328 objects are truncated in all three classes
+       (design review A3)
+   * - ``signals``
+     - 128 x 96
+     - 2
+     - scene of vehicles with turn signals, at least one amber object sent
+       from a turn signal
+   * - ``sodium``
+     - 160 x 360
+     - 1
+     - scene with rows of sodium lamps and their reflections, amber
+       objects sent from sodium lamps
    * - ``full``
      - 960 x 2160
      - 1
@@ -417,7 +470,7 @@ refuses writes for the 76.8 us it is cleared. The tests outside
 ``tb_tests_link.svh`` write LINK_CONTROL 0x301, so they take the link state
 from the PHY model's in-band status.
 
-``run_tests.py`` holds three suites. The CI suite has 54 tests. The release
+``run_tests.py`` holds three suites. The CI suite has 61 tests. The release
 suite has the two full-size frames and the five tests that wait for the
 PHY's 15 ms start-up (``poll_link_up``, ``poll_link_down``,
 ``poll_link_100``, ``phy_reset`` and ``mdio_host``), which took 8 to 18
@@ -637,6 +690,35 @@ row and for a drain slower than the pairs arrive. In ``rc_late`` the frame
 run free may itself be late, and LATE_FRAMES is then expected to count it as
 well.
 
+Amber class
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Sequence
+     - Case
+     - What it shows
+   * - ``amber_kinds``, ``a2_halos``, ``a2_zero``, ``signals``, ``sodium``
+     - ``frames``
+     - same name
+     - every list exact against the model and the reference, with the
+       class, the low-confidence flag and the amber moment of each record
+   * - ``amber_fit_steps``
+     - ``fit_steps``
+     - ``amber_window``
+     - the frame sent with the moved window, then with FIT_THRESHOLD 0 and
+       256 written between lists and read back, each list exact against the
+       model on the registers of that point of the test
+   * - ``a3_sets``
+     - ``candidate_bound``
+     - ``a3_sets``
+     - the list exact and sent without flag 2 or 6, truncation counts in
+       header bytes 16 to 21 for all three classes, and one-label sets
+       handed to the fold exactly 4 clocks apart in a run of at least 256
+       and never closer
+
 Link, losses and control
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -788,6 +870,9 @@ simulation time-out and a wall-clock time-out each fail it.
   the reference.
 * The records of every other exact list also match the two-pass reference
   labeling (``tests/reference``).
+* ``regs.txt`` writes every frame register of the register map, AMBER_WINDOW
+  and FIT_THRESHOLD included, and every logged register write lands in a
+  field that the model has.
 * No object list or raw window datagram arrives for a frame the test does
   not expect.
 * DROPPED_RECORDS equals the records of the lists that the MAC could not

@@ -15,7 +15,8 @@ CI_CASES := pairs bloom u_merge distant traffic_regs crowd r6_band overflow r1_h
             r11_edges r12_lanes multi geometry \
             rc_capacity rc_right_edge rc_boundary rc_overflow rc_reuse rc_few_live rc_dense \
             rc_starved rc_combs rc_rake rc_tournament rc_bricks rc_bank_flood \
-            rc_comb_rows rc_staircases rc_bursts rc_stranded
+            rc_comb_rows rc_staircases rc_bursts rc_stranded \
+            amber_kinds amber_window a2_halos a2_zero a3_sets signals sodium
 
 VERILATOR := verilator --binary --timing --timescale 1ps/1ps --top-module tb_top \
              -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-ZERODLY -Wno-MULTIDRIVEN \
@@ -40,7 +41,7 @@ $(BUILD)/sim/Vtb_top: $(RTL) $(TB_DEPS)
 	  || { tail -40 $(BUILD)/sim/build.log; exit 1; }
 
 # case folders: frames and registers from tb_cases.py, expectations from the model
-$(CASES)/%/case.json: tb_cases.py $(ROOT)/tests/cases/scenes.py $(ROOT)/tests/cases/recycling.py $(MODEL)
+$(CASES)/%/case.json: tb_cases.py $(ROOT)/tests/cases/scenes.py $(ROOT)/tests/cases/spectra.py $(ROOT)/tests/cases/recycling.py $(MODEL)
 	rm -rf $(CASES)/$*
 	$(PYTHON) tb_cases.py $* $(CASES)/$*/src
 	PYTHONPATH=$(ROOT)/model $(PYTHON) -m lampmodel.tbcase --out $(CASES)/$* \

@@ -144,6 +144,8 @@ FIELDS = {
     0x01D: [("band_bottom", 0, 12)],
     0x01E: [("max_records", 0, 10)],
     0x01F: [("list_deadline", 0, 16)],
+    0x02A: [("amber_low", 0, 9), ("amber_high", 16, 9)],
+    0x02B: [("fit_threshold", 0, 9)],
     0x030: [("raw_x", 0, 10)],
     0x031: [("raw_y", 0, 12)],
     0x032: [("raw_width", 0, 10)],
@@ -171,6 +173,8 @@ class RegisterReplay:
                 self.regs.coloff[address - COLUMN_OFFSET_BASE] = value - 0x200 if value & 0x100 else value
         else:
             for name, lsb, width in FIELDS.get(address, []):
+                if name not in self.regs.__dataclass_fields__:
+                    raise ValueError(f"register field {name} at {address:03x} is not in the model")
                 setattr(self.regs, name, (data >> lsb) & ((1 << width) - 1))
 
     def snapshot(self):
@@ -202,7 +206,12 @@ def first_difference(got, want):
     return None
 
 
-def check_run(out_dir, case_dir, sim_log, forwarding=False, status_period_us=None):
+# one-label sets reach the fold 4 clocks apart at the collector's highest rate
+SET_CLOCKS = 4
+SET_STREAK = 256
+
+
+def check_run(out_dir, case_dir, sim_log, forwarding=False, status_period_us=None, set_rate=False):
     out = pathlib.Path(out_dir)
     problems = []
     info = {}
@@ -233,6 +242,13 @@ def check_run(out_dir, case_dir, sim_log, forwarding=False, status_period_us=Non
     datagrams, _ = read_datagrams(datagrams_path, problems)
 
     case = Case(case_dir) if case_dir else None
+
+    # the model's register list must write every frame register of the map
+    if case:
+        written = {address for address, _ in case.writes}
+        for address in sorted(set(FIELDS) - written):
+            names = ", ".join(name for name, _, _ in FIELDS[address])
+            problems.append(f"regs.txt does not write register {address:03x} ({names})")
 
     # epochs start at each ctl reset
     epoch_starts = [0] + [event.time for event in events if event.kind == "ctl" and event.words == ["reset"]]
@@ -451,6 +467,15 @@ def check_run(out_dir, case_dir, sim_log, forwarding=False, status_period_us=Non
         info["halo_forwarding"] = totals
         if not (totals[1] and totals[2] and totals[3]):
             problems.append(f"updates to one halo record at distances 1, 2 and 3: {totals}, each must occur")
+
+    if set_rate:
+        spacings = [tuple(int(value) for value in match.groups()) for match in
+                    re.finditer(r"note: set_spacing shortest=(\d+) at_shortest=(\d+) streak=(\d+)", log_text)]
+        info["set_spacing"] = spacings
+        if any(0 < shortest < SET_CLOCKS for shortest, _, _ in spacings):
+            problems.append(f"sets handed to the fold less than {SET_CLOCKS} clocks apart: {spacings}")
+        if not any(shortest == SET_CLOCKS and streak >= SET_STREAK for shortest, _, streak in spacings):
+            problems.append(f"no run of {SET_STREAK} sets handed to the fold {SET_CLOCKS} clocks apart: {spacings}")
 
     for event in events:
         if event.kind == "done":

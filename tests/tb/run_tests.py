@@ -21,9 +21,11 @@ class Test:
     timeout_us: float = 20000.0
     wall_s: float = 900.0
     forwarding: bool = False
+    set_rate: bool = False
     status_period_us: float = None
-    # wall seconds of the slow tests in the CI run of 00055ad on 13 jobs, so
-    # that they start first; it orders the run and limits nothing
+    # wall seconds of the slow tests in the CI run of 00055ad on 13 jobs, and
+    # of the amber tests in a run of the whole suite on 4 jobs, so that the
+    # slow ones start first; it orders the run and limits nothing
     expect_s: float = 100.0
 
 
@@ -94,7 +96,18 @@ CI_LINK = [
     Test("coltab_busy", "coltab_busy", "multi"),
 ]
 
-CI += CI_LABELS + CI_LINK
+# amber class
+CI_AMBER = [
+    Test("amber_kinds", "frames", "amber_kinds", expect_s=16.0),
+    Test("amber_fit_steps", "fit_steps", "amber_window", expect_s=30.0),
+    Test("a2_halos", "frames", "a2_halos", expect_s=13.0),
+    Test("a2_zero", "frames", "a2_zero", expect_s=12.0),
+    Test("a3_sets", "candidate_bound", "a3_sets", set_rate=True, expect_s=44.0),
+    Test("signals", "frames", "signals", expect_s=35.0),
+    Test("sodium", "frames", "sodium", expect_s=59.0),
+]
+
+CI += CI_LABELS + CI_LINK + CI_AMBER
 
 RELEASE = [
     Test("poll_link_up", "poll_link_up", "multi", timeout_us=32000.0, wall_s=5400.0),
@@ -183,7 +196,7 @@ def run_one(test, sim, cases, out_root, coverage, runner):
 
     try:
         problems, info = check_run(out, case_dir, log, forwarding=test.forwarding,
-                                   status_period_us=test.status_period_us)
+                                   status_period_us=test.status_period_us, set_rate=test.set_rate)
     except Exception as error:  # a crash of the check is a failure of the test
         problems, info = [f"check crashed: {type(error).__name__}: {error}"], {}
     if code != 0:

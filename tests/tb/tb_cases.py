@@ -18,8 +18,9 @@ for path in (ROOT / "model", ROOT / "tests"):
         sys.path.insert(0, str(path))
 
 from lampmodel import FrameState, Registers, process_frame  # noqa: E402
+from lampmodel.objects import CLASS_AMBER, CLASS_RED, CLASS_WHITE  # noqa: E402
 
-from cases import recycling  # noqa: E402
+from cases import recycling, spectra  # noqa: E402
 from cases.scenes import build_scene  # noqa: E402
 from reference.sets import label_sets  # noqa: E402
 
@@ -64,11 +65,11 @@ class Canvas:
         self.halo_ring(top, left, rows, cols, ring, clear, ratio)
         self.core(top, left, rows, cols)
 
-    def render(self, cfa_phase=0):
+    def render(self, cfa_phase=0, noise_sigma=3.0):
         red_site = np.zeros((self.height, self.width), dtype=bool)
         red_site[cfa_phase >> 1 & 1::2, cfa_phase & 1::2] = True
         value = np.where(red_site, self.red, self.clear)
-        noise = self.rng.normal(0.0, 3.0, value.shape)
+        noise = self.rng.normal(0.0, noise_sigma, value.shape)
         noisy = np.where(value >= CORE, value, value + noise)
         return np.clip(np.rint(noisy), 0, 4095).astype(np.uint16)
 
@@ -116,7 +117,8 @@ def traffic_registers_case():
 
 
 def crowd_case():
-    frames, settings, _ = scene_case("crowd", (1,), 512, 96)
+    # seed 1 of the current crowd scene gives exactly 512 objects in this crop
+    frames, settings, _ = scene_case("crowd", (2,), 512, 96)
     result = model_results(frames, settings)[0]
     require(len(result.objects) > 512, "512 objects or fewer")
     require(result.sent[0].in_band, "band objects not sent first")
@@ -442,6 +444,289 @@ def capacity_scene_case(seed, width, height):
     return frames, settings, None
 
 
+# amber cases
+
+# The class registers are written out, so that what each case is built for
+# does not move with the reset values.
+CLASS_SETTINGS = {"red_threshold": 154, "amber_low": 64, "amber_high": 128, "fit_threshold": 230}
+
+# halos at 3600 keep the clear interpolated next to a core close to the
+# painted value, so each source's slope stays near its red fraction
+AMBER_DIRECTED = dict(DIRECTED, core_threshold=4000, **CLASS_SETTINGS)
+MOVED_WINDOW = {"amber_low": 100, "amber_high": 150}
+
+# FIT_STEP of the fit_steps sequence
+FIT_STEPS = (0, 256)
+
+CLASS_NAMES = {CLASS_WHITE: "white", CLASS_RED: "red", CLASS_AMBER: "amber"}
+KIND_SAMPLES = (0.0, 0.5, 1.0)
+
+
+def mantissas(obj):
+    shift = max(0, (obj.halo_sum_cc | obj.halo_sum_rr).bit_length() - 18)
+    return obj.halo_sum_rc >> shift, obj.halo_sum_cc >> shift, obj.halo_sum_rr >> shift
+
+
+# class and low-confidence flag by the rule table, written apart from the
+# model so that each case checks the model's class as well
+def expected_class(obj, settings):
+    regs = Registers(**{name: value for name, value in settings.items()
+                        if name in Registers.__dataclass_fields__})
+    a, b, c = mantissas(obj)
+    few = obj.halo_count < regs.min_halo
+    if obj.halo_count == 0 or b == 0:
+        return CLASS_WHITE, True
+    if 256 * a >= regs.red_threshold * b:
+        return CLASS_RED, few
+    in_window = regs.amber_low * b <= 256 * a < regs.amber_high * b
+    if in_window and 256 * a * a >= regs.fit_threshold * b * c:
+        return CLASS_AMBER, few
+    return CLASS_WHITE, few or in_window
+
+
+def require_classes(result, settings):
+    for obj in result.collected:
+        want = expected_class(obj, settings)
+        require((obj.cls, obj.low_conf) == want,
+                f"object at ({obj.xmin}, {obj.ymin}): model class {obj.cls}, low confidence "
+                f"{obj.low_conf}, rule table {want}")
+
+
+def object_at(result, left, top):
+    found = [obj for obj in result.collected if (obj.xmin, obj.ymin) == (left, top)]
+    require(len(found) == 1, f"no single object with its core at ({left}, {top})")
+    return found[0]
+
+
+def describe(obj):
+    a, b, c = mantissas(obj)
+    slope = f"{256 * a / b:6.1f}" if b else "   b=0"
+    fit = f"{a * a / (b * c):.3f}" if b and c else "  -  "
+    flag = " low" if obj.low_conf else ""
+    return f"halo {obj.halo_count:3d} slope {slope}/256 fit {fit} {CLASS_NAMES[obj.cls]}{flag}"
+
+
+def source(canvas, top, left, ratio, clear=3600, ring=3):
+    canvas.halo_ring(top, left, 3, 3, ring, clear, ratio)
+    canvas.block(top, left, 3, 3, CORE, ratio * CORE)
+
+
+def blend(canvas, top, left, ratios, clear=3600, ring=3):
+    # one red fraction in the halo right of the core and another elsewhere
+    canvas.halo_ring(top, left, 3, 3, ring, clear, ratios[0])
+    canvas.block(top - ring, left + 3, 3 + 2 * ring, ring, clear, clear * ratios[1])
+    canvas.block(top, left, 3, 3, CORE, ratios[0] * CORE)
+
+
+# a white emitter beside a warmer one, the first four with slopes inside the
+# amber window and the last above it
+BLENDS = (("white_led", 0.0, "amber_lens", 0.0), ("white_led", 0.0, "halogen", 0.5),
+          ("white_led", 0.5, "amber_led", 1.0), ("white_led", 1.0, "amber_led", 1.0),
+          ("white_led", 0.5, "red_led", 0.5))
+
+
+def amber_kinds_frame():
+    canvas = Canvas(512, 40, seed=21)
+    sources = []
+    left = 5
+    for kind in spectra.EMITTERS:
+        for u in KIND_SAMPLES:
+            source(canvas, 9, left, spectra.ratio(kind, u))
+            sources.append((f"{kind} {u:.1f}", left, 9))
+            left += 12
+    left = 5
+    for first, u_first, second, u_second in BLENDS:
+        ratios = (spectra.ratio(first, u_first), spectra.ratio(second, u_second))
+        blend(canvas, 27, left, ratios)
+        sources.append((f"{first} {u_first:.1f} beside {second} {u_second:.1f}", left, 27))
+        left += 12
+    return canvas.render(), sources
+
+
+def print_sources(name, result, sources):
+    for what, left, top in sources:
+        print(f"{name}: {what:44s} {describe(object_at(result, left, top))}")
+
+
+def amber_kinds_case():
+    raw, sources = amber_kinds_frame()
+    result = model_results([raw], AMBER_DIRECTED)[0]
+    print_sources("amber_kinds", result, sources)
+    require_classes(result, AMBER_DIRECTED)
+    classes = {what: object_at(result, left, top).cls for what, left, top in sources}
+    for kind in ("amber_led 0.5", "low_pressure_sodium 0.5", "high_pressure_sodium 0.5"):
+        require(classes[kind] == CLASS_AMBER, f"{kind} not amber")
+    require(classes["white_led 0.5"] == CLASS_WHITE and classes["red_led 0.5"] == CLASS_RED,
+            "white or red LED misclassed")
+    blends = [object_at(result, left, top) for what, left, top in sources if "beside" in what]
+    require(all(obj.cls == CLASS_WHITE and obj.low_conf for obj in blends[:4]),
+            "a blend in the amber window passes the fit test")
+    return [raw], AMBER_DIRECTED, None
+
+
+def amber_window_case():
+    # the kinds frame with the window moved, sent again by the sequence with
+    # the fit threshold at each step
+    raw, sources = amber_kinds_frame()
+    settings = dict(AMBER_DIRECTED, **MOVED_WINDOW)
+    default = model_results([raw], AMBER_DIRECTED)[0]
+    steps = [settings] + [dict(settings, fit_threshold=fit) for fit in FIT_STEPS]
+    results = [model_results([raw], step)[0] for step in steps]
+    for step, result in zip(steps, results):
+        require_classes(result, step)
+    moved = [what for what, left, top in sources
+             if object_at(default, left, top).cls != object_at(results[0], left, top).cls]
+    print(f"amber_window: class changed by the moved window: {', '.join(moved)}")
+    require(any(object_at(default, left, top).cls == CLASS_AMBER != object_at(results[0], left, top).cls
+                for _, left, top in sources), "no amber object leaves the moved window")
+    require(any(object_at(default, left, top).cls != CLASS_AMBER == object_at(results[0], left, top).cls
+                for _, left, top in sources), "no object enters the moved window")
+    for fit, result in zip(FIT_STEPS, results[1:]):
+        amber = sum(obj.cls == CLASS_AMBER for obj in result.collected)
+        print(f"amber_window: fit threshold {fit}: {amber} amber of {len(result.collected)}")
+    base, open_fit, full_fit = (sum(obj.cls == CLASS_AMBER for obj in result.collected) for result in results)
+    require(open_fit > base, "fit threshold 0 adds no amber object")
+    require(full_fit < base, "fit threshold 256 keeps every amber object")
+    return [raw], settings, None
+
+
+def a2_halos_case():
+    canvas = Canvas(256, 32, seed=22)
+    sources = []
+
+    # red taillight on a lit road: clipped red samples on the core and the
+    # first ring drop that ring and the part of the second whose red is
+    # interpolated from them, so the slope rests on the outer pixels
+    canvas.block(3, 3, 26, 30, 400, 400 * spectra.ratio("high_pressure_sodium", 0.5))
+    canvas.halo_ring(12, 15, 3, 3, 3, 450, 327 / 450)
+    canvas.halo_ring(12, 15, 3, 3, 2, 950, 812 / 950)
+    canvas.halo_ring(12, 15, 3, 3, 1, 2000, CORE / 2000)
+    canvas.core(12, 15)
+    canvas.red[12:15, 15:18] = CORE
+    sources.append(("taillight on a lit road, first ring dropped", 15, 12))
+
+    # halos of one, two and three pixels on row 8: each lone core keeps its
+    # two inner rings below the halo floor with clipped red, and the chosen
+    # clear sites three rows above take R from the red sites beside them
+    few = (
+        ("one halo pixel", 61, {61: 300}, {60: 120, 62: 120}),
+        ("two halo pixels", 101, {101: 300, 103: 310}, {100: 72, 102: 72, 104: 84}),
+        ("three halo pixels, equal C", 141, {141: 300, 143: 300, 145: 300},
+         {140: 290, 142: 290, 144: 300, 146: 300}),
+    )
+    for what, left, clears, reds in few:
+        canvas.halo_ring(11, left, 3, 3, 2, 200, CORE / 200)
+        canvas.core(11, left)
+        for column, value in clears.items():
+            canvas.clear[8, column] = value
+        for column, value in reds.items():
+            canvas.red[8, column] = value
+        sources.append((what, left, 11))
+
+    # slope inside the amber window and a failed fit
+    blend(canvas, 13, 201, (spectra.ratio("white_led", 0.0), spectra.ratio("amber_lens", 0.0)), clear=900)
+    sources.append(("white LED beside a filament behind amber", 201, 13))
+
+    settings = dict(DIRECTED, **CLASS_SETTINGS)
+    raw = canvas.render(noise_sigma=0.0)
+    result = model_results([raw], settings)[0]
+    print_sources("a2_halos", result, sources)
+    require_classes(result, settings)
+    taillight, one, two, three, mixed = (object_at(result, left, top) for _, left, top in sources)
+    require(not result.halo_labels[11:16, 14:19].any(), "first ring of the taillight not dropped")
+    require(result.halo_labels[10, 14:19].all(), "second ring of the taillight dropped above the core")
+    require(taillight.halo_count > 0 and taillight.cls == CLASS_RED, "taillight not red")
+    require([one.halo_count, two.halo_count, three.halo_count] == [1, 2, 3], "halos not of 1, 2, 3 pixels")
+    require(one.cls == CLASS_AMBER and one.low_conf, "one-pixel halo not amber with low confidence")
+    require((two.halo_sum_r, two.halo_sum_c) == (72 + 78, 300 + 310), "two-pixel halo not the one built")
+    require(two.cls == CLASS_WHITE and two.low_conf, "two-pixel halo not white with low confidence")
+    require(three.cls == CLASS_RED and three.low_conf, "three-pixel halo not red with low confidence")
+    a, b, _ = mantissas(mixed)
+    in_window = settings["amber_low"] * b <= 256 * a < settings["amber_high"] * b
+    require(in_window and mixed.cls == CLASS_WHITE and mixed.low_conf, "blend not white by its fit")
+    return [raw], settings, None
+
+
+def a2_zero_case():
+    # With HALO_FLOOR 0 a halo can be all C = 0 (a zero denominator) or C so
+    # small against R that the shift leaves b = 0. SAT_LEVEL 960 keeps the
+    # red sites beside the core out of the halo, since the core raises their
+    # interpolated clear to about 1018.
+    canvas = Canvas(128, 24, seed=23)
+    sources = []
+    for left, clear, red in ((11, 0, 600), (41, 25, 900)):
+        canvas.block(3, left - 6, 17, 15, clear, red)
+        canvas.block(9, left, 3, 3, CORE, CORE)
+        sources.append((f"halo of clear {clear} and red {red}", left, 9))
+    canvas.lamp(9, 81, ring=3, clear=600, ratio=spectra.ratio("amber_led", 0.5))
+    sources.append(("amber LED on the background", 81, 9))
+    settings = dict(DIRECTED, halo_floor=0, sat_level=960, black_c=24, **CLASS_SETTINGS)
+    raw = canvas.render(noise_sigma=0.0)
+    result = model_results([raw], settings)[0]
+    print_sources("a2_zero", result, sources)
+    require_classes(result, settings)
+    zero, shifted, lamp = (object_at(result, left, top) for _, left, top in sources)
+    require(zero.halo_count > 0 and zero.halo_sum_cc == 0 and zero.halo_sum_rr > 0, "no halo with C = 0")
+    require(shifted.halo_sum_cc > 0 and mantissas(shifted)[1] == 0, "b not shifted to zero")
+    require(all(obj.cls == CLASS_WHITE and obj.low_conf for obj in (zero, shifted)),
+            "zero denominator not white with low confidence")
+    require(lamp.cls == CLASS_AMBER, "amber LED not amber")
+    return [raw], settings, None
+
+
+# One-label sets in bands of 960 cores that end on one row, so the collector
+# hands the fold a set every 4 clocks. Bands 3 and 4 take the labels freed by
+# bands 1 and 2, which are given again from rows 22 and 30.
+SET_BANDS = (3, 11, 25, 33)
+SET_BLOCK = 32
+SET_RATIOS = (("amber_led", 0.5), ("white_led", 0.5), ("red_led", 0.5))
+
+
+def a3_sets_case():
+    width, height = 3840, 40
+    canvas = Canvas(width, height, seed=24)
+    for top in SET_BANDS:
+        for index, left in enumerate(range(1, width - 2, 4)):
+            kind, u = SET_RATIOS[index // SET_BLOCK % len(SET_RATIOS)]
+            ratio = spectra.ratio(kind, u)
+            canvas.block(top - 3, left, 9, 4, 3600, 3600 * ratio)
+            canvas.block(top, left, 3, 3, CORE, ratio * CORE)
+    frames = [canvas.render()]
+    settings = AMBER_DIRECTED
+    result = model_results(frames, settings)[0]
+    require_classes(result, settings)
+    sets = len(SET_BANDS) * width // 4
+    require(not result.label_overflow and result.tainted_count == 0, "label overflow")
+    require(len(result.collected) == sets and all(obj.members == 1 for obj in result.collected),
+            f"not {sets} one-label sets")
+    counts = {name: sum(obj.cls == cls for obj in result.collected) for cls, name in CLASS_NAMES.items()}
+    print(f"a3_sets: {len(result.collected)} sets, {counts}, {len(result.sent)} sent, truncated white "
+          f"{result.truncated_white}, red {result.truncated_red}, amber {result.truncated_amber}")
+    require(min(result.truncated_white, result.truncated_red, result.truncated_amber) > 0,
+            "a class without truncated objects")
+    return frames, settings, None
+
+
+def nearest_source(obj, sources):
+    x = obj.sum_x / obj.area
+    y = obj.sum_y / obj.area
+    return min(sources, key=lambda lamp: min((x - px) ** 2 + (y - py) ** 2 for py, px in lamp.core_points()))
+
+
+def amber_scene_case(name, seeds, kind, width, height):
+    frames, settings, _ = scene_case(name, seeds, width, height)
+    found = 0
+    for seed, result in zip(seeds, model_results(frames, settings)):
+        sources = build_scene(name, seed, width, height)[1]
+        counts = {label: sum(obj.cls == cls for obj in result.sent) for cls, label in CLASS_NAMES.items()}
+        amber = [nearest_source(obj, sources) for obj in result.sent if obj.cls == CLASS_AMBER]
+        found += sum(lamp.kind == kind for lamp in amber)
+        print(f"{name} seed {seed}: {len(result.sent)} sent, {counts}, amber from "
+              f"{', '.join(sorted(lamp.emitter for lamp in amber))}")
+    require(found > 0, f"no amber object from a {kind} source")
+    return frames, settings, None
+
+
 CASES = {
     "pairs": lambda: scene_case("pairs", (1, 2, 3), 512, 96),
     "bloom": lambda: scene_case("bloom", (1, 3, 4), 512, 96),
@@ -476,6 +761,13 @@ CASES = {
     "rc_staircases": lambda: recycling_case("rc_staircases", staircases_check),
     "rc_bursts": lambda: recycling_case("rc_bursts", bursts_check),
     "rc_stranded": lambda: recycling_case("rc_stranded", stranded_check),
+    "amber_kinds": amber_kinds_case,
+    "amber_window": amber_window_case,
+    "a2_halos": a2_halos_case,
+    "a2_zero": a2_zero_case,
+    "a3_sets": a3_sets_case,
+    "signals": lambda: amber_scene_case("signals", (2, 3), "turn_signal", 512, 96),
+    "sodium": lambda: amber_scene_case("sodium", (2,), "sodium", 640, 360),
 }
 
 

@@ -248,6 +248,14 @@ module tb_label_check
   int     late_frames = 0;
   int     errors = 0;
 
+  // clocks between the first members of consecutive sets in a frame
+  longint clocks = 0;
+  longint last_first = -1;
+  int     shortest = 0;
+  int     at_shortest = 0;
+  int     streak = 0;
+  int     longest_streak = 0;
+
   task automatic report(input string text);
     if (errors < 20) $display("%0t ps: error: %m %s", $time, text);
     errors++;
@@ -256,13 +264,20 @@ module tb_label_check
   always @(posedge clk) begin
     if (rst) begin
       in_set = 1'b0;
+      last_first = -1;
       sets_waiting = 0;
       members_in_set = 0;
       late_seen = 1'b0;
       done_seen = 1'b0;
     end else begin
       // collect_done and collector_late still show the last frame in this clock
+      clocks++;
       if (frame_start) begin
+        last_first = -1;
+        shortest = 0;
+        at_shortest = 0;
+        streak = 0;
+        longest_streak = 0;
         if (in_set) report("frame start inside a collected set");
         in_set = 1'b0;
         sets_waiting = 0;
@@ -295,6 +310,24 @@ module tb_label_check
           report($sformatf("member label %0d collected while not live", member.label));
         if (member.first == in_set) report($sformatf("member %0d: first %0b inside a set %0b", member.label, member.first, in_set));
         if (member.first) begin
+          if (last_first >= 0) begin
+            int spacing;
+            spacing = int'(clocks - last_first);
+            if (shortest == 0 || spacing < shortest) begin
+              shortest = spacing;
+              at_shortest = 0;
+              streak = 0;
+              longest_streak = 0;
+            end
+            if (spacing == shortest) begin
+              at_shortest++;
+              streak++;
+              if (streak > longest_streak) longest_streak = streak;
+            end else begin
+              streak = 0;
+            end
+          end
+          last_first = clocks;
           in_set = 1'b1;
           set_taint = member.taint;
           members_in_set = 0;
@@ -322,6 +355,8 @@ module tb_label_check
         if (!candidates_empty) report("candidate queue not empty when collect_done rose");
         if (in_set || sets_waiting != 0) report($sformatf("collect_done with %0d sets not done", sets_waiting + int'(in_set)));
         $display("%0t ps: note: collect_done sets=%0d live=%0d", $time, sets_total, still_live);
+        $display("%0t ps: note: set_spacing shortest=%0d at_shortest=%0d streak=%0d", $time, shortest,
+                 at_shortest, longest_streak);
       end
 
       if (collector_late && !late_seen) begin

@@ -102,6 +102,27 @@
     check_totals(frames);
   endtask
 
+  // The case frame with the case registers, then again with each fit
+  // threshold below. Each write lands between a list and the next FV, so it
+  // takes effect in the frame that follows.
+  localparam int FIT_STEPS = 2;
+  localparam logic [31:0] FIT_STEP [FIT_STEPS] = '{32'd0, 32'd256};
+
+  task automatic test_fit_steps();
+    start_after_reset();
+    send_frame(0);
+    for (int step = 0; step < FIT_STEPS; step++) begin
+      wait_pending_list();
+      reg_write(15'h02B, FIT_STEP[step]);
+      expect_reg(15'h02B, FIT_STEP[step]);
+      send_frame(0);
+    end
+    quiesce();
+    check(strobes == FIT_STEPS + 1, $sformatf("%0d LIST_STROBE pulses for %0d lists", strobes, FIT_STEPS + 1));
+    check_running();
+    check_totals(FIT_STEPS + 1);
+  endtask
+
   // irregular line and frame blanking, pixel clock pauses short of the
   // heartbeat timeout
   task automatic test_stalls();
@@ -491,7 +512,7 @@
 
   task automatic check_reset_values();
     expect_reg(ID, 32'h4C4D_5044);
-    expect_reg(VERSION, 32'h0001_0000);
+    expect_reg(VERSION, 32'h0001_0001);
     expect_reg(CONTROL, 32'h0);
     expect_reg(IRQ_STATUS, 32'h0, 32'hFFFF_FFEF);
     expect_reg(IRQ_ENABLE, 32'h0);
@@ -506,12 +527,14 @@
     expect_reg(15'h017, 32'd4000);
     expect_reg(15'h018, 32'd4000);
     expect_reg(15'h019, 32'd256);
-    expect_reg(15'h01A, 32'd154);
+    expect_reg(15'h01A, 32'd181);
     expect_reg(15'h01B, 32'd8);
     expect_reg(15'h01C, 32'd960);
     expect_reg(15'h01D, 32'd1200);
     expect_reg(15'h01E, 32'd512);
     expect_reg(15'h01F, 32'd48);
+    expect_reg(15'h02A, 32'h007F_006B);
+    expect_reg(15'h02B, 32'd176);
     expect_reg(LOCAL_MAC_HI, 32'h0000_02A0);
     expect_reg(LOCAL_MAC_LO, 32'hDB00_0001);
     expect_reg(LOCAL_IP, 32'hC0A8_0A02);
@@ -579,11 +602,13 @@
     check_field(15'h017, 32'h0000_0FFF, 32'd4000);
     check_field(15'h018, 32'h0000_0FFF, 32'd4000);
     check_field(15'h019, 32'h0000_0FFF, 32'd256);
-    check_field(15'h01A, 32'h0000_01FF, 32'd154);
+    check_field(15'h01A, 32'h0000_01FF, 32'd181);
     check_field(15'h01B, 32'h0000_FFFF, 32'd8);
     check_field(15'h01C, 32'h0000_0FFF, 32'd960);
     check_field(15'h01D, 32'h0000_0FFF, 32'd1200);
     check_field(15'h01F, 32'h0000_FFFF, 32'd48);
+    check_field(15'h02A, 32'h01FF_01FF, 32'h007F_006B);
+    check_field(15'h02B, 32'h0000_01FF, 32'd176);
     check_field(LOCAL_MAC_HI, 32'h0000_FFFF, 32'h0000_02A0);
     check_field(DEST_MAC_HI, 32'h0000_FFFF, 32'h0000_FFFF);
     check_field(RAW_X, 32'h0000_03FF, 32'h0);
@@ -859,6 +884,15 @@
     if (test_name == "frames") begin
       test_known = 1'b1;
       test_frames();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "fit_steps") begin
+      test_known = 1'b1;
+      test_fit_steps();
       test_finished = 1'b1;
     end
   end

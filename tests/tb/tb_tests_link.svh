@@ -72,7 +72,7 @@
     wait_ctl_out_of_reset();
     ctl_release = $realtime;
     expect_reg(ID, 32'h4C4D_5044);
-    expect_reg(VERSION, 32'h0001_0000);
+    expect_reg(VERSION, 32'h0001_0001);
   endtask
 
   task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input real limit_us,

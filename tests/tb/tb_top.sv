@@ -264,7 +264,7 @@ module tb_top;
     reset_release = $realtime;
     wait_ctl_out_of_reset();
     expect_reg(ID, 32'h4C4D_5044);
-    expect_reg(VERSION, 32'h0001_0000);
+    expect_reg(VERSION, 32'h0001_0001);
   endtask
 
   task automatic wait_ctl_out_of_reset();
