@@ -5,7 +5,7 @@ export PYTHONDONTWRITEBYTECODE := 1
 
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/unit/halo_offset
-RTL := $(ROOT)/rtl/lamp_pkg.sv $(sort $(wildcard $(ROOT)/rtl/halo_*.sv))
+RTL := $(ROOT)/rtl/lamp_pkg.sv $(sort $(wildcard $(ROOT)/rtl/halo_*.sv)) $(ROOT)/rtl/select_copy.sv
 SIM := $(BUILD)/sim/Vtb_halo_offset
 STIM := $(BUILD)/stim
 
