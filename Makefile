@@ -111,15 +111,16 @@ seed-%:
 
 # Each router keeps one core while the seeds run. Beside them the release
 # suite starts both full-size frames first, and the netlist smoke test, the
-# four-state run and the CI checks take the other cores. Coverage waits for
-# the seeds and the CI checks, the classification and the lifecycle model
-# check for the seeds, and they then take the cores given back. A part that others wait for records its
-# exit status and succeeds, so the waiting parts run when it fails.
+# four-state run and the CI checks take the other cores. Coverage, the
+# classification and the lifecycle model check wait for the CI checks and then
+# take the cores that those give back, because the routers run far longer than
+# the simulations. A part that others wait for records its exit status and
+# succeeds, so the waiting parts run when it fails.
 at_least_one = $(shell echo $$(( $(1) > 1 ? $(1) : 1 )))
 FULL_RELEASE_JOBS ?= 4
 FULL_TB_JOBS ?= 2
 FULL_TEST_JOBS ?= $(call at_least_one,$(CORES) - $(words $(SEEDS)) - $(FULL_RELEASE_JOBS) - $(FULL_TB_JOBS) - 1)
-FULL_COVERAGE_JOBS ?= $(call at_least_one,$(CORES) - $(FULL_RELEASE_JOBS) - $(FULL_TB_JOBS) - 1)
+FULL_COVERAGE_JOBS ?= $(call at_least_one,$(CORES) - $(words $(SEEDS)) - $(FULL_RELEASE_JOBS) - 1)
 FULL_PARTS := full-seeds full-test full-release full-coverage full-classify full-model
 
 tb-full:
@@ -150,13 +151,13 @@ full-release:
 	nice -n 10 $(MAKE) -C tests/tb full FULL_PARTS="full-frame netlist-smoke xprop" FULL_PARALLEL=3 \
 	  JOBS=$(FULL_TB_JOBS) RELEASE_JOBS=$(FULL_RELEASE_JOBS)
 
-full-coverage: full-seeds full-test
-	$(MAKE) -C tests/tb full FULL_PARTS=coverage JOBS=$(FULL_COVERAGE_JOBS)
+full-coverage: full-test
+	nice -n 10 $(MAKE) -C tests/tb full FULL_PARTS=coverage JOBS=$(FULL_COVERAGE_JOBS)
 
-full-classify: full-seeds
-	$(PYTHON) tests/model/classify_run.py
+full-classify: full-test
+	nice -n 10 $(PYTHON) tests/model/classify_run.py
 
-full-model: full-seeds
+full-model: full-test
 	$(MAKE) model
 
 # label lifecycle model check, outside CI

@@ -172,13 +172,13 @@ right, next to the PHY pins.
      - column table of pixel conditioning (``u_pixel_cond.coltab``)
      - 2
    * - 82
-     - 35 and 37
-     - read-back copy of the column table (``u_ctl.u_coltab``)
-     - 2
-   * - 82
      - 49 to 82
      - object store (``u_object_list.u_store``)
      - 15
+   * - 82
+     - 96 and 98
+     - read-back copy of the column table (``u_ctl.u_coltab``)
+     - 2
    * - 82
      - 100 to 111
      - raw window capture (``u_eth.u_raw``)
@@ -194,7 +194,11 @@ block RAMs at 512 x 36. The seventh of each bank sits on the site after its
 sixth (x 62, 82, 100 and 118), which the six-RAM plan left free, so it lies
 under the last core RAM of the same bank in row 46. The object store, whose
 records now carry the amber moment, takes two more sites at x 80 and 82 of
-row 82, which were free as well. A block RAM left to the placer stalled
+row 82, which were free as well. The read-back copy of the column table
+moved from x 35 and 37 of row 82 to x 96 and 98, by the SPI pins. Where it
+sat by the pixel path, the placer drew control to the left of the die and the
+Ethernet MAC after it, 80 to 90 tiles from the RGMII pins, and the Ethernet
+clocks missed (run record Amber floorplan trials). A block RAM left to the placer stalled
 the static placer's spreading of the few that remained (run record Block
 RAM floorplan and global resets), so every one has a site. The script stops the run
 with an error when a memory of the plan matches no block RAM, when a block
@@ -774,9 +778,10 @@ Placement constraints
 
 Beyond the pins, the only placement constraints are the block RAM sites of
 the section Block RAM floorplan. No logic cell is constrained. A region for
-the Ethernet logic was tried, but the static placer's strict legalization did
-not finish in over 20 minutes. ``flow/pnr.sh`` stops a seed whose router has
-not converged after 5,400 s and fails it with the router's last line. In the free
+the Ethernet logic was tried with the static placer and with HeAP, and in
+neither did strict legalization finish (run record Amber floorplan trials).
+``flow/pnr.sh`` stops a seed whose router has not converged after 9,000 s and
+fails it with the router's last line. In the free
 placement of daf8c5d the smallest margins were 8% on eth_tx, inside the
 object packet buffer, and 12% on pix, and all but one of the long links
 between units started at a register or a synchronized pin. A region for the

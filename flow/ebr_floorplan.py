@@ -8,7 +8,9 @@
 # at the same sites across, so the seventh halo RAM of a bank lies under the
 # last core RAM of the bank. The other large memories are kept together in
 # the same way, in the order of the pixel stream from the camera pins on the
-# left edge.
+# left edge. The read-back copy of the column table sits on the right, by the
+# SPI pins, because control drew the Ethernet MAC after it to the far side of
+# the device when it sat by the pixel path.
 
 import re
 
@@ -34,8 +36,8 @@ PLAN = [
     (r"u_object_list\.g_bank\[3\]\.u_bank\.u_halo\.", 70, 44),
     (r"u_halo_attr\.rc_delay\.g_slot\[[34]\]\.",      82, 0),
     (r"u_pixel_cond\.coltab\.",                       82, 12),
-    (r"u_ctl\.u_coltab\.",                            82, 14),
     (r"u_object_list\.u_store\.",                     82, 20),
+    (r"u_ctl\.u_coltab\.",                            82, 40),
     (r"u_eth\.u_raw\.",                               82, 42),
     (r"u_eth\.u_objects\.",                           82, 48),
 ]

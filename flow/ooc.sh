@@ -13,6 +13,10 @@ rm -f "$out/summary.json"
 # out-of-context targets, a third above each clock
 declare -A target=([pix]=99 [eth_tx]=166 [eth_rx]=166 [ctl]=67 [sck]=33)
 
+# on seed 1 the static placer never settles the control unit's block RAMs
+# (overlap held at 25% past 170,000 iterations), so that unit takes seed 2
+declare -A seed=([ctl_top]=2)
+
 run_unit() {
   local unit=$1 clocks=$2
   shift 2
@@ -35,7 +39,7 @@ run_unit() {
   fi
 
   timeout 3h nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
-    --placer static --seed 1 --pre-pack "$dir/clocks.py" \
+    --placer static --seed "${seed[$unit]:-1}" --pre-pack "$dir/clocks.py" \
     --json "$dir/$unit.json" --report "$dir/report.json" --detailed-timing-report \
     --log "$dir/nextpnr.log" > /dev/null 2>&1 || code=$?
   echo "nextpnr $code" > "$dir/exit"

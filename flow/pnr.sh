@@ -7,8 +7,8 @@ out=build/pnr/seed$seed
 mkdir -p "$out"
 
 # place and route at the board clocks from the LPF. A seed whose router has
-# not converged after 90 minutes is stopped and fails, so a full run ends.
-limit=${PNR_LIMIT:-5400}
+# not converged after 150 minutes is stopped and fails, so a full run ends.
+limit=${PNR_LIMIT:-9000}
 status=0
 timeout "$limit" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json build/synth/$top.json --lpf constraints/fritillary.lpf \

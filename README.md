@@ -51,7 +51,7 @@ cores, and coverage, the classification and the model check take the cores
 given back once the seeds and the CI checks have ended (`CORES`,
 `FULL_RELEASE_JOBS`, `FULL_TB_JOBS`, `FULL_TEST_JOBS`, `FULL_COVERAGE_JOBS` in
 the Makefile). This schedule has not yet run in full. A seed whose router has not converged
-after 90 minutes is stopped and fails (`PNR_LIMIT` in `flow/pnr.sh`). Each
+after 150 minutes is stopped and fails (`PNR_LIMIT` in `flow/pnr.sh`). Each
 planted fault runs the tests named for it in `tests/mutation/faults.tsv`
 first, with a limit taken from the baseline's wall times, and an unfinished
 check is a failure.
