@@ -225,7 +225,8 @@ Labeler
    * - ``label_collector``
      - ``frame_start``, ``height``, ``overflow``, candidates
        (``candidate_push``, ``candidate_label``, ``candidate_row``),
-       ``flush_passed``, ``row_start`` with ``row_start_row``, given-row
+       ``flush_passed``, ``row_start_ahead`` with ``row_ahead`` (the row
+       start of the labeler's input register, a clock early), given-row
        writes (``given_write``, ``given_label``, ``given_row``), last-row
        writes (``last_write``, ``last_label``, ``last_row``), the engine
        state (``engine_idle``, ``engine_drained``, ``pair_waiting``,

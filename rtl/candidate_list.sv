@@ -107,11 +107,14 @@ module candidate_list
   // every second clock, which bounds the input queue. a fetch reads
   // list_head, so it overlaps a candidate's write stage only when that stage
   // cannot move the head of the list
-  logic fetch_ready;
+  logic   fetch_open;
+  logic   fetch_ready;
+  label_t read_popped;
+  label_t read_held;
 
-  assign fetch_ready     = !sweep_active && (!head_valid || pop) && list_count != '0
-                           && !data_candidate && !data_fetch && !input_backlog
-                           && (!write_valid || write_label != list_head);
+  assign fetch_open      = !sweep_active && list_count != '0 && !data_candidate && !data_fetch
+                           && !input_backlog && (!write_valid || write_label != list_head);
+  assign fetch_ready     = fetch_open && (!head_valid || pop);
   assign fetch_start     = fetch_ready && !clear;
   assign candidate_start = !sweep_active && !clear && input_valid && !data_candidate
                            && !fetch_ready;
@@ -119,8 +122,11 @@ module candidate_list
 
   // the read address ignores clear, which keeps the frame-start net off the
   // table reads. a read in the clear clock is never used, because clear
-  // empties every stage that would take its data
-  assign read_label      = fetch_ready ? list_head : input_label;
+  // empties every stage that would take its data. the address is formed for
+  // both values of the collector's pop, which arrives late, and pop picks one
+  assign read_popped     = fetch_open ? list_head : input_label;
+  assign read_held       = fetch_open && !head_valid ? list_head : input_label;
+  assign read_label      = pop ? read_popped : read_held;
 
   // bypass of writes in the read clock and, for candidates, the data clock
   logic   next_hit;

@@ -11,8 +11,8 @@ module label_collector
   input  logic [LABEL_W-1:0] candidate_label,
   input  logic [ROW_W-1:0]   candidate_row,
   input  logic               flush_passed,
-  input  logic               row_start,
-  input  logic [ROW_W-1:0]   row_start_row,
+  input  logic               row_start_ahead,
+  input  logic [ROW_W-1:0]   row_ahead,
 
   input  logic               given_write,
   input  logic [LABEL_W-1:0] given_label,
@@ -226,12 +226,15 @@ module label_collector
   logic [WAITING-1:0][POINTER_W-1:0] waiting_count;
   logic [WAITING-1:0][STAMP_W-1:0]   waiting_release;
   logic [$clog2(WAITING):0]          waiting_used;
+  logic [$clog2(WAITING):0]          waiting_used_next;
   logic                              waiting_full;
   logic                              set_end;
 
   // release rows, indexed by row modulo 32
   logic [(1 << RELEASE_W)-1:0][POINTER_W-1:0] release_count;
   logic [(1 << RELEASE_W)-1:0]                release_valid;
+  logic                                       row_start;
+  row_t                                       row_start_row;
   row_t                                       row_now;
   logic [STAMP_W-1:0]                         release_row;
   row_t                                       row_effective;
@@ -251,11 +254,9 @@ module label_collector
   assign gate_pairs   = !pair_oldest_valid || pair_oldest_row > head_row;
 
   assign parent_label = parent_q[LABEL_W-1:0];
-  assign node_root    = parent_label == node;
   assign node_single  = next_q == node;
   assign node_ends    = last_q < job_row;
 
-  assign waiting_full = waiting_used == ($clog2(WAITING)+1)'(WAITING);
   assign want         = request && !given_pending && !waiting_full && !sweep_active;
   // a later candidate can take the head away while request is still set
   assign start        = state == COLLECT_IDLE && want && head_valid && engine_idle
@@ -285,11 +286,15 @@ module label_collector
     endcase
   end
 
+  // the root test is made on the read data in the wait clock, in which node
+  // already holds the label read, so that the next read address waits only
+  // for a register
   always_ff @(posedge clk) begin
-    parent_q <= parent_data;
-    next_q   <= next_data;
-    given_q  <= given_hit ? given_hit_data : given_rdata;
-    last_q   <= last_hit ? last_hit_data : last_rdata;
+    parent_q  <= parent_data;
+    node_root <= parent_data[LABEL_W-1:0] == node;
+    next_q    <= next_data;
+    given_q   <= given_hit ? given_hit_data : given_rdata;
+    last_q    <= last_hit ? last_hit_data : last_rdata;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -527,10 +532,26 @@ module label_collector
     end
   end
 
+  // row start of the input register, taken from the labeler a clock ahead so
+  // that the row of the release compare comes straight from a register
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      row_start     <= 1'b0;
+      row_start_row <= '0;
+      row_effective <= '0;
+    end else begin
+      row_start     <= row_start_ahead;
+      row_start_row <= row_ahead;
+      if (row_start_ahead) row_effective <= row_ahead;
+      else if (frame_start) row_effective <= '0;
+    end
+  end
+
   // release bookkeeping
-  assign release_row   = waiting_release[0];
-  assign row_effective = row_start ? row_start_row : row_now;
-  assign release_now   = release_row <= STAMP_W'(row_effective);
+  assign release_row       = waiting_release[0];
+  assign release_now       = release_row <= STAMP_W'(row_effective);
+  assign waiting_used_next = waiting_used + ($clog2(WAITING)+1)'(set_end)
+                                          - ($clog2(WAITING)+1)'(set_done);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -538,6 +559,7 @@ module label_collector
       waiting_count   <= '0;
       waiting_release <= '0;
       waiting_used    <= '0;
+      waiting_full    <= 1'b0;
       release_count   <= '0;
       release_valid   <= '0;
       released        <= '0;
@@ -545,6 +567,7 @@ module label_collector
     end else if (frame_start) begin
       push_count    <= '0;
       waiting_used  <= '0;
+      waiting_full  <= 1'b0;
       release_valid <= '0;
       released      <= '0;
       row_now       <= '0;
@@ -562,8 +585,8 @@ module label_collector
         waiting_release[waiting_used - ($clog2(WAITING)+1)'(set_done)] <= STAMP_W'(job_row)
                                                                           + STAMP_W'(RELEASE_ROWS);
       end
-      waiting_used <= waiting_used + ($clog2(WAITING)+1)'(set_end)
-                                   - ($clog2(WAITING)+1)'(set_done);
+      waiting_used <= waiting_used_next;
+      waiting_full <= waiting_used_next == ($clog2(WAITING)+1)'(WAITING);
 
       if (row_start) begin
         row_now <= row_start_row;

@@ -22,10 +22,11 @@ module label_free_fifo
   logic [LABEL_W-1:0]          read_label;
   logic [1:0][LABEL_W-1:0]     buffer;
   logic [1:0]                  buffered;
+  logic                        released_left;
 
   assign fetch     = write_count != fetch_count
                      && 2'(buffered + 2'(fetched)) - 2'(pop) <= 2'd1;
-  assign available = buffered != '0 && pop_count != released;
+  assign available = buffered != '0 && released_left;
   assign head      = buffer[0];
 
   label_ram #(.DEPTH(1 << LABEL_W), .WIDTH(LABEL_W)) u_ram (
@@ -40,23 +41,31 @@ module label_free_fifo
   // two-entry head buffer so that a label can be taken in every clock
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      write_count <= '0;
-      fetch_count <= '0;
-      pop_count   <= '0;
-      fetched     <= 1'b0;
-      buffer      <= '0;
-      buffered    <= '0;
+      write_count   <= '0;
+      fetch_count   <= '0;
+      pop_count     <= '0;
+      released_left <= 1'b0;
+      fetched       <= 1'b0;
+      buffer        <= '0;
+      buffered      <= '0;
     end else if (clear) begin
-      write_count <= '0;
-      fetch_count <= '0;
-      pop_count   <= '0;
-      fetched     <= 1'b0;
-      buffered    <= '0;
+      write_count   <= '0;
+      fetch_count   <= '0;
+      pop_count     <= '0;
+      released_left <= 1'b0;
+      fetched       <= 1'b0;
+      buffered      <= '0;
     end else begin
       if (push) write_count <= write_count + 1'b1;
       if (fetch) fetch_count <= fetch_count + 1'b1;
       if (pop) pop_count <= pop_count + 1'b1;
       fetched <= fetch;
+
+      // the compare with the released position is registered, which keeps it
+      // out of the allocation select. a label released at a row start can
+      // then be taken once that row's first group is at stage 2, still well
+      // ahead of its allocation at stage 7
+      released_left <= pop ? pop_count + 1'b1 != released : pop_count != released;
 
       if (pop) buffer[0] <= buffer[1];
       if (fetched) buffer[1'(buffered - 2'(pop))] <= read_label;

@@ -393,16 +393,17 @@ module merge_engine
                                         : collect_addr;
     next_raddr   = state == ENGINE_FIND ? step_parent : collect_addr;
 
+    // the parent write address follows the state, not engine_we, which waits
+    // for the root compare of a find step. the collector writes only while the
+    // engine is idle, so the source not selected never writes
+    parent_we = sweep_active || engine_we || collect_reset;
     if (sweep_active) begin
-      parent_we    = 1'b1;
       parent_waddr = sweep_label;
       parent_wdata = {RANK_W'(0), 1'b0, sweep_label};
-    end else if (engine_we) begin
-      parent_we    = 1'b1;
+    end else if (state != ENGINE_IDLE) begin
       parent_waddr = engine_waddr;
       parent_wdata = engine_wdata;
     end else begin
-      parent_we    = collect_reset;
       parent_waddr = collect_label;
       parent_wdata = {RANK_W'(0), 1'b0, collect_label};
     end

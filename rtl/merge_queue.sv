@@ -23,11 +23,23 @@ module merge_queue #(
   logic              fetch;
   logic              fetched;
   logic [WIDTH-1:0]  read_data;
+  logic [ADDR_W:0]   stored_kept;
+  logic [ADDR_W:0]   stored_taken;
+  logic [ADDR_W:0]   used_kept;
+  logic [ADDR_W:0]   used_taken;
 
   assign full  = stored == (ADDR_W+1)'(DEPTH);
   assign write = push && !full;
   assign fetch = stored != 0 && !fetched && (!head_valid || pop);
   assign empty = stored == 0 && !fetched && !head_valid;
+
+  // both counts are formed with and without a read before the late fetch and
+  // pop select one, so a reader's pop reaches them through a multiplexer
+  // instead of a carry chain
+  assign stored_kept  = stored + (ADDR_W+1)'(write);
+  assign stored_taken = stored_kept - 1'b1;
+  assign used_kept    = used + (ADDR_W+1)'(write);
+  assign used_taken   = used_kept - 1'b1;
 
   label_ram #(.DEPTH(DEPTH), .WIDTH(WIDTH)) u_ram (
     .clk,
@@ -60,8 +72,8 @@ module merge_queue #(
     end else begin
       if (write) write_ptr <= write_ptr + 1'b1;
       if (fetch) read_ptr <= read_ptr + 1'b1;
-      stored  <= stored + (ADDR_W+1)'(write) - (ADDR_W+1)'(fetch);
-      used    <= used + (ADDR_W+1)'(write) - (ADDR_W+1)'(pop && head_valid);
+      stored  <= fetch ? stored_taken : stored_kept;
+      used    <= pop && head_valid ? used_taken : used_kept;
       fetched <= fetch;
       if (fetched) begin
         head_valid <= 1'b1;

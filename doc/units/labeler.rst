@@ -234,9 +234,10 @@ A label is released by row. When ``set_done`` returns for a set collected from
 a candidate stamped r, the FIFO position after the set's last member is
 recorded for row r + 16 in a 32-entry table indexed by the row modulo 32. At
 the input register's first group of row y (stage 0), the entry for y, if any,
-moves the released position forward. Allocation for row y starts at stage 7,
-so every label released for row y is available to the whole row and no label
-is available earlier. Which runs get labels therefore depends only on the mask,
+moves the released position forward. The FIFO compares its pop count with that
+position in a register, so the labels can be taken once the group has reached
+stage 2. Allocation for row y starts at stage 7, so every label released for
+row y is available to the whole row and no label is available earlier. Which runs get labels therefore depends only on the mask,
 as the model assumes. A ``set_done`` that arrives when its release row has
 already started releases at once. This happens only in a frame that the late
 rule has already flagged.
@@ -639,30 +640,56 @@ Implementation results
 The unit was synthesized out of context with Yosys 0.69 through the project's
 out-of-context script (``synth_ecp5 -nowidelut -abc9``) and placed and routed
 on the LFE5U-85F-7BG554 with nextpnr-ecp5 0.11.1 (``--out-of-context --placer
-static --seed 1``, clock constrained to 99 MHz). It met the target.
+static``, clock constrained to 99 MHz). Synthesis gives 3101 LUT4, 222 CCU2C,
+2423 FF and 25 EBR. The target was met on the flow's seed and on two others.
 
 .. list-table::
    :header-rows: 1
 
-   * - Fmax
-     - LUT4
-     - CCU2C
-     - FF
-     - EBR
-   * - 109.9 MHz
-     - 2694
-     - 182
-     - 2182
-     - 20
+   * - Seed
+     - Fmax
+     - Worst path
+   * - 1
+     - 106.63 MHz
+     - candidate list's count through the end-of-frame test
+       (``flush_handled``) into the start of the collector's scan (9.38 ns)
+   * - 2
+     - 109.87 MHz
+     - next table's EBR output through the compare with the root into
+       ``member_last`` (9.10 ns)
+   * - 3
+     - 113.05 MHz
+     - candidate list's write stage through the compare with the list head
+       into its link registers (8.85 ns)
 
-The table was taken before the candidate list (which brings the unit to 25
-EBR) and the registered ``labels_given`` count were added. The worst path
-runs from the next table's EBR output through the compare with the root into
-``member_last`` of the collector (9.10 ns). Before the end-of-frame scan was
-added the unit reached 109.1 MHz with 2625 LUT4, 170
-CCU2C and 2131 FF, and its worst path ran from the free FIFO's head and count
-registers through the allocation select into the clock enable of
-``labels_given`` (9.17 ns). A first run reached 91.2 MHz on the late rule,
+Seeds 4 to 9 gave 104.62 to 115.90 MHz. Before the changes below the unit
+reached 97.71, 107.38 and 93.91 MHz on seeds 1 to 3. Its worst paths ran from
+the set_done queue's count through the collector's start of a job and the
+candidate list's scheduling into the carry chains of the input queue's counts,
+from the input register's row start through the release compare into the
+release table, and from the released position through the free FIFO's compare
+into the allocation select. The changes are these:
+
+* The set_done queue's full flag is a register, set with the count.
+* Each count of ``merge_queue`` is formed with and without a read, and the
+  late fetch or pop selects one after the carry chain.
+* The collector takes the input register's row start from the labeler's input
+  a clock ahead, so the release compare reads two registers.
+* The free FIFO registers the compare of its pop count with the released
+  position, which makes a released label available at stage 2 instead of
+  stage 1.
+* The collector's root test is registered from the read data in the wait clock
+  before the find uses it.
+* The parent table's write address follows the merge engine's state instead of
+  its write enable, which waits for the root compare of a find step.
+* The candidate list forms its table read address for both values of the
+  collector's pop, and the pop picks one.
+
+Only the free FIFO change moves an event, and stage 2 is still well ahead of
+the allocation at stage 7, so no label, record or flag changes.
+
+Before the candidate list was added the unit reached 109.9 MHz with 2694 LUT4
+and 20 EBR. A first run with label recycling reached 91.2 MHz on the late rule,
 which selected the oldest open candidate, added 16 and compared in one clock.
 The set_done queue now keeps its oldest entry in a fixed register with the
 release row stored, and the oldest stamp is registered one clock before the
