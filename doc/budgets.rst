@@ -843,3 +843,139 @@ The flattened synthesis is the one that ``flow/synth.tcl`` runs: 22,738 LUT4,
 costs 979 LUT4 sites and 3,041 flip-flops, because logic is not optimized
 across unit boundaries. Packing adds 1,724 logic cells to the flattened
 count. Placement and routing were not part of this count.
+
+Release 1.1 against release 1.0
+-------------------------------
+
+The amber moment adds a multiplier to each halo lane, 47 bits to every halo
+queue entry, record and fold, and the classifier's mantissas and products.
+``flow/unit_resources.py --baseline flow/resources_release_1_0.json
+--check-growth`` counts both releases the same way as the table above and
+fails when the label accumulators and the classifier row together grow by
+more than a tenth. The table below is its output for commit fadcbdb, and the
+baseline file is its output for the RTL of release 1.0 (00055ad). The two
+rows grow from 18,012 to 18,504 LUT4 sites, 2.7%. The accumulators grow by
+853 sites, mostly the wider queue entries in distributed RAM, while the
+classifier, fold, store and list builder shrink by 361, because the fold
+merges the banks with an or. The classifier alone grows from 192 to 452 LUT4
+sites and from 3 to 13 multipliers.
+
+.. list-table:: Units at release 1.0 and release 1.1
+   :header-rows: 1
+
+   * - Unit
+     - LUT4 sites 1.0
+     - LUT4 sites 1.1
+     - EBR 1.0
+     - EBR 1.1
+     - MULT18X18D 1.0
+     - MULT18X18D 1.1
+     - Flip-flops 1.0
+     - Flip-flops 1.1
+   * - input capture (``cam_capture``)
+     - 325
+     - 323
+     - 0
+     - 0
+     - 0
+     - 0
+     - 487
+     - 514
+   * - pixel conditioning (``pixel_cond``)
+     - 339
+     - 339
+     - 2
+     - 2
+     - 11
+     - 11
+     - 715
+     - 715
+   * - red-plane reconstruction (``red_recon``)
+     - 1,819
+     - 1,819
+     - 12
+     - 12
+     - 4
+     - 4
+     - 1,525
+     - 1,525
+   * - core mask and opening (``core_open``)
+     - 166
+     - 166
+     - 2
+     - 2
+     - 0
+     - 0
+     - 221
+     - 221
+   * - labeler, merge engine and collector (``labeler``)
+     - 3,574
+     - 3,632
+     - 25
+     - 25
+     - 0
+     - 0
+     - 2,415
+     - 2,458
+   * - halo attribution (``halo_attr``)
+     - 4,309
+     - 4,592
+     - 51
+     - 51
+     - 8
+     - 12
+     - 4,866
+     - 5,243
+   * - label accumulators (four ``accum_bank``, ``accum_core_delta``)
+     - 13,887
+     - 14,740
+     - 56
+     - 60
+     - 10
+     - 10
+     - 15,157
+     - 18,341
+   * - classifier, fold, store and list builder
+     - 4,125
+     - 3,764
+     - 13
+     - 15
+     - 3
+     - 13
+     - 4,843
+     - 6,546
+   * - Ethernet (``eth_path`` without ``raw_window``)
+     - 2,611
+     - 2,604
+     - 4
+     - 4
+     - 0
+     - 0
+     - 2,153
+     - 2,153
+   * - control, health and raw window
+     - 3,876
+     - 3,778
+     - 8
+     - 8
+     - 1
+     - 1
+     - 3,487
+     - 3,568
+   * - whole design, with the top level
+     - 35,031
+     - 35,757
+     - 173
+     - 179
+     - 37
+     - 51
+     - 35,919
+     - 41,334
+
+The EBR grow by 6: the seventh halo RAM of each bank and two more in the
+object store for the amber moment and the class. Halo attribution takes four
+more multipliers for ``R * R``, and the classifier ten more for its products.
+The flip-flops grow by 5,415. Of these, 3,184 are in the accumulators, in the
+wider records of the read-modify-write and the lane heads of the halo queues
+held for the or-merge, and 1,703 in the classifier row, most of them the
+five-clock object delay beside the classifier.

@@ -386,11 +386,12 @@ collector are not written by this tool.
 Run times
 ---------
 
-Times are the process CPU time of ``process_frame`` alone at 3840 x 2160 on the
-development machine (Xeon at 2.0 GHz, Python 3.11, numpy 2.4), measured while
-other jobs shared the machine. The noise frame draws each pixel saturated with
-probability 0.8 from numpy's default generator with seed 1. The peak resident
-memory of the process that held all four frames was 1.48 GB.
+Times are the process CPU time of ``process_frame`` alone at 3840 x 2160,
+measured on the model of commit fadcbdb on a 15-core AMD EPYC machine (Python
+3.11, numpy 2.4) while a release run shared it. The noise frame draws each
+pixel saturated with probability 0.8 from numpy's default generator with
+seed 1. The peak resident memory of the process that held all four frames was
+1.44 GB.
 
 .. list-table::
    :header-rows: 1
@@ -401,27 +402,25 @@ memory of the process that held all four frames was 1.48 GB.
      - Live peak
      - Time
    * - 600 lamps (crowd scene, seed 1)
-     - 4,604
-     - 688
-     - 56
-     - 4.0 s
+     - 4,445
+     - 690
+     - 55
+     - 1.7 s
    * - 2,300 glints (overflow scene, seed 1)
-     - 10,072
+     - 9,826
      - 2,300
-     - 60
-     - 3.5 s
+     - 62
+     - 1.1 s
    * - 5 x 5 squares on a 6-pixel pitch
      - 691,200
      - 184,140, overflow
      - 2,046
-     - 10.7 s
+     - 3.3 s
    * - noise with 80% saturated pixels
      - 647,826
      - 128,559
      - 1,474
-     - 9.6 s
+     - 3.3 s
 
-On the squares frame the labeling loop takes about 4 s, the fold and
-classification of the 184,140 collected sets about 5 s, and reconstruction
-1.6 s.
-The header saturates its labels given and untainted counts at 65,535 there.
+On the squares frame the header saturates its labels given and untainted counts
+at 65,535.

@@ -389,80 +389,69 @@ value fails there and the stated class is looked at again.
 Classification run
 ------------------
 
-``python3 tests/model/classify_run.py`` builds the seven kinds with seeds 1 to
-3 at 3840 x 2160 (21 scenes), runs the model with the reset registers, checks
-every frame with ``check_frame``, and scores every source. It prints the
-per-scene table, every miss with its cause and the halo slopes, writes the
-details to ``build/ref/classification.json`` (``--json`` names another file),
-and exits nonzero when the bar is missed. It takes about two minutes. The last result is kept in
-the run record Model classification on full-size scenes.
+``python3 tests/model/classify_run.py`` builds the ten scene kinds of release
+1.1 at 3840 x 2160 with seeds 1 to 3 and again with seeds 4 to 6, runs the
+model on each frame, and checks every frame against the two-pass reference.
+The thresholds are set on seeds 1 to 3 alone: a search over every red
+threshold, every amber window below it and every even fit threshold for the
+highest sum of the two shares of the bar, after which each threshold is moved
+to the middle of the values that keep that score. Seeds 4 to 6 are then run
+with those thresholds in the model's registers, and the model's own class of
+each source is scored. The same search is made for the rule about the means,
+and without the fit test, so that both can be compared on the scored seeds.
+Release 1.0's seven kinds are built as at that release with seeds 1 to 3 and
+scored under the new thresholds and under release 1.0's rule. ``--limits``
+scores given thresholds instead of tuning them.
+
+The run prints the thresholds, the shares of every form, the confusion table
+by class, every miss with its scene, position, slope, fit and cause, the
+release 1.0 sources that the new rule loses, and the share that the exact red
+fraction of each source would reach with thresholds set the same way. It
+writes the details to ``build/ref/classification.json`` (``--json`` names
+another file) and exits nonzero when the bar is missed or when the model's
+class of any object differs from the integer rule of the specification.
 
 A source is matched to the component that holds most opened pixels within its
 intended core (within ``max(radius, 1.5)`` pixels of its centre or axis). The
 component's root comes from the reference allocation, and the source takes the
 model's class of that root, whether the object was sent, truncated or tainted.
-A source is correct when that class equals its own. Two sources of one class
-in one object are both correct. A miss has one of these causes:
+A source is correct when that class equals its own, or the class stated for
+its blend. A miss has one of these causes:
 
 * no pixel of the footprint reaches the core threshold;
 * the core pixels are there but the opening removes them;
 * the component has no root because its first run got 2047;
-* the object holds sources of both classes;
+* the object holds sources of two classes;
 * the halo count is zero, so the object is white by rule;
-* the halo slope lies on the wrong side of the red threshold.
+* the halo slope or fit lies on the wrong side of a threshold.
 
-The bar of 95% is scored over every source of every scene. The ``overflow``
-scenes test label capacity, so the run also reports them apart from the other
-kinds, to show where the misses come from. With recycling their 2,300 glints
-need 2,300 allocations and at most 63 live labels, so every glint is labeled.
+The bar of 95% is scored over every source of the scored seeds, and again
+without the ``overflow`` scenes, whose glints test label capacity. The last
+result is kept in the run record Model classification on full-size scenes.
+The bar is missed on both counts, because the red fractions of the source
+kinds overlap in their spectra with the assumed sensor.
 
-As committed, the run stops at the first scene, because ``check_frame``
-expects the send order and label supply of the reference (see Record
-comparison). The figures below come from the same scoring with ``check_frame``
-replaced by a comparison against the reference counted without the label
-limit: objects equal by label, collections in the order of the section Order
-of collection, datagrams equal to the reference reordered by the store rule,
-and a live peak of at most 2,046. All 21 scenes passed that comparison.
-
-.. list-table:: Classification over the 21 full-size scenes
+.. list-table:: Classification, scored seeds 4 to 6 of release 1.1
    :header-rows: 1
 
-   * - Scenes
-     - Correct
-     - Share
-   * - all
-     - 9,135 of 9,188
-     - 99.42%
-   * - without the label-capacity scenes
-     - 2,260 of 2,288
-     - 98.78%
-   * - label-capacity scenes
-     - 6,875 of 6,900
-     - 99.64%
+   * - Rule
+     - All scenes
+     - Without the label-capacity scenes
+   * - through the origin, red 181, amber 107 to 127, fit 176
+     - 7,712 of 9,591 (80.41%)
+     - 2,294 of 2,691 (85.25%)
+   * - through the origin, fit threshold 0
+     - 7,699 of 9,591 (80.27%)
+     - 2,294 of 2,691 (85.25%)
+   * - about the means
+     - 6,678 of 9,591 (69.63%)
+     - 2,119 of 2,691 (78.74%)
+   * - exact red fraction of each source as its slope
+     - 8,565 of 9,591 (89.30%)
+     - 2,386 of 2,691 (88.67%)
 
-Without recycling the figure was 8,377 of 9,188 (91.17%), with 762 glints
-past label 2,046. Of those, 758 are now correct and 4 cross the slope
-threshold. The 53 remaining misses have two causes:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cause
-     - Sources
-     - Where
-   * - the opening removes the core
-     - 28 (18 red, 10 white)
-     - ``distant``, lamps of radius 1.21 to 1.91 pixels
-   * - halo slope on the wrong side of the threshold
-     - 25 (17 red, 8 white)
-     - ``overflow``, glints of radius 2.3 pixels
-
-On the label-capacity scenes the highest white slope is 0.626 and the lowest
-red 0.576, against a threshold of 0.602. On the other scenes the gap between
-the lowest red (0.754) and the highest white (0.539) is 35.7% of the
-threshold.
-
-The slope margin is measured per object over objects that hold sources of one
-class and at least ``min_halo`` halo pixels. The run reports the extreme and
-percentile slopes of each class and the gap between the lowest red and the
-highest white slope, also as a share of the threshold (154/256).
+At release 1.0, with two classes and hand-picked red fractions, the same
+scoring over its 21 scenes gave 9,135 of 9,188 sources (99.42%). Under the
+release 1.1 rule those scenes give 6,245 of 9,188 (67.97%), because their
+whites of red fraction 0.28 to 0.40 fall in the amber window and the red
+threshold rose from 0.602 to 0.707.

@@ -1,5 +1,25 @@
 # Out-of-context timing of every unit
 
+## Labeler alone, before and after shortening the collector's paths
+
+The labeler entry of `flow/ooc.sh` was run alone, with the same `flow/ooc/synth.tcl` and nextpnr options, on seeds 1, 2 and 3 (`--seed`), first on the RTL of 795fc51 and then with the changes listed in the labeler unit document under implementation results. On 795fc51 the labeler missed its target on the flow's seed:
+
+```
+Info: 2.86 ns logic, 7.38 ns routing
+ERROR: Max frequency for clock 'clk': 97.71 MHz (FAIL at 99.00 MHz)
+```
+
+The path starts at the collector's set_done queue count (`waiting_used`, which the netlist names after `member_last`) and runs through `waiting_full`, the collector's start of a job, the candidate list's fetch and candidate scheduling and the input queue's pop into the carry chain of that queue's `used` count (6 LUTs and 7 carry cells). The end flop is a bit of `used`, which the netlist names after `above_touched_next`. Seed 3 failed on a second path of the same kind, from the released position through the free FIFO's compare into the allocation select, and seed 2 ended on a third, from the input register's row start through the release compare into the release table.
+
+| Seed | 795fc51 (MHz) | With the changes (MHz) |
+| --- | --- | --- |
+| 1 | 97.71 | 106.63 |
+| 2 | 107.38 | 109.87 |
+| 3 | 93.91 | 113.05 |
+| 4 to 9 | 99.68 to 104.78 | 104.62 to 115.90 |
+
+The worst paths now run at 8.85 to 9.38 ns, through the candidate list and the collector's table reads. A form without the candidate list's split read address gave 110.22, 109.65 and 110.28 MHz on seeds 1 to 3 but 99.94 MHz on seed 4, from the collector's start of a job into that address with 2.18 ns on its last net, so the split was added for the worst case over the nine seeds. The testbench passed 61 of 61 tests, and every test's datagrams and register accesses, with their times, equal those of the same tests on 795fc51. The other nine units and the full `make ooc` were not rerun.
+
 ## Run with the candidate list and the select copies
 
 Command `nice -n 19 make ooc`, on commit 430100b, whose RTL is that of the release commit 5c149c9. The machine was running the release place and route and simulations at the same time, so the figures are timing, not run time. The settings are those of the runs below: `synth_ecp5 -nowidelut -abc9` with the `copy_*` registers kept, `--placer static --seed 1`, every clock a third above its domain's clock.
