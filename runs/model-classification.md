@@ -2,7 +2,7 @@
 
 ## Release 1.1, amber class
 
-Command, from the repository root (Python 3.11.7, numpy 2.4.6, six processes, 44 s on a shared machine), at the working tree of the amber release:
+Command, from the repository root (Python 3.11.7, numpy 2.4.6, six processes, 44 s on a shared machine), on the working tree that was committed as 84a087d:
 
 ```
 python3 tests/model/classify_run.py --json build/m1/classification.json

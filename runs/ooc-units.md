@@ -1,5 +1,36 @@
 # Out-of-context timing of every unit
 
+## Release 1.1
+
+Command `nice -n 19 make ooc` in the working tree at fadcbdb, the release 1.1 commit, while the release run and four other place-and-route runs shared the machine. Settings as in the runs below (`synth_ecp5 -nowidelut -abc9`, the `copy_*` registers kept, `--placer static`, every clock a third above its domain's clock), with `ctl_top` on seed 2 and the rest on seed 1. On 795fc51 the same command never finished `ctl_top`: after 170,000 iterations of the static placer its block RAM overlap was still 25%, so that run was stopped and the unit given seed 2 in `flow/ooc.sh` (run record Amber floorplan trials).
+
+```
+out-of-context timing met on all 10 units
+```
+
+| Unit | Clock | Domain | Achieved (MHz) | Target (MHz) | Release 1.0 (MHz) |
+| --- | --- | --- | --- | --- | --- |
+| labeler | clk | pix | 106.63 | 99 | 101.99 |
+| accum_bank | clk | pix | 118.15 | 99 | 111.20 |
+| object_list | clk | pix | 105.73 | 99 | 100.96 |
+| halo_attr | clk | pix | 152.86 | 99 | 159.54 |
+| red_recon | clk | pix | 161.92 | 99 | 157.90 |
+| pixel_cond | clk | pix | 130.77 | 99 | 130.77 |
+| pixel_cond | clk_ctl | ctl | no interior path | 67 | no interior path |
+| cam_capture | clk | pix | 127.81 | 99 | 134.44 |
+| core_open | clk | pix | 148.28 | 99 | 143.88 |
+| eth_path | clk_pix | pix | 156.13 | 99 | 148.61 |
+| eth_path | clk_tx | eth_tx | 184.23 | 166 | 191.57 |
+| eth_path | clk_rx | eth_rx | 199.40 | 166 | 184.98 |
+| eth_path | clk_ctl | ctl | 258.00 | 67 | 260.28 |
+| ctl_top | clk_ctl | ctl | 115.37 | 67 | 112.37 |
+| ctl_top | clk_sck | sck | 137.51 | 33 | 116.63 |
+| ctl_top | clk_pix | pix | 304.51 | 99 | 289.77 |
+| ctl_top | clk_tx | eth_tx | 1117.32 | 166 | 1206.27 |
+| ctl_top | clk_rx | eth_rx | 736.38 | 166 | 510.20 |
+
+The object list is the tightest unit at 105.73 MHz, 6.8% over its target, and the labeler follows at 106.63 MHz. Each unit was placed on one seed.
+
 ## Labeler alone, before and after shortening the collector's paths
 
 The labeler entry of `flow/ooc.sh` was run alone, with the same `flow/ooc/synth.tcl` and nextpnr options, on seeds 1, 2 and 3 (`--seed`), first on the RTL of 795fc51 and then with the changes listed in the labeler unit document under implementation results. On 795fc51 the labeler missed its target on the flow's seed:
