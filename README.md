@@ -44,13 +44,14 @@ The test command is `make test`. `build/` holds every result. A stage is redone
 only when the content of its inputs changes (`flow/stage.py`), and `make full`
 rebuilds every result from the committed files.
 
-`make full` took 3,279 s in the release run of release 1.0. While the four
-routers run, one core each, the release suite (both full-size frames first),
-the netlist smoke test, the four-state run and the CI checks share the other
-cores, and coverage, the classification and the model check take the cores
-given back once the seeds and the CI checks have ended (`CORES`,
-`FULL_RELEASE_JOBS`, `FULL_TB_JOBS`, `FULL_TEST_JOBS`, `FULL_COVERAGE_JOBS` in
-the Makefile). This schedule has not yet run in full. A seed whose router has not converged
+`make full` took 8,721 s in the release run of release 1.1 (3,279 s at
+release 1.0), nearly all of it the four routers, one core each. Beside them
+the release suite (both full-size frames first), the netlist smoke test, the
+four-state run and the CI checks share the other cores, and coverage, the
+classification and the model check take the cores that the CI checks give
+back (`CORES`, `FULL_RELEASE_JOBS`, `FULL_TB_JOBS`, `FULL_TEST_JOBS`,
+`FULL_COVERAGE_JOBS` in the Makefile); every simulation had ended an hour
+after the start. A seed whose router has not converged
 after 150 minutes is stopped and fails (`PNR_LIMIT` in `flow/pnr.sh`). Each
 planted fault runs the tests named for it in `tests/mutation/faults.tsv`
 first, with a limit taken from the baseline's wall times, and an unfinished
@@ -83,67 +84,82 @@ CI time).
 | Device use | 35,709 logic cells, 33,138 flip-flops, 173 of 208 EBR, 37 multipliers, 79 I/O | EBR over the 150 estimate, see known issues |
 | CI time, `.ci/run` in a fresh clone with an empty HOME, alone | 1,001 s at fa156ab, which starts the slow tests first (1,236 s at 00055ad) | met |
 
-## Release 1.1, amber class, not closed
+## Release 1.1
 
 Release 1.1 adds the amber class: the halo sum of R squared in every lane,
 bank queue, record and the fold (record bits 511:465), a classifier on 18-bit
 mantissas with an amber window and a fit test, AMBER_WINDOW and
-FIT_THRESHOLD, and a saturating count of truncated amber objects. It is built
-and tested on short frames, but it is not closed: the Ethernet clocks miss on
-every routed seed, and no release run of it has been made. Release 1.0's
-figures above stand for comparison.
+FIT_THRESHOLD, and a saturating count of truncated amber objects. Its commit
+is fadcbdb. Every figure of the table comes from one uninterrupted `make full`
+in a fresh clone of that commit with an empty build folder and an empty HOME
+(run records Release 1.1 place and route, four seeds, and Release
+simulations), except the out-of-context figures, which `make ooc` gave on the
+same commit beside it. `make full` ended with a failure, because the
+classification bar is missed and pix misses on seeds 1 and 4. It took 8,721 s. Release
+1.0's figures above stand for comparison.
 
-| Target | Figure | Result | Commit |
-| --- | --- | --- | --- |
-| Every clock and hold met on seed 1 and one other | seeds 1, 3 and 4 routed with no hold violation, pix 87.73, 87.47 and 87.01 MHz, but clk_tx 108.57 to 109.64 and RXC 120.37 to 134.68 MHz against 125, and two crossings over their 8.00 ns bound; seed 2 stopped after 90 minutes (run record Amber accumulators and classifier, four seeds) | missed | 476d4cd |
-| Four seeds side by side within about 75 minutes | router1 1,738 to 3,850 s, seed 2 over 5,400 s | missed | 476d4cd |
-| Classification, 95% of sources | 80.41% of 9,591 sources on the scored seeds 4 to 6, 85.25% without the label-capacity glints; each source's exact red fraction reaches 89.30%, the rule about the means 69.63% (run record Model classification, release 1.1) | missed | 84a087d |
-| Release 1.0 scenes under the new rule | 6,245 of 9,188 (67.97%) against 9,135 at release 1.0; 2,177 whites of red fraction 0.28 to 0.40 now amber, 721 red glints now white | regressed, every miss listed in the run record | 84a087d |
-| Accumulators and classifier grow by at most a tenth | 18,012 to 18,504 LUT4 sites, +2.7% (`flow/unit_resources.py` against `flow/resources_release_1_0.json`); classifier alone 192 to 452, 3 to 13 multipliers | met | 476d4cd |
-| EBR and multipliers | 179 of 208 EBR (173 at release 1.0: 4 more halo RAMs, 2 more in the object store), 51 of 156 multipliers (37) | reported | 476d4cd |
-| Every changed unit a third above its clock out of context | object list 105.73 MHz, one accumulator bank 118.15, halo attribution 152.86, labeler 100.14, input capture 136.67, control 113.47 (ctl) and 119.42 (sck), each run on its own branch before the merge | met, not rerun on the merged commit | 476d4cd |
-| Same pins | no LOCATE or IO_TYPE line of the LPF changed since 00055ad | met | ff548fa |
-| CI tests | `.ci/run` in a fresh clone of aefebfc with an empty HOME: 61 of 61 testbench tests, 201 model tests, 12 pin tests, order check, all four planted faults caught, in 931 s; it failed only because the halo offset unit test did not build without `rtl/select_copy.sv`, fixed in the next commit and passing there when run alone | met after the fix, CI not rerun | aefebfc |
-| Label lifecycle model check | 3,444,846 states with no error in 53 s, every failure mode shows its counterexample, rumur installed by the target | met, on a branch of 69c30c6 before the merge | 7906d68 |
+| Target | Figure | Result |
+| --- | --- | --- |
+| Every clock and hold met on seed 1 and one other, no waiver | seeds 2 and 3 meet every clock with no hold violation; seed 1 misses pix at 73.57 MHz and seed 4 at 71.48 MHz against 74.25, both with no hold violation | missed |
+| pix at least 10% above 74.25 MHz on every seed | 73.57, 76.10, 77.23 and 71.48 MHz on seeds 1 to 4 (87.01 to 87.73 at 476d4cd); the worst path of each is a loop in input capture between its counters, placed by control, and its state logic by the camera pins | missed |
+| Ethernet clocks and crossings | clk_tx 143.47 to 153.12 MHz and RXC 158.68 to 190.04 MHz against 125 on all four seeds (108.57 to 109.64 and 120.37 to 134.68 at 476d4cd), every crossing inside its bound, the closest clk_ctl to clk_tx at 7.77 ns of 8.00 on seed 1 | met |
+| Four seeds side by side within about 75 minutes | router1 4,576 to 7,948 s a seed (556 to 683 s at release 1.0) | missed |
+| Same pins | no line of the LPF has changed since 00055ad; pin check passes on the LPF and the packed netlist | met |
+| CI checks in the release clone | 61 of 61 testbench tests, 201 model tests, pin check and its 12 tests, halo offset and truncation count tests, synthesis and pack | met |
+| Order check | `heartbeat`, `raw_window` and `arp_skew_1000` pass in the coverage build, and all 61 coverage runs pass | met |
+| Planted faults | all four caught: 1 by `r2_bloom_u`, 2 by `traffic_regs`, 3 by `lock_loss`, 4 by the pin check and pack | met |
+| Full-size frames against the model, crowd and label capacity | both pass; list 389.3 us and 389.4 us after the last active line, against 1.0 ms | met |
+| Link tests at the PHY's 15 ms start-up | `poll_link_up`, `poll_link_down`, `poll_link_100`, `phy_reset` and `mdio_host` pass | met |
+| Line coverage over passing runs | 95.0% of 3,448 lines against 90%, all 61 runs passing | met |
+| Netlist smoke test | passes, list 46.6 us after the last line | met |
+| Four-state run | no unknown control output in 170,195 samples | met |
+| Classification, 95% of sources | 80.41% of 9,591 sources on the scored seeds 4 to 6, 85.25% without the label-capacity glints; each source's exact red fraction reaches 89.30%, the rule about the means 69.63% (run record Model classification on full-size scenes) | missed |
+| Release 1.0 scenes under the new rule | 6,245 of 9,188 (67.97%) against 9,135 at release 1.0; 2,177 whites of red fraction 0.28 to 0.40 now amber, 721 red glints now white | regressed, every miss listed in the run record |
+| Label lifecycle model check | 3,444,846 states with no error in 50 s, each of the seven failure-mode variants shows its counterexample | met |
+| Accumulators and classifier grow by at most a tenth | 18,012 to 18,504 LUT4 sites, +2.7% (`flow/unit_resources.py` against `flow/resources_release_1_0.json`, budgets, resources); classifier alone 192 to 452, 3 to 13 multipliers | met |
+| EBR and multipliers | 179 of 208 EBR (173 at release 1.0: 4 more halo RAMs, 2 more in the object store), 51 of 156 multipliers (37) | reported |
+| Every changed unit a third above its clock out of context | all ten units meet; tightest the object list at 105.73 MHz and the labeler at 106.63 MHz against 99 (run record Out-of-context timing of every unit) | met |
+| Device use | 36,576 logic cells, 38,463 flip-flops, 179 EBR, 51 multipliers, 79 I/O after packing | reported |
+| CI time, `.ci/run` alone | not measured alone at fadcbdb; the CI run of 795fc51 passed in 945 s | not measured at the release |
 
 ## Status
 
-Figures come from the commits named. 00055ad is the release commit; the
-out-of-context figures come from 430100b, whose RTL is that of the release.
+Figures come from the commits named. fadcbdb is the release 1.1 commit and
+00055ad the release 1.0 commit.
 
 | Unit or deliverable | State | Figures | Commit |
 | --- | --- | --- | --- |
-| Pin and bank plan, LPF, pin check | met | 79 ports, every one with a pin and standard, banks 3, 4, 6, 7; checked on the packed netlist too | d5b2437, 00055ad |
-| Input capture | met | 134.44 MHz out of context against 99 MHz | 430100b |
-| Pixel conditioning, 4 lanes | met | 130.77 MHz | 430100b |
-| Red-plane reconstruction, 4 lanes | met | 157.90 MHz | 430100b |
-| Core mask and opening, 4 lanes | met | 143.88 MHz | 430100b |
-| Four-wide labeler with merge engine, collector and candidate list | met | 101.99 MHz; union by rank, drain of a full pair queue at most 358.9 us; one pending candidate per label, so the candidate list cannot fill | 430100b, c52c1c1 |
-| Halo ring attribution | met | 159.54 MHz; pairing at stream offsets 0, 17 and 511 equal to the model | 430100b |
-| Banked label accumulators | met | one bank 111.20 MHz | 430100b |
-| Collector fold, classifier, object store and list builder (with the banks) | met | 100.96 MHz against 99 MHz, the tightest unit | 430100b |
-| Ethernet MAC, UDP framer, ARP, link poll | met | eth_tx 191.57, eth_rx 184.98 MHz against 166 MHz | 430100b |
-| Control, SPI, health, loss of lock, MDIO, PHY reset, raw window | met | ctl 112.37 MHz against 67, sck 116.63 MHz against 33 | 430100b |
-| Full-size place and route, four seeds | met | release run: all four seeds meet every clock with no hold violation and every crossing bounded, pix 88.46, 82.90, 84.93 and 83.31 MHz, router1 556 to 683 s, packed (run record Release place and route, four seeds) | 00055ad |
-| Label recycling in the bit-exact model and the two-pass reference | met | 135 model tests pass, including the review findings L1 to L7 and L9 (L8 is a property of the RTL queue, tested in the testbench) | 00055ad |
-| Label lifecycle model check | met | 3,444,846 states with no error in 68 s on one thread, and each of the six failure-mode constants shows its counterexample | c52c1c1 |
-| Top-level testbench on short frames | met | 54 of 54 pass in the release run | 00055ad |
-| Order check | met | three tests pass on the build that evaluates processes in another order; all 54 pass there in the coverage run | 00055ad |
-| Link poll, PHY reset and host MDIO at the PHY's 15 ms start-up | met | `poll_link_up`, `poll_link_down`, `poll_link_100`, `phy_reset` and `mdio_host` pass in the release run | 00055ad |
-| Full-size frames in Verilator | met | crowd and label-capacity frames at 3840x2160 equal to the model and the two-pass reference, list 389.3 and 389.4 us after the last active line | 00055ad |
-| Line coverage | met | 95.0% of 3,418 lines against 90%, over 54 passing runs | 00055ad |
-| Four-state run (Icarus) | met | no unknown control output in 170,195 samples | 00055ad |
-| Netlist smoke test | met | passes on the synthesized netlist, list 50.5 us after the last line | 00055ad |
-| Halo attribution at both ends of its stream offset | met | offsets 0, 17 and 511 equal to the model, -1 and 512 differ | 00055ad |
-| Classification on synthetic scenes | met | 99.42% of 9,188 sources against 95% (run record Release simulations) | 00055ad |
-| Planted faults | met | all four caught in the release run, each decided within its limit | 00055ad |
-| Object-list latency | met | 908.5 us worst case calculated, against 1.0 ms; 389.4 us measured at full size | 68aae2e, 00055ad |
-| Loss of lock | met | camera invalid 47 ns after LOCK falls, 10.06 us after the pixel clock stops, in simulation, against two frame times; `lock_loss` passes in the release run | d5b2437, 00055ad |
-| Out-of-context timing of every unit | met | every unit a third above its clock (run record Out-of-context timing of every unit) | 430100b |
-| Floorplan | met | `doc/floorplan.rst`; every block RAM bound to a site by `flow/ebr_floorplan.py` | 39ec61f |
+| Pin and bank plan, LPF, pin check | met | 79 ports, every one with a pin and standard, banks 3, 4, 6, 7; checked on the packed netlist too; unchanged since release 1.0 | d5b2437, fadcbdb |
+| Input capture | met out of context, limits pix at full size | 127.81 MHz out of context against 99 MHz; its frame-timing counters are placed by control at full size (known issues) | fadcbdb |
+| Pixel conditioning, 4 lanes | met | 130.77 MHz | fadcbdb |
+| Red-plane reconstruction, 4 lanes | met | 161.92 MHz | fadcbdb |
+| Core mask and opening, 4 lanes | met | 148.28 MHz | fadcbdb |
+| Four-wide labeler with merge engine, collector and candidate list | met | 106.63 MHz (97.71 before its paths were shortened); union by rank, drain of a full pair queue at most 358.9 us | fadcbdb, c52c1c1 |
+| Halo ring attribution with the R squared sum | met | 152.86 MHz; pairing at stream offsets 0, 17 and 511 equal to the model | fadcbdb |
+| Banked label accumulators with the amber moment | met | one bank 118.15 MHz; +6.1% LUT4 sites on release 1.0 | fadcbdb |
+| Collector fold, amber classifier, object store and list builder (with the banks) | met | 105.73 MHz against 99 MHz, the tightest unit; the classifier takes an object every clock | fadcbdb |
+| Ethernet MAC, UDP framer, ARP, link poll | met | eth_tx 184.23, eth_rx 199.40 MHz against 166 MHz out of context; 143.47 to 153.12 and 158.68 to 190.04 MHz against 125 at full size | fadcbdb |
+| Control, SPI, health, loss of lock, MDIO, PHY reset, raw window, AMBER_WINDOW and FIT_THRESHOLD | met | ctl 115.37 MHz against 67, sck 137.51 MHz against 33 (seed 2) | fadcbdb |
+| Full-size place and route, four seeds | missed | seeds 2 and 3 meet every clock, seeds 1 and 4 miss pix at 73.57 and 71.48 MHz; Ethernet met on all four; router1 4,576 to 7,948 s (run record Release 1.1 place and route, four seeds) | fadcbdb |
+| Amber class in the bit-exact model and the two-pass reference | met | 201 model tests pass; the integer rule and the model's class agree on every object of the classification run | 84a087d, d27843d |
+| Classification on synthetic scenes | missed | 80.41% of 9,591 sources on the scored seeds against 95% (run record Model classification on full-size scenes) | fadcbdb |
+| Label lifecycle model check | met | 3,444,846 states with no error in 50 s, each of the seven failure-mode variants shows its counterexample | fadcbdb |
+| Top-level testbench on short frames | met | 61 of 61 pass in the release run, the amber cases A1 to A4 among them | fadcbdb |
+| Order check | met | three tests pass on the build that evaluates processes in another order; all 61 pass there in the coverage run | fadcbdb |
+| Link poll, PHY reset and host MDIO at the PHY's 15 ms start-up | met | all five link tests pass in the release run | fadcbdb |
+| Full-size frames in Verilator | met | crowd and label-capacity frames at 3840x2160 equal to the model and the two-pass reference, list 389.3 and 389.4 us after the last active line | fadcbdb |
+| Line coverage | met | 95.0% of 3,448 lines against 90%, over 61 passing runs | fadcbdb |
+| Four-state run (Icarus) | met | no unknown control output in 170,195 samples | fadcbdb |
+| Netlist smoke test | met | passes on the synthesized netlist, list 46.6 us after the last line | fadcbdb |
+| Halo attribution at both ends of its stream offset | met | offsets 0, 17 and 511 equal to the model, -1 and 512 differ | fadcbdb |
+| Planted faults | met | all four caught in the release run, each decided within its limit | fadcbdb |
+| Object-list latency | met | 908.5 us worst case calculated, against 1.0 ms; 389.4 us measured at full size | 68aae2e, fadcbdb |
+| Loss of lock | met | camera invalid 47 ns after LOCK falls, 10.06 us after the pixel clock stops, in simulation, against two frame times; `lock_loss` passes in the release run | d5b2437, fadcbdb |
+| Out-of-context timing of every unit | met | every unit a third above its clock (run record Out-of-context timing of every unit) | fadcbdb |
+| Floorplan | met | `doc/floorplan.rst`; every block RAM bound to a site by `flow/ebr_floorplan.py`, the read-back copy of the column table by the SPI pins | 7c27ab4 |
 | Interface budgets with sources | met | every assumed figure names its source, margins at both ends of each range; RGMII transmit 0.10 ns, receive 0.58 ns at the worst ends | c2f40cd |
-| CI time | met | `.ci/run` 1,001 s (16.7 minutes) alone on an idle machine in a fresh clone with an empty HOME, against 20 minutes (run record CI time) | fa156ab |
-| Amber class (release 1.1) | built, not closed | halo sum of R squared, classifier with amber window and fit test, new registers, amber truncation count; Ethernet clocks missed on the routed seeds, no release run | 476d4cd, ff548fa |
+| Resources against release 1.0 | met | accumulators and classifier rows +2.7% in LUT4 sites (budgets, resources) | fadcbdb |
+| CI time | met at release 1.0 | `.ci/run` 1,001 s alone at fa156ab; CI of 795fc51 passed in 945 s; not measured alone at fadcbdb | fa156ab |
 
 ## Known issues
 
@@ -153,9 +169,9 @@ way, each with its reason.
 | Issue | Reason |
 | --- | --- |
 | Routing depends on the reset nets, the floorplan and the seed | Without the global reset nets and the block RAM floorplan, two of four seeds did not converge in 90 minutes (runs/pnr-select-copies-trial.md, runs/pnr-ebr-floorplan-trial.md). The release run routed all four seeds, router1 taking 556 to 683 s. A larger design or another nextpnr version may need the floorplan widened. |
-| Recovery and removal of the reset release are not analysed | nextpnr times the path from each reset flip-flop through its DCCA to the LSR pins with the slice's setup and hold, and `flow/timing_summary.py --resets` prints the worst per seed (rst_pix 7.42 ns against 13.47 ns and rst_ctl 8.39 ns against 20.00 ns on seed 3 of 476d4cd). No recovery or removal figure from the data sheet is checked. |
-| Ethernet clocks missed with the amber accumulators | The object list fills the middle of the device, and the placer drew the MAC, framer and control 80 to 90 tiles from the RGMII pins: clk_tx 108.57 to 109.64 MHz and RXC 120.37 to 134.68 MHz against 125 on seeds 1, 3 and 4 of 476d4cd, with the clk_ctl to RXC and clk_tx to clk_ctl crossings up to 9.29 ns against 8.00 ns. A placement region for the Ethernet stalled the static placer; a wider region, the HeAP placer and fewer flip-flops in the halo queues and the classifier's object delay are untried. |
-| Routing takes 3 to 6 times as long with the amber accumulators | router1 1,738 to 3,850 s on the routed seeds of 476d4cd against 556 to 683 s at release 1.0, and seed 2 was stopped at 90 minutes. Synthesis has 5,300 more flip-flops, mostly the per-lane heads of the halo queues and the five-stage object delay beside the classifier. |
+| Recovery and removal of the reset release are not analysed | nextpnr times the path from each reset flip-flop through its DCCA to the LSR pins with the slice's setup and hold, and `flow/timing_summary.py --resets` prints the worst per seed (at most rst_pix 8.36 ns against 13.47 ns and rst_ctl 7.66 ns against 20.00 ns, on seed 2 of fadcbdb). No recovery or removal figure from the data sheet is checked. |
+| pix margin lost at full size: input capture's frame-timing counters placed by control | pix reaches 76.10 and 77.23 MHz on seeds 2 and 3 and 73.57 and 71.48 MHz on seeds 1 and 4 of fadcbdb, against 74.25 MHz and the aim of 10% over it (87.01 to 87.73 MHz at 476d4cd). The worst path of each is a loop inside input capture between its counters at about (84, 85), drawn next to control because control reads them, and its state logic by the camera pins at about (29, 80), 10.8 to 11.7 ns of routing. The floorplan change that brought the Ethernet MAC back to its pins moved control to the right and the counters with it. Registered copies of the counters for control are the fix to try next; no run has been made with them. |
+| Routing takes 7 to 14 times as long with the amber accumulators | router1 took 4,576 to 7,948 s on the four seeds of fadcbdb against 556 to 683 s at release 1.0. The router2 congestion map puts the overuse on the accumulator banks, first the round-robin grant of the halo queues and the read-modify-write bases, and the amber moment widened every queue entry and record there. One-hot grant copies in the halo queues lowered the out-of-context figures and were not kept (run record Amber floorplan trials). `flow/pnr.sh` stops a seed after 9,000 s. |
 | Amber classification bar missed | With the assumed RCCC sensor the red fractions of the source kinds overlap in their spectra: amber LEDs of 587 to 597 nm span 0.25 to 0.57, across cool and 4000 K white LEDs, low-pressure sodium and halogen, and a filament behind an amber lens (0.79 to 0.87) sits with red. Three attempts: through the origin 80.41%, about the means 69.63%, and each source's exact red fraction 89.30%, all against 95%. The window holds only for the assumed red edge. |
 | Release 1.0 scenes regress under the amber rule | 67.97% against 99.42%. Release 1.0's whites had hand-picked red fractions of 0.28 to 0.40, which the spectral derivation places in the amber window, and the red threshold rose from 0.602 to 0.707 to keep halogen white, which loses 721 red glints. |
 | The scene mix was committed with the thresholds | The scene kinds and their shares were in the generator before the first tuning run but were committed in the same commit as the thresholds (84a087d). After the first tuning run the lit-road light under each hard-scene taillight was moved, and the rerun gave the same thresholds. The shares exercise each overlap; they are not taken from fleet statistics. |
@@ -166,13 +182,13 @@ way, each with its reason.
 | Classification misses | 28 distant lamps under about 1.9 px radius lose their core to the 3x3 opening, and 25 glints of radius 2.3 have halo slopes within 0.026 of the threshold, where the classes overlap by 0.050. |
 | Ethernet losses that are not counted | ARP requests that a transmit or receive reset empties from the FIFO, and datagrams sent into a failed link before the next poll sees it (LINK_DOWNS counts the failure). A commit lost at a pixel reset is counted on a design argument (commits at least four pixel clocks apart), which simulation cannot show. |
 | Control cases without a test | The 1 us PIPE_BUSY guard after ENABLE falls, records dropped by the list deadline, two loss events in one ctl clock and the rise of `mac_ready` when the link is usable again. Some loss counts are checked against a bound, because what was committed to the buffer is not visible at the pins. |
+| CI time not measured alone at the release | `.ci/run` took 1,001 s alone at fa156ab and passed in 945 s at 795fc51. fadcbdb was not timed alone on an idle machine, and its RTL changes add no test. |
 | The four-state run does not exercise MDIO | The PHY's 15 ms start-up holds management frames back, and the run ends before that, so MDC and MDIO stay idle in it. |
 | The order check covers three tests | The build that evaluates processes in another order (the coverage build) runs `heartbeat`, `raw_window` and `arp_skew_1000` in CI, and all CI tests in `make full` through coverage. A race outside the paths that these exercise shows only in `make full`. |
 | I/O timing rests on assumed figures | No PHY, deserializer or host part is chosen. RGMII transmit keeps 0.10 ns at the worst ends of the assumed ranges. The testbench cell models have no delay, so the RGMII skew tests check function only. |
-| Resource estimates exceeded | At release 1.0 the accumulators use 13,875 LUT4 against 7,600, control 3,876 against 2,000 with 8 EBR against 6, the labeler 25 EBR against 10, the object store 13 EBR against 2, pixel conditioning 11 multipliers against 8 and halo attribution 8 against 0. The whole design uses 173 EBR against 150 and 34,509 LUT4 against 48,200 (budgets, resources). |
-| The labeler keeps 1% out of context | It reaches 100.14 MHz against 99 MHz at 7906d68, after the frame-start copies took it to 97.02 and the candidate list's bypass compares were moved off the collector's pop. |
+| Resource estimates exceeded | At release 1.1 the label accumulators use 14,740 LUT4 sites against 7,600 and 60 EBR against 56, and the design 179 EBR against 150 (budgets, resources). At release 1.0 the accumulators use 13,875 LUT4 against 7,600, control 3,876 against 2,000 with 8 EBR against 6, the labeler 25 EBR against 10, the object store 13 EBR against 2, pixel conditioning 11 multipliers against 8 and halo attribution 8 against 0. The whole design uses 173 EBR against 150 and 34,509 LUT4 against 48,200 (budgets, resources). |
 | The label lifecycle model is small and came with the RTL | It checks two labels and one bank, leaves out the cycle-level read-clear pipeline, and was written alongside the recycling RTL, not before it. |
-| Out-of-context runs used seed 1 only | Each unit was placed once. |
+| Out-of-context runs use one seed each | Each unit was placed once, control on seed 2 because the static placer never settled its block RAMs on seed 1, the others on seed 1. The labeler's spread over nine seeds was 104.62 to 115.90 MHz. |
 
 ## Layout
 

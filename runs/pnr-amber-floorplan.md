@@ -34,7 +34,7 @@ A, seed 1:     362000 |   114733     246664 |  433   567 |     89393|      30.43
 A, seed 2:     497000 |   169672     324692 |  450   550 |     52439|      60.52    4619.32|
 ```
 
-Floorplan B is the flow's from here on (`flow/ebr_floorplan.py`).
+Floorplan B was routed on the four seeds of the same netlist. Each was stopped by the trial's own 6,000 s time-out, with 8,563 to 39,452 arcs still to route, so it gave no routed figure. B is the flow's from here on (`flow/ebr_floorplan.py`). In the release run of fadcbdb it brought clk_tx to 143.47 to 153.12 MHz and RXC to 158.68 to 190.04 MHz on all four seeds, but it moved input capture's frame-timing counters with control, and that loop limits pix (run record Release 1.1 place and route, four seeds).
 
 ## Halo queue selects, not kept
 

@@ -27,7 +27,7 @@ The Ethernet paths are long wires, not logic. On seed 3 the worst clk_tx path is
 | `u_eth.u_tx_config` | x 112, y 80 | x 27, y 68 |
 | `u_ctl` | x 87, y 85 | x 37, y 83 |
 
-The router took 3 to 6 times as long as at release 1.0 (556 to 683 s), so the four seeds no longer finish within about 75 minutes side by side. The picture `placement-amber-476d4cd-seed3.png` shows the MAC (orange) split between the left and right edges and control (blue) on the left.
+The router took 3 to 6 times as long as at release 1.0 (556 to 683 s), so the four seeds no longer finish within about 75 minutes side by side. The placement picture of seed 3, since replaced by that of the release, showed the MAC split between the left and right edges and control on the left.
 
 ## First fix tried, failed
 

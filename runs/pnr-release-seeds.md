@@ -36,7 +36,7 @@ seed 1  crossing $glbnet$clk_ctl -> $glbnet$clk_tx: 4.20 ns, bound 8.00 ns
 
 The worst pix path of seeds 1, 3 and 4 runs from the frame-start event of input capture (`u_capture.ev_accepted`) into the candidate list's hit registers (`stamp_hit`, `next_hit`), 2.33 to 2.54 ns of logic and 8.97 to 9.67 ns of routing: capture sits low on the die and the collector's block RAMs on EBR row 22. Seed 2's runs through the round-robin grant of a halo lane queue in accumulator bank 2 (2.33 ns logic, 9.73 ns routing), the path that is also the tightest out of context. A registered copy of the frame-start event beside the collector would take the first path off the limit; it was not made for this release.
 
-Against the earlier runs, the clk_ctl to clk_tx crossing fell from 8.03 to 8.28 ns to 4.20 to 4.52 ns once the reset inputs of other domains stayed off the global reset net (ca35cbe), and router1 fell from 1,266 to 1,558 s (first run with the floorplan and global resets, below) and from 3,430 to 4,946 s (runs/pnr-select-copies-trial.md) to 556 to 683 s. The placement picture `placement-release.png` is seed 1 of this run: red object list and accumulator banks, green halo attribution, yellow Ethernet next to the PHY pins on the right edge, blue control, orange labeler, purple reconstruction.
+Against the earlier runs, the clk_ctl to clk_tx crossing fell from 8.03 to 8.28 ns to 4.20 to 4.52 ns once the reset inputs of other domains stayed off the global reset net (ca35cbe), and router1 fell from 1,266 to 1,558 s (first run with the floorplan and global resets, below) and from 3,430 to 4,946 s (runs/pnr-select-copies-trial.md) to 556 to 683 s. Seed 1 of this run placed Ethernet next to the PHY pins on the right edge. Its placement picture was replaced by that of release 1.1.
 
 ## First run with the floorplan and global resets, stopped
 
@@ -89,7 +89,7 @@ hold violations: 0
 | MULT18X18D | 37 | 156 |
 | TRELLIS_IO | 79 | 365 |
 
-The committed placement picture `placement-release.png` is seed 2 of this run.
+The placement picture of this run was replaced by that of the next one.
 
 ## Before label recycling
 

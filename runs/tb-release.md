@@ -1,5 +1,38 @@
 # Release simulations
 
+## Release 1.1
+
+`make full` in a fresh clone of fadcbdb with an empty build folder and an empty HOME, on the project's 15-core machine, one start with nothing changed or rerun during it. The simulations below ran beside the four seeds (run record Release 1.1 place and route, four seeds). Coverage, the classification and the model check started once the CI checks had ended, as the Makefile now schedules them. Verilator 5.046, Icarus Verilog 13, Python 3.11, rumur 2025.02.02 (installed by `make model`).
+
+| Run | Result |
+| --- | --- |
+| CI suite, 61 tests on short frames | 61 passed |
+| Model tests | 201 passed |
+| Pin check tests, pin check on the LPF and on the packed netlist, pack | 12 passed; pin check and pack passed, 79 ports |
+| Halo attribution at stream offsets 0, 17 and 511 (blanking 140 and 16), -1 and 512 | 12,622 updates over 2 frames equal to the model inside the range; -1 and 512 differ |
+| Truncation counts at their limit | passed |
+| Order check: `heartbeat`, `raw_window`, `arp_skew_1000` in the coverage build | 3 passed |
+| Planted faults | all four caught: 1 by `r2_bloom_u` in 12 s, 2 by `traffic_regs` in 138 s, 3 by `lock_loss` in 101 s, each the first test named for it, against a limit of 16,088 s; 4 by the pin check and the pack stage |
+| Full-size frame, crowd scene (`full_frame`), 3840x2160 in the 4400x2250 timing | passed, list 389.3 us after the last active line, 32.6 ms simulated, 2,683 s wall |
+| Full-size label-capacity frame (`full_capacity`) | passed, list 389.4 us after the last active line, 2,702 s wall |
+| `poll_link_up`, `poll_link_down`, `poll_link_100`, `phy_reset`, `mdio_host` | all passed, 15.4 to 30.5 ms simulated, 526 to 1,450 s wall |
+| Line coverage over the CI tests | 3,274 of 3,448 lines, 95.0% against 90%, over 61 runs that all passed in the coverage build; lowest `mdio_master.sv` 34.4%, `phy_link.sv` 45.1%, `halo_select.sv` 52.6% |
+| Netlist smoke test on the synthesized netlist | passed, 436 us simulated, list 46.6 us after the last line, 62 s wall |
+| Four-state run in Icarus | no unknown control output in 170,195 samples |
+| Classification, scored seeds 4 to 6 | 7,712 of 9,591 (80.41%) and 2,294 of 2,691 (85.25%) without the label-capacity scenes, against 95%: missed, the same figures as the run record Model classification on full-size scenes |
+| Label lifecycle model check | 3,444,846 states with no error in 50 s; each of the seven failure-mode variants shows its counterexample |
+
+```
+PASS full_frame, wall 2683 s, sim 32575 us, worst list latency 389.3 us
+PASS full_capacity, wall 2702 s, sim 32575 us, worst list latency 389.4 us
+line coverage 95.0% over 61 passing runs meets the bar of 90%
+xprop: 0 unknown control output samples of 170195
+pass  lifecycle:  3444846 states, 10631549 rules fired in 50s.
+FAIL bar missed on the scored seeds (all): 7712 of 9591 (80.41%)
+```
+
+The classification run exits nonzero because the bar is missed, so `make full` ends with a failure whatever the seeds give. The scenes of release 1.0, scored under the new rule, give 6,245 of 9,188 (67.97%), as before.
+
 ## Release 1.0
 
 `make full` in a fresh clone of 00055ad with an empty build folder and an empty HOME, on a machine of the project's usual kind (15 cores), uninterrupted: one start, nothing changed or rerun during it. It ended with exit status 0 after 3,279 s. The four seeds (run record Release place and route, four seeds) finished within 20 minutes of the start; the simulations below ran beside them at lower priority, with the job counts of the Makefile (two CI jobs, two coverage jobs, four release runs at once). Verilator 5.046, Icarus Verilog 13, Python 3.11.
