@@ -93,8 +93,8 @@ FIT_THRESHOLD, and a saturating count of truncated amber objects. Its commit
 is fadcbdb. Every figure of the table comes from one uninterrupted `make full`
 in a fresh clone of that commit with an empty build folder and an empty HOME
 (run records Release 1.1 place and route, four seeds, and Release
-simulations), except the out-of-context figures, which `make ooc` gave on the
-same commit beside it. `make full` ended with a failure, because the
+simulations), except the out-of-context and resource figures, which `make ooc` and
+`flow/unit_resources.py` gave on the same commit beside it. `make full` ended with a failure, because the
 classification bar is missed and pix misses on seeds 1 and 4. It took 8,721 s. Release
 1.0's figures above stand for comparison.
 
