@@ -50,25 +50,34 @@ module cam_capture
 
   always_ff @(posedge clk) d_q <= cam_d;
 
-  // frame acceptance
+  // frame acceptance. accept loads the broadcast cfg, the frame number and
+  // the size copies, which the placer spreads towards their consumers. it is
+  // formed from registers only (ready is armed && state == IDLE, registered
+  // from their next values), so that the sequencer's own loop through state
+  // and the counters never runs through those far loads
   state_t state;
+  state_t state_d;
   logic   armed;
+  logic   armed_d;
+  logic   ready;
   logic   accept;
   logic   skip;
 
-  assign accept = cam_fv && !fv_q && armed && enable && state == IDLE;
-  assign skip   = cam_fv && !fv_q && !accept;
+  assign accept  = cam_fv && !fv_q && ready && enable;
+  assign skip    = cam_fv && !fv_q && !accept;
+  assign armed_d = accept ? 1'b0 : (eof_done ? 1'b1 : armed);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       armed       <= 1'b1;
+      ready       <= 1'b1;
       cfg         <= '0;
       frame_start <= 1'b0;
       ev_accepted <= 1'b0;
       ev_skipped  <= 1'b0;
     end else begin
-      if (accept) armed <= 1'b0;
-      else if (eof_done) armed <= 1'b1;
+      armed <= armed_d;
+      ready <= armed_d && state_d == IDLE;
       if (accept) cfg <= cfg_next;
       frame_start <= accept;
       ev_accepted <= accept;
@@ -137,6 +146,11 @@ module cam_capture
 
   always @(posedge clk)
     if (!rst)
+      assert (ready == (armed && state == IDLE))
+        else $error("cam_capture: ready differs from armed and an idle sequencer");
+
+  always @(posedge clk)
+    if (!rst)
       assert (copy_start_labeler == frame_start && copy_start_halo == frame_start
               && copy_start_objects == frame_start)
         else $error("cam_capture: frame start copy differs from frame_start");
@@ -156,7 +170,6 @@ module cam_capture
   logic [BLANK_W-1:0] blank_count;
   logic [GAP_W-1:0]   gap;
 
-  state_t             state_d;
   logic               watch_d;
   logic               in_line_d;
   logic               blanking_d;
