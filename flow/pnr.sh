@@ -7,8 +7,9 @@ out=build/pnr/seed$seed
 mkdir -p "$out"
 
 # place and route at the board clocks from the LPF. A seed whose router has
-# not converged after 150 minutes is stopped and fails, so a full run ends.
-limit=${PNR_LIMIT:-9000}
+# not converged after 180 minutes is stopped and fails, so a full run ends.
+# Seed 1 of the release 1.1 run of fadcbdb took 8,613 s of the 9,000 s before.
+limit=${PNR_LIMIT:-10800}
 status=0
 timeout "$limit" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json build/synth/$top.json --lpf constraints/fritillary.lpf \
