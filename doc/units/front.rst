@@ -132,6 +132,16 @@ in the same clock as ``eof_done`` is skipped, because capture is armed only
 from the next clock. ``enable`` is looked at only at the FV rise, and a frame
 that has been accepted is completed even if ``enable`` falls.
 
+The accept is formed from registers only: the FV input register and the input
+itself, ``enable``, and ``ready``, which is registered from the next values of
+the armed flag and the sequencer state and equals armed and an idle sequencer
+in every clock (an assertion holds it). The accept loads ``cfg``, the frame
+number and the sequencer's copies of the frame size, which the placer spreads
+towards their consumers; with the sequencer state inside the accept, the
+sequencer's own loop through its counters ran through those loads and was the
+worst pix path of every seed at full size (run record Release 1.1 place and
+route, four seeds).
+
 Row sequencer
 ~~~~~~~~~~~~~
 

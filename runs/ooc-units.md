@@ -1,5 +1,14 @@
 # Out-of-context timing of every unit
 
+## Input capture with the accept formed from registers
+
+The `cam_capture` entry of `flow/ooc.sh` was run alone, with the same `flow/ooc/synth.tcl` and nextpnr options on seed 1, at 4325b0c, where the accept takes a registered `ready` in place of the sequencer state. It went from 127.81 MHz at fadcbdb to 135.63 MHz against 99; 358 logic cells and 515 flip-flops. The worst path now runs from the row counter through the geometry check into `ready` (2.12 ns logic, 5.25 ns routing), inside the sequencer. The other nine units have no RTL change since fadcbdb and were not rerun.
+
+```
+unit          clock     domain    achieved MHz  target MHz  result
+cam_capture   clk       pix             135.63       99.00  pass
+```
+
 ## Release 1.1
 
 Command `nice -n 19 make ooc` in the working tree at fadcbdb, the release 1.1 commit, while the release run and four other place-and-route runs shared the machine. Settings as in the runs below (`synth_ecp5 -nowidelut -abc9`, the `copy_*` registers kept, `--placer static`, every clock a third above its domain's clock), with `ctl_top` on seed 2 and the rest on seed 1. On 795fc51 the same command never finished `ctl_top`: after 170,000 iterations of the static placer its block RAM overlap was still 25%, so that run was stopped and the unit given seed 2 in `flow/ooc.sh` (run record Amber floorplan trials).
