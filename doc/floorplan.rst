@@ -25,8 +25,8 @@ Release placement gives the figures of seed 1 of the release run of
 
 .. figure:: ../runs/placement-release.png
 
-   The committed placement picture, seed 2 of the release run of release
-   1.1 (fadcbdb), placed with the block RAM floorplan. Each tile is coloured by the unit
+   The committed placement picture, seed 2 of the release run of 2bddf70
+   (release 1.1, not closed), placed with the block RAM floorplan. Each tile is coloured by the unit
    with the most cells in it: object list and accumulator banks red,
    halo attribution green, Ethernet yellow, control blue, labeler orange,
    red-plane reconstruction purple, top-level I/O registers cyan, pixel
@@ -232,13 +232,16 @@ the rows.
 Release placement
 -----------------
 
-In the release run of release 1.1 (run record Release 1.1 place and route,
+In the release run of fadcbdb (run record Release 1.1 place and route,
 four seeds) Ethernet lies along the right edge by its pins and control by the
 SPI pins at the bottom right (seed 2: framer median x 121, y 45, receive MAC
-x 120, y 27, control x 114, y 78). Input capture is split: its frame-timing
-counters sit next to control, which reads them, and the rest by the camera
-pins, and the loop between the two halves is the worst pix path of seeds 2 to
-4. The figures below are those of release 1.0.
+x 120, y 27, control x 114, y 78). Input capture was split: its counters and
+state logic were drawn towards the consumers of what its accept loads
+(``cfg``, the frame number), the emit logic stayed by the camera pins, and the
+loop between the two halves was the worst pix path of every seed. With the
+accept formed from registers (2bddf70) the worst pix path of seed 2 runs from
+``cfg`` into pixel conditioning instead. The figures below are those of
+release 1.0.
 
 Seed 1 of the release run of 00055ad (run record Release place and route,
 four seeds), placed with the block RAM floorplan and routed with the global

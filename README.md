@@ -44,15 +44,16 @@ The test command is `make test`. `build/` holds every result. A stage is redone
 only when the content of its inputs changes (`flow/stage.py`), and `make full`
 rebuilds every result from the committed files.
 
-`make full` took 8,721 s in the release run of release 1.1 (3,279 s at
-release 1.0), nearly all of it the four routers, one core each. Beside them
+`make full` took 11,011 s in the last release run of release 1.1 (8,721 s
+in the one before it, 3,279 s at release 1.0), nearly all of it the four
+routers, one core each. Beside them
 the release suite (both full-size frames first), the netlist smoke test, the
 four-state run and the CI checks share the other cores, and coverage, the
 classification and the model check take the cores that the CI checks give
 back (`CORES`, `FULL_RELEASE_JOBS`, `FULL_TB_JOBS`, `FULL_TEST_JOBS`,
-`FULL_COVERAGE_JOBS` in the Makefile); every simulation had ended an hour
+`FULL_COVERAGE_JOBS` in the Makefile); every simulation had ended 55 minutes
 after the start. A seed whose router has not converged
-after 150 minutes is stopped and fails (`PNR_LIMIT` in `flow/pnr.sh`). Each
+after 180 minutes is stopped and fails (`PNR_LIMIT` in `flow/pnr.sh`). Each
 planted fault runs the tests named for it in `tests/mutation/faults.tsv`
 first, with a limit taken from the baseline's wall times, and an unfinished
 check is a failure.
@@ -89,48 +90,53 @@ CI time).
 Release 1.1 adds the amber class: the halo sum of R squared in every lane,
 bank queue, record and the fold (record bits 511:465), a classifier on 18-bit
 mantissas with an amber window and a fit test, AMBER_WINDOW and
-FIT_THRESHOLD, and a saturating count of truncated amber objects. Its commit
-is fadcbdb. Every figure of the table comes from one uninterrupted `make full`
-in a fresh clone of that commit with an empty build folder and an empty HOME
-(run records Release 1.1 place and route, four seeds, and Release
-simulations), except the out-of-context and resource figures, which `make ooc` and
-`flow/unit_resources.py` gave on the same commit beside it. `make full` ended with a failure, because the
-classification bar is missed and pix misses on seeds 1 and 4. It took 8,721 s. Release
-1.0's figures above stand for comparison.
+FIT_THRESHOLD, and a saturating count of truncated amber objects. It is not
+closed: no release run has closed seed 1 and one other.
+
+The last release run is one uninterrupted `make full` in a fresh clone of
+2bddf70 with an empty build folder and an empty HOME, which ended with exit
+status 2 after 11,011 s (run records Release 1.1 place and route, four seeds,
+and Release simulations). 2bddf70 is fadcbdb, whose release run is kept beside
+it, with input capture's accept formed from registers and a seed limit of
+10,800 s. ba5ae0b, after it, copies the status payload into the transmit clock;
+it has not been placed and routed at full size. Every figure of the table comes
+from the run of 2bddf70 unless it names another commit. Release 1.0's figures
+above stand for comparison.
 
 | Target | Figure | Result |
 | --- | --- | --- |
-| Every clock and hold met on seed 1 and one other, no waiver | seeds 2 and 3 meet every clock with no hold violation; seed 1 misses pix at 73.57 MHz and seed 4 at 71.48 MHz against 74.25, both with no hold violation | missed |
-| pix at least 10% above 74.25 MHz on every seed | 73.57, 76.10, 77.23 and 71.48 MHz on seeds 1 to 4 (87.01 to 87.73 at 476d4cd); the worst path of each is a loop in input capture between its counters, placed by control, and its state logic by the camera pins | missed |
-| Ethernet clocks and crossings | clk_tx 143.47 to 153.12 MHz and RXC 158.68 to 190.04 MHz against 125 on all four seeds (108.57 to 109.64 and 120.37 to 134.68 at 476d4cd), every crossing inside its bound, the closest clk_ctl to clk_tx at 7.77 ns of 8.00 on seed 1 | met |
-| Four seeds side by side within about 75 minutes | router1 4,576 to 7,948 s a seed (556 to 683 s at release 1.0) | missed |
-| Same pins | no line of the LPF has changed since 00055ad; pin check passes on the LPF and the packed netlist | met |
+| Every clock and hold met on seed 1 and one other, no waiver | 2bddf70: seed 2 meets every clock with no hold violation but the clk_ctl to clk_tx crossing is at 8.47 ns against 8.00; seeds 1, 3 and 4 were stopped at 10,800 s with 24,547, 16,787 and 20,375 arcs left. fadcbdb: seeds 2 and 3 met everything, seeds 1 and 4 missed pix at 73.57 and 71.48 MHz | missed |
+| pix at least 10% above 74.25 MHz on every seed | 85.75 MHz on seed 2 (76.10 on seed 2 of fadcbdb); seeds 1, 3 and 4 not routed | missed, met on the one routed seed |
+| Ethernet clocks and crossings | seed 2: clk_tx 138.91 MHz, RXC 179.21 MHz against 125; the clk_ctl to clk_tx crossing 8.47 ns against 8.00 (7.77 ns on seed 1 of fadcbdb, the closest there); ba5ae0b makes that crossing register to register, not yet routed at full size | missed |
+| Four seeds side by side within about 75 minutes | router1 9,166 s on seed 2; the other three not converged at the 10,800 s limit (4,576 to 7,948 s on fadcbdb, 556 to 683 s at release 1.0) | missed |
+| Same pins | no line of the LPF has changed since 00055ad, up to ba5ae0b; pin check passes on the LPF and the packed netlist | met |
 | CI checks in the release clone | 61 of 61 testbench tests, 201 model tests, pin check and its 12 tests, halo offset and truncation count tests, synthesis and pack | met |
 | Order check | `heartbeat`, `raw_window` and `arp_skew_1000` pass in the coverage build, and all 61 coverage runs pass | met |
 | Planted faults | all four caught: 1 by `r2_bloom_u`, 2 by `traffic_regs`, 3 by `lock_loss`, 4 by the pin check and pack | met |
 | Full-size frames against the model, crowd and label capacity | both pass; list 389.3 us and 389.4 us after the last active line, against 1.0 ms | met |
 | Link tests at the PHY's 15 ms start-up | `poll_link_up`, `poll_link_down`, `poll_link_100`, `phy_reset` and `mdio_host` pass | met |
-| Line coverage over passing runs | 95.0% of 3,448 lines against 90%, all 61 runs passing | met |
+| Line coverage over passing runs | 95.0% of 3,452 lines against 90%, all 61 runs passing | met |
 | Netlist smoke test | passes, list 46.6 us after the last line | met |
-| Four-state run | no unknown control output in 170,195 samples | met |
+| Four-state run | no unknown control output in 170,195 samples (also at ba5ae0b) | met |
 | Classification, 95% of sources | 80.41% of 9,591 sources on the scored seeds 4 to 6, 85.25% without the label-capacity glints; each source's exact red fraction reaches 89.30%, the rule about the means 69.63% (run record Model classification on full-size scenes) | missed |
 | Release 1.0 scenes under the new rule | 6,245 of 9,188 (67.97%) against 9,135 at release 1.0; 2,177 whites of red fraction 0.28 to 0.40 now amber, 721 red glints now white | regressed, every miss listed in the run record |
-| Label lifecycle model check | 3,444,846 states with no error in 50 s, each of the seven failure-mode variants shows its counterexample | met |
-| Accumulators and classifier grow by at most a tenth | 18,012 to 18,504 LUT4 sites, +2.7% (`flow/unit_resources.py` against `flow/resources_release_1_0.json`, budgets, resources); classifier alone 192 to 452, 3 to 13 multipliers | met |
+| Label lifecycle model check | 3,444,846 states with no error in 53 s, each of the seven failure-mode variants shows its counterexample | met |
+| Accumulators and classifier grow by at most a tenth | 18,012 to 18,504 LUT4 sites, +2.7%, at fadcbdb; these units have not changed since (`flow/unit_resources.py` against `flow/resources_release_1_0.json`, budgets, resources); classifier alone 192 to 452, 3 to 13 multipliers | met |
 | EBR and multipliers | 179 of 208 EBR (173 at release 1.0: 4 more halo RAMs, 2 more in the object store), 51 of 156 multipliers (37) | reported |
-| Every changed unit a third above its clock out of context | all ten units meet; tightest the object list at 105.73 MHz and the labeler at 106.63 MHz against 99 (run record Out-of-context timing of every unit) | met |
-| Device use | 36,576 logic cells, 38,463 flip-flops, 179 EBR, 51 multipliers, 79 I/O after packing | reported |
-| CI time, `.ci/run` alone | not measured alone at fadcbdb; the CI run of 795fc51 passed in 945 s | not measured at the release |
+| Every changed unit a third above its clock out of context | all ten units at fadcbdb, tightest the object list at 105.73 MHz and the labeler at 106.63 MHz against 99; input capture 135.63 MHz at 4325b0c, the Ethernet path's clk_tx 194.25 MHz against 166 at ba5ae0b (run record Out-of-context timing of every unit) | met |
+| Device use | 36,564 logic cells, 38,464 flip-flops, 179 EBR, 51 multipliers, 79 I/O after packing | reported |
+| CI time, `.ci/run` alone | the project's CI passed 38e22e3, whose RTL is fadcbdb's, in 1,034 s; not timed alone on this machine at 2bddf70 or later | met at 38e22e3 |
 
 ## Status
 
-Figures come from the commits named. fadcbdb is the release 1.1 commit and
-00055ad the release 1.0 commit.
+Figures come from the commits named. 2bddf70 and fadcbdb are the commits of
+the two release runs of release 1.1, neither closed, and 00055ad is the
+release 1.0 commit.
 
 | Unit or deliverable | State | Figures | Commit |
 | --- | --- | --- | --- |
-| Pin and bank plan, LPF, pin check | met | 79 ports, every one with a pin and standard, banks 3, 4, 6, 7; checked on the packed netlist too; unchanged since release 1.0 | d5b2437, fadcbdb |
-| Input capture | met out of context, limits pix at full size | 127.81 MHz out of context against 99 MHz; its frame-timing counters are placed by control at full size (known issues) | fadcbdb |
+| Pin and bank plan, LPF, pin check | met | 79 ports, every one with a pin and standard, banks 3, 4, 6, 7; checked on the packed netlist too; unchanged since release 1.0 | d5b2437, 2bddf70 |
+| Input capture | met | 135.63 MHz out of context against 99 MHz; its accept formed from registers, after which it is off the worst pix path of the routed seed | 4325b0c, 2bddf70 |
 | Pixel conditioning, 4 lanes | met | 130.77 MHz | fadcbdb |
 | Red-plane reconstruction, 4 lanes | met | 161.92 MHz | fadcbdb |
 | Core mask and opening, 4 lanes | met | 148.28 MHz | fadcbdb |
@@ -138,28 +144,28 @@ Figures come from the commits named. fadcbdb is the release 1.1 commit and
 | Halo ring attribution with the R squared sum | met | 152.86 MHz; pairing at stream offsets 0, 17 and 511 equal to the model | fadcbdb |
 | Banked label accumulators with the amber moment | met | one bank 118.15 MHz; +6.1% LUT4 sites on release 1.0 | fadcbdb |
 | Collector fold, amber classifier, object store and list builder (with the banks) | met | 105.73 MHz against 99 MHz, the tightest unit; the classifier takes an object every clock | fadcbdb |
-| Ethernet MAC, UDP framer, ARP, link poll | met | eth_tx 184.23, eth_rx 199.40 MHz against 166 MHz out of context; 143.47 to 153.12 and 158.68 to 190.04 MHz against 125 at full size | fadcbdb |
+| Ethernet MAC, UDP framer, ARP, link poll | met out of context, crossing missed at full size | eth_tx 194.25, eth_rx 195.85 MHz against 166 MHz out of context; 138.91 and 179.21 MHz against 125 on seed 2 of 2bddf70, where the status payload crossing missed its bound (8.47 ns of 8.00), which ba5ae0b makes register to register | ba5ae0b, 2bddf70 |
 | Control, SPI, health, loss of lock, MDIO, PHY reset, raw window, AMBER_WINDOW and FIT_THRESHOLD | met | ctl 115.37 MHz against 67, sck 137.51 MHz against 33 (seed 2) | fadcbdb |
-| Full-size place and route, four seeds | missed | seeds 2 and 3 meet every clock, seeds 1 and 4 miss pix at 73.57 and 71.48 MHz; Ethernet met on all four; router1 4,576 to 7,948 s (run record Release 1.1 place and route, four seeds) | fadcbdb |
+| Full-size place and route, four seeds | missed | 2bddf70: seed 2 routed in 9,166 s with pix at 85.75 MHz and one crossing over its bound, seeds 1, 3 and 4 stopped at 10,800 s; fadcbdb: seeds 2 and 3 met everything, seeds 1 and 4 missed pix (run record Release 1.1 place and route, four seeds) | 2bddf70, fadcbdb |
 | Amber class in the bit-exact model and the two-pass reference | met | 201 model tests pass; the integer rule and the model's class agree on every object of the classification run | 84a087d, d27843d |
-| Classification on synthetic scenes | missed | 80.41% of 9,591 sources on the scored seeds against 95% (run record Model classification on full-size scenes) | fadcbdb |
-| Label lifecycle model check | met | 3,444,846 states with no error in 50 s, each of the seven failure-mode variants shows its counterexample | fadcbdb |
-| Top-level testbench on short frames | met | 61 of 61 pass in the release run, the amber cases A1 to A4 among them | fadcbdb |
-| Order check | met | three tests pass on the build that evaluates processes in another order; all 61 pass there in the coverage run | fadcbdb |
-| Link poll, PHY reset and host MDIO at the PHY's 15 ms start-up | met | all five link tests pass in the release run | fadcbdb |
-| Full-size frames in Verilator | met | crowd and label-capacity frames at 3840x2160 equal to the model and the two-pass reference, list 389.3 and 389.4 us after the last active line | fadcbdb |
-| Line coverage | met | 95.0% of 3,448 lines against 90%, over 61 passing runs | fadcbdb |
-| Four-state run (Icarus) | met | no unknown control output in 170,195 samples | fadcbdb |
-| Netlist smoke test | met | passes on the synthesized netlist, list 46.6 us after the last line | fadcbdb |
-| Halo attribution at both ends of its stream offset | met | offsets 0, 17 and 511 equal to the model, -1 and 512 differ | fadcbdb |
-| Planted faults | met | all four caught in the release run, each decided within its limit | fadcbdb |
+| Classification on synthetic scenes | missed | 80.41% of 9,591 sources on the scored seeds against 95% (run record Model classification on full-size scenes) | 2bddf70, fadcbdb |
+| Label lifecycle model check | met | 3,444,846 states with no error in 53 s, each of the seven failure-mode variants shows its counterexample | 2bddf70 |
+| Top-level testbench on short frames | met | 61 of 61 pass in the release run, the amber cases A1 to A4 among them, and again at ba5ae0b | 2bddf70, ba5ae0b |
+| Order check | met | three tests pass on the build that evaluates processes in another order; all 61 pass there in the coverage run | 2bddf70 |
+| Link poll, PHY reset and host MDIO at the PHY's 15 ms start-up | met | all five link tests pass in the release run | 2bddf70 |
+| Full-size frames in Verilator | met | crowd and label-capacity frames at 3840x2160 equal to the model and the two-pass reference, list 389.3 and 389.4 us after the last active line | 2bddf70 |
+| Line coverage | met | 95.0% of 3,452 lines against 90%, over 61 passing runs | 2bddf70 |
+| Four-state run (Icarus) | met | no unknown control output in 170,195 samples | 2bddf70, ba5ae0b |
+| Netlist smoke test | met | passes on the synthesized netlist, list 46.6 us after the last line | 2bddf70 |
+| Halo attribution at both ends of its stream offset | met | offsets 0, 17 and 511 equal to the model, -1 and 512 differ | 2bddf70 |
+| Planted faults | met | all four caught in the release run, each decided within its limit | 2bddf70 |
 | Object-list latency | met | 908.5 us worst case calculated, against 1.0 ms; 389.4 us measured at full size | 68aae2e, fadcbdb |
 | Loss of lock | met | camera invalid 47 ns after LOCK falls, 10.06 us after the pixel clock stops, in simulation, against two frame times; `lock_loss` passes in the release run | d5b2437, fadcbdb |
-| Out-of-context timing of every unit | met | every unit a third above its clock (run record Out-of-context timing of every unit) | fadcbdb |
+| Out-of-context timing of every unit | met | every unit a third above its clock at fadcbdb; input capture again at 4325b0c and the Ethernet path at ba5ae0b (run record Out-of-context timing of every unit) | fadcbdb, 4325b0c, ba5ae0b |
 | Floorplan | met | `doc/floorplan.rst`; every block RAM bound to a site by `flow/ebr_floorplan.py`, the read-back copy of the column table by the SPI pins | 7c27ab4 |
 | Interface budgets with sources | met | every assumed figure names its source, margins at both ends of each range; RGMII transmit 0.10 ns, receive 0.58 ns at the worst ends | c2f40cd |
 | Resources against release 1.0 | met | accumulators and classifier rows +2.7% in LUT4 sites (budgets, resources) | fadcbdb |
-| CI time | met at release 1.0 | `.ci/run` 1,001 s alone at fa156ab; CI of 795fc51 passed in 945 s; not measured alone at fadcbdb | fa156ab |
+| CI time | met | `.ci/run` 1,001 s alone at fa156ab; the project's CI passed 38e22e3 (fadcbdb's RTL) in 1,034 s; not timed alone on this machine since | fa156ab, 38e22e3 |
 
 ## Known issues
 
@@ -169,9 +175,9 @@ way, each with its reason.
 | Issue | Reason |
 | --- | --- |
 | Routing depends on the reset nets, the floorplan and the seed | Without the global reset nets and the block RAM floorplan, two of four seeds did not converge in 90 minutes (runs/pnr-select-copies-trial.md, runs/pnr-ebr-floorplan-trial.md). The release run routed all four seeds, router1 taking 556 to 683 s. A larger design or another nextpnr version may need the floorplan widened. |
-| Recovery and removal of the reset release are not analysed | nextpnr times the path from each reset flip-flop through its DCCA to the LSR pins with the slice's setup and hold, and `flow/timing_summary.py --resets` prints the worst per seed (at most rst_pix 8.36 ns against 13.47 ns and rst_ctl 7.66 ns against 20.00 ns, on seed 2 of fadcbdb). No recovery or removal figure from the data sheet is checked. |
-| pix margin lost at full size: input capture's frame-timing counters placed by control | pix reaches 76.10 and 77.23 MHz on seeds 2 and 3 and 73.57 and 71.48 MHz on seeds 1 and 4 of fadcbdb, against 74.25 MHz and the aim of 10% over it (87.01 to 87.73 MHz at 476d4cd). The worst path of each is a loop inside input capture between its counters at about (84, 85), drawn next to control because control reads them, and its state logic by the camera pins at about (29, 80), 10.8 to 11.7 ns of routing. The floorplan change that brought the Ethernet MAC back to its pins moved control to the right and the counters with it. Registered copies of the counters for control are the fix to try next; no run has been made with them. |
-| Routing takes 7 to 14 times as long with the amber accumulators | router1 took 4,576 to 7,948 s on the four seeds of fadcbdb against 556 to 683 s at release 1.0. The router2 congestion map puts the overuse on the accumulator banks, first the round-robin grant of the halo queues and the read-modify-write bases, and the amber moment widened every queue entry and record there. One-hot grant copies in the halo queues lowered the out-of-context figures and were not kept (run record Amber floorplan trials). `flow/pnr.sh` stops a seed after 9,000 s. |
+| Recovery and removal of the reset release are not analysed | nextpnr times the path from each reset flip-flop through its DCCA to the LSR pins with the slice's setup and hold, and `flow/timing_summary.py --resets` prints the worst per seed (at most rst_pix 8.36 ns against 13.47 ns and rst_ctl 7.66 ns against 20.00 ns, on seed 2 of fadcbdb; 3.91 ns and 4.65 ns on seed 2 of 2bddf70). No recovery or removal figure from the data sheet is checked. |
+| pix closed on one seed only | pix reached 85.75 MHz on seed 2 of 2bddf70, 15.5% over 74.25 MHz, after input capture's accept was formed from registers; seeds 1, 3 and 4 of that run were not routed, so the aim of 10% over on every seed has one seed behind it. On fadcbdb pix was 71.48 to 77.23 MHz: the accept, formed from the sequencer state, loads `cfg`, the frame number and the size copies, and the placer drew the sequencer's counters and state logic towards their consumers on the right (about (84, 85)) while the emit logic stayed by the camera pins (about (29, 80)), 10.8 to 11.7 ns of routing in a loop. The first reading of that run blamed control reading the counters; control does not read them (run record Release 1.1 place and route, four seeds). |
+| Routing does not converge in time with the amber accumulators | router1 took 9,166 s on seed 2 of 2bddf70 and had 16,787 to 24,547 arcs left on seeds 1, 3 and 4 when the 10,800 s limit stopped them; on fadcbdb it took 4,576 to 7,948 s, at release 1.0 556 to 683 s. This is now what keeps release 1.1 from closing. A router2 congestion map of seed 2 of 2bddf70 puts 40.6% of the congestion in the four accumulator banks, 14.9% in control, 10.0% on `halo_upd` (the four lanes' halo updates that every bank takes) and 6.5% in the object store; the amber moment widened every halo update, queue entry and record. Tried without a closed run: floorplans A and D, the HeAP placer, router2, one-hot grant copies in the halo queues (run record Amber floorplan trials). |
 | Amber classification bar missed | With the assumed RCCC sensor the red fractions of the source kinds overlap in their spectra: amber LEDs of 587 to 597 nm span 0.25 to 0.57, across cool and 4000 K white LEDs, low-pressure sodium and halogen, and a filament behind an amber lens (0.79 to 0.87) sits with red. Three attempts: through the origin 80.41%, about the means 69.63%, and each source's exact red fraction 89.30%, all against 95%. The window holds only for the assumed red edge. |
 | Release 1.0 scenes regress under the amber rule | 67.97% against 99.42%. Release 1.0's whites had hand-picked red fractions of 0.28 to 0.40, which the spectral derivation places in the amber window, and the red threshold rose from 0.602 to 0.707 to keep halogen white, which loses 721 red glints. |
 | The scene mix was committed with the thresholds | The scene kinds and their shares were in the generator before the first tuning run but were committed in the same commit as the thresholds (84a087d). After the first tuning run the lit-road light under each hard-scene taillight was moved, and the rerun gave the same thresholds. The shares exercise each overlap; they are not taken from fleet statistics. |
@@ -182,7 +188,8 @@ way, each with its reason.
 | Classification misses | 28 distant lamps under about 1.9 px radius lose their core to the 3x3 opening, and 25 glints of radius 2.3 have halo slopes within 0.026 of the threshold, where the classes overlap by 0.050. |
 | Ethernet losses that are not counted | ARP requests that a transmit or receive reset empties from the FIFO, and datagrams sent into a failed link before the next poll sees it (LINK_DOWNS counts the failure). A commit lost at a pixel reset is counted on a design argument (commits at least four pixel clocks apart), which simulation cannot show. |
 | Control cases without a test | The 1 us PIPE_BUSY guard after ENABLE falls, records dropped by the list deadline, two loss events in one ctl clock and the rise of `mac_ready` when the link is usable again. Some loss counts are checked against a bound, because what was committed to the buffer is not visible at the pins. |
-| CI time not measured alone at the release | `.ci/run` took 1,001 s alone at fa156ab and passed in 945 s at 795fc51. fadcbdb was not timed alone on an idle machine, and its RTL changes add no test. |
+| The status crossing fix is not routed at full size | Seed 2 of 2bddf70 failed the clk_ctl to clk_tx crossing at 8.47 ns against 8.00 ns, from a status payload bit placed 58 tiles from the framer through the framer's ten-word select; seed 1 of fadcbdb had the same path at 7.77 ns. ba5ae0b copies the payload into clk_tx at its request, which makes the crossing register to register; the testbench, the four-state run and the Ethernet path out of context were run on it, place and route of the whole design was not. |
+| CI time not timed alone since fa156ab | `.ci/run` took 1,001 s alone at fa156ab. The project's CI passed 38e22e3 (the RTL of fadcbdb) in 1,034 s and 795fc51 in 945 s, on its own machine. 2bddf70 and ba5ae0b add no test and were not timed alone on this machine. |
 | The four-state run does not exercise MDIO | The PHY's 15 ms start-up holds management frames back, and the run ends before that, so MDC and MDIO stay idle in it. |
 | The order check covers three tests | The build that evaluates processes in another order (the coverage build) runs `heartbeat`, `raw_window` and `arp_skew_1000` in CI, and all CI tests in `make full` through coverage. A race outside the paths that these exercise shows only in `make full`. |
 | I/O timing rests on assumed figures | No PHY, deserializer or host part is chosen. RGMII transmit keeps 0.10 ns at the worst ends of the assumed ranges. The testbench cell models have no delay, so the RGMII skew tests check function only. |

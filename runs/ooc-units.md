@@ -1,5 +1,16 @@
 # Out-of-context timing of every unit
 
+## Ethernet path with the status payload copied into the transmit clock
+
+The `eth_path` entry of `flow/ooc.sh` was run alone, same settings, at ba5ae0b, where the framer copies the status payload into clk_tx when its request arrives. 3,257 logic cells and 3,248 flip-flops. The other units were not rerun.
+
+| Clock | Domain | ba5ae0b (MHz) | fadcbdb (MHz) | Target (MHz) |
+| --- | --- | --- | --- | --- |
+| clk_pix | pix | 151.61 | 156.13 | 99 |
+| clk_tx | eth_tx | 194.25 | 184.23 | 166 |
+| clk_rx | eth_rx | 195.85 | 199.40 | 166 |
+| clk_ctl | ctl | 246.79 | 258.00 | 67 |
+
 ## Input capture with the accept formed from registers
 
 The `cam_capture` entry of `flow/ooc.sh` was run alone, with the same `flow/ooc/synth.tcl` and nextpnr options on seed 1, at 4325b0c, where the accept takes a registered `ready` in place of the sequencer state. It went from 127.81 MHz at fadcbdb to 135.63 MHz against 99; 358 logic cells and 515 flip-flops. The worst path now runs from the row counter through the geometry check into `ready` (2.12 ns logic, 5.25 ns routing), inside the sequencer. The other nine units have no RTL change since fadcbdb and were not rerun.

@@ -1,5 +1,59 @@
 # Release 1.1 place and route, four seeds
 
+## Run of 2bddf70
+
+Part of one `make full` in a fresh clone of 2bddf70 with an empty build folder and an empty HOME (run record Release simulations has the rest). 2bddf70 is fadcbdb with input capture's accept formed from registers (4325b0c) and the seed limit of `flow/pnr.sh` raised from 9,000 s to 10,800 s. Tools and options as in the run of fadcbdb below. The four seeds ran side by side with the release simulations, which had all ended 55 minutes after the start. After packing: 36,564 logic cells, 38,464 flip-flops, 179 of 208 DP16KD, 51 of 156 MULT18X18D, 79 I/O. `make full` ended with exit status 2 after 11,011 s.
+
+```
+$ git diff 00055ad 2bddf70 -- constraints/fritillary.lpf | grep -cE '^[+-].*(LOCATE|IO_TYPE)'
+0
+```
+
+| Seed | pix MHz | clk_tx | RXC | ctl | sck | Hold | Worst crossing against its bound | Router1 | Result |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| 1 | not routed | | | | | | | stopped at 10,256 s with 24,547 arcs left | stopped |
+| 2 | 85.75 | 138.91 | 179.21 | 78.82 | 124.04 | 0 | clk_ctl to clk_tx 8.47 ns of 8.00 | 9,166 s | crossing missed |
+| 3 | not routed | | | | | | | stopped at 10,380 s with 16,787 arcs left | stopped |
+| 4 | not routed | | | | | | | stopped at 10,352 s with 20,375 arcs left | stopped |
+
+```
+seed 1: stopped after 10800 s, router: Info:     776000 |   274409     497972 |  326   674 |     24547|       7.06   10256.91|
+seed 3: stopped after 10800 s, router: Info:     789000 |   288080     497212 |  215   785 |     16787|       8.53   10379.62|
+seed 4: stopped after 10800 s, router: Info:     812000 |   281312     527024 |  405   595 |     20375|      18.81   10352.42|
+$glbnet$CAM_PCLK$TRELLIS_IO_IN         85.75       74.25  PASS
+hold violations: 0
+crossing $glbnet$clk_ctl -> $glbnet$clk_tx: 8.47 ns, bound 8.00 ns
+reset rst_pix: 3.91 ns arrival against the 13.47 ns period ... of 5232 LSR pins
+reset rst_ctl: 4.65 ns arrival against the 20.00 ns period ... of 2631 LSR pins
+FAIL seed2: crossing $glbnet$clk_ctl -> $glbnet$clk_tx 8.47 ns exceeds 8.0 ns
+```
+
+The target is missed: no seed closes. Seed 2 meets every clock with no hold violation, but one crossing is over its bound, and the other three seeds were stopped by the seed limit before router1 converged.
+
+### pix
+
+The registered accept did what it was made for. Seed 2 reaches 85.75 MHz, 15.5% over 74.25 MHz (76.10 on the same seed of fadcbdb), and its worst pix path no longer runs inside input capture: it starts at a bit of the broadcast `cfg` register at (102, 63) and ends in pixel conditioning's multipliers at (18, 58), 4.70 ns on its first net (5.25 ns logic, 6.41 ns routing). The placer's estimates before routing rose from 57.29 to 59.45 MHz on the four seeds of fadcbdb to 65.27 to 69.66 MHz. One seed is not a spread; the other three were not routed.
+
+### The control-to-transmit crossing
+
+The crossing failed on seed 2 at 8.47 ns against 8.00 ns, on the path that was closest on seed 1 of fadcbdb (7.77 ns):
+
+```
+routing  6.12  6.58 Net u_ctl.link_up_..._LUT4_Z_1_B[1] (46,26) -> (104,84)
+Sink u_eth.u_framer.status_word_TRELLIS_FF_Q_17.DI
+Info: 1.08 ns logic, 7.38 ns routing
+```
+
+The source is a bit of the status payload in control (the netlist names it after `link_up`), placed at (46, 26) next to the counter it is loaded from, and the path runs through the four LUTs of the framer's ten-word select into `status_word` in clk_tx. ba5ae0b copies the payload into clk_tx when the request arrives, so the crossing is register to register and the select runs inside clk_tx. It has not been placed and routed at full size.
+
+### Routing time
+
+router1 needed 9,166 s on seed 2, and the other three seeds still had 16,787 to 24,547 arcs to route when the limit stopped them, against 4,576 to 7,948 s for the whole of router1 on fadcbdb. The netlists differ only in input capture, so the spread of router1 over seeds and netlists is that wide at this congestion. A router2 run of seed 2 of this netlist (`--router2-heatmap`, stopped after its seventh iteration) puts 40.6% of the congestion-by-net total of its sixth iteration (45,930; the log's line for that iteration reads 21,613 overused wires) in the four accumulator banks and 6.5% in the object store, 14.9% in control (nets that the netlist names after `cfg`, `counters`, `link_up`, `bus_write_data` and the heartbeat, which include the register read select and the status payload), 10.0% on `halo_upd`, the four lanes' halo updates that every bank takes, and 3.8% on nets named after bank 1's halo queue `pop`.
+
+The picture `placement-release.png` is seed 2 of this run.
+
+## Run of fadcbdb
+
 Part of one `make full` in a fresh clone of fadcbdb with an empty build folder and an empty HOME (run record Release simulations has the rest). Yosys 0.69 (`synth_ecp5 -nowidelut -abc9`), nextpnr-ecp5 0.11.1 with `--placer static`, router1, `--detailed-timing-report`, the block RAM floorplan with the read-back copy of the column table by the SPI pins (run record Amber floorplan trials), the committed LPF, no allow-fail option. The four seeds ran side by side with the release simulations. After packing: 36,576 logic cells, 38,463 flip-flops, 179 of 208 DP16KD, 51 of 156 MULT18X18D, 79 I/O.
 
 The pins are those of release 1.0. The LPF has not changed since 00055ad:
@@ -31,11 +85,11 @@ The reset lines are seed 2's. On the other seeds the release reaches the LSR pin
 
 The target is missed: seed 1 misses pix by 0.9%, and seed 4 by 3.7%. Seeds 2 and 3 meet every clock with no hold violation, so two seeds close but seed 1 is not one of them, and pix stays under the aim of 10% over 74.25 MHz on every seed. Every seed packs except the two that miss timing, for which `flow/pnr.sh` writes no bitstream. `make full` ended with exit status 2 after 8,721 s.
 
-## Ethernet
+### Ethernet
 
 The Ethernet clocks are met on every routed seed, 15% to 52% over 125 MHz, and every crossing is inside its bound. At 476d4cd they missed on every seed (clk_tx 108.57 to 109.64 MHz). The MAC now sits at the right edge by its pins (seed 2: framer median x 121, y 45; receive MAC x 120, y 27; control x 114, y 78), where the floorplan change put it.
 
-## pix
+### pix
 
 pix lost its margin. It was 87.01 to 87.73 MHz at 476d4cd and is 71.48 to 77.23 MHz here. The worst path of every seed is the same loop inside input capture: from the frame-timing counters (`blanking_d` and the state register's compare) at about (84, 85), next to control, through the state logic at about (29, 80), next to the camera pins, and back to the counters, 10.8 to 11.7 ns of routing in 13.0 to 14.0 ns:
 
@@ -45,10 +99,9 @@ routing  3.00 13.08 Net u_capture.blanking_d_LUT4_Z_B_LUT4_Z_C_LUT4_Z_D_LUT4_C_Z
 Info: 2.33 ns logic, 11.66 ns routing
 ```
 
-Control reads these counters (the frame timing registers), so with control moved to the right the placer drew them after it, 50 tiles from the rest of capture (capture spans x 15 to 95 on seed 2). Registered copies of the counters for control, so that the counters themselves stay with capture, are the fix to try next. It was not made, because the seeds of this run took until the end of the session.
+The reading above, that control draws the counters because it reads them, was wrong. A later reading of seed 1's routed netlist found 388 of capture's 943 cells right of x 55: the blanking counter (`blank_count`, which the netlist names after `blanking_d`) at (77 to 82, 84), the frame number counter at (86 to 90, 89), the size copies and the state compare. Control does not read them. They are loaded on `accept`, which also loads the broadcast `cfg`, and `accept` was formed from the sequencer state, so the state logic and the counters were drawn towards the consumers of `cfg`, the frame number (list builder, raw window) and control, while the emit logic stayed by the camera pins. 4325b0c forms `accept` from registers only (run of 2bddf70 above).
 
-## Routing time
+### Routing time
 
 router1 took 4,576 to 7,948 s a seed, against 556 to 683 s at release 1.0, so the aim of four seeds within about 75 minutes side by side is missed. The seed limit of `flow/pnr.sh` was raised to 9,000 s for this reason. The router2 congestion map of the trials puts the overuse on the accumulator banks, first the halo queues' round-robin grant and the read-modify-write bases (run record Amber floorplan trials).
 
-The picture `placement-release.png` is seed 2 of this run.

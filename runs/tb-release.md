@@ -1,6 +1,38 @@
 # Release simulations
 
-## Release 1.1
+## Release 1.1, run of 2bddf70
+
+`make full` in a fresh clone of 2bddf70 with an empty build folder and an empty HOME, on the project's 15-core machine, one start with nothing changed or rerun during it; it ended with exit status 2 after 11,011 s, because no seed closed (run record Release 1.1 place and route, four seeds) and the classification bar is missed. Every simulation had ended 55 minutes after the start. Tools as in the run of fadcbdb below.
+
+| Run | Result |
+| --- | --- |
+| CI suite, 61 tests on short frames | 61 passed |
+| Model tests | 201 passed |
+| Pin check tests, pin check on the LPF and on the packed netlist, pack | 12 passed; pin check and pack passed |
+| Halo attribution at stream offsets 0, 17 and 511 (blanking 140 and 16), -1 and 512 | 12,622 updates over 2 frames equal to the model inside the range; -1 and 512 differ |
+| Truncation counts at their limit | passed |
+| Order check: `heartbeat`, `raw_window`, `arp_skew_1000` in the coverage build | 3 passed |
+| Planted faults | all four caught: 1 by `r2_bloom_u` in 12 s, 2 by `traffic_regs` in 127 s, 3 by `lock_loss` in 92 s, each the first test named for it, against a limit of 13,064 s; 4 by the pin check and the pack stage |
+| Full-size frames, crowd (`full_frame`) and label capacity (`full_capacity`) | both passed, list 389.3 us and 389.4 us after the last active line, 2,378 s and 2,376 s wall |
+| `poll_link_up`, `poll_link_down`, `poll_link_100`, `phy_reset`, `mdio_host` | all passed, 15.4 to 30.5 ms simulated, 549 to 1,180 s wall |
+| Line coverage over the CI tests | 3,278 of 3,452 lines, 95.0% against 90%, over 61 runs that all passed in the coverage build |
+| Netlist smoke test | passed, list 46.6 us after the last line, 52 s wall |
+| Four-state run in Icarus | no unknown control output in 170,195 samples |
+| Classification, scored seeds 4 to 6 | 7,712 of 9,591 (80.41%) and 2,294 of 2,691 (85.25%): missed, the same figures as the run of fadcbdb |
+| Label lifecycle model check | 3,444,846 states with no error in 53 s; each of the seven failure-mode variants shows its counterexample |
+
+```
+PASS full_frame, wall 2378 s, sim 32575 us, worst list latency 389.3 us
+PASS full_capacity, wall 2376 s, sim 32575 us, worst list latency 389.4 us
+line coverage 95.0% over 61 passing runs meets the bar of 90%
+xprop: 0 unknown control output samples of 170195
+pass  lifecycle:  3444846 states, 10631549 rules fired in 53s.
+FAIL bar missed on the scored seeds (all): 7712 of 9591 (80.41%)
+```
+
+Two assertions came with the changes of this release run and the one after it, and each was seen to fail once on a bad input, in a separate copy of the tree, on one test: input capture's `ready` against armed and an idle sequencer (`pairs` failed with it when `ready` was reset to 0), and the framer's check that the status payload has not changed within a transmit clock of its request (`status_irq` failed with it when the request was passed to the framer without its synchronizer). After ba5ae0b, which adds the second, the CI suite (61 passed) and the four-state run (0 unknown of 170,195) were run again in the working tree; the other simulations of this table were not.
+
+## Release 1.1, run of fadcbdb
 
 `make full` in a fresh clone of fadcbdb with an empty build folder and an empty HOME, on the project's 15-core machine, one start with nothing changed or rerun during it. The simulations below ran beside the four seeds (run record Release 1.1 place and route, four seeds). Coverage, the classification and the model check started once the CI checks had ended, as the Makefile now schedules them. Verilator 5.046, Icarus Verilog 13, Python 3.11, rumur 2025.02.02 (installed by `make model`).
 
