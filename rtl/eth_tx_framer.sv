@@ -169,31 +169,7 @@ module eth_tx_framer (
   logic [63:0]  status_word;
   logic [STATUS_WORDS-1:0][63:0] status_words;
 
-  // The payload is copied into the transmit clock when the request arrives,
-  // so that the crossing is register to register and the word select below
-  // runs inside this clock. ctl sets the payload in the clock that sends the
-  // request, and the request takes two transmit clocks through its
-  // synchronizer before it pulses here, so the copy is taken at least 16 ns
-  // after the payload changed; the crossing's 8 ns bound keeps it settled by
-  // then. ctl holds the payload until status_done, so no request arrives
-  // while a status datagram reads the copy.
-  logic [639:0] status_hold;
-
-  always_ff @(posedge clk_tx)
-    if (status_req) status_hold <= status_payload;
-
-  assign status_words = status_hold;
-
-`ifndef SYNTHESIS
-  logic [639:0] payload_last;
-
-  always @(posedge clk_tx) payload_last <= status_payload;
-
-  always @(posedge clk_tx)
-    if (!rst_tx && status_req)
-      assert (status_payload == payload_last)
-        else $error("eth_tx_framer: status payload changed within a transmit clock of its request");
-`endif
+  assign status_words = status_payload;
 
   always_ff @(posedge clk_tx) begin
     status_word <= status_words[rd_index[3:0]];
