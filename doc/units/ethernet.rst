@@ -318,27 +318,29 @@ Status datagrams
 ----------------
 
 A ``status_req`` is answered by exactly one ``status_ack``. The framer
-copies ``status_payload`` into the transmit clock when the request arrives
-and sends the copy as one UDP datagram; the acknowledge follows the last FCS
-byte. ctl sets the payload in the clock that sends the request, and the
-request takes two transmit clocks through its synchronizer, so the copy is
-taken at least 16 ns after the payload changed, which the crossing's 8 ns
-bound keeps settled; an assertion checks that the payload has not changed
-within a transmit clock of the request. The crossing is register to register,
-and the ten-word select runs inside the transmit clock. It used to read
-``status_payload`` through that select, and seed 2 of the release run of
-2bddf70 failed the crossing at 8.47 ns. A request is acknowledged without a datagram when the link
+sends the payload as one UDP datagram, reading ``status_payload`` directly
+in the transmit clock while ctl holds it, and the acknowledge follows the
+last FCS byte. A request is acknowledged without a datagram when the link
 is not usable, and when the transmit domain is in reset or has left it
 less than 32 clocks ago. ctl sees that state through a synchronizer, and
 the transmit side ignores requests arriving in the same window, so ctl can
 never change a payload that is still being sent.
+
+The path from a payload bit through the framer's ten-word select into
+``status_word`` is a crossing from ctl into the transmit clock, bounded at
+8 ns. Seed 2 of the release run of 2bddf70 failed it at 8.47 ns, from a
+payload bit placed next to the counter it is loaded from, 58 tiles from the
+framer. A copy of the payload in the transmit clock, taken at the request,
+made the crossing register to register but pushed the accumulator bank 3 apart
+in placement and was taken back (run record Release 1.1 place and route, four
+seeds).
 
 The framer ends every request with ``status_done`` and ``status_unsent``,
 which is high when it dropped the request for a link that is not usable.
 Both cross to ctl in one request-and-acknowledge channel, so the outcome
 arrives with the event. An acknowledge without a datagram, for either
 reason, pulses ``ev_status_dropped`` with ``status_ack``. The payload is 80
-bytes, ten words, read from the copy by word index.
+bytes, ten words, read from ``status_payload`` by word index.
 
 Raw window
 ----------

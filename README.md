@@ -98,8 +98,9 @@ The last release run is one uninterrupted `make full` in a fresh clone of
 status 2 after 11,011 s (run records Release 1.1 place and route, four seeds,
 and Release simulations). 2bddf70 is fadcbdb, whose release run is kept beside
 it, with input capture's accept formed from registers and a seed limit of
-10,800 s. ba5ae0b, after it, copies the status payload into the transmit clock;
-it has not been placed and routed at full size. Every figure of the table comes
+10,800 s. The RTL of 2accf00, the latest commit with an RTL change, is that of
+2bddf70: a copy of the status payload in the transmit clock (ba5ae0b) was placed
+but not routed, and taken back. Every figure of the table comes
 from the run of 2bddf70 unless it names another commit. Release 1.0's figures
 above stand for comparison.
 
@@ -107,9 +108,9 @@ above stand for comparison.
 | --- | --- | --- |
 | Every clock and hold met on seed 1 and one other, no waiver | 2bddf70: seed 2 meets every clock with no hold violation but the clk_ctl to clk_tx crossing is at 8.47 ns against 8.00; seeds 1, 3 and 4 were stopped at 10,800 s with 24,547, 16,787 and 20,375 arcs left. fadcbdb: seeds 2 and 3 met everything, seeds 1 and 4 missed pix at 73.57 and 71.48 MHz | missed |
 | pix at least 10% above 74.25 MHz on every seed | 85.75 MHz on seed 2 (76.10 on seed 2 of fadcbdb); seeds 1, 3 and 4 not routed | missed, met on the one routed seed |
-| Ethernet clocks and crossings | seed 2: clk_tx 138.91 MHz, RXC 179.21 MHz against 125; the clk_ctl to clk_tx crossing 8.47 ns against 8.00 (7.77 ns on seed 1 of fadcbdb, the closest there); ba5ae0b makes that crossing register to register, not yet routed at full size | missed |
+| Ethernet clocks and crossings | seed 2: clk_tx 138.91 MHz, RXC 179.21 MHz against 125; the clk_ctl to clk_tx crossing 8.47 ns against 8.00 (7.77 ns on seed 1 of fadcbdb, the closest there) | missed |
 | Four seeds side by side within about 75 minutes | router1 9,166 s on seed 2; the other three not converged at the 10,800 s limit (4,576 to 7,948 s on fadcbdb, 556 to 683 s at release 1.0) | missed |
-| Same pins | no line of the LPF has changed since 00055ad, up to ba5ae0b; pin check passes on the LPF and the packed netlist | met |
+| Same pins | no line of the LPF has changed since 00055ad; pin check passes on the LPF and the packed netlist | met |
 | CI checks in the release clone | 61 of 61 testbench tests, 201 model tests, pin check and its 12 tests, halo offset and truncation count tests, synthesis and pack | met |
 | Order check | `heartbeat`, `raw_window` and `arp_skew_1000` pass in the coverage build, and all 61 coverage runs pass | met |
 | Planted faults | all four caught: 1 by `r2_bloom_u`, 2 by `traffic_regs`, 3 by `lock_loss`, 4 by the pin check and pack | met |
@@ -117,13 +118,13 @@ above stand for comparison.
 | Link tests at the PHY's 15 ms start-up | `poll_link_up`, `poll_link_down`, `poll_link_100`, `phy_reset` and `mdio_host` pass | met |
 | Line coverage over passing runs | 95.0% of 3,452 lines against 90%, all 61 runs passing | met |
 | Netlist smoke test | passes, list 46.6 us after the last line | met |
-| Four-state run | no unknown control output in 170,195 samples (also at ba5ae0b) | met |
+| Four-state run | no unknown control output in 170,195 samples | met |
 | Classification, 95% of sources | 80.41% of 9,591 sources on the scored seeds 4 to 6, 85.25% without the label-capacity glints; each source's exact red fraction reaches 89.30%, the rule about the means 69.63% (run record Model classification on full-size scenes) | missed |
 | Release 1.0 scenes under the new rule | 6,245 of 9,188 (67.97%) against 9,135 at release 1.0; 2,177 whites of red fraction 0.28 to 0.40 now amber, 721 red glints now white | regressed, every miss listed in the run record |
 | Label lifecycle model check | 3,444,846 states with no error in 53 s, each of the seven failure-mode variants shows its counterexample | met |
 | Accumulators and classifier grow by at most a tenth | 18,012 to 18,504 LUT4 sites, +2.7%, at fadcbdb; these units have not changed since (`flow/unit_resources.py` against `flow/resources_release_1_0.json`, budgets, resources); classifier alone 192 to 452, 3 to 13 multipliers | met |
 | EBR and multipliers | 179 of 208 EBR (173 at release 1.0: 4 more halo RAMs, 2 more in the object store), 51 of 156 multipliers (37) | reported |
-| Every changed unit a third above its clock out of context | all ten units at fadcbdb, tightest the object list at 105.73 MHz and the labeler at 106.63 MHz against 99; input capture 135.63 MHz at 4325b0c, the Ethernet path's clk_tx 194.25 MHz against 166 at ba5ae0b (run record Out-of-context timing of every unit) | met |
+| Every changed unit a third above its clock out of context | all ten units at fadcbdb, tightest the object list at 105.73 MHz and the labeler at 106.63 MHz against 99; input capture 135.63 MHz at 4325b0c (run record Out-of-context timing of every unit) | met |
 | Device use | 36,564 logic cells, 38,464 flip-flops, 179 EBR, 51 multipliers, 79 I/O after packing | reported |
 | CI time, `.ci/run` alone | the project's CI passed 38e22e3, whose RTL is fadcbdb's, in 1,034 s; not timed alone on this machine at 2bddf70 or later | met at 38e22e3 |
 
@@ -144,24 +145,24 @@ release 1.0 commit.
 | Halo ring attribution with the R squared sum | met | 152.86 MHz; pairing at stream offsets 0, 17 and 511 equal to the model | fadcbdb |
 | Banked label accumulators with the amber moment | met | one bank 118.15 MHz; +6.1% LUT4 sites on release 1.0 | fadcbdb |
 | Collector fold, amber classifier, object store and list builder (with the banks) | met | 105.73 MHz against 99 MHz, the tightest unit; the classifier takes an object every clock | fadcbdb |
-| Ethernet MAC, UDP framer, ARP, link poll | met out of context, crossing missed at full size | eth_tx 194.25, eth_rx 195.85 MHz against 166 MHz out of context; 138.91 and 179.21 MHz against 125 on seed 2 of 2bddf70, where the status payload crossing missed its bound (8.47 ns of 8.00), which ba5ae0b makes register to register | ba5ae0b, 2bddf70 |
+| Ethernet MAC, UDP framer, ARP, link poll | met out of context, crossing missed at full size | eth_tx 184.23, eth_rx 199.40 MHz against 166 MHz out of context; 138.91 and 179.21 MHz against 125 on seed 2 of 2bddf70, where the status payload crossing missed its bound (8.47 ns of 8.00) | fadcbdb, 2bddf70 |
 | Control, SPI, health, loss of lock, MDIO, PHY reset, raw window, AMBER_WINDOW and FIT_THRESHOLD | met | ctl 115.37 MHz against 67, sck 137.51 MHz against 33 (seed 2) | fadcbdb |
 | Full-size place and route, four seeds | missed | 2bddf70: seed 2 routed in 9,166 s with pix at 85.75 MHz and one crossing over its bound, seeds 1, 3 and 4 stopped at 10,800 s; fadcbdb: seeds 2 and 3 met everything, seeds 1 and 4 missed pix (run record Release 1.1 place and route, four seeds) | 2bddf70, fadcbdb |
 | Amber class in the bit-exact model and the two-pass reference | met | 201 model tests pass; the integer rule and the model's class agree on every object of the classification run | 84a087d, d27843d |
 | Classification on synthetic scenes | missed | 80.41% of 9,591 sources on the scored seeds against 95% (run record Model classification on full-size scenes) | 2bddf70, fadcbdb |
 | Label lifecycle model check | met | 3,444,846 states with no error in 53 s, each of the seven failure-mode variants shows its counterexample | 2bddf70 |
-| Top-level testbench on short frames | met | 61 of 61 pass in the release run, the amber cases A1 to A4 among them, and again at ba5ae0b | 2bddf70, ba5ae0b |
+| Top-level testbench on short frames | met | 61 of 61 pass in the release run, the amber cases A1 to A4 among them | 2bddf70 |
 | Order check | met | three tests pass on the build that evaluates processes in another order; all 61 pass there in the coverage run | 2bddf70 |
 | Link poll, PHY reset and host MDIO at the PHY's 15 ms start-up | met | all five link tests pass in the release run | 2bddf70 |
 | Full-size frames in Verilator | met | crowd and label-capacity frames at 3840x2160 equal to the model and the two-pass reference, list 389.3 and 389.4 us after the last active line | 2bddf70 |
 | Line coverage | met | 95.0% of 3,452 lines against 90%, over 61 passing runs | 2bddf70 |
-| Four-state run (Icarus) | met | no unknown control output in 170,195 samples | 2bddf70, ba5ae0b |
+| Four-state run (Icarus) | met | no unknown control output in 170,195 samples | 2bddf70 |
 | Netlist smoke test | met | passes on the synthesized netlist, list 46.6 us after the last line | 2bddf70 |
 | Halo attribution at both ends of its stream offset | met | offsets 0, 17 and 511 equal to the model, -1 and 512 differ | 2bddf70 |
 | Planted faults | met | all four caught in the release run, each decided within its limit | 2bddf70 |
 | Object-list latency | met | 908.5 us worst case calculated, against 1.0 ms; 389.4 us measured at full size | 68aae2e, fadcbdb |
 | Loss of lock | met | camera invalid 47 ns after LOCK falls, 10.06 us after the pixel clock stops, in simulation, against two frame times; `lock_loss` passes in the release run | d5b2437, fadcbdb |
-| Out-of-context timing of every unit | met | every unit a third above its clock at fadcbdb; input capture again at 4325b0c and the Ethernet path at ba5ae0b (run record Out-of-context timing of every unit) | fadcbdb, 4325b0c, ba5ae0b |
+| Out-of-context timing of every unit | met | every unit a third above its clock at fadcbdb; input capture again at 4325b0c (run record Out-of-context timing of every unit) | fadcbdb, 4325b0c |
 | Floorplan | met | `doc/floorplan.rst`; every block RAM bound to a site by `flow/ebr_floorplan.py`, the read-back copy of the column table by the SPI pins | 7c27ab4 |
 | Interface budgets with sources | met | every assumed figure names its source, margins at both ends of each range; RGMII transmit 0.10 ns, receive 0.58 ns at the worst ends | c2f40cd |
 | Resources against release 1.0 | met | accumulators and classifier rows +2.7% in LUT4 sites (budgets, resources) | fadcbdb |
@@ -188,8 +189,8 @@ way, each with its reason.
 | Classification misses | 28 distant lamps under about 1.9 px radius lose their core to the 3x3 opening, and 25 glints of radius 2.3 have halo slopes within 0.026 of the threshold, where the classes overlap by 0.050. |
 | Ethernet losses that are not counted | ARP requests that a transmit or receive reset empties from the FIFO, and datagrams sent into a failed link before the next poll sees it (LINK_DOWNS counts the failure). A commit lost at a pixel reset is counted on a design argument (commits at least four pixel clocks apart), which simulation cannot show. |
 | Control cases without a test | The 1 us PIPE_BUSY guard after ENABLE falls, records dropped by the list deadline, two loss events in one ctl clock and the rise of `mac_ready` when the link is usable again. Some loss counts are checked against a bound, because what was committed to the buffer is not visible at the pins. |
-| The status crossing fix is not routed at full size | Seed 2 of 2bddf70 failed the clk_ctl to clk_tx crossing at 8.47 ns against 8.00 ns, from a status payload bit placed 58 tiles from the framer through the framer's ten-word select; seed 1 of fadcbdb had the same path at 7.77 ns. ba5ae0b copies the payload into clk_tx at its request, which makes the crossing register to register; the testbench, the four-state run and the Ethernet path out of context were run on it, place and route of the whole design was not. |
-| CI time not timed alone since fa156ab | `.ci/run` took 1,001 s alone at fa156ab. The project's CI passed 38e22e3 (the RTL of fadcbdb) in 1,034 s and 795fc51 in 945 s, on its own machine. 2bddf70 and ba5ae0b add no test and were not timed alone on this machine. |
+| The status payload crossing can exceed its bound | Seed 2 of 2bddf70 failed the clk_ctl to clk_tx crossing at 8.47 ns against 8.00 ns, from a status payload bit placed next to its counter, 58 tiles from the framer, through the framer's ten-word select; seed 1 of fadcbdb had the same path at 7.77 ns. nextpnr does not time crossings while placing, so nothing holds these registers near the framer. A copy of the payload in clk_tx (ba5ae0b) made the crossing register to register, but its placement on four seeds gave pix estimates of 52.97 to 62.07 MHz against 65.27 to 69.66 and split bank 3, so it was taken back (run record Release 1.1 place and route, four seeds). A copy that costs fewer registers by the framer, or a payload read word by word from a dual-clock RAM, is the next thing to try. |
+| CI time not timed alone since fa156ab | `.ci/run` took 1,001 s alone at fa156ab. The project's CI passed 38e22e3 (the RTL of fadcbdb) in 1,034 s and 795fc51 in 945 s, on its own machine. 2bddf70 adds no test and was not timed alone on this machine. |
 | The four-state run does not exercise MDIO | The PHY's 15 ms start-up holds management frames back, and the run ends before that, so MDC and MDIO stay idle in it. |
 | The order check covers three tests | The build that evaluates processes in another order (the coverage build) runs `heartbeat`, `raw_window` and `arp_skew_1000` in CI, and all CI tests in `make full` through coverage. A race outside the paths that these exercise shows only in `make full`. |
 | I/O timing rests on assumed figures | No PHY, deserializer or host part is chosen. RGMII transmit keeps 0.10 ns at the worst ends of the assumed ranges. The testbench cell models have no delay, so the RGMII skew tests check function only. |

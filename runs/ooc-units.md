@@ -2,7 +2,7 @@
 
 ## Ethernet path with the status payload copied into the transmit clock
 
-The `eth_path` entry of `flow/ooc.sh` was run alone, same settings, at ba5ae0b, where the framer copies the status payload into clk_tx when its request arrives. 3,257 logic cells and 3,248 flip-flops. The other units were not rerun.
+The `eth_path` entry of `flow/ooc.sh` was run alone, same settings, at ba5ae0b, where the framer copies the status payload into clk_tx when its request arrives. 3,257 logic cells and 3,248 flip-flops. The other units were not rerun. The copy was taken back in 2accf00 for its effect on the placement of the whole design, so the Ethernet path is as at fadcbdb again.
 
 | Clock | Domain | ba5ae0b (MHz) | fadcbdb (MHz) | Target (MHz) |
 | --- | --- | --- | --- | --- |

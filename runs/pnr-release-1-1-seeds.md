@@ -44,13 +44,28 @@ Sink u_eth.u_framer.status_word_TRELLIS_FF_Q_17.DI
 Info: 1.08 ns logic, 7.38 ns routing
 ```
 
-The source is a bit of the status payload in control (the netlist names it after `link_up`), placed at (46, 26) next to the counter it is loaded from, and the path runs through the four LUTs of the framer's ten-word select into `status_word` in clk_tx. ba5ae0b copies the payload into clk_tx when the request arrives, so the crossing is register to register and the select runs inside clk_tx. It has not been placed and routed at full size.
+The source is a bit of the status payload in control (the netlist names it after `link_up`), placed at (46, 26) next to the counter it is loaded from, and the path runs through the four LUTs of the framer's ten-word select into `status_word` in clk_tx. nextpnr does not time crossings while it places, so nothing keeps these payload registers near the framer. ba5ae0b copied the payload into clk_tx when the request arrives, making the crossing register to register; its placement is below, and it was taken back in 2accf00.
 
 ### Routing time
 
 router1 needed 9,166 s on seed 2, and the other three seeds still had 16,787 to 24,547 arcs to route when the limit stopped them, against 4,576 to 7,948 s for the whole of router1 on fadcbdb. The netlists differ only in input capture, so the spread of router1 over seeds and netlists is that wide at this congestion. A router2 run of seed 2 of this netlist (`--router2-heatmap`, stopped after its seventh iteration) puts 40.6% of the congestion-by-net total of its sixth iteration (45,930; the log's line for that iteration reads 21,613 overused wires) in the four accumulator banks and 6.5% in the object store, 14.9% in control (nets that the netlist names after `cfg`, `counters`, `link_up`, `bus_write_data` and the heartbeat, which include the register read select and the status payload), 10.0% on `halo_upd`, the four lanes' halo updates that every bank takes, and 3.8% on nets named after bank 1's halo queue `pop`.
 
 The picture `placement-release.png` is seed 2 of this run.
+
+## Placement of ba5ae0b, not routed
+
+The netlist of ba5ae0b (2bddf70 with the status payload copied into clk_tx, 640 more flip-flops in the framer) was placed in the working tree with the options of `flow/pnr.sh` and `--no-route` on seeds 1, 3 and 4, and on seed 2 with router2 and its congestion map, stopped after the sixth iteration. The estimates that nextpnr prints after placement, against those of the same seeds of 2bddf70 in its release run:
+
+| Seed | pix, ba5ae0b | pix, 2bddf70 | clk_tx, ba5ae0b | clk_tx, 2bddf70 | RXC, ba5ae0b | RXC, 2bddf70 |
+| --- | --- | --- | --- | --- | --- | --- |
+| 1 | 57.49 | 65.27 | 124.35 | 96.25 | 163.40 | 145.45 |
+| 2 | 52.97 | 67.73 | 85.11 | 98.26 | 67.90 | 149.88 |
+| 3 | 62.07 | 65.54 | 121.29 | 105.80 | 120.98 | 143.23 |
+| 4 | 52.97 | 69.66 | 120.32 | 109.08 | 157.78 | 144.57 |
+
+Routed pix has been 1.25 to 1.30 times this estimate on every seed routed so far (fadcbdb's four, 2bddf70's seed 2), so ba5ae0b would put pix at about 66 to 81 MHz: under 74.25 MHz on seeds 2 and 4, and 71.9 to 74.7 MHz on seed 1. On its seed 4, 3,174 arcs of 60 tiles or more start in bank 3, against 181 on the routed seed 2 of 2bddf70; the bank sits on the right side, where the copy registers joined the framer. The router2 map of its seed 2 had 18,475 overused wires at the sixth iteration against 21,613 for 2bddf70, control's share falling from 14.9% to 9.2%. One seed per netlist does not show whether that is the copy or the seed. ba5ae0b was taken back (2accf00), and the crossing stays open.
+
+A second trial on the same netlist gave each halo lane queue its own copy of the read slot (`pop_slot`), since the map names bank 1's `pop` nets; on seed 2 it had 19,664 overused wires at the fifth iteration against 19,392 without the copies, and pix estimated at 57.04 MHz. It passed the 61 testbench tests and was not kept.
 
 ## Run of fadcbdb
 

@@ -30,7 +30,7 @@ pass  lifecycle:  3444846 states, 10631549 rules fired in 53s.
 FAIL bar missed on the scored seeds (all): 7712 of 9591 (80.41%)
 ```
 
-Two assertions came with the changes of this release run and the one after it, and each was seen to fail once on a bad input, in a separate copy of the tree, on one test: input capture's `ready` against armed and an idle sequencer (`pairs` failed with it when `ready` was reset to 0), and the framer's check that the status payload has not changed within a transmit clock of its request (`status_irq` failed with it when the request was passed to the framer without its synchronizer). After ba5ae0b, which adds the second, the CI suite (61 passed) and the four-state run (0 unknown of 170,195) were run again in the working tree; the other simulations of this table were not.
+Two assertions came with the changes of this release run and the one after it, and each was seen to fail once on a bad input, in a separate copy of the tree, on one test: input capture's `ready` against armed and an idle sequencer (`pairs` failed with it when `ready` was reset to 0), and the framer's check that the status payload has not changed within a transmit clock of its request (`status_irq` failed with it when the request was passed to the framer without its synchronizer). After ba5ae0b, which adds the second, the CI suite (61 passed) and the four-state run (0 unknown of 170,195) were run again in the working tree; the other simulations of this table were not. ba5ae0b, with its assertion, was taken back in 2accf00 (run record Release 1.1 place and route, four seeds), so the RTL is that of 2bddf70 again.
 
 ## Release 1.1, run of fadcbdb
 
