@@ -331,9 +331,9 @@ The path from a payload bit through the framer's ten-word select into
 8 ns. Seed 2 of the release run of 2bddf70 failed it at 8.47 ns, from a
 payload bit placed next to the counter it is loaded from, 58 tiles from the
 framer. A copy of the payload in the transmit clock, taken at the request,
-made the crossing register to register but pushed the accumulator bank 3 apart
-in placement and was taken back (run record Release 1.1 place and route, four
-seeds).
+and a small dual-clock memory written in ctl each removed the select from the
+crossing, but both placed pix lower than this netlist, and neither was kept
+(run record Release 1.1 place and route, four seeds).
 
 The framer ends every request with ``status_done`` and ``status_unsent``,
 which is high when it dropped the request for a link that is not usable.

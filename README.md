@@ -189,7 +189,8 @@ way, each with its reason.
 | Classification misses | 28 distant lamps under about 1.9 px radius lose their core to the 3x3 opening, and 25 glints of radius 2.3 have halo slopes within 0.026 of the threshold, where the classes overlap by 0.050. |
 | Ethernet losses that are not counted | ARP requests that a transmit or receive reset empties from the FIFO, and datagrams sent into a failed link before the next poll sees it (LINK_DOWNS counts the failure). A commit lost at a pixel reset is counted on a design argument (commits at least four pixel clocks apart), which simulation cannot show. |
 | Control cases without a test | The 1 us PIPE_BUSY guard after ENABLE falls, records dropped by the list deadline, two loss events in one ctl clock and the rise of `mac_ready` when the link is usable again. Some loss counts are checked against a bound, because what was committed to the buffer is not visible at the pins. |
-| The status payload crossing can exceed its bound | Seed 2 of 2bddf70 failed the clk_ctl to clk_tx crossing at 8.47 ns against 8.00 ns, from a status payload bit placed next to its counter, 58 tiles from the framer, through the framer's ten-word select; seed 1 of fadcbdb had the same path at 7.77 ns. nextpnr does not time crossings while placing, so nothing holds these registers near the framer. A copy of the payload in clk_tx (ba5ae0b) made the crossing register to register, but its placement on four seeds gave pix estimates of 52.97 to 62.07 MHz against 65.27 to 69.66 and split bank 3, so it was taken back (run record Release 1.1 place and route, four seeds). A copy that costs fewer registers by the framer, or a payload read word by word from a dual-clock RAM, is the next thing to try. |
+| The status payload crossing can exceed its bound | Seed 2 of 2bddf70 failed the clk_ctl to clk_tx crossing at 8.47 ns against 8.00 ns, from a status payload bit placed next to its counter, 58 tiles from the framer, through the framer's ten-word select; seed 1 of fadcbdb had the same path at 7.77 ns. nextpnr does not time crossings while placing, so nothing holds these registers near the framer. Two fixes were placed on four seeds without routing: a 640-bit copy in clk_tx (ba5ae0b, taken back in 2accf00) and a 16-word dual-clock LUT memory written in ctl, which passed the 61 testbench tests. Both gave lower pix estimates than 2bddf70 (52.97 to 62.07 and 50.47 to 62.60 MHz against 65.27 to 69.66), so neither was kept (run record Release 1.1 place and route, four seeds). |
+| The pix estimate after placement swings with small netlist changes | Four netlists that differ by a few cells placed pix at 57.29 to 59.45 (fadcbdb), 65.27 to 69.66 (2bddf70), 52.97 to 62.07 and 50.47 to 62.60 MHz, and routed pix has been 1.25 to 1.30 times the estimate. nextpnr prints no path after placement, so the paths behind the low estimates are not known, and a change anywhere may bring them back. |
 | CI time not timed alone since fa156ab | `.ci/run` took 1,001 s alone at fa156ab. The project's CI passed 38e22e3 (the RTL of fadcbdb) in 1,034 s and 795fc51 in 945 s, on its own machine. 2bddf70 adds no test and was not timed alone on this machine. |
 | The four-state run does not exercise MDIO | The PHY's 15 ms start-up holds management frames back, and the run ends before that, so MDC and MDIO stay idle in it. |
 | The order check covers three tests | The build that evaluates processes in another order (the coverage build) runs `heartbeat`, `raw_window` and `arp_skew_1000` in CI, and all CI tests in `make full` through coverage. A race outside the paths that these exercise shows only in `make full`. |

@@ -63,9 +63,11 @@ The netlist of ba5ae0b (2bddf70 with the status payload copied into clk_tx, 640 
 | 3 | 62.07 | 65.54 | 121.29 | 105.80 | 120.98 | 143.23 |
 | 4 | 52.97 | 69.66 | 120.32 | 109.08 | 157.78 | 144.57 |
 
-Routed pix has been 1.25 to 1.30 times this estimate on every seed routed so far (fadcbdb's four, 2bddf70's seed 2), so ba5ae0b would put pix at about 66 to 81 MHz: under 74.25 MHz on seeds 2 and 4, and 71.9 to 74.7 MHz on seed 1. On its seed 4, 3,174 arcs of 60 tiles or more start in bank 3, against 181 on the routed seed 2 of 2bddf70; the bank sits on the right side, where the copy registers joined the framer. The router2 map of its seed 2 had 18,475 overused wires at the sixth iteration against 21,613 for 2bddf70, control's share falling from 14.9% to 9.2%. One seed per netlist does not show whether that is the copy or the seed. ba5ae0b was taken back (2accf00), and the crossing stays open.
+Routed pix has been 1.25 to 1.30 times this estimate on every seed routed so far (fadcbdb's four, 2bddf70's seed 2), so ba5ae0b would put pix at about 66 to 81 MHz: under 74.25 MHz on seeds 2 and 4, and 71.9 to 74.7 MHz on seed 1. On its seed 4, 3,174 arcs of 60 tiles or more start in bank 3, against 181 on the routed seed 2 of 2bddf70; the bank sits on the right side, where the copy registers joined the framer. The router2 map of its seed 2 had 18,475 overused wires at the sixth iteration against 21,613 for 2bddf70, control's share falling from 14.9% to 9.2%. One seed per netlist does not show whether that is the copy or the seed. ba5ae0b was taken back (2accf00), and the crossing stays open; the trial below showed afterwards that the estimate drop is not the copy's alone.
 
-A second trial on the same netlist gave each halo lane queue its own copy of the read slot (`pop_slot`), since the map names bank 1's `pop` nets; on seed 2 it had 19,664 overused wires at the fifth iteration against 19,392 without the copies, and pix estimated at 57.04 MHz. It passed the 61 testbench tests and was not kept.
+A third netlist, with the status payload written word by word into a 16-word dual-clock LUT memory in ctl and read by the framer without a clock (16 LUT RAM cells and 6 flip-flops more than 2bddf70, no select between the clocks, 61 of 61 testbench tests passed in the working tree), was placed the same way on seeds 1 to 4: pix 50.47, 62.60, 54.38 and 60.45 MHz, clk_tx 101.92, 100.36, 103.31 and 107.24, RXC 133.60, 143.76, 157.90 and 128.63. So the drop of the pix estimate is not particular to the 640 copy registers: netlists that differ from 2bddf70 by a few cells place pix at 50 to 63 MHz, as fadcbdb did (57.29 to 59.45), and 2bddf70's 65.27 to 69.66 is the best of the four netlists placed. nextpnr prints no path after placement, so the paths behind the low estimates are not known; on fadcbdb they were capture's loop, which 2bddf70 removed. 2bddf70's RTL was kept for the next release run because it has the best estimates measured, and neither crossing fix was kept.
+
+A second trial on the ba5ae0b netlist gave each halo lane queue its own copy of the read slot (`pop_slot`), since the map names bank 1's `pop` nets; on seed 2 it had 19,664 overused wires at the fifth iteration against 19,392 without the copies, and pix estimated at 57.04 MHz. It passed the 61 testbench tests and was not kept.
 
 ## Run of fadcbdb
 
