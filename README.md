@@ -126,7 +126,7 @@ above stand for comparison.
 | EBR and multipliers | 179 of 208 EBR (173 at release 1.0: 4 more halo RAMs, 2 more in the object store), 51 of 156 multipliers (37) | reported |
 | Every changed unit a third above its clock out of context | all ten units at fadcbdb, tightest the object list at 105.73 MHz and the labeler at 106.63 MHz against 99; input capture 135.63 MHz at 4325b0c (run record Out-of-context timing of every unit) | met |
 | Device use | 36,564 logic cells, 38,464 flip-flops, 179 EBR, 51 multipliers, 79 I/O after packing | reported |
-| CI time, `.ci/run` alone | the project's CI passed 38e22e3, whose RTL is fadcbdb's, in 1,034 s; not timed alone on this machine at 2bddf70 or later | met at 38e22e3 |
+| CI time, `.ci/run` alone | 1,058 s in a fresh clone of 77054a5, whose build inputs are those of 2bddf70, with an empty HOME on the idle machine (run record CI time) | met |
 
 ## Status
 
@@ -166,7 +166,7 @@ release 1.0 commit.
 | Floorplan | met | `doc/floorplan.rst`; every block RAM bound to a site by `flow/ebr_floorplan.py`, the read-back copy of the column table by the SPI pins | 7c27ab4 |
 | Interface budgets with sources | met | every assumed figure names its source, margins at both ends of each range; RGMII transmit 0.10 ns, receive 0.58 ns at the worst ends | c2f40cd |
 | Resources against release 1.0 | met | accumulators and classifier rows +2.7% in LUT4 sites (budgets, resources) | fadcbdb |
-| CI time | met | `.ci/run` 1,001 s alone at fa156ab; the project's CI passed 38e22e3 (fadcbdb's RTL) in 1,034 s; not timed alone on this machine since | fa156ab, 38e22e3 |
+| CI time | met | `.ci/run` 1,058 s alone, against 20 minutes (1,001 s at fa156ab) | 77054a5 |
 
 ## Known issues
 
@@ -191,7 +191,6 @@ way, each with its reason.
 | Control cases without a test | The 1 us PIPE_BUSY guard after ENABLE falls, records dropped by the list deadline, two loss events in one ctl clock and the rise of `mac_ready` when the link is usable again. Some loss counts are checked against a bound, because what was committed to the buffer is not visible at the pins. |
 | The status payload crossing can exceed its bound | Seed 2 of 2bddf70 failed the clk_ctl to clk_tx crossing at 8.47 ns against 8.00 ns, from a status payload bit placed next to its counter, 58 tiles from the framer, through the framer's ten-word select; seed 1 of fadcbdb had the same path at 7.77 ns. nextpnr does not time crossings while placing, so nothing holds these registers near the framer. Two fixes were placed on four seeds without routing: a 640-bit copy in clk_tx (ba5ae0b, taken back in 2accf00) and a 16-word dual-clock LUT memory written in ctl, which passed the 61 testbench tests. Both gave lower pix estimates than 2bddf70 (52.97 to 62.07 and 50.47 to 62.60 MHz against 65.27 to 69.66), so neither was kept (run record Release 1.1 place and route, four seeds). |
 | The pix estimate after placement swings with small netlist changes | Four netlists that differ by a few cells placed pix at 57.29 to 59.45 (fadcbdb), 65.27 to 69.66 (2bddf70), 52.97 to 62.07 and 50.47 to 62.60 MHz, and routed pix has been 1.25 to 1.30 times the estimate. nextpnr prints no path after placement, so the paths behind the low estimates are not known, and a change anywhere may bring them back. |
-| CI time not timed alone since fa156ab | `.ci/run` took 1,001 s alone at fa156ab. The project's CI passed 38e22e3 (the RTL of fadcbdb) in 1,034 s and 795fc51 in 945 s, on its own machine. 2bddf70 adds no test and was not timed alone on this machine. |
 | The four-state run does not exercise MDIO | The PHY's 15 ms start-up holds management frames back, and the run ends before that, so MDC and MDIO stay idle in it. |
 | The order check covers three tests | The build that evaluates processes in another order (the coverage build) runs `heartbeat`, `raw_window` and `arp_skew_1000` in CI, and all CI tests in `make full` through coverage. A race outside the paths that these exercise shows only in `make full`. |
 | I/O timing rests on assumed figures | No PHY, deserializer or host part is chosen. RGMII transmit keeps 0.10 ns at the worst ends of the assumed ranges. The testbench cell models have no delay, so the RGMII skew tests check function only. |
