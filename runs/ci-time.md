@@ -6,7 +6,7 @@
 | --- | --- | --- | --- | --- |
 | 00055ad (release 1.0) | 1,236 s | 10.7 minutes, the last 4 with only `loss_commit_reset` (321 s) running | 4.4 minutes, after the suite | over the 20-minute aim by 36 s |
 | fa156ab | 1,001 s | 8.5 minutes | built beside the suite's simulator | inside the aim |
-| 77054a5 (the RTL of 2bddf70) | 1,058 s | 61 tests | built beside the suite's simulator | inside the aim |
+| 77054a5 (the RTL of 2bddf70) | 1,058 s | not timed apart from the whole | built beside the suite's simulator | inside the aim |
 
 Both runs passed every check: 54 testbench tests, 135 model tests, the pin check and its 12 tests, the halo offset test, synthesis and pack, the order check's three tests, and all four planted faults caught.
 

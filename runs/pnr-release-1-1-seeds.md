@@ -67,7 +67,7 @@ Routed pix has been 1.25 to 1.30 times this estimate on every seed routed so far
 
 A third netlist, with the status payload written word by word into a 16-word dual-clock LUT memory in ctl and read by the framer without a clock (16 LUT RAM cells and 6 flip-flops more than 2bddf70, no select between the clocks, 61 of 61 testbench tests passed in the working tree), was placed the same way on seeds 1 to 4: pix 50.47, 62.60, 54.38 and 60.45 MHz, clk_tx 101.92, 100.36, 103.31 and 107.24, RXC 133.60, 143.76, 157.90 and 128.63. So the drop of the pix estimate is not particular to the 640 copy registers: netlists that differ from 2bddf70 by a few cells place pix at 50 to 63 MHz, as fadcbdb did (57.29 to 59.45), and 2bddf70's 65.27 to 69.66 is the best of the four netlists placed. nextpnr prints no path after placement, so the paths behind the low estimates are not known; on fadcbdb they were capture's loop, which 2bddf70 removed. 2bddf70's RTL was kept for the next release run because it has the best estimates measured, and neither crossing fix was kept.
 
-A second trial on the ba5ae0b netlist gave each halo lane queue its own copy of the read slot (`pop_slot`), since the map names bank 1's `pop` nets; on seed 2 it had 19,664 overused wires at the fifth iteration against 19,392 without the copies, and pix estimated at 57.04 MHz. It passed the 61 testbench tests and was not kept.
+Another trial on the ba5ae0b netlist gave each halo lane queue its own copy of the read slot (`pop_slot`), since the map names bank 1's `pop` nets; on seed 2 it had 19,664 overused wires at the fifth iteration against 19,392 without the copies, and pix estimated at 57.04 MHz. It passed the 61 testbench tests and was not kept.
 
 ## Run of fadcbdb
 
