@@ -7,9 +7,11 @@ out=build/pnr/seed$seed
 mkdir -p "$out"
 
 # place and route at the board clocks from the LPF. A seed whose router has
-# not converged after 180 minutes is stopped and fails, so a full run ends.
-# Seed 1 of the release 1.1 run of fadcbdb took 8,613 s of the 9,000 s before.
-limit=${PNR_LIMIT:-10800}
+# not converged after 270 minutes is stopped and fails, so a full run ends.
+# In the release 1.1 run of 2bddf70, router1 finished seed 2 in 9,166 s and
+# still had 16,787 to 24,547 arcs to route on the other seeds at 10,800 s,
+# falling by about 3,000 arcs every 1,000 s.
+limit=${PNR_LIMIT:-16200}
 status=0
 timeout "$limit" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json build/synth/$top.json --lpf constraints/fritillary.lpf \
