@@ -10,7 +10,8 @@
 # the same way, in the order of the pixel stream from the camera pins on the
 # left edge. The read-back copy of the column table sits on the right, by the
 # SPI pins, because control drew the Ethernet MAC after it to the far side of
-# the device when it sat by the pixel path.
+# the device when it sat by the pixel path. The status memory, written in the
+# control clock and read by the framer, sits beside it on the left.
 
 import re
 
@@ -37,6 +38,7 @@ PLAN = [
     (r"u_halo_attr\.rc_delay\.g_slot\[[34]\]\.",      82, 0),
     (r"u_pixel_cond\.coltab\.",                       82, 12),
     (r"u_object_list\.u_store\.",                     82, 20),
+    (r"u_eth\.u_status_ram\.",                        82, 36),
     (r"u_ctl\.u_coltab\.",                            82, 40),
     (r"u_eth\.u_raw\.",                               82, 42),
     (r"u_eth\.u_objects\.",                           82, 48),

@@ -254,7 +254,40 @@ module eth_path
 
   cdc_sync u_tx_up (.clk(clk_ctl), .rst(rst_ctl), .d(tx_up), .q(tx_up_ctl));
 
-  assign status_send = status_req && !status_wait && tx_up_ctl;
+  // the held payload is copied word by word into the status memory before
+  // the request crosses, so the framer reads the words from a block RAM
+  // clocked by the transmit clock and no path joins the two clocks
+  localparam int STATUS_WORDS = 10;
+
+  logic                              status_copy;
+  logic [3:0]                        status_index;
+  logic [STATUS_WORDS-1:0][63:0]     status_words;
+  logic [63:0]                       status_rd_data;
+
+  assign status_words = status_payload;
+
+  always_ff @(posedge clk_ctl or posedge rst_ctl) begin
+    if (rst_ctl) begin
+      status_copy  <= 1'b0;
+      status_index <= '0;
+      status_send  <= 1'b0;
+    end else begin
+      status_send <= 1'b0;
+      if (status_req && !status_wait && tx_up_ctl) begin
+        status_copy  <= 1'b1;
+        status_index <= '0;
+      end else if (status_copy) begin
+        if (!tx_up_ctl) begin
+          status_copy <= 1'b0;
+        end else if (status_index == 4'(STATUS_WORDS - 1)) begin
+          status_copy <= 1'b0;
+          status_send <= 1'b1;
+        end else begin
+          status_index <= status_index + 1'b1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk_ctl or posedge rst_ctl) begin
     if (rst_ctl) begin
@@ -307,6 +340,18 @@ module eth_path
   logic [7:0]  rd_index;
   logic        obj_rd_valid;
   logic [63:0] obj_rd_data;
+
+  // status memory, read at the framer's word index
+  eth_ram #(.ADDR_W(10), .WIDTH(64)) u_status_ram (
+    .wr_clk (clk_ctl),
+    .wr_en  (status_copy),
+    .wr_addr(10'(status_index)),
+    .wr_data(status_words[status_index]),
+    .rd_clk (clk_tx),
+    .rd_en  (1'b1),
+    .rd_addr(10'(rd_index[3:0])),
+    .rd_data(status_rd_data)
+  );
 
   dgram_buffer u_objects (
     .clk_pix        (clk_pix),
@@ -396,7 +441,7 @@ module eth_path
     .obj_rd_valid  (obj_rd_valid),
     .obj_rd_data   (obj_rd_data),
     .status_req    (status_req_tx),
-    .status_payload(status_payload),
+    .status_rd_data(status_rd_data),
     .status_done   (status_done_tx),
     .status_unsent (status_unsent_tx),
     .arp_empty     (arp_empty),

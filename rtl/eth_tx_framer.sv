@@ -22,9 +22,10 @@ module eth_tx_framer (
   input  logic         obj_rd_valid,
   input  logic [63:0]  obj_rd_data,
 
-  // status, payload held by ctl until status_done
+  // status, the payload words in the status memory, read two clocks after
+  // rd_index, held until status_done
   input  logic         status_req,
-  input  logic [639:0] status_payload,
+  input  logic [63:0]  status_rd_data,
   output logic         status_done,
   output logic         status_unsent,
 
@@ -166,25 +167,23 @@ module eth_tx_framer (
   logic         word_valid;
   logic [63:0]  word_in;
   logic         status_valid;
-  logic [63:0]  status_word;
-  logic [STATUS_WORDS-1:0][63:0] status_words;
-
-  assign status_words = status_payload;
-
-  always_ff @(posedge clk_tx) begin
-    status_word <= status_words[rd_index[3:0]];
-  end
+  logic         status_read;
 
   always_ff @(posedge clk_tx or posedge rst_tx) begin
-    if (rst_tx) status_valid <= 1'b0;
-    else        status_valid <= rd_req && kind == K_STATUS;
+    if (rst_tx) begin
+      status_read  <= 1'b0;
+      status_valid <= 1'b0;
+    end else begin
+      status_read  <= rd_req && kind == K_STATUS;
+      status_valid <= status_read;
+    end
   end
 
   always_comb begin
     case (kind)
       K_OBJ:   begin word_valid = obj_rd_valid; word_in = obj_rd_data; end
       K_RAW:   begin word_valid = raw_rd_valid; word_in = raw_rd_data; end
-      default: begin word_valid = status_valid; word_in = status_word; end
+      default: begin word_valid = status_valid; word_in = status_rd_data; end
     endcase
   end
 

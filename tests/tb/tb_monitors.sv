@@ -543,3 +543,101 @@ bind fritillary_top tb_pending_check u_tb_pending_check (
   .frame_start(frame_start),
   .pending    (u_labeler.u_collector.candidates_pending)
 );
+
+// Every status word that the framer takes must be the word that ctl held for
+// the open request, at its place in the datagram, and the status memory must
+// not be written between status_send and status_ack.
+module tb_status_check (
+  input logic         clk_ctl,
+  input logic         rst_ctl,
+  input logic         clk_tx,
+  input logic         rst_tx,
+  input logic         status_req,
+  input logic         status_wait,
+  input logic [639:0] status_payload,
+  input logic         status_copy,
+  input logic [3:0]   status_index,
+  input logic         status_send,
+  input logic         status_ack,
+  input logic         pick_status,
+  input logic         status_valid,
+  input logic [63:0]  status_rd_data,
+  input logic         status_done,
+  input logic         status_unsent
+);
+  logic [9:0][63:0] held;
+  bit               open = 1'b0;
+  bit               sent = 1'b0;
+  int               word = 0;
+  longint           words_compared = 0;
+  int               datagrams = 0;
+  int               errors = 0;
+
+  task automatic report(input string text);
+    if (errors < 20) $display("%0t ps: error: %m %s", $time, text);
+    errors++;
+  endtask
+
+  // request and copy
+  always @(posedge clk_ctl) begin
+    if (rst_ctl) begin
+      open = 1'b0;
+      sent = 1'b0;
+    end else begin
+      if (status_copy && sent)
+        report($sformatf("status memory word %0d written after status_send", status_index));
+      if (status_wait && status_payload != held) report("status payload changed before status_ack");
+      if (status_req && !status_wait) begin
+        held = status_payload;
+        open = 1'b1;
+      end
+      if (status_send) sent = 1'b1;
+      if (status_ack) begin
+        open = 1'b0;
+        sent = 1'b0;
+      end
+    end
+  end
+
+  // words taken by the framer
+  always @(posedge clk_tx) begin
+    if (rst_tx) begin
+      word = 0;
+    end else begin
+      if (pick_status) word = 0;
+      if (status_valid) begin
+        if (!open) report($sformatf("status word %0d taken with no request open", word));
+        else if (word > 9) report("more than ten status words in a datagram");
+        else if (status_rd_data !== held[word])
+          report($sformatf("status word %0d is %016x, ctl held %016x", word, status_rd_data, held[word]));
+        else words_compared++;
+        word++;
+      end
+      if (status_done && !status_unsent) begin
+        datagrams++;
+        if (word != 10) report($sformatf("status datagram sent with %0d words", word));
+      end
+    end
+  end
+
+  final $display("note: status check words=%0d datagrams=%0d errors=%0d", words_compared, datagrams, errors);
+endmodule
+
+bind eth_path tb_status_check u_tb_status_check (
+  .clk_ctl       (clk_ctl),
+  .rst_ctl       (rst_ctl),
+  .clk_tx        (clk_tx),
+  .rst_tx        (rst_tx),
+  .status_req    (status_req),
+  .status_wait   (status_wait),
+  .status_payload(status_payload),
+  .status_copy   (status_copy),
+  .status_index  (status_index),
+  .status_send   (status_send),
+  .status_ack    (status_ack),
+  .pick_status   (u_framer.pick_status),
+  .status_valid  (u_framer.status_valid),
+  .status_rd_data(status_rd_data),
+  .status_done   (u_framer.status_done),
+  .status_unsent (u_framer.status_unsent)
+);
