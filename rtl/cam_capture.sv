@@ -20,6 +20,8 @@ module cam_capture
   output logic [31:0]                 frame_number,
   output tag_t                        cap_tag,
   output logic [LANES-1:0][PIX_W-1:0] cap_pix,
+  output tag_t                        raw_tag,
+  output logic [LANES-1:0][PIX_W-1:0] raw_pix,
   output logic                        ev_accepted,
   output logic                        ev_skipped,
   output logic                        ev_geometry
@@ -50,6 +52,26 @@ module cam_capture
 
   always_ff @(posedge clk) d_q <= cam_d;
 
+  // capture's own stage of the frame settings and of the lock and enable
+  // levels, so that the sequencer's loop runs through no register of
+  // control. a setting reaches the stage one clock after cfg_next, well
+  // inside the 0.5 us before FV that a frame register is given.
+  frame_cfg_t cfg_stage;
+  logic       lock_stage;
+  logic       enable_stage;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      cfg_stage    <= '0;
+      lock_stage   <= 1'b0;
+      enable_stage <= 1'b0;
+    end else begin
+      cfg_stage    <= cfg_next;
+      lock_stage   <= lock;
+      enable_stage <= enable;
+    end
+  end
+
   // frame acceptance. accept loads the broadcast cfg, the frame number and
   // the size copies, which the placer spreads towards their consumers. it is
   // formed from registers only (ready is armed && state == IDLE, registered
@@ -63,7 +85,7 @@ module cam_capture
   logic   accept;
   logic   skip;
 
-  assign accept  = cam_fv && !fv_q && ready && enable;
+  assign accept  = cam_fv && !fv_q && ready && enable_stage;
   assign skip    = cam_fv && !fv_q && !accept;
   assign armed_d = accept ? 1'b0 : (eof_done ? 1'b1 : armed);
 
@@ -78,7 +100,7 @@ module cam_capture
     end else begin
       armed <= armed_d;
       ready <= armed_d && state_d == IDLE;
-      if (accept) cfg <= cfg_next;
+      if (accept) cfg <= cfg_stage;
       frame_start <= accept;
       ev_accepted <= accept;
       ev_skipped  <= skip;
@@ -124,10 +146,10 @@ module cam_capture
       copy_last_row   <= '1;
       copy_flush_row  <= ROW_W'(FLUSH_ROWS - 1);
     end else if (accept) begin
-      copy_width      <= cfg_next.width;
-      copy_last_group <= cfg_next.width - 1'b1;
-      copy_last_row   <= cfg_next.height - 1'b1;
-      copy_flush_row  <= cfg_next.height + ROW_W'(FLUSH_ROWS - 1);
+      copy_width      <= cfg_stage.width;
+      copy_last_group <= cfg_stage.width - 1'b1;
+      copy_last_row   <= cfg_stage.height - 1'b1;
+      copy_flush_row  <= cfg_stage.height + ROW_W'(FLUSH_ROWS - 1);
     end
   end
 
@@ -210,7 +232,7 @@ module cam_capture
       IDLE: ;
 
       LIVE: begin
-        fault = !lock || !fv_q
+        fault = !lock_stage || !fv_q
              || (line_on && in_line && line_full)
              || (!line_on && in_line && !line_full)
              || (line_on && !in_line && row != '0 && gap < GAP_W'(MIN_GAP));
@@ -240,7 +262,7 @@ module cam_capture
         // after the last frame row, any line or loss of lock before FV falls
         // is still a geometry error of this frame
         if (watch) begin
-          fault = fv_q && (!lock || lv_q);
+          fault = fv_q && (!lock_stage || lv_q);
           if (fault || !fv_q) watch_d = 1'b0;
         end
         if (blanking) begin
@@ -316,6 +338,19 @@ module cam_capture
       cap_tag.row   <= emit ? row : '0;
       cap_tag.group <= emit ? group_count : '0;
       cap_pix       <= emit_camera ? d_q : '0;
+    end
+  end
+
+  // the raw window's stage of the group stream. the window sits by the
+  // Ethernet MAC, and its loads on cap_tag drew the sequencer's group
+  // counter to the far side of the device
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      raw_tag <= '0;
+      raw_pix <= '0;
+    end else begin
+      raw_tag <= cap_tag;
+      raw_pix <= cap_pix;
     end
   end
 

@@ -275,7 +275,9 @@ module fritillary_top
   logic [31:0]                   frame_number;
   logic                          eof_done;
   tag_t                          cap_tag;
+  tag_t                          raw_tag;
   logic [LANES-1:0][PIX_W-1:0]   cap_pix;
+  logic [LANES-1:0][PIX_W-1:0]   raw_pix;
   tag_t                          cond_tag;
   logic [LANES-1:0][PIX_W-1:0]   cond_pix;
   tag_t                          rc_tag;
@@ -327,6 +329,8 @@ module fritillary_top
     .frame_number       (frame_number),
     .cap_tag            (cap_tag),
     .cap_pix            (cap_pix),
+    .raw_tag            (raw_tag),
+    .raw_pix            (raw_pix),
     .ev_accepted        (ev_accepted),
     .ev_skipped         (ev_skipped),
     .ev_geometry        (ev_geometry)
@@ -459,8 +463,8 @@ module fritillary_top
     .obj_commit            (obj_commit),
     .obj_free_words        (obj_free_words),
     .mac_ready             (mac_ready),
-    .cap_tag               (cap_tag),
-    .cap_pix               (cap_pix),
+    .cap_tag               (raw_tag),
+    .cap_pix               (raw_pix),
     .cfg                   (cfg),
     .frame_start           (frame_start),
     .frame_number          (frame_number),
