@@ -7,15 +7,15 @@ out=build/pnr/seed$seed
 mkdir -p "$out"
 
 # place and route at the board clocks from the LPF. A seed whose router has
-# not converged after 270 minutes is stopped and fails, so a full run ends.
-# In the release 1.1 run of 2bddf70, router1 finished seed 2 in 9,166 s and
-# still had 16,787 to 24,547 arcs to route on the other seeds at 10,800 s,
-# falling by about 3,000 arcs every 1,000 s.
-limit=${PNR_LIMIT:-16200}
+# not converged after 180 minutes is stopped and fails, so a full run ends.
+# The HeAP placer leaves router1 far less to untangle than the static placer
+# on this design: on the netlist of 2bddf70, seed 1 routed in 3,398 s after
+# HeAP, and the static placer's seeds took 9,166 s and more.
+limit=${PNR_LIMIT:-10800}
 status=0
 timeout "$limit" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json build/synth/$top.json --lpf constraints/fritillary.lpf \
-  --placer static --seed "$seed" --pre-place flow/ebr_floorplan.py \
+  --placer heap --seed "$seed" --pre-place flow/ebr_floorplan.py \
   --textcfg "$out/$top.config" --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" \
   --log "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
