@@ -53,7 +53,7 @@ classification and the model check take the cores that the CI checks give
 back (`CORES`, `FULL_RELEASE_JOBS`, `FULL_TB_JOBS`, `FULL_TEST_JOBS`,
 `FULL_COVERAGE_JOBS` in the Makefile); every simulation had ended 55 minutes
 after the start. A seed whose router has not converged
-after 270 minutes is stopped and fails (`PNR_LIMIT` in `flow/pnr.sh`). Each
+after 180 minutes is stopped and fails (`PNR_LIMIT` in `flow/pnr.sh`). Each
 planted fault runs the tests named for it in `tests/mutation/faults.tsv`
 first, with a limit taken from the baseline's wall times, and an unfinished
 check is a failure.
