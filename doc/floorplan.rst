@@ -1,10 +1,12 @@
 Floorplan
 =========
 
-The design is placed by the static placer of nextpnr-ecp5 (``--placer
-static``, seed 1). The pins of the pin and bank plan are fixed, together with
+The design is placed by the HeAP placer of nextpnr-ecp5 (``--placer
+heap``, seed 1) from 9bb298a, and by the static placer before it. The
+figures of this document come from static placements unless they say
+otherwise. The pins of the pin and bank plan are fixed, together with
 the cells that have to sit at a pin or at a clock resource, and
-``flow/ebr_floorplan.py`` binds all 179 block RAMs to fixed sites
+``flow/ebr_floorplan.py`` binds all 183 block RAMs to fixed sites
 before placement (``--pre-place``, from ``flow/pnr.sh``). No logic cell has a
 region, group or location constraint. Every other placement follows from
 where the pins and the bound block RAMs are, from where the device keeps its
@@ -67,7 +69,7 @@ y = 22, 46, 70 and 82. The multipliers lie in the rows y = 10, 34 and 58.
    * - five clock buffers (DCCA)
      - chosen by nextpnr
      - one per clock domain
-   * - 179 block RAMs (DP16KD)
+   * - 183 block RAMs (DP16KD)
      - rows 22, 46, 70 and 82, see Block RAM floorplan
      - bound by ``flow/ebr_floorplan.py`` before placement
 
@@ -105,8 +107,8 @@ fabric.
      - 21%
 
 The static placer pads each group of cells with spacers up to a density of
-70%. Block RAM is the only group already above that (80.77%, and 86.1% with
-the 179 EBR of the current RTL), so the EBR sites, more than the logic,
+70%. Block RAM is the only group already above that (80.77%, and 88.0% with
+the 183 EBR of the current RTL), so the EBR sites, more than the logic,
 decide where the memory-heavy units can go.
 
 Block RAM floorplan
@@ -176,6 +178,10 @@ right, next to the PHY pins.
      - object store (``u_object_list.u_store``)
      - 15
    * - 82
+     - 87 to 93
+     - status memory (``u_eth.u_status_ram``)
+     - 4
+   * - 82
      - 96 and 98
      - read-back copy of the column table (``u_ctl.u_coltab``)
      - 2
@@ -188,8 +194,10 @@ right, next to the PHY pins.
      - object packet buffer (``u_eth.u_objects``)
      - 4
 
-The plan takes 43 sites of row 22, 49 of row 46, 46 of row 70 and 41 of row
-82, all 179, and 29 sites stay free. The 234-bit halo record takes seven
+The plan takes 43 sites of row 22, 49 of row 46, 46 of row 70 and 45 of row
+82, all 183, and 25 sites stay free. The status memory of the Ethernet path
+(four EBR from b9df5ae) takes the four free sites left of the column table
+copy. The 234-bit halo record takes seven
 block RAMs at 512 x 36. The seventh of each bank sits on the site after its
 sixth (x 62, 82, 100 and 118), which the six-RAM plan left free, so it lies
 under the last core RAM of the same bank in row 46. The object store, whose

@@ -317,30 +317,26 @@ A list of 512 records leaves in 24 datagrams, about 281 us.
 Status datagrams
 ----------------
 
-A ``status_req`` is answered by exactly one ``status_ack``. The framer
-sends the payload as one UDP datagram, reading ``status_payload`` directly
-in the transmit clock while ctl holds it, and the acknowledge follows the
-last FCS byte. A request is acknowledged without a datagram when the link
-is not usable, and when the transmit domain is in reset or has left it
-less than 32 clocks ago. ctl sees that state through a synchronizer, and
-the transmit side ignores requests arriving in the same window, so ctl can
-never change a payload that is still being sent.
-
-The path from a payload bit through the framer's ten-word select into
-``status_word`` is a crossing from ctl into the transmit clock, bounded at
-8 ns. Seed 2 of the release run of 2bddf70 failed it at 8.47 ns, from a
-payload bit placed next to the counter it is loaded from, 58 tiles from the
-framer. A copy of the payload in the transmit clock, taken at the request,
-and a small dual-clock memory written in ctl each removed the select from the
-crossing, but both placed pix lower than this netlist, and neither was kept
-(run record Release 1.1 place and route, four seeds).
+A ``status_req`` is answered by exactly one ``status_ack``. ctl holds the
+payload until the acknowledge. The Ethernet path first copies its ten words,
+one per ctl clock, into the status memory, a block RAM of four EBR written on
+``clk_ctl`` and read on ``clk_tx``, and only then passes the request to the
+transmit clock. The framer reads word ``rd_index`` of the memory, two clocks
+after the index, and sends the payload as one UDP datagram. The acknowledge
+follows the last FCS byte. No timing path joins the two clocks, since the
+words cross through the memory and the request through its synchronizer.
+A request is acknowledged without a datagram when the link is not usable,
+and when the transmit domain is in reset or has left it less than 32 clocks
+ago. ctl sees that state through a synchronizer, and the transmit side
+ignores requests arriving in the same window, so the memory is never
+written while a datagram is being sent from it.
 
 The framer ends every request with ``status_done`` and ``status_unsent``,
 which is high when it dropped the request for a link that is not usable.
 Both cross to ctl in one request-and-acknowledge channel, so the outcome
 arrives with the event. An acknowledge without a datagram, for either
 reason, pulses ``ev_status_dropped`` with ``status_ack``. The payload is 80
-bytes, ten words, read from ``status_payload`` by word index.
+bytes, ten words.
 
 Raw window
 ----------
@@ -553,8 +549,9 @@ Clock crossings
      - none
    * - ctl, tx
      - ``status_payload``
-     - held by ctl until ``status_ack``, read directly
-     - under 40 ns
+     - held by ctl until ``status_ack``, copied into the dual-clock status
+       memory before the request crosses
+     - none
    * - tx, ctl
      - status done with ``status_unsent``
      - request and acknowledge
@@ -725,8 +722,13 @@ from pix into the transmit clock, inside every bound above. The seeds 2 to
 4 were not repeated. The I/O cells, the DELAYG setting and the pin timing
 were not part of these runs.
 
+With the status memory (b9df5ae), seed 1 of ``flow/ooc.sh`` at 15164dd
+reaches 177.09 MHz in ``clk_tx``, 199.72 MHz in ``clk_rx``, 148.21 MHz in
+``clk_pix`` and 174.58 MHz in ``clk_ctl``, every one above its target.
+
 The unit uses 2347 LUT4, 290 CCU2C, 20 distributed RAM cells, 2605 flops
-and 10 EBR (2179 LUT4 and 2557 flops before the loss counts). The
+and 10 EBR (2179 LUT4 and 2557 flops before the loss counts), and 14 EBR
+with the status memory. The
 unregistered EBR read output (5.05 ns clock to output on grade 7) cannot
 meet 166 MHz into fabric, so ``eth_ram`` instantiates DP16KD with REGMODE_B
 set to OUTREG.

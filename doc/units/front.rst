@@ -68,6 +68,10 @@ Input capture
 ``lock`` and ``enable`` arrive already synchronized to ``clk_pix``. Capture
 adds one more register on the camera inputs and makes all decisions on that
 registered copy, except FV rise detection, which compares ``cam_fv`` with it.
+It also registers ``lock``, ``enable`` and ``cfg_next`` once more, and uses
+only those registers, so that no register of the control unit is in the
+sequencer's loop. A frame register therefore reaches capture one clock
+later, well inside the 0.5 us before FV that the interface gives it.
 This gives ``frame_start`` one clock ahead of the first group even when LV
 rises in the same clock as FV.
 
@@ -97,7 +101,8 @@ rises in the same clock as FV.
      - end-of-frame work finished, re-arms capture
    * - ``cfg``
      - out
-     - ``cfg_next`` latched in the clock of the accept, zero after reset
+     - ``cfg_next`` of the clock before the accept, latched in the clock of
+       the accept, zero after reset
    * - ``frame_start``, ``ev_accepted``
      - out
      - one-clock pulse, one clock after FV rises on ``cam_fv``
@@ -111,6 +116,9 @@ rises in the same clock as FV.
    * - ``cap_tag``, ``cap_pix``
      - out
      - group stream, rows 0 to ``H + 6``
+   * - ``raw_tag``, ``raw_pix``
+     - out
+     - the group stream one clock later, for the raw window
    * - ``ev_skipped``
      - out
      - one-clock pulse for an FV rise that is not accepted
@@ -141,6 +149,14 @@ towards their consumers; with the sequencer state inside the accept, the
 sequencer's own loop through its counters ran through those loads and was the
 worst pix path of every seed at full size (run record Release 1.1 place and
 route, four seeds).
+
+The raw window sits by the Ethernet MAC, on the far side of the device, and
+takes the group stream from its own register stage (``raw_tag``,
+``raw_pix``). Its compares on ``cap_tag`` had drawn the sequencer's group
+counter to the right while the emit logic stayed by the camera pins, which
+made the loop the worst estimated pix path of every netlist placed after
+the status memory was added (run record Placer, router and placement path
+trials).
 
 Row sequencer
 ~~~~~~~~~~~~~
