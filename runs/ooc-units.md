@@ -1,5 +1,21 @@
 # Out-of-context timing of every unit
 
+## Status memory and capture's register stages
+
+The `cam_capture` and `eth_path` entries of `flow/ooc.sh` were run alone, same settings, in the working tree of 15164dd: the Ethernet path with the status memory (b9df5ae), input capture with its stages of cfg_next, LOCK and the enable and the raw window's stage of the group stream. The other eight units have no RTL change since fadcbdb and were not rerun.
+
+```
+unit          clock     domain    achieved MHz  target MHz  result
+cam_capture   clk       pix             131.15       99.00  pass
+eth_path      clk_pix   pix             148.21       99.00  pass
+eth_path      clk_tx    eth_tx          177.09      166.00  pass
+eth_path      clk_rx    eth_rx          199.72      166.00  pass
+eth_path      clk_ctl   ctl             174.58       67.00  pass
+out-of-context timing met on all 2 units
+```
+
+Input capture went from 135.63 MHz at 4325b0c to 131.15 MHz, and the Ethernet path's clk_tx from 184.23 MHz at fadcbdb to 177.09 MHz. Both stay above their targets, which are a third above the clocks.
+
 ## Ethernet path with the status payload copied into the transmit clock
 
 The `eth_path` entry of `flow/ooc.sh` was run alone, same settings, at ba5ae0b, where the framer copies the status payload into clk_tx when its request arrives. 3,257 logic cells and 3,248 flip-flops. The other units were not rerun. The copy was taken back in 2accf00 for its effect on the placement of the whole design, so the Ethernet path is as at fadcbdb again.

@@ -1,5 +1,23 @@
 # Release 1.1 place and route, four seeds
 
+## Run of 57e5759, stopped
+
+One `make full` in a fresh clone of 57e5759 with an empty build folder and an empty HOME. 57e5759 is 2bddf70 with the seed limit raised to 16,200 s, and its synthesis was byte-identical to that of 2bddf70, so seed 2 would have repeated the crossing miss of 8.47 ns. The machine also ran the trials of run record Placer, router and placement path trials, and router1 progressed more slowly than in the run of 2bddf70: at about 5,900 s seed 2 had 52,878 arcs left against 29,003 at 5,262 s before. The run was stopped after 7,000 s of router1, when the netlist of 15164dd had passed its tests and HeAP had routed seed 1 of 2bddf70 in 3,398 s, to give the machine to the release run of e1bf7bb.
+
+```
+seed 1: Info:     593000 |   196035     394173 |  501   466 |     48029|      17.72    6891.39|
+seed 2: Info:     622000 |   203321     415231 |  502   498 |     29840|      40.28    6949.94|
+seed 3: Info:     567000 |   194714     369354 |  618   381 |     45978|      50.97    7008.17|
+seed 4: Info:     572000 |   183880     385493 |  396   604 |     53192|      17.95    6977.18|
+```
+
+Its CI checks failed: in the order check, `raw_window` reached the runner's 900 s wall-clock limit, where `heartbeat` took 115 s and `arp_skew_1000` 366 s against 73 s and 81 s in the CI build of the same run, because the trials beside it held the load average at 17 to 23 on 15 cores. The same three tests passed in the run of 2bddf70 on the same RTL. The 61 CI tests, the four planted faults, the full-size frames, the link tests, the four-state run (no unknown control output in 170,195 samples) and the coverage run (95.0% over 61 passing runs) passed, and classification missed its bar as before (80.41%). No seed was routed, so the run decides nothing about timing.
+
+```
+PASS arp_skew_1000, wall 366 s, sim 1140 us, worst list latency 51.4 us
+FAIL raw_window, wall 900 s: wall-clock time-out after 900 s
+```
+
 ## Run of 2bddf70
 
 Part of one `make full` in a fresh clone of 2bddf70 with an empty build folder and an empty HOME (run record Release simulations has the rest). 2bddf70 is fadcbdb with input capture's accept formed from registers (4325b0c) and the seed limit of `flow/pnr.sh` raised from 9,000 s to 10,800 s. Tools and options as in the run of fadcbdb below. The four seeds ran side by side with the release simulations, which had all ended 55 minutes after the start. After packing: 36,564 logic cells, 38,464 flip-flops, 179 of 208 DP16KD, 51 of 156 MULT18X18D, 79 I/O. `make full` ended with exit status 2 after 11,011 s.
