@@ -852,13 +852,16 @@ queue entry, record and fold, and the classifier's mantissas and products.
 ``flow/unit_resources.py --baseline flow/resources_release_1_0.json
 --check-growth`` counts both releases the same way as the table above and
 fails when the label accumulators and the classifier row together grow by
-more than a tenth. The table below is its output for commit fadcbdb, and the
+more than a tenth. The table below is its output for commit e1bf7bb, and the
 baseline file is its output for the RTL of release 1.0 (00055ad). The two
-rows grow from 18,012 to 18,504 LUT4 sites, 2.7%. The accumulators grow by
-853 sites, mostly the wider queue entries in distributed RAM, while the
-classifier, fold, store and list builder shrink by 361, because the fold
-merges the banks with an or. The classifier alone grows from 192 to 452 LUT4
-sites and from 3 to 13 multipliers.
+rows grow from 18,012 to 18,448 LUT4 sites, 2.4% (18,504 at fadcbdb, with the
+same RTL in both units). The accumulators grow by 838 sites, mostly the wider
+queue entries in distributed RAM, while the classifier, fold, store and list
+builder shrink by 402, because the fold merges the banks with an or. The
+classifier alone grows from 192 to 452 LUT4 sites and from 3 to 13
+multipliers. The Ethernet path's four more EBR are the status memory, and
+input capture's 356 more flip-flops against fadcbdb are its stage of
+``cfg_next`` and the raw window's stage of the group stream.
 
 .. list-table:: Units at release 1.0 and release 1.1
    :header-rows: 1
@@ -874,13 +877,13 @@ sites and from 3 to 13 multipliers.
      - Flip-flops 1.1
    * - input capture (``cam_capture``)
      - 325
-     - 323
+     - 327
      - 0
      - 0
      - 0
      - 0
      - 487
-     - 514
+     - 870
    * - pixel conditioning (``pixel_cond``)
      - 339
      - 339
@@ -892,7 +895,7 @@ sites and from 3 to 13 multipliers.
      - 715
    * - red-plane reconstruction (``red_recon``)
      - 1,819
-     - 1,819
+     - 1,818
      - 12
      - 12
      - 4
@@ -910,7 +913,7 @@ sites and from 3 to 13 multipliers.
      - 221
    * - labeler, merge engine and collector (``labeler``)
      - 3,574
-     - 3,632
+     - 3,642
      - 25
      - 25
      - 0
@@ -928,7 +931,7 @@ sites and from 3 to 13 multipliers.
      - 5,243
    * - label accumulators (four ``accum_bank``, ``accum_core_delta``)
      - 13,887
-     - 14,740
+     - 14,725
      - 56
      - 60
      - 10
@@ -937,7 +940,7 @@ sites and from 3 to 13 multipliers.
      - 18,341
    * - classifier, fold, store and list builder
      - 4,125
-     - 3,764
+     - 3,723
      - 13
      - 15
      - 3
@@ -946,16 +949,16 @@ sites and from 3 to 13 multipliers.
      - 6,546
    * - Ethernet (``eth_path`` without ``raw_window``)
      - 2,611
-     - 2,604
+     - 2,613
      - 4
-     - 4
+     - 8
      - 0
      - 0
      - 2,153
-     - 2,153
+     - 2,096
    * - control, health and raw window
      - 3,876
-     - 3,778
+     - 3,788
      - 8
      - 8
      - 1
@@ -964,13 +967,13 @@ sites and from 3 to 13 multipliers.
      - 3,568
    * - whole design, with the top level
      - 35,031
-     - 35,757
+     - 35,733
      - 173
-     - 179
+     - 183
      - 37
      - 51
      - 35,919
-     - 41,334
+     - 41,633
 
 The EBR grow by 6: the seventh halo RAM of each bank and two more in the
 object store for the amber moment and the class. Halo attribution takes four
