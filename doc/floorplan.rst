@@ -27,12 +27,13 @@ Release placement gives the figures of seed 1 of the release run of
 
 .. figure:: ../runs/placement-release.png
 
-   The committed placement picture, seed 2 of the release run of 2bddf70
-   (release 1.1, not closed), placed with the block RAM floorplan. Each tile is coloured by the unit
-   with the most cells in it: object list and accumulator banks red,
-   halo attribution green, Ethernet yellow, control blue, labeler orange,
-   red-plane reconstruction purple, top-level I/O registers cyan, pixel
-   conditioning magenta.
+   The committed placement picture, seed 1 of the release run of e1bf7bb
+   (release 1.1), placed by HeAP with the block RAM floorplan. Each tile is
+   coloured by the unit with the most cells in it: object list and
+   accumulator banks red, halo attribution green, Ethernet yellow, control
+   blue, labeler orange, red-plane reconstruction purple, top-level I/O
+   registers cyan, input capture magenta, pixel conditioning lime, core
+   mask and opening pink.
 
 Device grid
 -----------

@@ -44,14 +44,14 @@ The test command is `make test`. `build/` holds every result. A stage is redone
 only when the content of its inputs changes (`flow/stage.py`), and `make full`
 rebuilds every result from the committed files.
 
-`make full` took 11,011 s in the last release run of release 1.1 (8,721 s
-in the one before it, 3,279 s at release 1.0), nearly all of it the four
-routers, one core each. Beside them
+`make full` took 6,190 s in the release run of release 1.1 (11,011 s and
+8,721 s in the two before it with the static placer, 3,279 s at release 1.0),
+most of it the four routers, one core each. Beside them
 the release suite (both full-size frames first), the netlist smoke test, the
 four-state run and the CI checks share the other cores, and coverage, the
 classification and the model check take the cores that the CI checks give
 back (`CORES`, `FULL_RELEASE_JOBS`, `FULL_TB_JOBS`, `FULL_TEST_JOBS`,
-`FULL_COVERAGE_JOBS` in the Makefile); every simulation had ended 55 minutes
+`FULL_COVERAGE_JOBS` in the Makefile); every simulation had ended 58 minutes
 after the start. A seed whose router has not converged
 after 180 minutes is stopped and fails (`PNR_LIMIT` in `flow/pnr.sh`). Each
 planted fault runs the tests named for it in `tests/mutation/faults.tsv`
@@ -89,55 +89,56 @@ CI time).
 
 Release 1.1 adds the amber class: the halo sum of R squared in every lane,
 bank queue, record and the fold (record bits 511:465), a classifier on 18-bit
-mantissas with an amber window and a fit test, AMBER_WINDOW and
-FIT_THRESHOLD, and a saturating count of truncated amber objects. It is not
-closed: no release run has closed seed 1 and one other.
+mantissas with an amber window and a fit test, AMBER_WINDOW and FIT_THRESHOLD,
+and a saturating count of truncated amber objects. Release 1.1 is commit
+e1bf7bb. Its release run closed every seed: all four meet every clock, hold
+and crossing with no waiver. It misses two aims and one target, each listed in
+the known issues: pix is 6.1% over on seed 3 against the aim of 10%, seed 3
+took 99 minutes from placement to bitstream against the aim of about 75, and
+classification reaches 80.41% against 95%.
 
-The last release run is one uninterrupted `make full` in a fresh clone of
-2bddf70 with an empty build folder and an empty HOME, which ended with exit
-status 2 after 11,011 s (run records Release 1.1 place and route, four seeds,
-and Release simulations). 2bddf70 is fadcbdb, whose release run is kept beside
-it, with input capture's accept formed from registers and a seed limit of
-10,800 s. The RTL of 2accf00, the latest commit with an RTL change, is that of
-2bddf70: a copy of the status payload in the transmit clock (ba5ae0b) was placed
-but not routed, and taken back. Every figure of the table comes
-from the run of 2bddf70 unless it names another commit. Release 1.0's figures
-above stand for comparison.
+Every figure of this section comes from one uninterrupted `make full` in a
+fresh clone of e1bf7bb with an empty build folder and an empty HOME, which
+ended with exit status 2 after 6,190 s, because the classification bar is
+missed (run records Release 1.1 place and route, four seeds, and Release
+simulations), unless it names another commit. e1bf7bb reads the status words from a dual-clock block RAM (b9df5ae),
+keeps input capture's sequencer out of far loads (15164dd) and places with
+HeAP (9bb298a). The earlier release runs of 2bddf70 and fadcbdb are kept in
+the run records. Release 1.0's figures above stand for comparison.
 
 | Target | Figure | Result |
 | --- | --- | --- |
-| Every clock and hold met on seed 1 and one other, no waiver | 2bddf70: seed 2 meets every clock with no hold violation but the clk_ctl to clk_tx crossing is at 8.47 ns against 8.00; seeds 1, 3 and 4 were stopped at 10,800 s with 24,547, 16,787 and 20,375 arcs left. fadcbdb: seeds 2 and 3 met everything, seeds 1 and 4 missed pix at 73.57 and 71.48 MHz | missed |
-| pix at least 10% above 74.25 MHz on every seed | 85.75 MHz on seed 2 (76.10 on seed 2 of fadcbdb); seeds 1, 3 and 4 not routed | missed, met on the one routed seed |
-| Ethernet clocks and crossings | seed 2: clk_tx 138.91 MHz, RXC 179.21 MHz against 125; the clk_ctl to clk_tx crossing 8.47 ns against 8.00 (7.77 ns on seed 1 of fadcbdb, the closest there) | missed |
-| Four seeds side by side within about 75 minutes | router1 9,166 s on seed 2; the other three not converged at the 10,800 s limit (4,576 to 7,948 s on fadcbdb, 556 to 683 s at release 1.0) | missed |
-| Same pins | no line of the LPF has changed since 00055ad; pin check passes on the LPF and the packed netlist | met |
+| Every clock and hold met on seed 1 and one other, no waiver | all four seeds meet every clock with no hold violation and every crossing inside its bound, and pack | met |
+| pix at least 10% above 74.25 MHz on every seed | 85.86, 89.85, 78.80 and 83.91 MHz on seeds 1 to 4, 15.6%, 21.0%, 6.1% and 13.0% over | missed on seed 3, met on the other three |
+| Ethernet clocks and crossings | clk_tx 141.02 to 164.69 MHz, RXC 156.10 to 173.46 MHz against 125; every crossing inside its bound, the closest, clk_tx to clk_ctl, at 5.80 ns of 8.00 on seed 1; the status payload reaches the transmit clock through the status memory, so no timing path joins clk_ctl and clk_tx there (the worst clk_ctl to clk_tx path is now `rst_ctl` into a reset synchronizer, 4.65 ns at most, against the select path's 8.47 ns on seed 2 of 2bddf70) | met |
+| Four seeds side by side within about 75 minutes | router1 1,805, 3,461, 5,555 and 4,056 s on seeds 1 to 4 (9,166 s and more with the static placer on 2bddf70, 556 to 683 s at release 1.0) | missed: seeds 1, 2 and 4 took 38, 65 and 74 minutes from placement to bitstream, seed 3 took 99 |
+| Same pins | no LOCATE or IO_TYPE line of the LPF has changed since 00055ad; pin check passes on the LPF and the packed netlist, 79 ports | met |
 | CI checks in the release clone | 61 of 61 testbench tests, 201 model tests, pin check and its 12 tests, halo offset and truncation count tests, synthesis and pack | met |
 | Order check | `heartbeat`, `raw_window` and `arp_skew_1000` pass in the coverage build, and all 61 coverage runs pass | met |
 | Planted faults | all four caught: 1 by `r2_bloom_u`, 2 by `traffic_regs`, 3 by `lock_loss`, 4 by the pin check and pack | met |
 | Full-size frames against the model, crowd and label capacity | both pass; list 389.3 us and 389.4 us after the last active line, against 1.0 ms | met |
 | Link tests at the PHY's 15 ms start-up | `poll_link_up`, `poll_link_down`, `poll_link_100`, `phy_reset` and `mdio_host` pass | met |
-| Line coverage over passing runs | 95.0% of 3,452 lines against 90%, all 61 runs passing | met |
+| Line coverage over passing runs | 95.0% of 3,488 lines against 90%, all 61 runs passing | met |
 | Netlist smoke test | passes, list 46.6 us after the last line | met |
 | Four-state run | no unknown control output in 170,195 samples | met |
 | Classification, 95% of sources | 80.41% of 9,591 sources on the scored seeds 4 to 6, 85.25% without the label-capacity glints; each source's exact red fraction reaches 89.30%, the rule about the means 69.63% (run record Model classification on full-size scenes) | missed |
 | Release 1.0 scenes under the new rule | 6,245 of 9,188 (67.97%) against 9,135 at release 1.0; 2,177 whites of red fraction 0.28 to 0.40 now amber, 721 red glints now white | regressed, every miss listed in the run record |
-| Label lifecycle model check | 3,444,846 states with no error in 53 s, each of the seven failure-mode variants shows its counterexample | met |
-| Accumulators and classifier grow by at most a tenth | 18,012 to 18,504 LUT4 sites, +2.7%, at fadcbdb; these units have not changed since (`flow/unit_resources.py` against `flow/resources_release_1_0.json`, budgets, resources); classifier alone 192 to 452, 3 to 13 multipliers | met |
-| EBR and multipliers | 179 of 208 EBR (173 at release 1.0: 4 more halo RAMs, 2 more in the object store), 51 of 156 multipliers (37) | reported |
-| Every changed unit a third above its clock out of context | all ten units at fadcbdb, tightest the object list at 105.73 MHz and the labeler at 106.63 MHz against 99; input capture 135.63 MHz at 4325b0c (run record Out-of-context timing of every unit) | met |
-| Device use | 36,564 logic cells, 38,464 flip-flops, 179 EBR, 51 multipliers, 79 I/O after packing | reported |
-| CI time, `.ci/run` alone | 1,058 s in a fresh clone of 77054a5, whose build inputs are those of 2bddf70, with an empty HOME on the idle machine (run record CI time) | met |
+| Label lifecycle model check | 3,444,846 states with no error in 52 s, each of the seven failure-mode variants shows its counterexample | met |
+| Accumulators and classifier grow by at most a tenth | 18,012 to 18,448 LUT4 sites, +2.4% (`flow/unit_resources.py` at e1bf7bb against `flow/resources_release_1_0.json`, budgets, resources); classifier alone 192 to 452, 3 to 13 multipliers | met |
+| EBR and multipliers | 183 of 208 EBR (173 at release 1.0: 4 more halo RAMs, 2 more in the object store, 4 for the status memory), 51 of 156 multipliers (37) | reported |
+| Every changed unit a third above its clock out of context | input capture 131.15 MHz and the Ethernet path 148.21, 177.09, 199.72 and 174.58 MHz at 15164dd; the other eight units at fadcbdb, tightest the object list at 105.73 MHz and the labeler at 106.63 MHz against 99 (run record Out-of-context timing of every unit) | met |
+| Device use | 36,615 logic cells, 38,737 flip-flops, 183 EBR, 51 multipliers, 79 I/O after packing | reported |
+| CI time, `.ci/run` alone | 1,058 s in a fresh clone of 77054a5 with an empty HOME on the idle machine (run record CI time); not timed again at e1bf7bb, whose CI runs the same steps on a netlist 0.7% larger in flip-flops | met at 77054a5 |
 
 ## Status
 
-Figures come from the commits named. 2bddf70 and fadcbdb are the commits of
-the two release runs of release 1.1, neither closed, and 00055ad is the
-release 1.0 commit.
+Figures come from the commits named. e1bf7bb is the release 1.1 commit and
+the commit of its release run, and 00055ad is the release 1.0 commit.
 
 | Unit or deliverable | State | Figures | Commit |
 | --- | --- | --- | --- |
 | Pin and bank plan, LPF, pin check | met | 79 ports, every one with a pin and standard, banks 3, 4, 6, 7; checked on the packed netlist too; unchanged since release 1.0 | d5b2437, 2bddf70 |
-| Input capture | met | 135.63 MHz out of context against 99 MHz; its accept formed from registers, after which it is off the worst pix path of the routed seed | 4325b0c, 2bddf70 |
+| Input capture | met | 131.15 MHz out of context against 99 MHz at 15164dd; its accept formed from registers (4325b0c), its own stage of `cfg_next`, LOCK and the enable, and a separate stage of the group stream for the raw window (15164dd), after which no estimated worst pix path of any placement runs through it | 4325b0c, 15164dd, e1bf7bb |
 | Pixel conditioning, 4 lanes | met | 130.77 MHz | fadcbdb |
 | Red-plane reconstruction, 4 lanes | met | 161.92 MHz | fadcbdb |
 | Core mask and opening, 4 lanes | met | 148.28 MHz | fadcbdb |
@@ -145,27 +146,27 @@ release 1.0 commit.
 | Halo ring attribution with the R squared sum | met | 152.86 MHz; pairing at stream offsets 0, 17 and 511 equal to the model | fadcbdb |
 | Banked label accumulators with the amber moment | met | one bank 118.15 MHz; +6.1% LUT4 sites on release 1.0 | fadcbdb |
 | Collector fold, amber classifier, object store and list builder (with the banks) | met | 105.73 MHz against 99 MHz, the tightest unit; the classifier takes an object every clock | fadcbdb |
-| Ethernet MAC, UDP framer, ARP, link poll | met out of context, crossing missed at full size | eth_tx 184.23, eth_rx 199.40 MHz against 166 MHz out of context; 138.91 and 179.21 MHz against 125 on seed 2 of 2bddf70, where the status payload crossing missed its bound (8.47 ns of 8.00) | fadcbdb, 2bddf70 |
+| Ethernet MAC, UDP framer, ARP, link poll, status memory | met | eth_tx 177.09, eth_rx 199.72 MHz against 166 MHz out of context at 15164dd; clk_tx 141.02 to 164.69 MHz and RXC 156.10 to 173.46 MHz against 125 on the routed seeds of e1bf7bb, every crossing inside its bound; the status words cross through a dual-clock block RAM (b9df5ae) | b9df5ae, e1bf7bb |
 | Control, SPI, health, loss of lock, MDIO, PHY reset, raw window, AMBER_WINDOW and FIT_THRESHOLD | met | ctl 115.37 MHz against 67, sck 137.51 MHz against 33 (seed 2) | fadcbdb |
-| Full-size place and route, four seeds | missed | 2bddf70: seed 2 routed in 9,166 s with pix at 85.75 MHz and one crossing over its bound, seeds 1, 3 and 4 stopped at 10,800 s; fadcbdb: seeds 2 and 3 met everything, seeds 1 and 4 missed pix (run record Release 1.1 place and route, four seeds) | 2bddf70, fadcbdb |
+| Full-size place and route, four seeds | met | e1bf7bb: all four seeds meet every clock, hold and crossing and pack; pix 78.80 to 89.85 MHz, router1 1,805 to 5,555 s after HeAP (run record Release 1.1 place and route, four seeds) | e1bf7bb |
 | Amber class in the bit-exact model and the two-pass reference | met | 201 model tests pass; the integer rule and the model's class agree on every object of the classification run | 84a087d, d27843d |
-| Classification on synthetic scenes | missed | 80.41% of 9,591 sources on the scored seeds against 95% (run record Model classification on full-size scenes) | 2bddf70, fadcbdb |
-| Label lifecycle model check | met | 3,444,846 states with no error in 53 s, each of the seven failure-mode variants shows its counterexample | 2bddf70 |
-| Top-level testbench on short frames | met | 61 of 61 pass in the release run, the amber cases A1 to A4 among them | 2bddf70 |
+| Classification on synthetic scenes | missed | 80.41% of 9,591 sources on the scored seeds against 95% (run record Model classification on full-size scenes) | e1bf7bb |
+| Label lifecycle model check | met | 3,444,846 states with no error in 52 s, each of the seven failure-mode variants shows its counterexample | e1bf7bb |
+| Top-level testbench on short frames | met | 61 of 61 pass in the release run, the amber cases A1 to A4 among them, with the status word checker in every test | e1bf7bb |
 | Order check | met | three tests pass on the build that evaluates processes in another order; all 61 pass there in the coverage run | 2bddf70 |
-| Link poll, PHY reset and host MDIO at the PHY's 15 ms start-up | met | all five link tests pass in the release run | 2bddf70 |
-| Full-size frames in Verilator | met | crowd and label-capacity frames at 3840x2160 equal to the model and the two-pass reference, list 389.3 and 389.4 us after the last active line | 2bddf70 |
-| Line coverage | met | 95.0% of 3,452 lines against 90%, over 61 passing runs | 2bddf70 |
-| Four-state run (Icarus) | met | no unknown control output in 170,195 samples | 2bddf70 |
+| Link poll, PHY reset and host MDIO at the PHY's 15 ms start-up | met | all five link tests pass in the release run | e1bf7bb |
+| Full-size frames in Verilator | met | crowd and label-capacity frames at 3840x2160 equal to the model and the two-pass reference, list 389.3 and 389.4 us after the last active line | e1bf7bb |
+| Line coverage | met | 95.0% of 3,488 lines against 90%, over 61 passing runs | e1bf7bb |
+| Four-state run (Icarus) | met | no unknown control output in 170,195 samples | e1bf7bb |
 | Netlist smoke test | met | passes on the synthesized netlist, list 46.6 us after the last line | 2bddf70 |
-| Halo attribution at both ends of its stream offset | met | offsets 0, 17 and 511 equal to the model, -1 and 512 differ | 2bddf70 |
+| Halo attribution at both ends of its stream offset | met | offsets 0, 17 and 511 equal to the model, -1 and 512 differ | e1bf7bb |
 | Planted faults | met | all four caught in the release run, each decided within its limit | 2bddf70 |
 | Object-list latency | met | 908.5 us worst case calculated, against 1.0 ms; 389.4 us measured at full size | 68aae2e, fadcbdb |
 | Loss of lock | met | camera invalid 47 ns after LOCK falls, 10.06 us after the pixel clock stops, in simulation, against two frame times; `lock_loss` passes in the release run | d5b2437, fadcbdb |
-| Out-of-context timing of every unit | met | every unit a third above its clock at fadcbdb; input capture again at 4325b0c (run record Out-of-context timing of every unit) | fadcbdb, 4325b0c |
-| Floorplan | met | `doc/floorplan.rst`; every block RAM bound to a site by `flow/ebr_floorplan.py`, the read-back copy of the column table by the SPI pins | 7c27ab4 |
+| Out-of-context timing of every unit | met | every unit a third above its clock at fadcbdb; input capture and the Ethernet path again at 15164dd (run record Out-of-context timing of every unit) | fadcbdb, 15164dd |
+| Floorplan | met | `doc/floorplan.rst`; all 183 block RAMs bound to sites by `flow/ebr_floorplan.py`, the status memory beside the column table copy; placed with HeAP from 9bb298a | 7c27ab4, b9df5ae, 9bb298a |
 | Interface budgets with sources | met | every assumed figure names its source, margins at both ends of each range; RGMII transmit 0.10 ns, receive 0.58 ns at the worst ends | c2f40cd |
-| Resources against release 1.0 | met | accumulators and classifier rows +2.7% in LUT4 sites (budgets, resources) | fadcbdb |
+| Resources against release 1.0 | met | accumulators and classifier rows +2.4% in LUT4 sites at e1bf7bb (budgets, resources) | e1bf7bb |
 | CI time | met | `.ci/run` 1,058 s alone, against 20 minutes (1,001 s at fa156ab) | 77054a5 |
 
 ## Known issues
@@ -175,10 +176,10 @@ way, each with its reason.
 
 | Issue | Reason |
 | --- | --- |
-| Routing depends on the reset nets, the floorplan and the seed | Without the global reset nets and the block RAM floorplan, two of four seeds did not converge in 90 minutes (runs/pnr-select-copies-trial.md, runs/pnr-ebr-floorplan-trial.md). The release run routed all four seeds, router1 taking 556 to 683 s. A larger design or another nextpnr version may need the floorplan widened. |
+| Routing depends on the reset nets, the floorplan and the seed | Without the global reset nets and the block RAM floorplan, two of four seeds did not converge in 90 minutes (runs/pnr-select-copies-trial.md, runs/pnr-ebr-floorplan-trial.md). The release run of release 1.0 routed all four seeds, router1 taking 556 to 683 s. A larger design or another nextpnr version may need the floorplan widened. |
 | Recovery and removal of the reset release are not analysed | nextpnr times the path from each reset flip-flop through its DCCA to the LSR pins with the slice's setup and hold, and `flow/timing_summary.py --resets` prints the worst per seed (at most rst_pix 8.36 ns against 13.47 ns and rst_ctl 7.66 ns against 20.00 ns, on seed 2 of fadcbdb; 3.91 ns and 4.65 ns on seed 2 of 2bddf70). No recovery or removal figure from the data sheet is checked. |
-| pix closed on one seed only | pix reached 85.75 MHz on seed 2 of 2bddf70, 15.5% over 74.25 MHz, after input capture's accept was formed from registers; seeds 1, 3 and 4 of that run were not routed, so the aim of 10% over on every seed has one seed behind it. On fadcbdb pix was 71.48 to 77.23 MHz: the accept, formed from the sequencer state, loads `cfg`, the frame number and the size copies, and the placer drew the sequencer's counters and state logic towards their consumers on the right (about (84, 85)) while the emit logic stayed by the camera pins (about (29, 80)), 10.8 to 11.7 ns of routing in a loop. The first reading of that run blamed control reading the counters; control does not read them (run record Release 1.1 place and route, four seeds). |
-| Routing does not converge in time with the amber accumulators | router1 took 9,166 s on seed 2 of 2bddf70 and had 16,787 to 24,547 arcs left on seeds 1, 3 and 4 when the 10,800 s limit stopped them; on fadcbdb it took 4,576 to 7,948 s, at release 1.0 556 to 683 s. This is now what keeps release 1.1 from closing. A router2 congestion map of seed 2 of 2bddf70 puts 40.6% of the congestion in the four accumulator banks, 14.9% in control, 10.0% on `halo_upd` (the four lanes' halo updates that every bank takes) and 6.5% in the object store; the amber moment widened every halo update, queue entry and record. Tried without a closed run: floorplans A and D, the HeAP placer, router2, one-hot grant copies in the halo queues (run record Amber floorplan trials). |
+| pix margin rests on where HeAP puts the multipliers | pix is 85.86, 89.85, 78.80 and 83.91 MHz on seeds 1 to 4 of e1bf7bb, so seed 3 is 6.1% over 74.25 MHz against the aim of 10%. Its worst path runs from `cfg[189]` at (9, 56) into a shading multiplier of pixel conditioning that HeAP placed at (13, 10), 3.43 ns out and 3.89 ns back. The worst pix path of seed 1 runs from the classifier into a multiplier that HeAP placed in the multiplier row y = 10, 4.16 ns out and 3.53 ns back; on seed 1 of the 2bddf70 trial the same pattern through a shading multiplier left 3.4% (run record Placer, router and placement path trials). No multiplier has a placement constraint. |
+| Routing time varies by seed | router1 took 1,805, 3,461, 5,555 and 4,056 s on seeds 1 to 4 of e1bf7bb after HeAP, and the seeds took 38, 65, 99 and 74 minutes from placement to bitstream, so seed 3 misses the aim of about 75 minutes. With the static placer the same design took 9,166 s and more a seed (2bddf70), and router2 never converged. After HeAP, seed 2 of the 2bddf70 netlist still had 72,153 arcs left at 4,041 s, so HeAP does not shorten every seed. The accumulator banks hold most of the congestion (router2 maps of 2bddf70: 40.6% in the banks, 10.0% on `halo_upd`); moving their block RAMs lowered the router2 overuse by a fifth at most (run record Placer, router and placement path trials). |
 | Amber classification bar missed | With the assumed RCCC sensor the red fractions of the source kinds overlap in their spectra: amber LEDs of 587 to 597 nm span 0.25 to 0.57, across cool and 4000 K white LEDs, low-pressure sodium and halogen, and a filament behind an amber lens (0.79 to 0.87) sits with red. Three attempts: through the origin 80.41%, about the means 69.63%, and each source's exact red fraction 89.30%, all against 95%. The window holds only for the assumed red edge. |
 | Release 1.0 scenes regress under the amber rule | 67.97% against 99.42%. Release 1.0's whites had hand-picked red fractions of 0.28 to 0.40, which the spectral derivation places in the amber window, and the red threshold rose from 0.602 to 0.707 to keep halogen white, which loses 721 red glints. |
 | The scene mix was committed with the thresholds | The scene kinds and their shares were in the generator before the first tuning run but were committed in the same commit as the thresholds (84a087d). After the first tuning run the lit-road light under each hard-scene taillight was moved, and the rerun gave the same thresholds. The shares exercise each overlap; they are not taken from fleet statistics. |
@@ -189,12 +190,13 @@ way, each with its reason.
 | Classification misses | 28 distant lamps under about 1.9 px radius lose their core to the 3x3 opening, and 25 glints of radius 2.3 have halo slopes within 0.026 of the threshold, where the classes overlap by 0.050. |
 | Ethernet losses that are not counted | ARP requests that a transmit or receive reset empties from the FIFO, and datagrams sent into a failed link before the next poll sees it (LINK_DOWNS counts the failure). A commit lost at a pixel reset is counted on a design argument (commits at least four pixel clocks apart), which simulation cannot show. |
 | Control cases without a test | The 1 us PIPE_BUSY guard after ENABLE falls, records dropped by the list deadline, two loss events in one ctl clock and the rise of `mac_ready` when the link is usable again. Some loss counts are checked against a bound, because what was committed to the buffer is not visible at the pins. |
-| The status payload crossing can exceed its bound | Seed 2 of 2bddf70 failed the clk_ctl to clk_tx crossing at 8.47 ns against 8.00 ns, from a status payload bit placed next to its counter, 58 tiles from the framer, through the framer's ten-word select; seed 1 of fadcbdb had the same path at 7.77 ns. nextpnr does not time crossings while placing, so nothing holds these registers near the framer. Two fixes were placed on four seeds without routing: a 640-bit copy in clk_tx (ba5ae0b, taken back in 2accf00) and a 16-word dual-clock LUT memory written in ctl, which passed the 61 testbench tests. Both gave lower pix estimates than 2bddf70 (52.97 to 62.07 and 50.47 to 62.60 MHz against 65.27 to 69.66), so neither was kept (run record Release 1.1 place and route, four seeds). |
-| The pix estimate after placement swings with small netlist changes | Four netlists that differ by a few cells placed pix at 57.29 to 59.45 (fadcbdb), 65.27 to 69.66 (2bddf70), 52.97 to 62.07 and 50.47 to 62.60 MHz, and routed pix has been 1.25 to 1.30 times the estimate. nextpnr prints no path after placement, so the paths behind the low estimates are not known, and a change anywhere may bring them back. |
+| A far load on a loop can stretch it again | The low pix estimates of fadcbdb (read from its routed seeds) and of b9df5ae and the unit copies of cfg (read with the placement path hook) were input capture's sequencer loop, drawn across the device by far loads; ba5ae0b and the dual-clock LUT memory were not looked at this way. The two causes found are the accept with the sequencer state (fixed in 4325b0c) and the raw window's compares on `cap_tag` (fixed in 15164dd). `flow/placement_paths.py` writes the longest estimated paths after placement and found the second cause, but it uses fixed cell delays and is not part of `make full`, so a new far load on another loop shows only in a routed seed. |
+| The order check has a wall-clock limit that load can reach | In the stopped release run of 57e5759, `raw_window` reached the runner's 900 s limit in the order check while trials held the load average at 17 to 23 on 15 cores, and `make test` failed; it takes 104 to 119 s on a machine that runs only the release. A timed-out test is a failure, so a release run needs the machine to itself (run record Release 1.1 place and route, four seeds). |
+| CI was not timed again at the release commit | The last CI time alone is 1,058 s at 77054a5. e1bf7bb adds the status memory, capture's stages and the status checker, and its CI steps were run only inside the release run, beside the seeds. |
 | The four-state run does not exercise MDIO | The PHY's 15 ms start-up holds management frames back, and the run ends before that, so MDC and MDIO stay idle in it. |
 | The order check covers three tests | The build that evaluates processes in another order (the coverage build) runs `heartbeat`, `raw_window` and `arp_skew_1000` in CI, and all CI tests in `make full` through coverage. A race outside the paths that these exercise shows only in `make full`. |
 | I/O timing rests on assumed figures | No PHY, deserializer or host part is chosen. RGMII transmit keeps 0.10 ns at the worst ends of the assumed ranges. The testbench cell models have no delay, so the RGMII skew tests check function only. |
-| Resource estimates exceeded | At release 1.1 the label accumulators use 14,740 LUT4 sites against 7,600 and 60 EBR against 56, and the design 179 EBR against 150 (budgets, resources). At release 1.0 the accumulators use 13,875 LUT4 against 7,600, control 3,876 against 2,000 with 8 EBR against 6, the labeler 25 EBR against 10, the object store 13 EBR against 2, pixel conditioning 11 multipliers against 8 and halo attribution 8 against 0. The whole design uses 173 EBR against 150 and 34,509 LUT4 against 48,200 (budgets, resources). |
+| Resource estimates exceeded | At release 1.1 the label accumulators use 14,725 LUT4 sites against 7,600 and 60 EBR against 56, and the design 183 EBR against 150 (budgets, resources). At release 1.0 the accumulators use 13,875 LUT4 against 7,600, control 3,876 against 2,000 with 8 EBR against 6, the labeler 25 EBR against 10, the object store 13 EBR against 2, pixel conditioning 11 multipliers against 8 and halo attribution 8 against 0. The whole design uses 173 EBR against 150 and 34,509 LUT4 against 48,200 (budgets, resources). |
 | The label lifecycle model is small and came with the RTL | It checks two labels and one bank, leaves out the cycle-level read-clear pipeline, and was written alongside the recycling RTL, not before it. |
 | Out-of-context runs use one seed each | Each unit was placed once, control on seed 2 because the static placer never settled its block RAMs on seed 1, the others on seed 1. The labeler's spread over nine seeds was 104.62 to 115.90 MHz. |
 

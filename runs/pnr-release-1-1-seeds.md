@@ -1,5 +1,51 @@
 # Release 1.1 place and route, four seeds
 
+## Run of e1bf7bb
+
+Part of one `make full` in a fresh clone of e1bf7bb with an empty build folder and an empty HOME (run record Release simulations has the rest). e1bf7bb is 57e5759 with the status memory (b9df5ae), input capture's register stages (15164dd) and HeAP in `flow/pnr.sh` with a seed limit of 10,800 s (9bb298a). Yosys 0.69 (`synth_ecp5 -nowidelut -abc9`), nextpnr-ecp5 0.11.1 with `--placer heap`, router1, `--detailed-timing-report`, the block RAM floorplan with the status memory at x 87 to 93 of row 82, the committed LPF, no allow-fail option. The four seeds ran side by side with the release simulations, which had all ended 58 minutes after the start. After packing: 36,615 logic cells, 38,737 flip-flops, 183 of 208 DP16KD, 51 of 156 MULT18X18D, 79 I/O. `make full` ended with exit status 2 after 6,190 s.
+
+```
+$ git diff 00055ad e1bf7bb -- constraints/fritillary.lpf | grep -cE '^[+-].*(LOCATE|IO_TYPE)'
+0
+```
+
+| Seed | pix estimate after placement | pix MHz | clk_tx | RXC | ctl | sck | Hold | Worst crossing against its bound | Router1 | Result |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| 1 | 66.21 | 85.86 | 153.05 | 156.10 | 99.64 | 129.20 | 0 | clk_tx to clk_ctl 5.80 ns of 8.00 | 1,805 s | every clock met |
+| 2 | 67.10 | 89.85 | 141.02 | 156.94 | 96.12 | 134.44 | 0 | clk_ctl to clk_tx 4.65 ns of 8.00 | 3,461 s | every clock met |
+| 3 | 67.95 | 78.80 | 164.66 | 173.46 | 96.70 | 132.28 | 0 | pix to clk_tx 4.61 ns of 8.00 | 5,555 s | every clock met, pix 6.1% over |
+| 4 | 64.96 | 83.91 | 164.69 | 166.72 | 95.86 | 137.10 | 0 | clk_tx to clk_ctl 4.94 ns of 8.00 | 4,056 s | every clock met |
+
+```
+== build/pnr/seed1
+$glbnet$SPI_SCK$TRELLIS_IO_IN        129.20       25.00  PASS
+$glbnet$clk_tx                      153.05      125.00  PASS
+$glbnet$RGMII_RXC$TRELLIS_IO_IN        156.10      125.00  PASS
+$glbnet$CAM_PCLK$TRELLIS_IO_IN         85.86       74.25  PASS
+$glbnet$clk_ctl                      99.64       50.00  PASS
+hold violations: 0
+crossing $glbnet$clk_ctl -> $glbnet$clk_tx: 3.93 ns, bound 8.00 ns
+crossing $glbnet$clk_tx -> $glbnet$clk_ctl: 5.80 ns, bound 8.00 ns
+reset rst_pix: 6.61 ns arrival against the 13.47 ns period ... of 5562 LSR pins
+reset rst_ctl: 7.85 ns arrival against the 20.00 ns period ... of 2637 LSR pins
+```
+
+Every seed meets every clock with no hold violation and every crossing inside its bound, and every seed packs, so the target of seed 1 and one other is met on all four. pix is at least 10% over 74.25 MHz on seeds 1, 2 and 4 and 6.1% over on seed 3. The seeds took 38, 65, 99 and 74 minutes from placement to bitstream, so seed 3 misses the aim of about 75 minutes. `make full` ended with exit status 2 only because the classification bar is missed (run record Release simulations).
+
+### pix
+
+Seeds 1, 2 and 4 are 13.0% to 21.0% over 74.25 MHz and seed 3 is 6.1% over. The worst pix path of seed 3 runs from `cfg[189]` at (9, 56) into a shading multiplier of pixel conditioning that HeAP put at (13, 10), 3.43 ns out and 3.89 ns back, 12.69 ns in all. The worst pix path of seed 1 runs from the classifier's `a2` register at (16, 59) into a multiplier that HeAP put in the multiplier row y = 10, 4.16 ns out and 3.53 ns back into the squaring adder at (14, 47), 11.65 ns with 7.69 ns of routing. The same pattern, a multiplier placed in the top row away from its logic, limits seed 1 of the 2bddf70 trial (run record Placer, router and placement path trials). Routed pix is 1.16 to 1.34 times the placer's estimate on the four seeds.
+
+### Status payload crossing
+
+The status payload no longer crosses through the framer's ten-word select. The worst clk_ctl to clk_tx path of every routed seed is now `rst_ctl` into the reset synchronizer of the status done handshake, 3.93 to 4.65 ns against 8.00 ns, where the select path of seed 2 of 2bddf70 took 8.47 ns.
+
+### Routing time
+
+router1 took 1,805 to 5,555 s after HeAP. With the static placer, seed 2 of the same RTL without the status memory and the capture stages took 9,166 s and the other seeds had not finished at 10,800 s.
+
+The picture `placement-release.png` is seed 1 of this run. HeAP spreads the accumulator banks (red) over most of the die, where the static placer kept them between rows 46 and 70.
+
 ## Run of 57e5759, stopped
 
 One `make full` in a fresh clone of 57e5759 with an empty build folder and an empty HOME. 57e5759 is 2bddf70 with the seed limit raised to 16,200 s, and its synthesis was byte-identical to that of 2bddf70, so seed 2 would have repeated the crossing miss of 8.47 ns. The machine also ran the trials of run record Placer, router and placement path trials, and router1 progressed more slowly than in the run of 2bddf70: at about 5,900 s seed 2 had 52,878 arcs left against 29,003 at 5,262 s before. The run was stopped after 7,000 s of router1, when the netlist of 15164dd had passed its tests and HeAP had routed seed 1 of 2bddf70 in 3,398 s, to give the machine to the release run of e1bf7bb.

@@ -1,5 +1,38 @@
 # Release simulations
 
+## Release 1.1, run of e1bf7bb
+
+`make full` in a fresh clone of e1bf7bb with an empty build folder and an empty HOME, on the project's 15-core machine, one start with nothing changed or rerun during it; it ended with exit status 2 after 6,190 s, because the classification bar is missed. Every simulation had ended 58 minutes after the start. Tools as in the run of fadcbdb below. The status checker of b9df5ae (`tb_status_check`) ran in every CI and coverage test.
+
+| Run | Result |
+| --- | --- |
+| CI suite, 61 tests on short frames | 61 passed |
+| Model tests | 201 passed |
+| Pin check tests, pin check on the LPF and on the packed netlist, pack | 12 passed; pin check and pack passed, 79 ports |
+| Halo attribution at stream offsets 0, 17 and 511 (blanking 140 and 16), -1 and 512 | 12,622 updates over 2 frames equal to the model inside the range; -1 and 512 differ |
+| Truncation counts at their limit | passed |
+| Order check: `heartbeat`, `raw_window`, `arp_skew_1000` in the coverage build | 3 passed, 84 to 119 s wall |
+| Planted faults | all four caught: 1 by `r2_bloom_u` in 12 s, 2 by `traffic_regs` in 138 s, 3 by `lock_loss` in 106 s, each the first test named for it, against a limit of 13,444 s; 4 by the pin check and the pack stage |
+| Full-size frames, crowd (`full_frame`) and label capacity (`full_capacity`) | both passed, list 389.3 us and 389.4 us after the last active line, 2,452 s and 2,431 s wall |
+| `poll_link_up`, `poll_link_down`, `poll_link_100`, `phy_reset`, `mdio_host` | all passed, 15.4 to 30.5 ms simulated, 575 to 1,211 s wall |
+| Line coverage over the CI tests | 3,312 of 3,488 lines, 95.0% against 90%, over 61 runs that all passed in the coverage build; lowest `mdio_master.sv` 34.4%, `phy_link.sv` 45.1%, `halo_select.sv` 52.6% |
+| Netlist smoke test | passed, 436 us simulated, list 46.6 us after the last line, 53 s wall |
+| Four-state run in Icarus | no unknown control output in 170,195 samples |
+| Classification, scored seeds 4 to 6 | 7,712 of 9,591 (80.41%) and 2,294 of 2,691 (85.25%): missed, the same figures as the runs of 2bddf70 and fadcbdb |
+| Label lifecycle model check | 3,444,846 states with no error in 52 s; each of the seven failure-mode variants shows its counterexample |
+
+```
+PASS full_frame, wall 2452 s, sim 32575 us, worst list latency 389.3 us
+PASS full_capacity, wall 2431 s, sim 32575 us, worst list latency 389.4 us
+PASS raw_window, wall 119 s, sim 1600 us, worst list latency 51.4 us
+line coverage 95.0% over 61 passing runs meets the bar of 90%
+xprop: 0 unknown control output samples of 170195
+pass  lifecycle:  3444846 states, 10631549 rules fired in 52s.
+FAIL bar missed on the scored seeds (all): 7712 of 9591 (80.41%)
+```
+
+The status checker was seen to fail on two planted faults, each built in a separate build folder from a saved copy of the file and run on `status_irq`, `lock_loss`, `reset_tx` and `heartbeat`: `status_send` pulsed when the copy starts (every test failed on "status memory word 1 written after status_send"; the word compare passed, because the framer asks for words 1 to 9 only after the header, when the copy has ended), and the framer's read latency one clock short (`status_irq` failed on "status word 0 is 0000000000000000, ctl held 0000000100000102"). Input capture's register stages (15164dd) came with no check of their own. The frame size copy assertion that was already in capture now compares copies loaded from the stage with `cfg`, and `raw_window` compares the raw window datagrams, taken through the new stage, with the pixels of the frame that was sent.
+
 ## Release 1.1, run of 2bddf70
 
 `make full` in a fresh clone of 2bddf70 with an empty build folder and an empty HOME, on the project's 15-core machine, one start with nothing changed or rerun during it; it ended with exit status 2 after 11,011 s, because no seed closed (run record Release 1.1 place and route, four seeds) and the classification bar is missed. Every simulation had ended 55 minutes after the start. Tools as in the run of fadcbdb below.
