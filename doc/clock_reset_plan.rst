@@ -52,7 +52,9 @@ Clock crossings
 Every crossing uses one of four mechanisms: a two-flop synchronizer on a
 quasi-static level (``cdc_sync``), a toggle carried through a two-flop
 synchronizer for single events (``cdc_pulse``), a request and acknowledge
-handshake over a held bus, or a dual-clock memory with Gray-coded pointers.
+handshake over a held bus, or a dual-clock memory, read behind Gray-coded
+pointers or, for the status memory, only after a request that follows its
+writes and before the acknowledge that allows the next ones.
 The routed delay of each crossing path is bounded by the receiving clock's
 period, so a synchronized toggle or a held bus is never sampled in two states
 at once. ``flow/timing_summary.py`` reads every cross-domain maximum delay from
@@ -96,8 +98,12 @@ the routed nextpnr log and fails when one is unlisted in
      - Gray-coded read pointer, ``cdc_sync``
    * - ctl
      - eth_tx
-     - addresses and ports, status datagram
+     - addresses and ports
      - request and acknowledge over a held bus
+   * - ctl
+     - eth_tx
+     - status datagram
+     - dual-clock EBR filled before the request, request and acknowledge
    * - eth_tx, eth_rx
      - ctl
      - counters, link status, LIST_SENT
