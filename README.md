@@ -128,7 +128,7 @@ the run records. Release 1.0's figures above stand for comparison.
 | EBR and multipliers | 183 of 208 EBR (173 at release 1.0: 4 more halo RAMs, 2 more in the object store, 4 for the status memory), 51 of 156 multipliers (37) | reported |
 | Every changed unit a third above its clock out of context | input capture 131.15 MHz and the Ethernet path 148.21, 177.09, 199.72 and 174.58 MHz at 15164dd; the other eight units at fadcbdb, tightest the object list at 105.73 MHz and the labeler at 106.63 MHz against 99 (run record Out-of-context timing of every unit) | met |
 | Device use | 36,615 logic cells, 38,737 flip-flops, 183 EBR, 51 multipliers, 79 I/O after packing | reported |
-| CI time, `.ci/run` alone | 1,058 s in a fresh clone of 77054a5 with an empty HOME on the idle machine (run record CI time); not timed again at e1bf7bb, whose CI runs the same steps on a netlist 0.7% larger in flip-flops | met at 77054a5 |
+| CI time, `.ci/run` alone | 1,110 s in a fresh clone of 71f59d9, whose build inputs are those of e1bf7bb, with an empty HOME on the idle machine (run record CI time) | met |
 
 ## Status
 
@@ -167,7 +167,7 @@ the commit of its release run, and 00055ad is the release 1.0 commit.
 | Floorplan | met | `doc/floorplan.rst`; all 183 block RAMs bound to sites by `flow/ebr_floorplan.py`, the status memory beside the column table copy; placed with HeAP from 9bb298a | 7c27ab4, b9df5ae, 9bb298a |
 | Interface budgets with sources | met | every assumed figure names its source, margins at both ends of each range; RGMII transmit 0.10 ns, receive 0.58 ns at the worst ends | c2f40cd |
 | Resources against release 1.0 | met | accumulators and classifier rows +2.4% in LUT4 sites at e1bf7bb (budgets, resources) | e1bf7bb |
-| CI time | met | `.ci/run` 1,058 s alone, against 20 minutes (1,001 s at fa156ab) | 77054a5 |
+| CI time | met | `.ci/run` 1,110 s alone, against 20 minutes (1,058 s at 77054a5) | 71f59d9 |
 
 ## Known issues
 
@@ -192,7 +192,6 @@ way, each with its reason.
 | Control cases without a test | The 1 us PIPE_BUSY guard after ENABLE falls, records dropped by the list deadline, two loss events in one ctl clock and the rise of `mac_ready` when the link is usable again. Some loss counts are checked against a bound, because what was committed to the buffer is not visible at the pins. |
 | A far load on a loop can stretch it again | The low pix estimates of fadcbdb (read from its routed seeds) and of b9df5ae and the unit copies of cfg (read with the placement path hook) were input capture's sequencer loop, drawn across the device by far loads; ba5ae0b and the dual-clock LUT memory were not looked at this way. The two causes found are the accept with the sequencer state (fixed in 4325b0c) and the raw window's compares on `cap_tag` (fixed in 15164dd). `flow/placement_paths.py` writes the longest estimated paths after placement and found the second cause, but it uses fixed cell delays and is not part of `make full`, so a new far load on another loop shows only in a routed seed. |
 | The order check has a wall-clock limit that load can reach | In the stopped release run of 57e5759, `raw_window` reached the runner's 900 s limit in the order check while trials held the load average at 17 to 23 on 15 cores, and `make test` failed; it takes 104 to 119 s on a machine that runs only the release. A timed-out test is a failure, so a release run needs the machine to itself (run record Release 1.1 place and route, four seeds). |
-| CI was not timed again at the release commit | The last CI time alone is 1,058 s at 77054a5. e1bf7bb adds the status memory, capture's stages and the status checker, and its CI steps were run only inside the release run, beside the seeds. |
 | The four-state run does not exercise MDIO | The PHY's 15 ms start-up holds management frames back, and the run ends before that, so MDC and MDIO stay idle in it. |
 | The order check covers three tests | The build that evaluates processes in another order (the coverage build) runs `heartbeat`, `raw_window` and `arp_skew_1000` in CI, and all CI tests in `make full` through coverage. A race outside the paths that these exercise shows only in `make full`. |
 | I/O timing rests on assumed figures | No PHY, deserializer or host part is chosen. RGMII transmit keeps 0.10 ns at the worst ends of the assumed ranges. The testbench cell models have no delay, so the RGMII skew tests check function only. |
