@@ -257,8 +257,6 @@ module eth_path
   // the held payload is copied word by word into the status memory before
   // the request crosses, so the framer reads the words from a block RAM
   // clocked by the transmit clock and no path joins the two clocks
-  localparam int STATUS_WORDS = 10;
-
   logic                              status_copy;
   logic [3:0]                        status_index;
   logic [STATUS_WORDS-1:0][63:0]     status_words;

@@ -1,4 +1,6 @@
-module eth_tx_framer (
+module eth_tx_framer
+  import lamp_pkg::STATUS_WORDS;
+(
   input  logic         clk_tx,
   input  logic         rst_tx,
 
@@ -58,7 +60,6 @@ module eth_tx_framer (
   localparam int          HEADER_BYTES  = 42;
   localparam int          PREP_CLOCKS   = 7;
   localparam int          GAP_CLOCKS    = 12 - PREP_CLOCKS - 1;
-  localparam int          STATUS_WORDS  = 10;
 
   typedef enum logic [1:0] {K_OBJ, K_STATUS, K_ARP, K_RAW} kind_t;
   typedef enum logic [2:0] {S_IDLE, S_PREP, S_PRE, S_HDR, S_PAY, S_PAD, S_FCS} state_t;

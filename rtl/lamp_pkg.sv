@@ -175,4 +175,7 @@ package lamp_pkg;
   localparam logic [7:0] DGRAM_RAW     = 8'd3;
   localparam logic [7:0] DGRAM_VERSION = 8'd1;
 
+  // 64-bit words of the status datagram payload
+  localparam int STATUS_WORDS = 10;
+
 endpackage
