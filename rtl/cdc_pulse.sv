@@ -14,6 +14,7 @@ module cdc_pulse (
   logic dst_sync;
   logic dst_last;
   logic dst_aligned;
+  logic [1:0] dst_settle;
   logic src_rst_dst;
 
   always_ff @(posedge src_clk or posedge src_rst) begin
@@ -26,13 +27,18 @@ module cdc_pulse (
   cdc_sync u_src_rst (.clk(dst_clk), .rst(dst_rst), .d(src_rst), .q(src_rst_dst));
   /* verilator lint_on SYNCASYNCNET */
 
+  // after the receiver's own release the synchronizer takes two clocks to
+  // show the sender's toggle, and that first value is a reference, not an
+  // event
   always_ff @(posedge dst_clk or posedge dst_rst) begin
     if (dst_rst) begin
+      dst_settle  <= '0;
       dst_last    <= 1'b0;
       dst_aligned <= 1'b0;
     end else begin
+      dst_settle  <= {dst_settle[0], 1'b1};
       dst_last    <= dst_sync;
-      dst_aligned <= !src_rst_dst;
+      dst_aligned <= dst_settle[1] && !src_rst_dst;
     end
   end
 
