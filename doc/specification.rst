@@ -1080,13 +1080,16 @@ at their reset values the sequence is as follows.
    * - first FV rise after the release
      - accepted, and the tables are swept in 27.6 us, ahead of the labeler's
        first row four lines in
-   * - that frame's list sent, to CAM_VALID high, IRQ_STATUS.CAM_VALID_RISE
-       set and a status datagram
+   * - the list of the first frame after the release without a geometry
+       error sent, to CAM_VALID high, IRQ_STATUS.CAM_VALID_RISE set and a
+       status datagram
      - about 32.54 ms after its FV rise at 3840 x 2160
 
 Every fault reports camera-invalid within the specification's limit of two
 frame times (66.67 ms). The heartbeat divider is cleared only by ctl reset, so
 it runs while the pixel domain is held. A frame whose FV is already high when
-the pixel reset is released is skipped, and the next one is processed. The
-budgets document derives these times, and the control unit document gives
+the pixel reset is released is skipped, and the next one is processed. A
+frame with a geometry error is not complete, so its list (flag 3) leaves
+CAM_VALID low, and a later frame accepted before a list has left does not
+delay the rise. The budgets document derives these times, and the control unit document gives
 the states of the health monitor.

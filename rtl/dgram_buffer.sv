@@ -18,6 +18,8 @@ module dgram_buffer (
   output logic        avail,
   output logic [7:0]  avail_words,
   output logic        avail_last,
+  output logic        avail_complete,
+  output logic        more,
   input  logic        start,
   input  logic        done,
   input  logic        rd_req,
@@ -237,10 +239,12 @@ module dgram_buffer (
   logic [CNT_W-1:0] read_count;
   logic [4:0]       records;
   logic             last_flag;
+  logic             complete_flag;
   logic             pending;
   logic             drained;
   logic             lost_counted;
   logic             start_q;
+  logic             done_q;
   logic             counts_differ;
   logic             drop_now;
   logic             peek_req;
@@ -251,7 +255,8 @@ module dgram_buffer (
   assign drop_now = mode == M_DRAIN || !link_ok_buf;
   assign peek_req = dstate == D_IDLE && mode != M_HOLD && pending;
 
-  assign avail_last = last_flag;
+  assign avail_last     = last_flag;
+  assign avail_complete = complete_flag;
 
   always_ff @(posedge clk_tx or posedge rst_buf) begin
     if (rst_buf) begin
@@ -266,23 +271,37 @@ module dgram_buffer (
       read_count   <= '0;
       records      <= '0;
       last_flag    <= 1'b0;
+      complete_flag <= 1'b0;
       pending      <= 1'b0;
       drained      <= 1'b0;
       lost_counted <= 1'b0;
       start_q      <= 1'b0;
+      done_q       <= 1'b0;
       counts_differ <= 1'b0;
       avail        <= 1'b0;
+      more         <= 1'b0;
       avail_words  <= '0;
       tx_accepting <= 1'b0;
     end else begin
       tx_accepting <= mode == M_RUN && link_ok_buf && !tx_rst_seen;
       avail        <= dstate == D_READY && mode == M_RUN && !drop_now;
       start_q      <= start;
+      done_q       <= done;
       pending      <= commit_count_tx != read_count;
       counts_differ <= taken_count_tx != commit_count_tx;
       settled      <= settle == '1;
       if (settle != '1) settle <= settle + 1'b1;
       drained      <= dstate == D_IDLE && !pending;
+
+      // a committed datagram is on its way to avail, so the framer keeps
+      // the boundary for it
+      case (dstate)
+        D_PEEK, D_READY: more <= 1'b1;
+        D_SEND:          more <= commit_count_tx != read_count + 1'b1;
+        D_IDLE, D_NEXT:  more <= commit_count_tx != read_count;
+        default:         more <= 1'b0;
+      endcase
+      if (mode != M_RUN || drop_now) more <= 1'b0;
 
       // the published read pointer steps by one so that its Gray code
       // changes one bit at a time
@@ -296,6 +315,7 @@ module dgram_buffer (
           records     <= rd_data[4:0];
           avail_words <= 8'd4 + {rd_data[4:0], 3'b0};
           last_flag   <= rd_data[32];
+          complete_flag <= !rd_data[35];
           dstate      <= D_READY;
         end
 
@@ -306,10 +326,12 @@ module dgram_buffer (
           else if (drop_now && !avail) dstate <= D_DROP;
         end
 
-        // a datagram cut by a transmit reset is counted as dropped
+        // a datagram cut by a transmit reset is counted as dropped. done
+        // comes from a flop that the transmit reset clears in any clock, so
+        // only done_q takes it
         D_SEND: begin
           if (tx_rst_seen) dstate <= D_READY;
-          else if (done) begin
+          else if (done_q) begin
             rd_ptr     <= rd_ptr + PTR_W'(avail_words);
             read_count <= read_count + 1'b1;
             dstate     <= D_NEXT;

@@ -46,6 +46,7 @@ module eth_path
   output logic                        ev_rx_frame,
   output logic                        ev_rx_fcs_error,
   output logic                        ev_list_sent,
+  output logic                        ev_complete_sent,
   output logic                        ev_buffer_dropped,
   output logic [4:0]                  buffer_dropped_records,
   output logic                        ev_status_dropped,
@@ -332,6 +333,8 @@ module eth_path
   logic        obj_avail;
   logic [7:0]  obj_words;
   logic        obj_last;
+  logic        obj_complete;
+  logic        obj_more;
   logic        obj_start;
   logic        obj_done;
   logic        rd_req;
@@ -367,6 +370,8 @@ module eth_path
     .avail          (obj_avail),
     .avail_words    (obj_words),
     .avail_last     (obj_last),
+    .avail_complete (obj_complete),
+    .more           (obj_more),
     .start          (obj_start),
     .done           (obj_done),
     .rd_req         (rd_req),
@@ -417,6 +422,7 @@ module eth_path
   logic       tx_en;
   logic       tx_datagram;
   logic       tx_list_sent;
+  logic       tx_complete_sent;
 
   eth_tx_framer u_framer (
     .clk_tx        (clk_tx),
@@ -434,6 +440,8 @@ module eth_path
     .obj_avail     (obj_avail),
     .obj_words     (obj_words),
     .obj_last      (obj_last),
+    .obj_complete  (obj_complete),
+    .obj_more      (obj_more),
     .obj_start     (obj_start),
     .obj_done      (obj_done),
     .obj_rd_valid  (obj_rd_valid),
@@ -457,7 +465,8 @@ module eth_path
     .tx_data       (tx_data),
     .tx_en         (tx_en),
     .ev_datagram   (tx_datagram),
-    .ev_list_sent  (tx_list_sent)
+    .ev_list_sent  (tx_list_sent),
+    .ev_complete_sent(tx_complete_sent)
   );
 
   rgmii_tx #(.IO_CELLS(IO_CELLS)) u_rgmii_tx (
@@ -477,6 +486,11 @@ module eth_path
   cdc_pulse u_ev_list_sent (
     .src_clk(clk_tx), .src_rst(rst_tx), .src_pulse(tx_list_sent),
     .dst_clk(clk_ctl), .dst_rst(rst_ctl), .dst_pulse(ev_list_sent)
+  );
+
+  cdc_pulse u_ev_complete_sent (
+    .src_clk(clk_tx), .src_rst(rst_tx), .src_pulse(tx_complete_sent),
+    .dst_clk(clk_ctl), .dst_rst(rst_ctl), .dst_pulse(ev_complete_sent)
   );
 
 endmodule

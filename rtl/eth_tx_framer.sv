@@ -19,6 +19,8 @@ module eth_tx_framer
   input  logic         obj_avail,
   input  logic [7:0]   obj_words,
   input  logic         obj_last,
+  input  logic         obj_complete,
+  input  logic         obj_more,
   output logic         obj_start,
   output logic         obj_done,
   input  logic         obj_rd_valid,
@@ -52,7 +54,8 @@ module eth_tx_framer
   output logic [7:0]   tx_data,
   output logic         tx_en,
   output logic         ev_datagram,
-  output logic         ev_list_sent
+  output logic         ev_list_sent,
+  output logic         ev_complete_sent
 );
 
   localparam logic [15:0] IP_HEADER_SUM = 16'h4500 + 16'h4000 + 16'h4011;
@@ -84,6 +87,7 @@ module eth_tx_framer
   kind_t  kind;
   logic   status_pending;
   logic   can_pick;
+  logic   can_pick_other;
   logic   pick_status;
   logic   pick_arp;
   logic [3:0] gap;
@@ -92,11 +96,14 @@ module eth_tx_framer
   logic arp_ready;
   logic arp_idle;
 
-  assign can_pick    = state == S_IDLE && gap_done && link_ok;
-  assign obj_start   = can_pick && obj_avail;
-  assign pick_status = can_pick && !obj_avail && status_pending;
-  assign pick_arp    = can_pick && !obj_avail && !status_pending && arp_ready;
-  assign raw_start   = can_pick && !obj_avail && !status_pending && arp_idle && raw_avail;
+  // the object buffer takes some clocks from one datagram's done to the
+  // next one's avail, and a boundary in that time stays with the list
+  assign can_pick       = state == S_IDLE && gap_done && link_ok;
+  assign can_pick_other = can_pick && !obj_avail && !obj_more;
+  assign obj_start      = can_pick && obj_avail;
+  assign pick_status    = can_pick_other && status_pending;
+  assign pick_arp       = can_pick_other && !status_pending && arp_ready;
+  assign raw_start      = can_pick_other && !status_pending && arp_idle && raw_avail;
 
   // The FIFO is popped a clock after the pick, and never in two clocks
   // running. Its flags are taken through a register that skips the clock of
@@ -129,6 +136,7 @@ module eth_tx_framer
   // framing
   logic [7:0]   words;
   logic         last;
+  logic         complete;
   logic [5:0]   step;
   logic [15:0]  ip_length;
   logic [15:0]  udp_length;
@@ -213,6 +221,7 @@ module eth_tx_framer
       status_pending <= 1'b0;
       words          <= '0;
       last           <= 1'b0;
+      complete       <= 1'b0;
       step           <= '0;
       step_last      <= 1'b0;
       ip_length      <= '0;
@@ -314,6 +323,7 @@ module eth_tx_framer
                 default:  words <= '0;
               endcase
               last      <= kind == K_OBJ && obj_last;
+              complete  <= obj_complete;
               source_ip <= local_ip;
               target_ip <= dest_ip;
             end
@@ -460,6 +470,7 @@ module eth_tx_framer
       tx_en        <= 1'b0;
       ev_datagram  <= 1'b0;
       ev_list_sent <= 1'b0;
+      ev_complete_sent <= 1'b0;
     end else begin
       if (a_crc_init) crc <= '1;
       else if (a_crc_en) crc <= crc_next;
@@ -467,6 +478,7 @@ module eth_tx_framer
       tx_en        <= a_en;
       ev_datagram  <= a_last && kind != K_ARP;
       ev_list_sent <= a_last && kind == K_OBJ && last;
+      ev_complete_sent <= a_last && kind == K_OBJ && last && complete;
     end
   end
 

@@ -177,6 +177,7 @@ module fritillary_top
   logic               ev_rx_frame;
   logic               ev_rx_fcs_error;
   logic               ev_list_sent;
+  logic               ev_complete_sent;
   logic               ev_buffer_dropped;
   logic [4:0]         buffer_dropped_records;
   logic               ev_status_dropped;
@@ -254,6 +255,7 @@ module fritillary_top
     .ev_rx_frame           (ev_rx_frame),
     .ev_rx_fcs_error       (ev_rx_fcs_error),
     .ev_list_sent          (ev_list_sent),
+    .ev_complete_sent      (ev_complete_sent),
     .ev_buffer_dropped     (ev_buffer_dropped),
     .buffer_dropped_records(buffer_dropped_records),
     .ev_status_dropped     (ev_status_dropped),
@@ -414,6 +416,7 @@ module fritillary_top
   object_list u_object_list (
     .clk           (clk_pix),
     .rst           (rst_pix),
+    .rst_hard      (rst_pix_hard),
     .core_upd      (core_upd),
     .halo_upd      (halo_upd),
     .halo_row_end  (halo_row_end),
@@ -487,6 +490,7 @@ module fritillary_top
     .ev_rx_frame           (ev_rx_frame),
     .ev_rx_fcs_error       (ev_rx_fcs_error),
     .ev_list_sent          (ev_list_sent),
+    .ev_complete_sent      (ev_complete_sent),
     .ev_buffer_dropped     (ev_buffer_dropped),
     .buffer_dropped_records(buffer_dropped_records),
     .ev_status_dropped     (ev_status_dropped),

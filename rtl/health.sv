@@ -9,7 +9,7 @@ module health (
   input  logic        pix_reset,
   input  logic        ev_accepted,
   input  logic        ev_list_built,
-  input  logic        ev_list_sent,
+  input  logic        ev_complete_sent,
 
   input  logic        clk_pix,
   input  logic        rst_pix_hard,
@@ -120,14 +120,11 @@ module health (
             accepted <= 1'b0;
             built    <= 1'b0;
           end else if (state == ARMING) begin
-            if (ev_accepted) begin
-              accepted <= 1'b1;
-              built    <= 1'b0;
-            end else if (ev_list_built && accepted) begin
-              built <= 1'b1;
-            end else if (ev_list_sent && built) begin
-              state <= VALID;
-            end
+            // the camera is back once a list whose frame had no geometry
+            // error leaves, and a later accepted frame does not hide it
+            if (ev_accepted) accepted <= 1'b1;
+            if (ev_list_built && accepted) built <= 1'b1;
+            if (ev_complete_sent && built) state <= VALID;
           end
         end
 

@@ -1,6 +1,7 @@
 module object_list import lamp_pkg::*; (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     rst_hard,
 
   input  core_update_t             core_upd,
   input  halo_update_t [LANES-1:0] halo_upd,
@@ -326,7 +327,6 @@ module object_list import lamp_pkg::*; (
       writer_start  <= 1'b0;
       given         <= '0;
       withheld      <= 1'b0;
-      drop_pending  <= 1'b0;
       drop_reported <= 1'b0;
       eof_done      <= 1'b0;
       ev_overflow   <= 1'b0;
@@ -343,8 +343,6 @@ module object_list import lamp_pkg::*; (
       ev_late       <= 1'b0;
       ev_list_built <= 1'b0;
       ev_dropped    <= 1'b0;
-
-      if (first_sent) drop_pending <= 1'b0;
 
       if (frame_start) begin
         state <= FRAME;
@@ -376,13 +374,21 @@ module object_list import lamp_pkg::*; (
             ev_withheld   <= withheld;
             ev_late       <= late_seen;
             ev_dropped    <= dropped_count != '0;
-            if (dropped_count != '0) drop_pending <= 1'b1;
           end
 
           default: state <= IDLE;
         endcase
       end
     end
+  end
+
+  // flag 5 waits for a later datagram 0 through pixel resets, so only ctl
+  // reset clears it. it is the only flop that samples the end-of-frame
+  // state here, because rst_pix can clear that state in any clock
+  always_ff @(posedge clk or posedge rst_hard) begin
+    if (rst_hard) drop_pending <= 1'b0;
+    else if (state == FINISH && !frame_start && dropped_count != '0) drop_pending <= 1'b1;
+    else if (first_sent) drop_pending <= 1'b0;
   end
 
 `ifndef SYNTHESIS

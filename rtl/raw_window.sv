@@ -147,6 +147,9 @@ module raw_window
   logic               pix_rst_tx;
   logic               sending;
   logic               start_q;
+  logic               done_q;
+  logic               link_ok_q;
+  logic               tx_up_q;
   logic               arm_to_pix;
   logic               dropped;
   logic [ADDR_W:0]    total;
@@ -189,9 +192,23 @@ module raw_window
 
   cdc_sync u_busy (.clk(clk_ctl), .rst(rst_ctl), .d(busy_tx), .q(raw_busy));
 
-  assign arm_to_pix  = tx_state == T_IDLE && arm_tx && tx_up && !tx_rst_seen;
+  assign arm_to_pix  = tx_state == T_IDLE && arm_tx && tx_up_q && !tx_rst_seen;
   assign groups      = over ? 8'(DGRAM_GROUPS) : left;
-  assign avail       = tx_state == T_SEND && !sending && !start_q && link_ok && !tx_rst_seen;
+  assign avail       = tx_state == T_SEND && !sending && !start_q && link_ok_q && !tx_rst_seen;
+
+  // the framer's flops are cleared by the transmit reset in any clock, so
+  // each of their signals enters this reset domain through one flop
+  always_ff @(posedge clk_tx or posedge rst_raw) begin
+    if (rst_raw) begin
+      done_q    <= 1'b0;
+      link_ok_q <= 1'b0;
+      tx_up_q   <= 1'b0;
+    end else begin
+      done_q    <= done;
+      link_ok_q <= link_ok;
+      tx_up_q   <= tx_up;
+    end
+  end
 
   always_ff @(posedge clk_tx or posedge rst_raw) begin
     if (rst_raw) begin
@@ -235,12 +252,12 @@ module raw_window
         // a window that cannot be sent because the link is down, or whose
         // datagram a transmit reset cuts, is dropped whole
         T_SEND: begin
-          if (tx_rst_seen || (!sending && !start_q && !link_ok)) begin
+          if (tx_rst_seen || (!sending && !start_q && !link_ok_q)) begin
             tx_state <= T_IDLE;
             sending  <= 1'b0;
             dropped  <= 1'b1;
           end else if (start_q) sending <= 1'b1;
-          else if (done) begin
+          else if (done_q) begin
             sending     <= 1'b0;
             base        <= base + ADDR_W'(groups);
             dgram_index <= dgram_index + 1'b1;

@@ -515,8 +515,9 @@ exceeding FRAME_TIMEOUT.
    * - ARMING
      - low
      - running
-     - a fault (to INVALID); the list of a frame accepted in this state has
-       been built and sent (to VALID)
+     - a fault (to INVALID); a list without flag 3 (geometry error) has
+       been sent after the list of a frame accepted in this state was built
+       (to VALID)
    * - VALID
      - high
      - running

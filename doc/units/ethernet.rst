@@ -138,8 +138,10 @@ committed, and the buffer then sends it or drops and counts it.
 Commits are published as a 9-bit count of datagrams in Gray code, two pix
 clocks after the commit. The transmit side reads word 1 of the oldest
 datagram, takes the record count and the last-datagram flag (byte 12 bit
-0), and offers the datagram to the arbiter with its length. A datagram is
-released when its FCS has been sent. The read pointer is published to pix
+0), and offers the datagram to the arbiter with its length. It also takes
+flag 3 (byte 12 bit 3), and the framer reports a list whose last datagram
+has flag 3 clear as the list of a complete frame, which the health monitor
+waits for. A datagram is released when its FCS has been sent. The read pointer is published to pix
 in Gray code and steps by one word per transmit clock, so a whole datagram
 is released over up to 180 clocks.
 
@@ -204,15 +206,22 @@ the closing.
 
 ``rst_tx`` does not reset the buffer. The read side sees it through a
 synchronizer, cancels the datagram in progress and drops everything until
-the link is usable again, while ``mac_ready`` is low. ``rst_ctl`` resets
+the link is usable again, while ``mac_ready`` is low. Because ``rst_tx``
+clears the framer's flops at any time, the framer's ``start`` and ``done``
+enter the read side through one flop each (``start_q``, ``done_q``), and so
+do ``done``, ``link_ok`` and ``tx_up`` in the raw window's sending side. ``rst_ctl`` resets
 both sides and starts in HOLD.
 
 Arbitration and framing
 -----------------------
 
 The framer picks at datagram boundaries only, while ``link_ok`` is high:
-object list first, then status, then ARP reply, then raw window. A raw
-datagram already on the wire delays an object datagram by at most 12.3 us. The
+object list first, then status, then ARP reply, then raw window. The buffer
+takes about ten clocks from one datagram's ``done`` to the next one's
+``avail``, so it also raises ``more`` while a committed datagram is on its
+way to ``avail``, and the framer gives no boundary to other traffic while
+``more`` is high. A list therefore leaves back to back. A raw datagram
+already on the wire delays an object datagram by at most 12.3 us. The
 ARP FIFO's empty flag reaches the pick through two registers, ``arp_ready``
 for a waiting request and ``arp_idle`` for an empty FIFO, which keep the
 FIFO's pointer compare out of the pick logic. ``arp_ready`` stays low in the
@@ -514,6 +523,11 @@ Clock crossings
    * - tx, tx
      - ``rst_tx`` into the raw window's sending side
      - two flops
+     - none
+   * - tx, tx
+     - framer outputs cleared by ``rst_tx`` into the read sides reset by
+       ``rst_ctl``
+     - one capture flop each
      - none
    * - tx, ctl
      - dropped datagram and record count
