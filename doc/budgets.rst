@@ -518,19 +518,27 @@ Vertical blanking
 
 Capture is re-armed when the list walk ends, which is when the last datagram
 has been written into the object packet buffer. That happens before the
-datagram leaves the wire, so at most 535.4 us after the last active line. The
-vertical blanking lasts 90 lines (1.333 ms), and with FV rising no earlier
+datagram leaves the wire, so at most 907.5 us after the last active line. The
+vertical blanking lasts 90 lines (1,333.3 us), and with FV rising no earlier
 than the start of the next frame's first line (A), capture is armed at least
-798 us before the next FV rise. The next frame is processed, not skipped.
+1,333.3 - 907.5 = 425.8 us before the next FV rise. The next frame is
+processed, not skipped.
 
 The list deadline bounds the walk even when the wire cannot keep up.
 LIST_DEADLINE at its reset value of 48 gives 49,152 clocks (662.0 us) from the
-start of the classification pass, which in the schedule above ends the walk by
-239.4 - 27.8 + 662.0 + 2.5 = 876.1 us after the last active line. The object
-packet buffer holds at most six full datagrams, which leave the wire within
-6 x 12.05 = 72.3 us, so with the assumed 1 us of PHY latency the last record
-leaves the PHY by 949.4 us, inside the 1.0 ms limit. Records that would be
-later are dropped and counted instead of being sent late.
+start of the list walk. In the schedule above the walk starts up to 611.5 us
+after the last active line and takes less than 907.5 - 611.5 = 296.0 us, so
+the deadline does not pass. A longer walk is cut when the deadline passes, at
+most 611.5 + 662.0 = 1,273.5 us after the last active line, and ends once the
+datagram being written then is complete, by 1,273.5 + 2.5 = 1,276.0 us. That
+is still 57.3 us before the next FV rise. The object packet buffer holds 1,024
+words, so at most five full datagrams of 180 words and a shorter one, which
+leave the wire within 6 x 12.05 = 72.3 us. With the assumed 1 us of PHY
+latency the last record of a cut list leaves the PHY by 1,276.0 + 72.3 + 1.0 =
+1,349.3 us. At its reset value the deadline therefore keeps the walk inside
+the vertical blanking, but it does not hold the list to the 1.0 ms limit,
+which rests on the latency table alone. Records not yet written when the
+deadline passes are dropped and counted.
 
 Loss of lock
 ------------

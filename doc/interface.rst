@@ -624,9 +624,11 @@ Every sum is sent at full width, so the host can form a variance such as
      - zero
 
 The payload is 80 bytes. A status datagram is sent every STATUS_PERIOD
-while the camera is invalid, once when CAM_VALID changes, and once for each
-CONTROL.STATUS_SEND. A status datagram that cannot be sent, because the link
-is not usable or the transmit domain is in reset, is counted in
+while the camera is invalid, when CAM_VALID changes and on
+CONTROL.STATUS_SEND. One status request is in flight at a time. Triggers that
+arrive while it waits or is sent fold into one further datagram, which
+samples the registers afresh. A status datagram that cannot be sent, because
+the link is not usable or the transmit domain is in reset, is counted in
 DROPPED_DATAGRAMS.
 
 .. list-table:: Raw window header, bytes 8 to 31

@@ -581,7 +581,7 @@ The end-of-frame work runs in the order below, in pixel clocks.
      -
      -
 
-The list deadline counts from the rise of ``collect_done``. The drain and the
+The list deadline counts from the start of the list walk. The drain and the
 collection take turns on the label tables, so their worst cases add. The
 budgets document adds these steps to the wire time and checks them against
 the latency limit.

@@ -450,7 +450,7 @@ counts is above zero.
 
 A datagram once started is always finished, because the buffer has no abort.
 The deadline counts ``list_deadline`` units of 1024 clocks from the start of
-the list, and a value of 0 makes it pass at once. The number of dropped
+the list walk, and a value of 0 makes it pass at once. The number of dropped
 records goes out on ``dropped_count`` with ``ev_dropped``. Flag 5 is then set
 in every datagram of the next frame that writes its datagram 0, and it is
 cleared once that datagram 0 has been written.
