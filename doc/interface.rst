@@ -132,13 +132,17 @@ A write takes effect when the 48th bit has been sampled. Bits past the 48th
 has no effect. The host must keep SPI_CS_N high for at least 80 ns between
 transfers and leave at least 20 ns from SPI_CS_N falling to the first SCK rise
 (both assumed host figures, see the budgets). A transfer while ctl is in reset
-has no effect and a read returns zero.
+has no effect and a read returns zero. The ctl reset is released through a
+two-flop synchronizer, so with the PLL locked SPI_CS_N may fall for the first
+transfer 60 ns after RESET_N rises. After power-up the PLL's lock time comes
+first, because ctl stays in reset until the PLL has locked.
 
 Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Unused bits read as zero and
-are ignored on write. A field written out of its range is clamped to it. A
+are ignored on write. Addresses that the map does not name read zero and
+ignore writes. A field written out of its range is clamped to it. A
 frame register written at least 0.5 us before FV rises applies to that frame. Counters are 32 bits, saturate at all ones and are
 cleared only by ctl reset. Configuration registers marked *frame* reach the
 pixel domain in the shadow load at the next accepted frame start.
@@ -171,8 +175,9 @@ pixel domain in the shadow load at the next accepted frame start.
      - STATUS
      - RO
      -
-     - 0 CAM_VALID, 1 LOCK, 2 HEARTBEAT, 3 PIX_IN_RESET, 4 LINK_UP,
-       6:5 LINK_SPEED (0 10, 1 100, 2 1000 Mb/s), 7 FULL_DUPLEX,
+     - 0 CAM_VALID, 1 LOCK, 2 HEARTBEAT (set while the pixel clock
+       heartbeat has changed within HEARTBEAT_TIMEOUT), 3 PIX_IN_RESET,
+       4 LINK_UP, 6:5 LINK_SPEED (0 10, 1 100, 2 1000 Mb/s), 7 FULL_DUPLEX,
        8 TX_IN_RESET, 9 RX_IN_RESET, 10 RAW_BUSY, 11 MDIO_BUSY,
        13:12 LAMP_STATUS, 14 PIPE_BUSY, 15 PHY_READY
    * - 0x004
@@ -197,7 +202,8 @@ pixel domain in the shadow load at the next accepted frame start.
      - SKIPPED_FRAMES
      - RO
      - 0
-     - FV rises ignored while not armed
+     - FV rises not accepted (capture not armed, ENABLE 0, or a frame still
+       being emitted)
    * - 0x008
      - GEOMETRY_ERRORS
      - RO
@@ -234,12 +240,12 @@ pixel domain in the shadow load at the next accepted frame start.
      - RX_FRAMES
      - RO
      - 0
-     - frames received with a good FCS
+     - frames received with a good FCS and no RX_ER
    * - 0x00F
      - RX_FCS_ERRORS
      - RO
      - 0
-     - frames received with a bad FCS
+     - frames received with a bad FCS or with RX_ER after the SFD
    * - 0x010
      - ACTIVE_WIDTH
      - RW frame
@@ -544,7 +550,11 @@ payload starts with a 32-byte header whose first eight bytes are common.
      - zero
 
 The records follow the header. A frame's list is sent as datagrams 0, 1, ...
-with 22 records each, the last carrying the remainder and flag 0. A frame with
+with 22 records each, the last carrying the remainder and flag 0. If the list
+deadline has passed when a datagram after datagram 0 is due to start, that
+datagram and the rest are not written and their records are dropped. No
+datagram of the frame then carries flag 0, LIST_STROBE does not pulse, and
+bytes 10-11 (records in the frame's list) keep the full count. A frame with
 no record to send still sends datagram 0 with no records. Flags 1 to 6 are the
 same in every datagram of a frame, and flag 5 is set in every datagram of the
 frame after one whose records the list builder dropped. Datagrams dropped later
@@ -738,10 +748,11 @@ on the PHY's in-band status. With INBAND set they come from the in-band
 status that the PHY drives on RXD between frames (bit 0 link, bits 2:1
 speed, bit 3 duplex), taken on the ninth idle receive clock in a row that
 shows it, and read down while the receive domain is in reset or RXC has
-stopped for 1024 ctl clocks. The poll results stay readable in PHY_LINK
-either way. LINK_CHANGE is set when LINK_UP, LINK_SPEED or FULL_DUPLEX
-changes, and when a poll finds a latched link loss while LINK_UP stays
-high.
+stopped for 1024 ctl clocks. Unlike the poll results, the in-band speed and
+duplex are shown as sent while the in-band link bit is 0. The poll results
+stay readable in PHY_LINK either way. LINK_CHANGE is set when LINK_UP,
+LINK_SPEED or FULL_DUPLEX changes, and when a poll finds a latched link loss
+while LINK_UP stays high.
 
 The link is usable when STATUS shows LINK_UP, a speed of 1000 Mb/s and full
 duplex. The image sends and receives only on a usable link.
