@@ -16,7 +16,8 @@ CI_CASES := pairs bloom u_merge distant traffic_regs crowd r6_band overflow r1_h
             rc_capacity rc_right_edge rc_boundary rc_overflow rc_reuse rc_few_live rc_dense \
             rc_starved rc_combs rc_rake rc_tournament rc_bricks rc_bank_flood \
             rc_comb_rows rc_staircases rc_bursts rc_stranded \
-            amber_kinds amber_window a2_halos a2_zero a3_sets signals sodium
+            amber_kinds amber_window a2_halos a2_zero a3_sets signals sodium \
+            objects_first short_lines valid_rise valid_geometry flag5 raw_rearm
 
 VERILATOR := verilator --binary --timing --timescale 1ps/1ps --top-module tb_top \
              -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-ZERODLY -Wno-MULTIDRIVEN \

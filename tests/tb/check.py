@@ -302,6 +302,9 @@ def check_run(out_dir, case_dir, sim_log, forwarding=False, status_period_us=Non
                 for kind, times in withholding.items()}
         queue_overflow = seen["queue_drop"]
         collector_late = seen["collector_late"]
+        if collector_late and options.get("collector_late") == "0":
+            problems.append(f"{where}: collector late reported in a frame that the test requires on time")
+            collector_late = False
         if queue_overflow:
             info.setdefault("notes", []).append(f"{where}: queue overflow reported, list withheld")
         if collector_late:

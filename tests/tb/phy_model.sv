@@ -91,6 +91,7 @@ module phy_model (
   event        object_started;
   event        object_received;
   event        status_received;
+  event        raw_received;
   event        arp_received;
 
   byte unsigned last_status[$];
@@ -297,7 +298,10 @@ module phy_model (
         for (int i = 0; i < payload; i++) last_status.push_back(frame_bytes[50 + i]);
         -> status_received;
       end
-      8'd3: raw_datagrams++;
+      8'd3: begin
+        raw_datagrams++;
+        -> raw_received;
+      end
       default: error($sformatf("datagram type %0d", kind));
     endcase
   endtask

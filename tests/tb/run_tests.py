@@ -59,6 +59,8 @@ CI = [
     Test("arp_skew_2600", "arp", "multi", ["+rx_skew_ps=2600"]),
     Test("status_irq", "status_irq", "multi"),
     Test("raw_window", "raw_window", "multi"),
+    Test("valid_rise_next_frame", "valid_rise_next_frame", "valid_rise"),
+    Test("valid_needs_complete_frame", "valid_needs_complete_frame", "valid_geometry"),
 ]
 
 # label recycling
@@ -82,6 +84,7 @@ CI_LABELS = [
     Test("rc_bursts", "candidate_bound", "rc_bursts"),
     Test("rc_stranded", "stranded", "rc_stranded",
          ["+stranded_sets=2", "+stranded_members=2046", "+control_labels=2146"], expect_s=150.0),
+    Test("short_lines_on_time", "short_lines", "short_lines"),
 ]
 
 # link, losses and control; the polled link tests spend their first 15.2 ms
@@ -94,6 +97,9 @@ CI_LINK = [
     Test("loss_raw", "loss_raw", "multi"),
     Test("raw_refuse", "raw_refuse", "multi"),
     Test("coltab_busy", "coltab_busy", "multi"),
+    Test("objects_first", "objects_first", "objects_first"),
+    Test("flag5_across_pix_reset", "flag5_across_pix_reset", "flag5"),
+    Test("raw_arm_after_pix_reset", "raw_arm_after_pix_reset", "raw_rearm"),
 ]
 
 # amber class

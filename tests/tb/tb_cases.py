@@ -314,6 +314,52 @@ def full_case():
     return frames, {}, None
 
 
+# small frames for sequences at the pins: arbitration, health, losses and the
+# raw window
+
+def objects_first_case():
+    # 512 lamps on rows 1 to 7 of a 960 x 12 frame make a list of 24
+    # datagrams, and rows 10 and 11 hold the raw window. Frame 0 brings the
+    # camera up before frame 1 is sent with the other traffic.
+    canvas = Canvas(3840, 12, seed=31)
+    for index in range(512):
+        canvas.lamp(3, 1 + 7 * index, ring=2, clear=900, ratio=0.3 if index % 3 else 0.9)
+    frames = [canvas.render(), canvas.render()]
+    for result in model_results(frames, DIRECTED):
+        require(len(result.sent) == 512 and len(result.datagrams) == 24, "list is not 24 datagrams of 512 records")
+    return frames, DIRECTED, None
+
+
+def short_lines_case():
+    # one 3x3 core on rows 0 to 2, columns 15 to 17, of a 7 x 60 frame
+    canvas = Canvas(28, 60, seed=32)
+    canvas.core(0, 15)
+    frames = [canvas.render()]
+    result = model_results(frames, DIRECTED)[0]
+    require([(obj.xmin, obj.ymin, obj.xmax, obj.ymax) for obj in result.sent] == [(15, 0, 17, 2)],
+            "not one object on rows 0 to 2")
+    return frames, DIRECTED, None
+
+
+def lamp_frames(width, height, places, seeds, level=None, last_row=None):
+    # the same lamps in every frame; `level` gives each frame its own flat
+    # background from row 16 down, so frames differ there beyond the noise
+    frames = []
+    for index, seed in enumerate(seeds):
+        canvas = Canvas(width, height, seed=seed)
+        if level is not None:
+            canvas.block(16, 0, height - 16, width, level + 150 * index, (level + 150 * index) / 2)
+        for top, left in places:
+            canvas.lamp(top, left, ring=2, clear=900, ratio=0.3 if left % 4 == 1 else 0.9)
+        frames.append(canvas.render())
+    results = model_results(frames, DIRECTED)
+    require(all(len(result.sent) == len(places) for result in results), "lamps not one object each")
+    if last_row is not None:
+        require(all(obj.ymax <= last_row for result in results for obj in result.sent),
+                f"object below row {last_row}")
+    return frames, DIRECTED, None
+
+
 # label recycling cases, full-width frames of few rows
 
 def recycling_case(name, check):
@@ -743,6 +789,14 @@ CASES = {
     "overflow": overflow_case,
     "geometry": geometry_case,
     "full": full_case,
+    "objects_first": objects_first_case,
+    "short_lines": short_lines_case,
+    "valid_rise": lambda: lamp_frames(96, 20, [(3, 21)], (33, 34)),
+    # lamps above row 10, so the rows that a geometry error zeroes hold
+    # background either way
+    "valid_geometry": lambda: lamp_frames(96, 24, [(3, 21)], (35, 36, 37, 38), last_row=9),
+    "flag5": lambda: lamp_frames(64, 16, [(3, 5), (3, 25), (3, 45), (9, 15), (9, 35), (9, 55)], (39, 40, 41)),
+    "raw_rearm": lambda: lamp_frames(64, 32, [(3, 21)], (42, 43, 44), level=300),
     "full_capacity": lambda: capacity_scene_case(1, 3840, 2160),
     "rc_capacity": lambda: capacity_scene_case(2, 480, 272),
     "rc_right_edge": lambda: recycling_case("rc_right_edge", right_edge_check),

@@ -281,6 +281,150 @@
     check_totals(4, 0, 0, 0, 1);
   endtask
 
+  localparam logic [31:0] IRQ_CAM_VALID_RISE = 32'h2;
+
+  // FV rises, and the CAM_VALID bit of every status datagram with its time
+  real fv_rise_time [$];
+  real status_time [$];
+  bit  status_cam_valid [$];
+
+  always @(camera.frame_started) fv_rise_time.push_back($realtime);
+
+  always @(phy.status_received) begin
+    status_time.push_back($realtime);
+    status_cam_valid.push_back(phy.last_status[8][0]);
+  end
+
+  function automatic int status_count(input bit cam_valid_bit, input real start_time, input real end_time = 1.0e30);
+    int count;
+    count = 0;
+    foreach (status_time[i])
+      if (status_cam_valid[i] == cam_valid_bit && status_time[i] > start_time && status_time[i] < end_time) count++;
+    return count;
+  endfunction
+
+  // CAM_VALID, IRQ_N (with only CAM_VALID_RISE enabled), IRQ_STATUS and a
+  // status datagram showing CAM_VALID, all after the list of frame `number`
+  // ended on the wire and none of them between the last fall of CAM_VALID
+  // and that list
+  task automatic check_valid_after(input int number);
+    real list_end;
+    real since;
+    if (!list_done_time.exists(number)) begin
+      fail($sformatf("list of frame number %0d did not arrive", number));
+      return;
+    end
+    list_end = list_done_time[number];
+    since = cam_valid_fall_time;
+    while (cam_valid !== 1'b1 && $realtime - list_end < 2.0e6) #(10ns);
+    check(cam_valid === 1'b1 && cam_valid_rise_time >= list_end - 1.0e6,
+          $sformatf("CAM_VALID rises within 2 us after the list of frame number %0d and not before it: %s",
+                    number, cam_valid !== 1'b1 ? "still low"
+                    : $sformatf("rose %0.2f us after", (cam_valid_rise_time - list_end) / 1.0e6)));
+    #(1us);
+    check(irq_n === 1'b0, $sformatf("IRQ_N low for CAM_VALID_RISE after the list of frame number %0d", number));
+    expect_reg(IRQ_STATUS, IRQ_CAM_VALID_RISE, IRQ_CAM_VALID_RISE);
+    while (status_count(1'b1, list_end) == 0 && $realtime - list_end < 20.0e6) #(100ns);
+    check(status_count(1'b1, list_end) == 1 && status_count(1'b1, since, list_end) == 0,
+          $sformatf("one status datagram with CAM_VALID set within 20 us after the list of frame number %0d and none before it: %0d after, %0d before",
+                    number, status_count(1'b1, list_end), status_count(1'b1, since, list_end)));
+    reg_write(IRQ_STATUS, IRQ_CAM_VALID_RISE);
+  endtask
+
+  // After ctl reset the only datagram of the first list starts on the wire
+  // and FV of the next frame rises at once, so that frame is accepted
+  // before the first list has left. The camera is valid from the first list.
+  task automatic test_valid_rise_next_frame();
+    bit  arrived;
+    real fv_time;
+    extra(IRQ_ENABLE, IRQ_CAM_VALID_RISE);
+    start_after_reset();
+    send_frame(0);
+    load_frame(1);
+    wait (phy.object_on_wire);
+    fork
+      send_loaded(1, "exact", "");
+      begin
+        wait_list(1, 100.0, arrived);
+        fv_time = fv_rise_time[$];
+        log_line($sformatf("fv of frame number 2 rose us=%0.3f before the list of frame number 1 ended",
+                           (list_done_time[1] - fv_time) / 1.0e6));
+        check(arrived && fv_time < list_done_time[1],
+              "FV of frame number 2 rose while the list of frame number 1 was on the wire");
+        check_valid_after(1);
+        check(!list_done_time.exists(2), "CAM_VALID checked before the list of frame number 2 ended");
+      end
+    join
+    quiesce();
+    check(cam_valid_rises == 1 && cam_valid_falls == 0, "CAM_VALID rose once and stayed high");
+    check(strobes == 2, $sformatf("%0d LIST_STROBE pulses for 2 lists", strobes));
+    check_running();
+    check_totals(2);
+  endtask
+
+  // A frame with a geometry error is not complete, so its header datagram
+  // must leave the camera invalid: first after ctl reset, with row 10 one
+  // group short, then after a loss of lock in blanking, with 23 of its 24
+  // lines. CAM_VALID rises after the list of the complete frame that follows
+  // each.
+  task automatic check_held_invalid(input int number);
+    bit  arrived;
+    int  rises;
+    real list_end;
+    rises = cam_valid_rises;
+    wait_list(number, list_timeout_us, arrived);
+    check(arrived, $sformatf("header datagram of frame number %0d sent", number));
+    if (!arrived) return;
+    list_end = list_done_time[number];
+    #(20us);
+    check(cam_valid === 1'b0 && cam_valid_rises == rises,
+          $sformatf("CAM_VALID stays low after the header datagram of frame number %0d, a geometry error", number));
+    check(irq_n === 1'b1, $sformatf("IRQ_N high after the header datagram of frame number %0d", number));
+    expect_reg(IRQ_STATUS, 32'h0, IRQ_CAM_VALID_RISE);
+    check(status_count(1'b1, list_end) == 0,
+          $sformatf("no status datagram with CAM_VALID set after the header datagram of frame number %0d", number));
+  endtask
+
+  task automatic test_valid_needs_complete_frame();
+    real lost_time;
+    real waited_us;
+    extra(IRQ_ENABLE, IRQ_CAM_VALID_RISE);
+    start_after_reset();
+
+    // first frame after ctl reset
+    camera.short_line = 10;
+    camera.short_groups = width - 1;
+    send_frame(0, "bad", "row=10");
+    camera.clear_faults();
+    check_held_invalid(1);
+    send_frame(1);
+    wait_pending_list();
+    check_valid_after(2);
+
+    // loss of lock in blanking
+    #(20us);
+    lost_time = $realtime;
+    camera.lose_lock();
+    log_line("lock lost in blanking");
+    wait_cam_valid(1'b0, 10.0, waited_us);
+    check(cam_valid === 1'b0 && cam_valid_fall_time - lost_time <= 0.1e6,
+          $sformatf("CAM_VALID fell %0.3f us after CAM_LOCK, at most 0.1 us", (cam_valid_fall_time - lost_time) / 1.0e6));
+    #(100us);
+    camera.regain_lock();
+    log_line("lock back");
+    check_release(0.37);
+    camera.cut_rows = 23;
+    send_frame(2, "bad", "row=23");
+    camera.clear_faults();
+    check_held_invalid(3);
+    send_frame(3);
+    wait_pending_list();
+    check_valid_after(4);
+    quiesce();
+    check_running();
+    check_totals(4, 0, 2, 2, 1);
+  endtask
+
   // Loss of lock while datagram 1 of a list is on the wire. The datagram must
   // finish whole, and nothing cut or wrong may follow.
   task automatic test_lock_during_datagram();
@@ -947,6 +1091,24 @@
     if (test_name == "frame_timeout") begin
       test_known = 1'b1;
       test_frame_timeout();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "valid_rise_next_frame") begin
+      test_known = 1'b1;
+      test_valid_rise_next_frame();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "valid_needs_complete_frame") begin
+      test_known = 1'b1;
+      test_valid_needs_complete_frame();
       test_finished = 1'b1;
     end
   end

@@ -362,6 +362,36 @@
     check_totals(frames);
   endtask
 
+  // Lines of 7 groups and 34 idle clocks, a core on rows 0 to 2. Its
+  // candidate falls due within the first 2,048 clocks of the frame, which
+  // no rule of the specification makes late, so both frames send the record
+  // with flags 0x01.
+  task automatic test_short_lines();
+    camera.hblank = 34;
+    start_after_reset();
+    send_frame(0, "exact", "collector_late=0");
+    send_frame(0, "exact", "collector_late=0");
+    quiesce();
+    for (int number = 1; number <= 2; number++) begin
+      check(!late_rose.exists(number), $sformatf("collector on time in frame number %0d", number));
+      check(list_flags.exists(number) && list_flags[number] == 16'h0001 && list_count(number) == 1,
+            $sformatf("frame number %0d sends one record with flags 0001: %0d records, flags %04x", number,
+                      list_count(number), list_flags.exists(number) ? list_flags[number] : 16'hFFFF));
+    end
+    expect_reg(REG_LATE_FRAMES, 32'h0);
+    expect_reg(IRQ_STATUS, 32'h0, 32'h808);
+    check_totals(2);
+  endtask
+
+  initial begin
+    wait (test_started);
+    if (test_name == "short_lines") begin
+      test_known = 1'b1;
+      test_short_lines();
+      test_finished = 1'b1;
+    end
+  end
+
   initial begin
     wait (test_started);
     if (test_name == "candidate_bound") begin

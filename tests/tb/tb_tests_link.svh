@@ -702,6 +702,235 @@
     expect_counters(0, 0, 2, 0, 1);
   endtask
 
+  // Frames seen whole at the PHY in wire order: the datagram type (0 for an
+  // ARP reply), frame number and index.
+  localparam int WIRE_ARP = 0;
+  localparam int WIRE_OBJECT = 1;
+  localparam int WIRE_STATUS = 2;
+  localparam int WIRE_RAW = 3;
+
+  int wire_kind [$];
+  int wire_number [$];
+  int wire_index [$];
+
+  task automatic note_wire(input int kind);
+    wire_kind.push_back(kind);
+    wire_number.push_back(kind == WIRE_ARP ? 0 : int'({phy.frame_bytes[57], phy.frame_bytes[56],
+                                                       phy.frame_bytes[55], phy.frame_bytes[54]}));
+    wire_index.push_back(kind == WIRE_ARP ? 0 : int'({phy.frame_bytes[53], phy.frame_bytes[52]}));
+  endtask
+
+  always @(phy.object_received) note_wire(WIRE_OBJECT);
+  always @(phy.status_received) note_wire(WIRE_STATUS);
+  always @(phy.raw_received) note_wire(WIRE_RAW);
+  always @(phy.arp_received) note_wire(WIRE_ARP);
+
+  function automatic string wire_text(input int first, input int last);
+    string text;
+    text = "";
+    for (int i = first; i <= last && i < wire_kind.size(); i++) begin
+      case (wire_kind[i])
+        WIRE_OBJECT: text = {text, $sformatf(" object%0d.%0d", wire_number[i], wire_index[i])};
+        WIRE_STATUS: text = {text, " status"};
+        WIRE_RAW:    text = {text, $sformatf(" raw%0d.%0d", wire_number[i], wire_index[i])};
+        default:     text = {text, " arp"};
+      endcase
+    end
+    return text;
+  endfunction
+
+  function automatic int wire_count(input int first, input int kind, input int number = -1);
+    int count;
+    count = 0;
+    for (int i = first; i < wire_kind.size(); i++)
+      if (wire_kind[i] == kind && (number < 0 || wire_number[i] == number)) count++;
+    return count;
+  endfunction
+
+  // A raw window of 960 x 2 groups on rows 10 and 11 is armed before a 960 x
+  // 12 frame whose list is 24 datagrams. While object datagram 2 is on the
+  // wire, two STATUS_SEND writes and two ARP requests arrive. The arbiter
+  // picks object datagrams first at every boundary, so the list goes out
+  // back to back, the status datagram that waited goes next, both ARP
+  // replies go ahead of the raw datagrams still waiting, and every other
+  // datagram is sent once.
+  task automatic test_objects_first();
+    int number;
+    int start;
+    int first;
+    int last;
+    int datagrams;
+    int arp_after;
+    bit in_order;
+    bit raw_early;
+    start_after_reset();
+    send_frame(0);
+    quiesce(20.0);
+    check(cam_valid === 1'b1, "CAM_VALID high before the frame with the other traffic");
+    reg_write(RAW_X, 32'd0);
+    reg_write(RAW_Y, 32'd10);
+    reg_write(RAW_HEIGHT, 32'd2);
+    reg_write(RAW_WIDTH, 32'd960);
+    reg_write(CONTROL, control | RAW_ARM);
+    expect_reg(STATUS, STATUS_RAW_BUSY, STATUS_RAW_BUSY);
+    number = accepted + 1;
+    log_line($sformatf("expect_raw number=%0d frame=1", number));
+    start = wire_kind.size();
+    load_frame(1);
+    frame_gap();
+    fork
+      send_loaded(1, "exact", "");
+      begin
+        wait (phy.object_on_wire && phy.object_wire_index == 2);
+        fork
+          begin
+            reg_write(CONTROL, control | STATUS_SEND);
+            reg_write(CONTROL, control | STATUS_SEND);
+          end
+          begin
+            phy.arp_request(phy.local_ip);
+            phy.arp_request(phy.local_ip);
+            phy.rx_wait_idle();
+          end
+        join
+        check(phy.object_on_wire && phy.object_wire_index == 2,
+              "status and ARP requests made while object datagram 2 is on the wire");
+      end
+    join
+    quiesce(200.0);
+
+    // the list back to back, in index order
+    first = -1;
+    last = -1;
+    for (int i = start; i < wire_kind.size(); i++)
+      if (wire_kind[i] == WIRE_OBJECT && wire_number[i] == number) begin
+        if (first < 0) first = i;
+        last = i;
+      end
+    datagrams = list_datagrams(list_count(number));
+    in_order = first >= 0 && last - first + 1 == datagrams;
+    for (int i = first; in_order && i <= last; i++)
+      in_order = wire_kind[i] == WIRE_OBJECT && wire_number[i] == number && wire_index[i] == i - first;
+    log_line($sformatf("wire order%s", wire_text(start, wire_kind.size() - 1)));
+    check(in_order, $sformatf("object datagrams 0 to %0d of frame number %0d back to back, wire order from the first:%s",
+                              datagrams - 1, number, wire_text(first < 0 ? start : first, last)));
+
+    // the others after the list, each by its priority
+    check(last >= 0 && last + 1 < wire_kind.size() && wire_kind[last + 1] == WIRE_STATUS,
+          $sformatf("the status datagram that waited goes first after the list, wire order after it:%s",
+                    wire_text(last + 1, last + 4)));
+    arp_after = 0;
+    raw_early = 1'b0;
+    for (int i = last + 1; last >= 0 && i < wire_kind.size(); i++) begin
+      if (wire_kind[i] == WIRE_ARP) arp_after++;
+      if (wire_kind[i] == WIRE_RAW && arp_after < 2) raw_early = 1'b1;
+    end
+    check(arp_after == 2 && !raw_early,
+          $sformatf("both ARP replies after the list and ahead of the raw datagrams still waiting:%s",
+                    wire_text(last + 1, wire_kind.size() - 1)));
+    check(wire_count(start, WIRE_STATUS) == 2 && wire_count(start, WIRE_ARP) == 2
+          && wire_count(start, WIRE_RAW, number) == 11,
+          $sformatf("2 status datagrams, 2 ARP replies and 11 raw datagrams, seen %0d, %0d and %0d",
+                    wire_count(start, WIRE_STATUS), wire_count(start, WIRE_ARP), wire_count(start, WIRE_RAW, number)));
+    expect_reg(STATUS, 32'h0, STATUS_RAW_BUSY);
+    expect_reg(DROPPED_DATAGRAMS, 32'h0);
+    expect_reg(RAW_DROPPED, 32'h0);
+    expect_reg(ARP_DROPPED, 32'h0);
+    check_totals(2);
+  endtask
+
+  // Records dropped while the in-band link is down set flag 5 in the next
+  // frame that writes its datagram 0. A pixel reset between the two frames
+  // leaves the held dropped-record count, so flag 5 stays pending.
+  task automatic test_flag5_across_pix_reset();
+    bit  seen;
+    real waited_us;
+    int  dropped;
+    int  number;
+    start_inband_link();
+    send_frame(0);
+    quiesce(20.0);
+    phy.set_link(1'b0, 2'd2);
+    wait_status(STATUS_LINK_UP, 32'h0, 20.0, seen, waited_us);
+    check(seen, "link down from the in-band status");
+    send_frame(1, "none", "dropped=1");
+    #(300us);
+    read_value(DROPPED_RECORDS, dropped);
+    check(dropped > 0, $sformatf("records of frame number 2 dropped while the link is down: %0d", dropped));
+    phy.set_link(1'b1, 2'd2);
+    wait_status(STATUS_LINK_UP, STATUS_LINK_UP, 20.0, seen, waited_us);
+    check(seen, "link up again from the in-band status");
+    set_control(PIX_RESET, 1'b1);
+    log_line("pix reset with flag 5 pending");
+    #(5us);
+    set_control(PIX_RESET, 1'b0);
+    #(20us);
+    send_frame(2, "exact", "earlier_drop=1");
+    number = accepted;
+    check_recovery(number);
+    quiesce();
+    check(list_flags.exists(number) && list_flags[number] == 16'h0021,
+          $sformatf("datagram 0 of frame number %0d has flags %04x, 0021 expected", number,
+                    list_flags.exists(number) ? list_flags[number] : 16'hFFFF));
+    expect_reg(IRQ_STATUS, IRQ_RECORDS_DROPPED, IRQ_RECORDS_DROPPED);
+    link_totals(3);
+    expect_counters(0, 0, 0, 0, 1);
+  endtask
+
+  // One window sent since ctl reset, so the arm toggle into the pixel domain
+  // stands at 1. After a pixel reset, frame A is accepted and RAW_ARM is
+  // written 3 us after its FV rise, while RAW_BUSY is low. The window is
+  // that of frame B, the next accepted frame, and no window of A is sent.
+  task automatic test_raw_arm_after_pix_reset();
+    int  start;
+    int  number_a;
+    int  number_b;
+    real fv_time;
+    start_after_reset();
+    reg_write(RAW_X, 32'd0);
+    reg_write(RAW_WIDTH, 32'd16);
+    reg_write(RAW_HEIGHT, 32'd8);
+    reg_write(RAW_Y, 32'd24);
+    reg_write(CONTROL, control | RAW_ARM);
+    log_line("expect_raw number=1 frame=0");
+    send_frame(0);
+    quiesce(100.0);
+    check(phy.raw_datagrams == 1, $sformatf("%0d raw datagrams for the window of frame number 1", phy.raw_datagrams));
+    expect_reg(STATUS, 32'h0, STATUS_RAW_BUSY);
+
+    set_control(PIX_RESET, 1'b1);
+    log_line("pix reset with no window armed");
+    #(5us);
+    set_control(PIX_RESET, 1'b0);
+    #(20us);
+    expect_reg(STATUS, 32'h0, STATUS_RAW_BUSY);
+    start = wire_kind.size();
+    number_a = accepted + 1;
+    load_frame(1);
+    frame_gap();
+    fork
+      send_loaded(1, "exact", "");
+      begin
+        @(camera.frame_started);
+        fv_time = $realtime;
+        #(1us);
+        reg_write(CONTROL, control | RAW_ARM);
+        log_line($sformatf("raw arm us=%0.3f after fv", ($realtime - fv_time) / 1.0e6));
+      end
+    join
+    check_recovery(number_a);
+    number_b = accepted + 1;
+    log_line($sformatf("expect_raw number=%0d frame=2", number_b));
+    send_frame(2);
+    quiesce(100.0);
+    check(wire_count(start, WIRE_RAW, number_a) == 0 && wire_count(start, WIRE_RAW, number_b) == 1,
+          $sformatf("raw datagrams of frame A (number %0d) %0d and of frame B (number %0d) %0d, expected 0 and 1",
+                    number_a, wire_count(start, WIRE_RAW, number_a), number_b, wire_count(start, WIRE_RAW, number_b)));
+    expect_reg(STATUS, 32'h0, STATUS_RAW_BUSY);
+    expect_reg(RAW_DROPPED, 32'h0);
+    check_totals(3);
+  endtask
+
   // PHY_RST_N at power-up and after a ctl reset: low for 10 ms after the
   // reset ends, MDIO idle for 5 ms after it rises, PHY_READY, a host command
   // that waits for the PHY, and the link down until the first poll.
@@ -1069,7 +1298,7 @@
     wait (test_started);
     if (!(test_name inside {"poll_link_up", "poll_link_down", "poll_link_100", "phy_reset", "loss_pix_reset",
                             "loss_commit_reset", "loss_tx_reset", "loss_arp", "loss_raw", "raw_refuse",
-                            "coltab_busy", "mdio_host"}))
+                            "coltab_busy", "mdio_host", "flag5_across_pix_reset"}))
       extra(LINK_CONTROL, 32'h301);
   end
 
@@ -1168,6 +1397,33 @@
     if (test_name == "loss_commit_reset") begin
       test_known = 1'b1;
       test_loss_commit_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "objects_first") begin
+      test_known = 1'b1;
+      test_objects_first();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "flag5_across_pix_reset") begin
+      test_known = 1'b1;
+      test_flag5_across_pix_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "raw_arm_after_pix_reset") begin
+      test_known = 1'b1;
+      test_raw_arm_after_pix_reset();
       test_finished = 1'b1;
     end
   end
