@@ -73,8 +73,9 @@ Assumed figures
    * - SPI host: MISO setup before its SCK rising edge (A)
      - 2.0 ns to 5.0 ns
      - as above
-   * - SPI host: CS_N lead time to the first SCK rise, CS_N high time (A)
-     - at least 20 ns, at least 80 ns
+   * - SPI host: CS_N lead time to the first SCK rise, lag time from the last
+       SCK fall, CS_N high time (A)
+     - at least 20 ns, at least 20 ns, at least 80 ns
      - as above
    * - 25 MHz oscillator frequency (A)
      - -50 ppm to +50 ppm
@@ -306,7 +307,10 @@ on SPI_MISO would gain about 2 ns.
 
 CS_N clears the bit counter and the shift registers asynchronously, so it
 needs no sampling budget, only the host's lead time from CS_N falling to the
-first SCK rise (at least 20 ns) and its high time (at least 80 ns). The
+first SCK rise (at least 20 ns), its lag time from the last SCK fall (at least
+20 ns) and its high time (at least 80 ns). No SCK edge therefore meets the
+clear, which keeps the SCK-domain registers that read the bit counter from
+taking a counter caught in its clear. The
 routed delay from any input ball into the SCK domain, the clear from
 SPI_CS_N included, is at most 5.38 ns (commit 0b122be, seed 1, the
 ``<async>`` to SPI_SCK crossing of the routed timing report), so the lead

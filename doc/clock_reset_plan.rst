@@ -122,8 +122,12 @@ the routed nextpnr log and fails when one is unlisted in
      - hold register stable for the dummy byte before the shift register loads
    * - pins
      - all
-     - LOCK, LAMP_STATUS, PHY_INT_N, RESET_N
+     - LOCK, LAMP_STATUS, PHY_INT_N
      - ``cdc_sync`` in the domain that uses them
+   * - pins
+     - ctl
+     - RESET_N
+     - ``reset_sync``
 
 Resets
 ------

@@ -130,8 +130,9 @@ one register access framed by SPI_CS_N.
 A write takes effect when the 48th bit has been sampled. Bits past the 48th
 (write) or 56th (read) are ignored. A transfer cut short by SPI_CS_N rising
 has no effect. The host must keep SPI_CS_N high for at least 80 ns between
-transfers and leave at least 20 ns from SPI_CS_N falling to the first SCK rise
-(both assumed host figures, see the budgets). A transfer while ctl is in reset
+transfers, leave at least 20 ns from SPI_CS_N falling to the first SCK rise
+and at least 20 ns from the last SCK fall to SPI_CS_N rising (assumed host
+figures, see the budgets). A transfer while ctl is in reset
 has no effect and a read returns zero. The ctl reset is released through a
 two-flop synchronizer, so with the PLL locked SPI_CS_N may fall for the first
 transfer 60 ns after RESET_N rises. After power-up the PLL's lock time comes

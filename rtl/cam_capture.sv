@@ -178,9 +178,18 @@ module cam_capture
         else $error("cam_capture: frame start copy differs from frame_start");
 `endif
 
+  // the frame number outlives pixel resets, and rst_pix can clear the
+  // accept's inputs in any clock, so one flop takes the accept first
+  logic accept_hard;
+
   always_ff @(posedge clk or posedge rst_hard) begin
-    if (rst_hard) frame_number <= '0;
-    else if (accept) frame_number <= frame_number + 1'b1;
+    if (rst_hard) begin
+      accept_hard  <= 1'b0;
+      frame_number <= '0;
+    end else begin
+      accept_hard <= accept;
+      if (accept_hard) frame_number <= frame_number + 1'b1;
+    end
   end
 
   // row sequencer

@@ -25,8 +25,9 @@ module ctl_events (
 
   logic [6:0] source;
   logic [6:0] target;
+  logic       dropped_loaded;
 
-  assign source = {ev_dropped, ev_list_built, ev_withheld, ev_overflow, ev_geometry, ev_skipped,
+  assign source = {dropped_loaded, ev_list_built, ev_withheld, ev_overflow, ev_geometry, ev_skipped,
                    ev_accepted};
 
   for (genvar i = 0; i < 7; i++) begin : g_pulse
@@ -44,12 +45,30 @@ module ctl_events (
 
   // the count is held from its pulse until the next one, at most one per
   // list, so it is stable when the pulse arrives in ctl; only ctl reset
-  // clears it, so a pixel reset cannot change it in flight
+  // clears it, so a pixel reset cannot change it in flight. rst_pix can clear
+  // the event and the count in any clock, so one flop takes the event, and
+  // the count is loaded from a copy taken a clock before the event, when it
+  // has already settled
+  logic       dropped_take;
+  logic [9:0] dropped_count_q;
+  logic [9:0] dropped_count_qq;
   logic [9:0] dropped_hold;
 
+  always_ff @(posedge clk_pix) begin
+    dropped_count_q  <= dropped_count;
+    dropped_count_qq <= dropped_count_q;
+  end
+
   always_ff @(posedge clk_pix or posedge rst_pix_hard) begin
-    if (rst_pix_hard)    dropped_hold <= '0;
-    else if (ev_dropped) dropped_hold <= dropped_count;
+    if (rst_pix_hard) begin
+      dropped_take   <= 1'b0;
+      dropped_loaded <= 1'b0;
+      dropped_hold   <= '0;
+    end else begin
+      dropped_take   <= ev_dropped;
+      dropped_loaded <= dropped_take;
+      if (dropped_take) dropped_hold <= dropped_count_qq;
+    end
   end
 
   assign dropped_amount = dropped ? dropped_hold : '0;

@@ -171,7 +171,9 @@ module dgram_buffer (
       commit_pipe <= commit_count;
       if (accept_ok) commit_gray <= commit_pipe ^ (commit_pipe >> 1);
 
-      free_words <= 12'(DEPTH) - {1'b0, used_words};
+      // the word in the input stage is counted already, which makes up for
+      // the flop that takes the count into the list writer
+      free_words <= 12'(DEPTH) - {1'b0, used_words} - 12'(in_en && accept_ok && !full);
     end
   end
 

@@ -149,15 +149,32 @@ module eth_path
     .alive(rx_alive_ctl)
   );
 
+  // the channel is reset with rst_rx in any clock, so its valid flag enters
+  // through one flop, and the state is taken from a copy one clock older
+  // than that flag, which a reset landing on the flag cannot have reached
+  logic       link_valid_q;
+  logic [3:0] link_ctl_q;
+  logic [3:0] link_ctl_qq;
+
+  always_ff @(posedge clk_ctl) begin
+    link_ctl_q  <= link_ctl;
+    link_ctl_qq <= link_ctl_q;
+  end
+
+  always_ff @(posedge clk_ctl or posedge rst_ctl) begin
+    if (rst_ctl) link_valid_q <= 1'b0;
+    else         link_valid_q <= link_ctl_valid;
+  end
+
   always_ff @(posedge clk_ctl or posedge rst_ctl) begin
     if (rst_ctl) begin
       inband_up     <= 1'b0;
       inband_speed  <= '0;
       inband_duplex <= 1'b0;
-    end else if (link_ctl_valid && rx_alive_ctl) begin
-      inband_up     <= link_ctl[0];
-      inband_speed  <= link_ctl[2:1];
-      inband_duplex <= link_ctl[3];
+    end else if (link_valid_q && rx_alive_ctl) begin
+      inband_up     <= link_ctl_qq[0];
+      inband_speed  <= link_ctl_qq[2:1];
+      inband_duplex <= link_ctl_qq[3];
     end else begin
       inband_up     <= 1'b0;
       inband_speed  <= '0;
@@ -288,6 +305,21 @@ module eth_path
     end
   end
 
+  // the done channel is reset with rst_tx in any clock, so its pulse and
+  // outcome enter through one flop each
+  logic status_done_q;
+  logic status_unsent_q;
+
+  always_ff @(posedge clk_ctl or posedge rst_ctl) begin
+    if (rst_ctl) begin
+      status_done_q   <= 1'b0;
+      status_unsent_q <= 1'b0;
+    end else begin
+      status_done_q   <= status_done_ctl;
+      status_unsent_q <= status_unsent_ctl;
+    end
+  end
+
   always_ff @(posedge clk_ctl or posedge rst_ctl) begin
     if (rst_ctl) begin
       status_wait       <= 1'b0;
@@ -300,10 +332,10 @@ module eth_path
         status_wait       <= tx_up_ctl;
         status_ack        <= !tx_up_ctl;
         ev_status_dropped <= !tx_up_ctl;
-      end else if (status_wait && (status_done_ctl || !tx_up_ctl)) begin
+      end else if (status_wait && (status_done_q || !tx_up_ctl)) begin
         status_wait       <= 1'b0;
         status_ack        <= 1'b1;
-        ev_status_dropped <= !status_done_ctl || status_unsent_ctl;
+        ev_status_dropped <= !status_done_q || status_unsent_q;
       end
     end
   end

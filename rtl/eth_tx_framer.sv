@@ -106,13 +106,16 @@ module eth_tx_framer
   assign raw_start      = can_pick_other && !status_pending && arp_idle && raw_avail;
 
   // The FIFO is popped a clock after the pick, and never in two clocks
-  // running. Its flags are taken through a register that skips the clock of
-  // a pop and the clock after, when the empty flag is not yet current, which
-  // keeps the FIFO's compare out of the pick logic. ARP requests that cannot
-  // be answered while the link is down are dropped, at most one in 16
-  // clocks so that each drop reaches ctl as its own pulse.
+  // running. Its empty flag enters through one flop, because a receive
+  // reset clears the FIFO's read side in any clock, and the ready flag then
+  // skips the clock of a pop and the two after, when that copy is not yet
+  // current. This also keeps the FIFO's compare out of the pick logic. ARP
+  // requests that cannot be answered while the link is down are dropped, at
+  // most one in 16 clocks so that each drop reaches ctl as its own pulse.
   logic [3:0] discard_wait;
   logic       discard_now;
+  logic       arp_empty_q;
+  logic       arp_pop_q;
 
   assign discard_now = state == S_IDLE && !link_ok && arp_ready && discard_wait == '0;
 
@@ -120,13 +123,17 @@ module eth_tx_framer
     if (rst_tx) begin
       arp_ready    <= 1'b0;
       arp_idle     <= 1'b1;
+      arp_empty_q  <= 1'b1;
+      arp_pop_q    <= 1'b0;
       arp_pop      <= 1'b0;
       arp_discard  <= 1'b0;
       discard_wait <= '0;
     end else begin
-      arp_ready   <= !arp_empty && !arp_pop && !pick_arp && !discard_now;
-      arp_idle    <= arp_empty;
+      arp_empty_q <= arp_empty;
+      arp_ready   <= !arp_empty_q && !arp_pop && !arp_pop_q && !pick_arp && !discard_now;
+      arp_idle    <= arp_empty_q;
       arp_pop     <= pick_arp || discard_now;
+      arp_pop_q   <= arp_pop;
       arp_discard <= discard_now;
       if (discard_now) discard_wait <= '1;
       else if (discard_wait != '0) discard_wait <= discard_wait - 1'b1;

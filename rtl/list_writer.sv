@@ -118,6 +118,21 @@ module list_writer import lamp_pkg::*; (
     endcase
   end
 
+  // the buffer's write side is reset by its own hold, which can come in any
+  // clock, so its ready flag and free count enter through one flop each
+  logic        mac_ready_q;
+  logic [11:0] free_words_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      mac_ready_q  <= 1'b0;
+      free_words_q <= '0;
+    end else begin
+      mac_ready_q  <= mac_ready;
+      free_words_q <= obj_free_words;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state         <= IDLE;
@@ -165,18 +180,18 @@ module list_writer import lamp_pkg::*; (
           word       <= '0;
           batch_done <= '0;
           loaded     <= 1'b0;
-          if (!mac_ready || (deadline_passed && index != '0)) begin
+          if (!mac_ready_q || (deadline_passed && index != '0)) begin
             state         <= FINISH;
             stopped       <= 1'b1;
             dropped_count <= remaining;
           end else if (deadline_passed) begin
-            if (obj_free_words >= 12'd4) begin
+            if (free_words_q >= 12'd4) begin
               state      <= HEAD;
               stopped    <= 1'b1;
               batch      <= '0;
               batch_last <= 1'b1;
             end
-          end else if (obj_free_words >= words_full) begin
+          end else if (free_words_q >= words_full) begin
             state      <= HEAD;
             batch      <= batch_full;
             batch_last <= batch_full_last;

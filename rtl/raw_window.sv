@@ -100,7 +100,6 @@ module raw_window
   // reports the window as captured.
   always_ff @(posedge clk_pix) begin
     if (pix_state == P_ARMED && frame_start) begin
-      held_frame <= frame_number;
       held_x     <= cfg.raw_x;
       held_y     <= cfg.raw_y;
       row_end    <= ({1'b0, cfg.raw_y} + {1'b0, cfg.raw_height} > {1'b0, cfg.height})
@@ -109,6 +108,7 @@ module raw_window
                     ? {1'b0, cfg.width} : {1'b0, cfg.raw_x} + {1'b0, cfg.raw_width};
     end
     if (pix_state == P_CAPTURE && (window_done || frame_start)) begin
+      held_frame  <= frame_number;
       held_count  <= count;
       held_width  <= group_end > {1'b0, held_x} ? GROUP_W'(group_end - {1'b0, held_x}) : '0;
       held_height <= row_end > {1'b0, held_y} ? ROW_W'(row_end - {1'b0, held_y}) : '0;

@@ -222,10 +222,12 @@ takes about ten clocks from one datagram's ``done`` to the next one's
 way to ``avail``, and the framer gives no boundary to other traffic while
 ``more`` is high. A list therefore leaves back to back. A raw datagram
 already on the wire delays an object datagram by at most 12.3 us. The
-ARP FIFO's empty flag reaches the pick through two registers, ``arp_ready``
-for a waiting request and ``arp_idle`` for an empty FIFO, which keep the
-FIFO's pointer compare out of the pick logic. ``arp_ready`` stays low in the
-clock of a pop and the clock after, while the flag is not yet current. The
+ARP FIFO's empty flag is taken by one flop (``arp_empty_q``), because a
+receive reset clears the FIFO's read side at any time, and reaches the pick
+through two registers, ``arp_ready`` for a waiting request and ``arp_idle``
+for an empty FIFO, which keep the FIFO's pointer compare out of the pick
+logic. ``arp_ready`` stays low in the clock of a pop and the two clocks
+after, while the copy of the flag is not yet current. The
 FIFO is popped a clock after the pick (``arp_pop``), and the reply's addresses
 are loaded in that clock. ``link_ok`` is high when the transmit domain has
 been out of reset for 32 clocks, the addresses have crossed from ctl, and

@@ -109,7 +109,8 @@ rises in the same clock as FV.
    * - ``frame_number[31:0]``
      - out
      - accepted frames since ctl reset, this one included (the first frame
-       after ``rst_hard`` is frame 1), wrapping at 2^32
+       after ``rst_hard`` is frame 1), wrapping at 2^32, counted one clock
+       after ``frame_start`` through a flop reset by ``rst_hard``
    * - ``frame_bad``
      - out
      - set by the first geometry error, cleared at the next accept
