@@ -27,7 +27,7 @@ JOBS ?= $(shell echo $$(( $(CORES) > $(PARTS) ? $(CORES) - $(PARTS) + 1 : 1 )))
 ORDER_JOBS ?= $(shell echo $$(( $(JOBS) < 3 ? $(JOBS) : 3 )))
 FAULT_JOBS ?= $(shell echo $$(( $(CORES) > $(ORDER_JOBS) ? $(CORES) - $(ORDER_JOBS) : 1 )))
 
-.PHONY: all test ci lint model-test pins-test unit-test sim faults order-check order-build synth pack-only pnr pack full tb-full full-seeds full-test full-release full-coverage full-classify full-model ooc model seeds clean
+.PHONY: all test ci lint model-test pins-test unit-test sim faults order-check order-build synth reset-check pack-only pnr pack full tb-full full-seeds full-test full-release full-coverage full-classify full-model ooc model seeds clean
 
 all: test
 
@@ -35,7 +35,8 @@ all: test
 # the testbench result of sim and their pack uses the netlist of synth. The
 # order check runs beside them on a build that evaluates in another order.
 test:
-	$(MAKE) -k -j$(PARTS) --output-sync=target sim pack-only lint model-test pins-test unit-test order-build; status=$$?; \
+	$(MAKE) -k -j$(PARTS) --output-sync=target sim pack-only reset-check lint model-test pins-test unit-test \
+	  order-build; status=$$?; \
 	  $(MAKE) -k -j2 --output-sync=target faults order-check || status=1; exit $$status
 
 order-check:
@@ -67,6 +68,7 @@ pins-test:
 unit-test:
 	$(MAKE) -C tests/unit/halo_offset JOBS=1
 	$(MAKE) -C tests/unit/truncation_count JOBS=1
+	$(PYTHON) -m pytest -q tests/unit/reset_domains
 
 sim:
 	@mkdir -p build/tb
@@ -79,6 +81,11 @@ synth:
 	  --outputs build/synth/$(TOP).json \
 	  --run "yosys -c flow/synth.tcl -l build/synth/yosys.log > /dev/null && \
 	    $(PYTHON) flow/global_resets.py build/synth/$(TOP).json > build/synth/global_resets.txt"
+
+# reset-domain crossings on the synthesized netlist
+reset-check: synth
+	@mkdir -p build/reset
+	$(PYTHON) flow/reset_domains.py build/synth/$(TOP).json --report build/reset/reset_domains.txt
 
 # pins, standards and fit, without placement
 pack-only: synth
