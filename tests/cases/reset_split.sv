@@ -1,0 +1,60 @@
+module reset_split #(
+  parameter bit CAPTURE = 1'b0
+) (
+  input  logic       clk,
+  input  logic       reset_n,
+  input  logic       hold,
+  input  logic       go,
+  output logic [3:0] count,
+  output logic [3:0] total
+);
+
+  // two resets on one clock, the second also asserted by a flop of the first
+  logic rst_main;
+  logic request;
+  logic rst_side;
+
+  reset_sync u_main (.clk(clk), .rst_in(!reset_n), .rst_out(rst_main));
+
+  always_ff @(posedge clk or posedge rst_main) begin
+    if (rst_main) request <= 1'b1;
+    else          request <= hold;
+  end
+
+  reset_sync u_side (.clk(clk), .rst_in(request), .rst_out(rst_side));
+
+  // a pulse of the side domain, cleared asynchronously with it
+  logic done;
+
+  always_ff @(posedge clk or posedge rst_side) begin
+    if (rst_side) done <= 1'b0;
+    else          done <= go;
+  end
+
+  // main-domain state taking the pulse, directly or through one capture flop
+  logic done_main;
+
+  if (CAPTURE) begin : g_capture
+    logic done_q;
+
+    always_ff @(posedge clk or posedge rst_main) begin
+      if (rst_main) done_q <= 1'b0;
+      else          done_q <= done;
+    end
+
+    assign done_main = done_q;
+  end else begin : g_direct
+    assign done_main = done;
+  end
+
+  always_ff @(posedge clk or posedge rst_main) begin
+    if (rst_main) begin
+      count <= '0;
+      total <= '0;
+    end else if (done_main) begin
+      count <= count + 1'b1;
+      total <= total + 4'd3;
+    end
+  end
+
+endmodule

@@ -1,0 +1,122 @@
+import json
+import pathlib
+import subprocess
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[3]
+CHECK = ROOT / "flow" / "reset_domains.py"
+
+
+def synthesize(folder, capture):
+    netlist = folder / f"reset_split_capture{capture}.json"
+    script = (f"read_slang rtl/reset_sync.sv tests/cases/reset_split.sv --top reset_split -G CAPTURE={capture}; "
+              f"synth_ecp5 -top reset_split -abc9 -nowidelut -json {netlist}")
+    subprocess.run(["yosys", "-q", "-p", script], check=True, cwd=ROOT)
+    return netlist
+
+
+def run(netlist):
+    result = subprocess.run([sys.executable, str(CHECK), str(netlist), "--top", "reset_split"],
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+@pytest.fixture(scope="module")
+def netlists(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("reset_split")
+    return {"direct": synthesize(folder, 0), "capture": synthesize(folder, 1), "folder": folder}
+
+
+def edited(netlists, name, change):
+    design = json.loads(netlists["direct"].read_text())
+    change(design["modules"]["reset_split"])
+    path = netlists["folder"] / f"{name}.json"
+    path.write_text(json.dumps(design))
+    return path
+
+
+def q_names(module, prefix):
+    bits = {b for n, net in module["netnames"].items() if n.startswith(prefix) for b in net["bits"]}
+    return [c for c in module["cells"].values() if c["type"] == "TRELLIS_FF" and c["connections"]["Q"][0] in bits]
+
+
+def test_direct_pulse_fails(netlists):
+    status, text = run(netlists["direct"])
+    assert status == 1, text
+    assert "rst_side: 1 flip-flop, asserted by request, " in text
+    assert "  done (" in text and "rst_side to rst_main on clk, 8 flip-flops" in text
+    assert "    count (4 bits)" in text and "    total (4 bits)" in text
+    assert "reset_domains: FAIL, 1 failing source flip-flop" in text
+
+
+def test_capture_register_passes(netlists):
+    status, text = run(netlists["capture"])
+    assert status == 0, text
+    assert "rst_side to rst_main on clk: 1 source, 1 capture register, 0 failing, 1 flip-flop" in text
+    assert "reset_domains: PASS" in text
+
+
+def test_reset_through_dcca(netlists):
+    # the main reset moved onto a global buffer, as in the synthesis stage
+    def through_dcca(module):
+        source = module["netnames"]["rst_main"]["bits"][0]
+        moved = max(b for net in module["netnames"].values() for b in net["bits"] if isinstance(b, int)) + 1
+        for cell in module["cells"].values():
+            if cell["type"] == "TRELLIS_FF" and cell["connections"].get("LSR") == [source]:
+                cell["connections"]["LSR"] = [moved]
+        module["cells"]["global_rst_main"] = {
+            "type": "DCCA", "parameters": {}, "attributes": {},
+            "port_directions": {"CLKI": "input", "CE": "input", "CLKO": "output"},
+            "connections": {"CLKI": [source], "CE": ["1"], "CLKO": [moved]}}
+        module["netnames"]["rst_main_global"] = {"hide_name": 0, "bits": [moved], "attributes": {}}
+
+    status, text = run(edited(netlists, "dcca", through_dcca))
+    assert status == 1, text
+    assert "rst_side to rst_main on clk, 8 flip-flops" in text
+
+
+def test_data_registers_pass(netlists):
+    # count and total without a reset are data registers, listed but not failing
+    def no_reset(module):
+        for cell in q_names(module, "count") + q_names(module, "total"):
+            cell["parameters"]["SRMODE"] = "LSR_OVER_CE"
+            cell["connections"]["LSR"] = ["0"]
+
+    status, text = run(edited(netlists, "data", no_reset))
+    assert status == 0, text
+    assert "rst_side to data registers on clk: 1 source, 8 flip-flops" in text
+    assert "done (tests/cases/reset_split.sv:29.3), rst_side, 8 data flip-flops" in text
+
+
+def test_unknown_cell_fails(netlists):
+    def add_cell(module):
+        module["cells"]["mystery"] = {"type": "EXTREFB", "parameters": {}, "attributes": {},
+                                      "port_directions": {}, "connections": {}}
+
+    status, text = run(edited(netlists, "unknown", add_cell))
+    assert status == 2, text
+    assert "unknown type EXTREFB" in text
+
+
+def test_no_reset_nets_fails(netlists):
+    def synchronous(module):
+        for cell in module["cells"].values():
+            if cell["type"] == "TRELLIS_FF":
+                cell["parameters"]["SRMODE"] = "LSR_OVER_CE"
+
+    status, text = run(edited(netlists, "synchronous", synchronous))
+    assert status == 2, text
+    assert "no asynchronous reset nets" in text
+
+
+def test_unparsed_netlist_fails(tmp_path):
+    broken = tmp_path / "broken.json"
+    broken.write_text('{"modules": {"reset_split": ')
+    status, text = run(broken)
+    assert status == 2, text
+    assert "cannot check" in text
+
+    status, text = run(tmp_path / "missing.json")
+    assert status == 2, text
