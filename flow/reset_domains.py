@@ -169,6 +169,40 @@ def reset_value(cell):
     return 1 if parameter(cell, "REGSET", "RESET") == "SET" else 0
 
 
+def or_of_inputs(netlist, cell, level):
+    """Inputs of a LUT that is at level exactly when one of its inputs is at its own level."""
+    table = parameter(cell, "INIT", "")
+    if not re.fullmatch(r"[01]{16}", table):
+        raise NetlistError(f"LUT4 with INIT {table}")
+    pins = [netlist.pin(cell, p) for p in "ABCD"]
+
+    def value(row, k):
+        return (row >> k) & 1
+
+    def possible(row):
+        return all(str(value(row, k)) == pin if not isinstance(pin, int) else
+                   all(value(row, j) == value(row, k) for j in range(4) if pins[j] == pin)
+                   for k, pin in enumerate(pins))
+
+    rows = [row for row in range(16) if possible(row)]
+    output = {row: int(table[15 - row]) for row in rows}
+
+    # the level of each input that alone drives the output to level
+    asserting = {}
+    for k, pin in enumerate(pins):
+        if isinstance(pin, int) and pin not in asserting:
+            levels = [v for v in (0, 1) if all(output[row] == level for row in rows if value(row, k) == v)]
+            if len(levels) != 1:
+                return None
+            asserting[pin] = (k, levels[0])
+    if not asserting:
+        return None
+    for row in rows:
+        if (output[row] == level) != any(value(row, k) == v for k, v in asserting.values()):
+            return None
+    return [(pin, v) for pin, (k, v) in asserting.items()]
+
+
 class Events:
     """Independent events that can assert a reset net."""
 
@@ -204,8 +238,13 @@ class Events:
         cell = netlist.cells[cell_name]
         if cell["type"] in CONSTANT:
             return frozenset() if CONSTANT[cell["type"]] != str(level) else own
-        # A LUT asserts on its own even where it only combines other resets, because the
-        # check reads no logic function. Only DCCAs, inverters and reset flops are followed.
+        # A LUT that is the OR of its inputs, each at its asserting level (wr_rst | !rd_running),
+        # asserts with any of them. Any other LUT is an event of its own.
+        if cell["type"] == "LUT4":
+            inputs = or_of_inputs(netlist, cell, level)
+            if inputs is None:
+                return own
+            return frozenset().union(*(self.of(b, v) for b, v in inputs))
         if cell["type"] != FLOP or pin != "Q":
             return own
         reset = reset_of(netlist, cell)

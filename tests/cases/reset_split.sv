@@ -1,5 +1,6 @@
 module reset_split #(
-  parameter bit CAPTURE = 1'b0
+  parameter bit CAPTURE    = 1'b0,
+  parameter int DEST_RESET = 0
 ) (
   input  logic       clk,
   input  logic       reset_n,
@@ -31,6 +32,24 @@ module reset_split #(
     else          done <= go;
   end
 
+  // reset of the counters: rst_main, or also the side reset through an OR
+  // (with an inverted running flag, as in eth_cdc_fifo), or a gated side reset
+  logic running;
+  logic rst_count;
+
+  always_ff @(posedge clk or posedge rst_side) begin
+    if (rst_side) running <= 1'b0;
+    else          running <= 1'b1;
+  end
+
+  always_comb begin
+    case (DEST_RESET)
+      1:       rst_count = rst_main || !running;
+      2:       rst_count = rst_main || (!running && hold);
+      default: rst_count = rst_main;
+    endcase
+  end
+
   // main-domain state taking the pulse, directly or through one capture flop
   logic done_main;
 
@@ -47,8 +66,8 @@ module reset_split #(
     assign done_main = done;
   end
 
-  always_ff @(posedge clk or posedge rst_main) begin
-    if (rst_main) begin
+  always_ff @(posedge clk or posedge rst_count) begin
+    if (rst_count) begin
       count <= '0;
       total <= '0;
     end else if (done_main) begin

@@ -9,9 +9,18 @@ ROOT = pathlib.Path(__file__).resolve().parents[3]
 CHECK = ROOT / "flow" / "reset_domains.py"
 
 
-def synthesize(folder, capture):
-    netlist = folder / f"reset_split_capture{capture}.json"
-    script = (f"read_slang rtl/reset_sync.sv tests/cases/reset_split.sv --top reset_split -G CAPTURE={capture}; "
+VARIANTS = {
+    "direct": {"CAPTURE": 0},
+    "capture": {"CAPTURE": 1},
+    "or_reset": {"CAPTURE": 0, "DEST_RESET": 1},
+    "gated_reset": {"CAPTURE": 0, "DEST_RESET": 2},
+}
+
+
+def synthesize(folder, name, parameters):
+    netlist = folder / f"reset_split_{name}.json"
+    settings = " ".join(f"-G {key}={value}" for key, value in parameters.items())
+    script = (f"read_slang rtl/reset_sync.sv tests/cases/reset_split.sv --top reset_split {settings}; "
               f"synth_ecp5 -top reset_split -abc9 -nowidelut -json {netlist}")
     subprocess.run(["yosys", "-q", "-p", script], check=True, cwd=ROOT)
     return netlist
@@ -26,7 +35,9 @@ def run(netlist):
 @pytest.fixture(scope="module")
 def netlists(tmp_path_factory):
     folder = tmp_path_factory.mktemp("reset_split")
-    return {"direct": synthesize(folder, 0), "capture": synthesize(folder, 1), "folder": folder}
+    found = {name: synthesize(folder, name, parameters) for name, parameters in VARIANTS.items()}
+    found["folder"] = folder
+    return found
 
 
 def edited(netlists, name, change):
@@ -46,7 +57,7 @@ def test_direct_pulse_fails(netlists):
     status, text = run(netlists["direct"])
     assert status == 1, text
     assert "rst_side: 1 flip-flop, asserted by request, " in text
-    assert "  done (" in text and "rst_side to rst_main on clk, 8 flip-flops" in text
+    assert "  done (" in text and "rst_side to rst_count = rst_main on clk, 8 flip-flops" in text
     assert "    count (4 bits)" in text and "    total (4 bits)" in text
     assert "reset_domains: FAIL, 1 failing source flip-flop" in text
 
@@ -54,8 +65,24 @@ def test_direct_pulse_fails(netlists):
 def test_capture_register_passes(netlists):
     status, text = run(netlists["capture"])
     assert status == 0, text
-    assert "rst_side to rst_main on clk: 1 source, 1 capture register, 0 failing, 1 flip-flop" in text
+    assert "rst_side to rst_count = rst_main on clk: 1 source, 1 capture register, 0 failing, 1 flip-flop" in text
     assert "reset_domains: PASS" in text
+
+
+def test_or_of_resets_passes(netlists):
+    # the counters are reset by rst_main || !running, so also with the side reset
+    status, text = run(netlists["or_reset"])
+    assert status == 0, text
+    assert "rst_count: 8 flip-flops, asserted by request, reset_n" in text
+    assert "reset_domains: PASS" in text
+
+
+def test_gated_reset_fails(netlists):
+    # rst_main || (!running && hold) is not an OR of its inputs, so it is an event of its own
+    status, text = run(netlists["gated_reset"])
+    assert status == 1, text
+    assert "rst_count: 8 flip-flops, asserted by rst_count" in text
+    assert "rst_side to rst_count on clk, 8 flip-flops" in text
 
 
 def test_reset_through_dcca(netlists):
@@ -74,7 +101,7 @@ def test_reset_through_dcca(netlists):
 
     status, text = run(edited(netlists, "dcca", through_dcca))
     assert status == 1, text
-    assert "rst_side to rst_main on clk, 8 flip-flops" in text
+    assert "rst_side to rst_count = rst_main on clk, 8 flip-flops" in text
 
 
 def test_data_registers_pass(netlists):
@@ -87,7 +114,7 @@ def test_data_registers_pass(netlists):
     status, text = run(edited(netlists, "data", no_reset))
     assert status == 0, text
     assert "rst_side to data registers on clk: 1 source, 8 flip-flops" in text
-    assert "done (tests/cases/reset_split.sv:29.3), rst_side, 8 data flip-flops" in text
+    assert "done (tests/cases/reset_split.sv:30.3), rst_side, 8 data flip-flops" in text
 
 
 def test_unknown_cell_fails(netlists):
