@@ -25,6 +25,11 @@ class NetlistError(Exception):
     pass
 
 
+def flag(value):
+    value = str(value).strip().lower()
+    return value not in ("", "false") and not re.fullmatch(r"0+", value)
+
+
 def parameter(cell, name, default):
     return str(cell["parameters"].get(name, default)).strip()
 
@@ -78,11 +83,14 @@ class Netlist:
                     else:
                         self.loads[bit].append((name, pin))
 
-        # names of every bit
+        # names of every bit, and the bits of synchronizer registers
         self.aliases = collections.defaultdict(list)
+        self.synchronized = set()
         for name, net in self.netnames.items():
             bits = net["bits"]
             offset = net.get("offset", 0)
+            if flag(net.get("attributes", {}).get("async_reg", "")):
+                self.synchronized.update(b for b in bits if isinstance(b, int))
             for i, bit in enumerate(bits):
                 if isinstance(bit, int):
                     self.aliases[bit].append(name if len(bits) == 1 else f"{name}[{offset + i}]")
@@ -394,9 +402,13 @@ def check(design, top):
             if bit is not None:
                 found |= cones.of(bit)
         own = reset_events[reset[name]] if reset[name] else frozenset()
+
+        # The first stage of a synchronizer (async_reg) is a capture register of its own, so
+        # it never counts toward a split.
+        kind = "synchronizer" if netlist.pin(cell, "Q") in netlist.synchronized else ""
         for source in found:
             if clock[source] == clock[name] and not reset_events[reset[source]] <= own:
-                reached[source][reset[name]].add(name)
+                reached[source][(reset[name], kind)].add(name)
 
     # and to memory and I/O register inputs, timed by the clock of their port
     memory_inputs = collections.defaultdict(set)
@@ -434,13 +446,17 @@ def report(design, top, lines, listing):
 
     # one group per source register, reset domains and clock
     failing = collections.defaultdict(lambda: (set(), set()))
+    synchronizers = collections.defaultdict(set)
     summary = collections.defaultdict(lambda: collections.Counter())
     for source, domains in reached.items():
-        for target, destinations in domains.items():
-            key = (domain(reset[source]), domain(target), netlist.net_name(clock[source]))
+        for (target, kind), destinations in domains.items():
+            key = (domain(reset[source]), domain(target), netlist.net_name(clock[source]), kind)
             row = summary[key]
             row["sources"] += 1
             row["flops"] += len(destinations)
+            if kind:
+                synchronizers[source].update(destinations)
+                continue
             if target is None:
                 continue
             if len(destinations) == 1:
@@ -459,7 +475,7 @@ def report(design, top, lines, listing):
             group[1].update(destinations)
     memories = collections.defaultdict(set)
     for source, cells in memory_inputs.items():
-        key = (domain(reset[source]), "memory", netlist.net_name(clock[source]))
+        key = (domain(reset[source]), "memory", netlist.net_name(clock[source]), "")
         summary[key]["sources"] += 1
         memories[key].update(cells)
 
@@ -467,7 +483,7 @@ def report(design, top, lines, listing):
     lines.append("")
     lines.append(f"failing sources: {count(failing_flops, 'flip-flop')} in {count(len(failing), 'group')}")
     for key in sorted(failing):
-        source_domain, target_domain, clk, (name, line, *_) = key
+        source_domain, target_domain, clk, _, (name, line, *_) = key
         group, destinations = failing[key]
         if name:
             what = f"{name} ({line}, {len(group)} bits)" if len(group) > 1 else f"{name} ({line})"
@@ -481,10 +497,20 @@ def report(design, top, lines, listing):
             lines.append(f"    {register}")
 
     lines.append("")
+    lines.append("synchronizers (capture registers, not counted)")
+    for source in sorted(synchronizers, key=netlist.flop_label):
+        lines.append(f"  {netlist.flop_label(source)}, {domain(reset[source])}")
+        for register in registers(netlist, synchronizers[source]):
+            lines.append(f"    {register}")
+
+    lines.append("")
     lines.append("summary")
     for key, row in sorted(summary.items()):
-        source_domain, target_domain, clk = key
-        if target_domain == "memory":
+        source_domain, target_domain, clk, kind = key
+        if kind:
+            lines.append(f"  {source_domain} to {target_domain} on {clk}, {kind}s: "
+                         f"{count(row['sources'], 'source')}, {count(row['flops'], 'flip-flop')}")
+        elif target_domain == "memory":
             lines.append(f"  {source_domain} to memory on {clk}: {count(row['sources'], 'source')}, "
                          f"{count(len(memories[key]), 'memory cell')}")
         elif target_domain == "no reset":
@@ -501,9 +527,9 @@ def report(design, top, lines, listing):
     # Destinations without a reset and memory inputs are listed but pass, because their
     # contents are used only under a valid or state bit whose own crossing is checked above.
     listing.append("data registers and memory inputs (listed, not failing)")
-    listed = set(memory_inputs) | {s for s, domains in reached.items() if None in domains}
+    listed = set(memory_inputs) | {s for s, domains in reached.items() if (None, "") in domains}
     for source in sorted(listed, key=netlist.flop_label):
-        plain = reached[source].get(None, set()) if source in reached else set()
+        plain = reached[source].get((None, ""), set()) if source in reached else set()
         cells = memory_inputs.get(source, set())
         listing.append(f"  {netlist.flop_label(source)}, {domain(reset[source])}, "
                        f"{count(len(plain), 'data flip-flop')}, {count(len(cells), 'memory cell')}")

@@ -1,13 +1,15 @@
 module reset_split #(
   parameter bit CAPTURE    = 1'b0,
-  parameter int DEST_RESET = 0
+  parameter int DEST_RESET = 0,
+  parameter bit SYNC       = 1'b0
 ) (
   input  logic       clk,
   input  logic       reset_n,
   input  logic       hold,
   input  logic       go,
   output logic [3:0] count,
-  output logic [3:0] total
+  output logic [3:0] total,
+  output logic       synced
 );
 
   // two resets on one clock, the second also asserted by a flop of the first
@@ -74,6 +76,20 @@ module reset_split #(
       count <= count + 1'b1;
       total <= total + 4'd3;
     end
+  end
+
+  // a synchronizer stage of the main domain taking the pulse beside the counters
+  if (SYNC) begin : g_sync
+    (* async_reg = "true" *) logic done_meta;
+
+    always_ff @(posedge clk or posedge rst_main) begin
+      if (rst_main) done_meta <= 1'b0;
+      else          done_meta <= !done;
+    end
+
+    assign synced = done_meta;
+  end else begin : g_no_sync
+    assign synced = 1'b0;
   end
 
 endmodule

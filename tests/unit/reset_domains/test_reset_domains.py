@@ -14,6 +14,7 @@ VARIANTS = {
     "capture": {"CAPTURE": 1},
     "or_reset": {"CAPTURE": 0, "DEST_RESET": 1},
     "gated_reset": {"CAPTURE": 0, "DEST_RESET": 2},
+    "synchronizer": {"CAPTURE": 1, "SYNC": 1},
 }
 
 
@@ -40,8 +41,8 @@ def netlists(tmp_path_factory):
     return found
 
 
-def edited(netlists, name, change):
-    design = json.loads(netlists["direct"].read_text())
+def edited(netlists, name, change, base="direct"):
+    design = json.loads(netlists[base].read_text())
     change(design["modules"]["reset_split"])
     path = netlists["folder"] / f"{name}.json"
     path.write_text(json.dumps(design))
@@ -85,6 +86,25 @@ def test_gated_reset_fails(netlists):
     assert "rst_side to rst_count on clk, 8 flip-flops" in text
 
 
+def test_synchronizer_passes(netlists):
+    # the pulse enters one capture flop and an async_reg stage, which is listed apart
+    status, text = run(netlists["synchronizer"])
+    assert status == 0, text
+    assert "rst_side to rst_count = rst_main on clk: 1 source, 1 capture register, 0 failing, 1 flip-flop" in text
+    assert "rst_side to rst_count = rst_main on clk, synchronizers: 1 source, 1 flip-flop" in text
+    assert "reset_domains: PASS" in text
+
+
+def test_stage_without_async_reg_fails(netlists):
+    def plain(module):
+        for net in module["netnames"].values():
+            net["attributes"].pop("async_reg", None)
+
+    status, text = run(edited(netlists, "plain", plain, base="synchronizer"))
+    assert status == 1, text
+    assert "rst_side to rst_count = rst_main on clk, 2 flip-flops" in text
+
+
 def test_reset_through_dcca(netlists):
     # the main reset moved onto a global buffer, as in the synthesis stage
     def through_dcca(module):
@@ -114,7 +134,7 @@ def test_data_registers_pass(netlists):
     status, text = run(edited(netlists, "data", no_reset))
     assert status == 0, text
     assert "rst_side to data registers on clk: 1 source, 8 flip-flops" in text
-    assert "done (tests/cases/reset_split.sv:30.3), rst_side, 8 data flip-flops" in text
+    assert "done (tests/cases/reset_split.sv:32.3), rst_side, 8 data flip-flops" in text
 
 
 def test_unknown_cell_fails(netlists):
