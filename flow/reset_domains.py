@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Reset-domain crossings in the synthesized ECP5 netlist."""
+"""Reset-domain crossings in the synthesized ECP5 netlist.
+
+Destinations are counted per reset domain and per RTL module, because state that must agree is
+kept in one module. A split between two modules that later compare their copies is not caught.
+"""
 import argparse
 import collections
 import json
@@ -55,6 +59,7 @@ class Netlist:
         self.netnames = module.get("netnames", {})
         self.ports = module.get("ports", {})
         self.drivers = {}
+        self.instance_files = None
         self.loads = collections.defaultdict(list)
 
         # drivers and loads of every bit
@@ -142,6 +147,24 @@ class Netlist:
         src = self.cells[name].get("attributes", {}).get("src", "")
         lines = [part for part in src.split("|") if part and "/share/yosys/" not in part]
         return lines[0] if lines else "no source line"
+
+    def module_of(self, name):
+        """Source file of a flip-flop, found by its register name where synthesis kept no source line."""
+        line = self.source_line(name)
+        if line != "no source line":
+            return line.split(":")[0]
+        register = self.flop_name(name)
+        if not register:
+            return None
+        instance = register.rpartition(".")[0]
+        if self.instance_files is None:
+            self.instance_files = collections.defaultdict(collections.Counter)
+            for other, cell in self.cells.items():
+                kept = self.flop_name(other) if cell["type"] == FLOP else None
+                if kept and self.source_line(other) != "no source line":
+                    self.instance_files[kept.rpartition(".")[0]][self.source_line(other).split(":")[0]] += 1
+        files = self.instance_files.get(instance)
+        return files.most_common(1)[0][0] if files else None
 
     def follow(self, bit):
         """The bit behind any DCCA, with the number of inversions on the way."""
@@ -408,7 +431,7 @@ def check(design, top):
         kind = "synchronizer" if netlist.pin(cell, "Q") in netlist.synchronized else ""
         for source in found:
             if clock[source] == clock[name] and not reset_events[reset[source]] <= own:
-                reached[source][(reset[name], kind)].add(name)
+                reached[source][(reset[name], kind, netlist.module_of(name))].add(name)
 
     # and to memory and I/O register inputs, timed by the clock of their port
     memory_inputs = collections.defaultdict(set)
@@ -444,16 +467,29 @@ def report(design, top, lines, listing):
         lines.append(f"  {domain(r)}: {count(reset_count[r], 'flip-flop')}, asserted by "
                      f"{', '.join(sorted(reset_events[r]))}")
 
-    # one group per source register, reset domains and clock
+    # one group per source register, reset domains, module and clock
     failing = collections.defaultdict(lambda: (set(), set()))
     synchronizers = collections.defaultdict(set)
     summary = collections.defaultdict(lambda: collections.Counter())
+    sources = collections.defaultdict(set)
+    failed = collections.defaultdict(set)
+    reached_flops = collections.defaultdict(set)
     for source, domains in reached.items():
-        for (target, kind), destinations in domains.items():
+        # a destination of unknown module counts in every module of its domain
+        unknown = collections.defaultdict(set)
+        for (target, kind, module), destinations in domains.items():
+            if module is None:
+                unknown[target, kind] |= destinations
+        groups = {}
+        for (target, kind, module), destinations in domains.items():
+            if module or not any(m for t, k, m in domains if (t, k) == (target, kind)):
+                groups[target, kind, module or "an unknown module"] = destinations | unknown[target, kind]
+
+        for (target, kind, module), destinations in groups.items():
             key = (domain(reset[source]), domain(target), netlist.net_name(clock[source]), kind)
+            sources[key].add(source)
+            reached_flops[key].update(destinations)
             row = summary[key]
-            row["sources"] += 1
-            row["flops"] += len(destinations)
             if kind:
                 synchronizers[source].update(destinations)
                 continue
@@ -462,7 +498,7 @@ def report(design, top, lines, listing):
             if len(destinations) == 1:
                 row["captured"] += 1
                 continue
-            row["failing"] += 1
+            failed[key].add(source)
             # sources without a kept name are told apart by their source line and destinations
             name = netlist.flop_name(source)
             line = netlist.source_line(source)
@@ -470,20 +506,25 @@ def report(design, top, lines, listing):
                 label = (re.sub(r"\[\d+\]$", "", name), line)
             else:
                 label = ("", line) + tuple(registers(netlist, destinations))
-            group = failing[key + (label,)]
+            group = failing[key + (module, label)]
             group[0].add(source)
             group[1].update(destinations)
     memories = collections.defaultdict(set)
     for source, cells in memory_inputs.items():
         key = (domain(reset[source]), "memory", netlist.net_name(clock[source]), "")
-        summary[key]["sources"] += 1
+        sources[key].add(source)
         memories[key].update(cells)
+        summary[key]["sources"] = 0
+    for key, row in summary.items():
+        row["sources"] = len(sources[key])
+        row["failing"] = len(failed[key])
+        row["flops"] = len(reached_flops[key])
 
-    failing_flops = sum(row["failing"] for row in summary.values())
+    failing_flops = len(set().union(*failed.values()))
     lines.append("")
     lines.append(f"failing sources: {count(failing_flops, 'flip-flop')} in {count(len(failing), 'group')}")
     for key in sorted(failing):
-        source_domain, target_domain, clk, _, (name, line, *_) = key
+        source_domain, target_domain, clk, _, module, (name, line, *_) = key
         group, destinations = failing[key]
         if name:
             what = f"{name} ({line}, {len(group)} bits)" if len(group) > 1 else f"{name} ({line})"
@@ -492,7 +533,7 @@ def report(design, top, lines, listing):
         else:
             what = f"{next(iter(group))} ({line})"
         lines.append(f"  {what}, {source_domain} to {target_domain} on {clk}, "
-                     f"{count(len(destinations), 'flip-flop')}")
+                     f"{count(len(destinations), 'flip-flop')} in {module}")
         for register in registers(netlist, destinations):
             lines.append(f"    {register}")
 
@@ -527,13 +568,16 @@ def report(design, top, lines, listing):
     # Destinations without a reset and memory inputs are listed but pass, because their
     # contents are used only under a valid or state bit whose own crossing is checked above.
     listing.append("data registers and memory inputs (listed, not failing)")
-    listed = set(memory_inputs) | {s for s, domains in reached.items() if (None, "") in domains}
-    for source in sorted(listed, key=netlist.flop_label):
-        plain = reached[source].get((None, ""), set()) if source in reached else set()
+    plain = collections.defaultdict(set)
+    for source, domains in reached.items():
+        for (target, kind, _), destinations in domains.items():
+            if target is None and not kind:
+                plain[source].update(destinations)
+    for source in sorted(set(memory_inputs) | set(plain), key=netlist.flop_label):
         cells = memory_inputs.get(source, set())
         listing.append(f"  {netlist.flop_label(source)}, {domain(reset[source])}, "
-                       f"{count(len(plain), 'data flip-flop')}, {count(len(cells), 'memory cell')}")
-        for register in registers(netlist, plain):
+                       f"{count(len(plain[source]), 'data flip-flop')}, {count(len(cells), 'memory cell')}")
+        for register in registers(netlist, plain[source]):
             listing.append(f"    {register}")
         for memory in sorted(cells):
             listing.append(f"    {memory} ({netlist.cells[memory]['type']})")

@@ -1,7 +1,8 @@
 module reset_split #(
   parameter bit CAPTURE    = 1'b0,
   parameter int DEST_RESET = 0,
-  parameter bit SYNC       = 1'b0
+  parameter bit SYNC       = 1'b0,
+  parameter int READER     = 0
 ) (
   input  logic       clk,
   input  logic       reset_n,
@@ -9,7 +10,8 @@ module reset_split #(
   input  logic       go,
   output logic [3:0] count,
   output logic [3:0] total,
-  output logic       synced
+  output logic       synced,
+  output logic [1:0] read
 );
 
   // two resets on one clock, the second also asserted by a flop of the first
@@ -90,6 +92,17 @@ module reset_split #(
     assign synced = done_meta;
   end else begin : g_no_sync
     assign synced = 1'b0;
+  end
+
+  // a counter of READER bits in another module taking the pulse
+  if (READER > 0) begin : g_reader
+    reset_reader #(.WIDTH(READER)) u_reader (
+      .clk(clk), .rst(rst_main), .pulse(done), .count(read[READER-1:0])
+    );
+  end
+
+  if (READER < 2) begin : g_read_rest
+    assign read[1:READER] = '0;
   end
 
 endmodule

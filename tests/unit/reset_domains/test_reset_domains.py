@@ -15,13 +15,15 @@ VARIANTS = {
     "or_reset": {"CAPTURE": 0, "DEST_RESET": 1},
     "gated_reset": {"CAPTURE": 0, "DEST_RESET": 2},
     "synchronizer": {"CAPTURE": 1, "SYNC": 1},
+    "reader_one": {"CAPTURE": 1, "READER": 1},
+    "reader_two": {"CAPTURE": 1, "READER": 2},
 }
 
 
 def synthesize(folder, name, parameters):
     netlist = folder / f"reset_split_{name}.json"
     settings = " ".join(f"-G {key}={value}" for key, value in parameters.items())
-    script = (f"read_slang rtl/reset_sync.sv tests/cases/reset_split.sv --top reset_split {settings}; "
+    script = (f"read_slang rtl/reset_sync.sv tests/cases/reset_reader.sv tests/cases/reset_split.sv --top reset_split {settings}; "
               f"synth_ecp5 -top reset_split -abc9 -nowidelut -json {netlist}")
     subprocess.run(["yosys", "-q", "-p", script], check=True, cwd=ROOT)
     return netlist
@@ -105,6 +107,35 @@ def test_stage_without_async_reg_fails(netlists):
     assert "rst_side to rst_count = rst_main on clk, 2 flip-flops" in text
 
 
+def test_one_flop_per_module_passes(netlists):
+    # the capture flop and a one-bit counter in reset_reader are capture registers of two modules
+    status, text = run(netlists["reader_one"])
+    assert status == 0, text
+    assert "rst_side to rst_count = rst_main on clk: 1 source, 2 capture registers, 0 failing, 2 flip-flops" in text
+
+
+def test_two_flops_of_one_module_fail(netlists):
+    status, text = run(netlists["reader_two"])
+    assert status == 1, text
+    assert "rst_side to rst_count = rst_main on clk, 2 flip-flops in tests/cases/reset_reader.sv" in text
+    assert "rst_side to rst_count = rst_main on clk: 1 source, 1 capture register, 1 failing, 3 flip-flops" in text
+
+
+def test_flop_of_unknown_module_counts_everywhere(netlists):
+    # the reader's flop with its source line and names removed joins the capture flop's module
+    def anonymous(module):
+        for cell in module["cells"].values():
+            if "reset_reader.sv" in cell["attributes"].get("src", ""):
+                cell["attributes"]["src"] = ""
+                bit = cell["connections"]["Q"][0]
+                for name in [n for n, net in module["netnames"].items() if bit in net["bits"]]:
+                    del module["netnames"][name]
+
+    status, text = run(edited(netlists, "anonymous", anonymous, base="reader_one"))
+    assert status == 1, text
+    assert "rst_side to rst_count = rst_main on clk, 2 flip-flops in tests/cases/reset_split.sv" in text
+
+
 def test_reset_through_dcca(netlists):
     # the main reset moved onto a global buffer, as in the synthesis stage
     def through_dcca(module):
@@ -134,7 +165,7 @@ def test_data_registers_pass(netlists):
     status, text = run(edited(netlists, "data", no_reset))
     assert status == 0, text
     assert "rst_side to data registers on clk: 1 source, 8 flip-flops" in text
-    assert "done (tests/cases/reset_split.sv:32.3), rst_side, 8 data flip-flops" in text
+    assert "done (tests/cases/reset_split.sv:34.3), rst_side, 8 data flip-flops" in text
 
 
 def test_unknown_cell_fails(netlists):
