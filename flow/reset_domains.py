@@ -21,6 +21,16 @@ FLOP_SETTINGS = {"SRMODE": ("LSR_OVER_CE", "ASYNC"), "REGSET": ("RESET", "SET"),
                  "CEMUX": ("1", "0", "CE", "INV"), "CLKMUX": ("CLK", "INV"), "LSRMODE": ("LSR",)}
 CLOCK_PINS = {"CLK", "CLK0", "CLK1", "CLK2", "CLK3", "CLKA", "CLKB", "CLKW", "CLKR", "WCK", "SCLK"}
 
+# clocks without an edge while a reset event asserts: (clock net, event, reason), per top module
+QUIET = {
+    "fritillary_top": (
+        ("SPI_SCK", "SPI_CS_N",
+         "SPI mode 0: SCK is low whenever SPI_CS_N changes, its last rise at least an SCK high time (18 ns) "
+         "before SPI_CS_N rises and its first rise at least 20 ns after SPI_CS_N falls "
+         "(Interface specification, SPI frame; Budgets, SPI)"),
+    ),
+}
+
 AUTONAME = re.compile(r"_(TRELLIS_FF|LUT4|CCU2C|PFUMX|L6MUX21|DCCA|INV|MULT18X18D|ALU54B|DP16KD|"
                       r"PDPW16KD|TRELLIS_DPR16X4|DELAYG|IDDRX1F|ODDRX1F)(_|$)")
 
@@ -388,7 +398,7 @@ def registers(netlist, flops):
     return result
 
 
-def check(design, top):
+def check(design, top, quiet=()):
     netlist = Netlist(design, top)
     flops = {name: cell for name, cell in netlist.cells.items() if cell["type"] == FLOP}
     for name, cell in flops.items():
@@ -409,6 +419,17 @@ def check(design, top):
         clk = netlist.pin(cell, "CLK")
         clock[name] = netlist.follow(clk)[0] if clk is not None else None
 
+    # A quiet clock declaration that matches no reset of a flop on that clock stops the check,
+    # so the table cannot outlive the design.
+    clock_names = {bit: netlist.net_name(bit) for bit in set(clock.values())}
+    present = {(clock_names[clock[name]], event)
+               for name in flops if reset[name] for event in reset_events[reset[name]]}
+    quiet_events = collections.defaultdict(set)
+    for clock_name, event, _ in quiet:
+        if (clock_name, event) not in present:
+            raise NetlistError(f"quiet clock {clock_name} for {event} matches no flip-flop")
+        quiet_events[clock_name].add(event)
+
     # paths from each asynchronously reset flop to the flop inputs of its own clock
     sources = {name for name in flops if reset[name]}
     cones = Cones(netlist, sources)
@@ -428,10 +449,24 @@ def check(design, top):
 
         # The first stage of a synchronizer (async_reg) is a capture register of its own, so
         # it never counts toward a split.
-        kind = "synchronizer" if netlist.pin(cell, "Q") in netlist.synchronized else ""
+        synchronizer = netlist.pin(cell, "Q") in netlist.synchronized
+
+        # A path passes when its clock is declared quiet for every event of the source. The
+        # declarations cover rising-edge flops only, because a clock idle low may fall as the
+        # reset asserts.
+        rising = parameter(cell, "CLKMUX", "CLK") == "CLK"
+        quiet_here = quiet_events[clock_names[clock[name]]] if rising else set()
+
         for source in found:
-            if clock[source] == clock[name] and not reset_events[reset[source]] <= own:
-                reached[source][(reset[name], kind, netlist.module_of(name))].add(name)
+            if clock[source] != clock[name] or reset_events[reset[source]] <= own:
+                continue
+            if synchronizer:
+                kind = "synchronizers"
+            elif reset_events[reset[source]] <= quiet_here:
+                kind = "quiet clock"
+            else:
+                kind = ""
+            reached[source][(reset[name], kind, netlist.module_of(name))].add(name)
 
     # and to memory and I/O register inputs, timed by the clock of their port
     memory_inputs = collections.defaultdict(set)
@@ -454,8 +489,8 @@ def check(design, top):
     return netlist, reset_count, reset_events, reset, clock, reached, memory_inputs
 
 
-def report(design, top, lines, listing):
-    netlist, reset_count, reset_events, reset, clock, reached, memory_inputs = check(design, top)
+def report(design, top, lines, listing, quiet=()):
+    netlist, reset_count, reset_events, reset, clock, reached, memory_inputs = check(design, top, quiet)
 
     def domain(r):
         if r is None:
@@ -470,6 +505,7 @@ def report(design, top, lines, listing):
     # one group per source register, reset domains, module and clock
     failing = collections.defaultdict(lambda: (set(), set()))
     synchronizers = collections.defaultdict(set)
+    quiet_paths = collections.defaultdict(lambda: (set(), set()))
     summary = collections.defaultdict(lambda: collections.Counter())
     sources = collections.defaultdict(set)
     failed = collections.defaultdict(set)
@@ -490,8 +526,12 @@ def report(design, top, lines, listing):
             sources[key].add(source)
             reached_flops[key].update(destinations)
             row = summary[key]
-            if kind:
+            if kind == "synchronizers":
                 synchronizers[source].update(destinations)
+                continue
+            if kind:
+                quiet_paths[key][0].add(source)
+                quiet_paths[key][1].update(destinations)
                 continue
             if target is None:
                 continue
@@ -545,11 +585,24 @@ def report(design, top, lines, listing):
             lines.append(f"    {register}")
 
     lines.append("")
+    lines.append("quiet clocks (declared, passing)")
+    for clock_name, event, reason in quiet:
+        lines.append(f"  {clock_name} while {event} asserts: {reason}")
+    for key in sorted(quiet_paths):
+        source_domain, target_domain, clk, _ = key
+        paths, destinations = quiet_paths[key]
+        lines.append(f"  {source_domain} to {target_domain} on {clk}")
+        for register in registers(netlist, paths):
+            lines.append(f"    from {register}")
+        for register in registers(netlist, destinations):
+            lines.append(f"    to {register}")
+
+    lines.append("")
     lines.append("summary")
     for key, row in sorted(summary.items()):
         source_domain, target_domain, clk, kind = key
         if kind:
-            lines.append(f"  {source_domain} to {target_domain} on {clk}, {kind}s: "
+            lines.append(f"  {source_domain} to {target_domain} on {clk}, {kind}: "
                          f"{count(row['sources'], 'source')}, {count(row['flops'], 'flip-flop')}")
         elif target_domain == "memory":
             lines.append(f"  {source_domain} to memory on {clk}: {count(row['sources'], 'source')}, "
@@ -597,7 +650,7 @@ def main():
     try:
         with open(args.netlist) as f:
             design = json.load(f)
-        status = report(design, args.top, lines, listing)
+        status = report(design, args.top, lines, listing, QUIET.get(args.top, ()))
     except (OSError, ValueError, KeyError, TypeError, NetlistError) as error:
         lines.append(f"reset_domains: cannot check {args.netlist}: {type(error).__name__} {error}")
         status = 2

@@ -29,23 +29,33 @@ def synthesize(folder, name, parameters):
     return netlist
 
 
-def run(netlist):
-    result = subprocess.run([sys.executable, str(CHECK), str(netlist), "--top", "reset_split"],
+def run(netlist, top="reset_split"):
+    result = subprocess.run([sys.executable, str(CHECK), str(netlist), "--top", top],
                             capture_output=True, text=True)
     return result.returncode, result.stdout
+
 
 
 @pytest.fixture(scope="module")
 def netlists(tmp_path_factory):
     folder = tmp_path_factory.mktemp("reset_split")
     found = {name: synthesize(folder, name, parameters) for name, parameters in VARIANTS.items()}
+    for clear in (0, 1):
+        netlist = folder / f"spi_quiet_clear{clear}.json"
+        script = (f"read_slang tests/cases/spi_quiet.sv --top spi_quiet -G CLEAR={clear}; "
+                  f"synth_ecp5 -top spi_quiet -abc9 -nowidelut -json {netlist}")
+        subprocess.run(["yosys", "-q", "-p", script], check=True, cwd=ROOT)
+        found[f"spi_clear{clear}"] = netlist
     found["folder"] = folder
     return found
 
 
-def edited(netlists, name, change, base="direct"):
+def edited(netlists, name, change, base="direct", top=None):
     design = json.loads(netlists[base].read_text())
-    change(design["modules"]["reset_split"])
+    module = next(key for key, value in design["modules"].items() if value.get("attributes", {}).get("top"))
+    change(design["modules"][module])
+    if top:
+        design["modules"][top] = design["modules"].pop(module)
     path = netlists["folder"] / f"{name}.json"
     path.write_text(json.dumps(design))
     return path
@@ -134,6 +144,48 @@ def test_flop_of_unknown_module_counts_everywhere(netlists):
     status, text = run(edited(netlists, "anonymous", anonymous, base="reader_one"))
     assert status == 1, text
     assert "rst_side to rst_count = rst_main on clk, 2 flip-flops in tests/cases/reset_split.sv" in text
+
+
+def unchanged(module):
+    pass
+
+
+def test_quiet_clock_passes(netlists):
+    # SPI_SCK has no edge while SPI_CS_N clears the bit counter and shift register, as
+    # declared for fritillary_top
+    status, text = run(edited(netlists, "spi_top", unchanged, "spi_clear0", "fritillary_top"), "fritillary_top")
+    assert status == 0, text
+    assert "SPI_CS_N = cs_clear to rst on SPI_SCK, quiet clock: 10 sources, 9 flip-flops" in text
+    assert "    to command (8 bits)" in text
+
+    status, text = run(netlists["spi_clear0"], "spi_quiet")
+    assert status == 1, text
+
+
+def test_clear_of_another_event_fails(netlists):
+    status, text = run(edited(netlists, "spi_clear_top", unchanged, "spi_clear1", "fritillary_top"), "fritillary_top")
+    assert status == 1, text
+    assert "cs_clear: 10 flip-flops, asserted by SPI_CS_N, clear" in text
+    assert "cs_clear to rst on SPI_SCK, 9 flip-flops in tests/cases/spi_quiet.sv" in text
+
+
+def test_falling_edge_is_not_quiet(netlists):
+    # the hold registers moved to the falling edge of SCK
+    def falling(module):
+        rst = module["ports"]["rst"]["bits"]
+        for cell in module["cells"].values():
+            if cell["type"] == "TRELLIS_FF" and cell["connections"]["LSR"] == rst:
+                cell["parameters"]["CLKMUX"] = "INV"
+
+    status, text = run(edited(netlists, "spi_falling", falling, "spi_clear0", "fritillary_top"), "fritillary_top")
+    assert status == 1, text
+    assert "SPI_CS_N = cs_clear to rst on SPI_SCK, 9 flip-flops in tests/cases/spi_quiet.sv" in text
+
+
+def test_stale_declaration_stops(netlists):
+    status, text = run(edited(netlists, "stale", unchanged, "direct", "fritillary_top"), "fritillary_top")
+    assert status == 2, text
+    assert "quiet clock SPI_SCK for SPI_CS_N matches no flip-flop" in text
 
 
 def test_reset_through_dcca(netlists):
