@@ -176,8 +176,22 @@ ripping them up (runs/pnr-ebr-floorplan-trial.md).
 A dual-clock buffer is reset as a whole, and its writer is released only after
 its reader acknowledges, so neither pointer is left behind by the other. A
 toggle receiver takes the sender's toggle as its reference when either side
-leaves reset, so a toggle lost to a reset is never counted as an event
-(design review R3).
+leaves reset, and after its own release it waits two clocks for its
+synchronizer to show that toggle, so a toggle lost to a reset is never counted
+as an event and a toggle left over is never taken for one (design review R3).
+
+Several resets share a clock: ``rst_pix`` and ``rst_pix_hard`` in pix, and in
+the transmit clock ``rst_tx`` and the read sides that only ``rst_ctl`` resets.
+A reset that asserts without the other clears its flops at a time with no
+relation to the clock, so a signal from them enters the other reset domain
+through one flop, and a module never lets two of its flops take such a signal
+directly. Multi-bit state is taken from a copy one clock older than that flop.
+``flow/reset_domains.py`` checks this on the synthesized netlist in ``make
+test``: it traces the events that assert each reset and fails any flop that
+reaches two or more reset flops of one module in a domain not asserted by
+every one of its events. Synchronizer stages count as capture flops, and SCK
+is declared free of edges while SPI_CS_N clears the SPI slave (interface, SPI
+frame). Registers without a reset and memory inputs are listed, not checked.
 
 Release timing
 ~~~~~~~~~~~~~~
