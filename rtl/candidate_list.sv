@@ -25,19 +25,6 @@ module candidate_list
   typedef logic [LABEL_W-1:0] label_t;
   typedef logic [ROW_W-1:0]   row_t;
 
-  // stamp table sweep, all entries not pending
-  logic   sweep_active;
-  label_t sweep_label;
-
-  label_sweep #(.ACTIVE_AT_RESET(1'b1)) u_sweep (
-    .clk,
-    .rst,
-    .start(clear),
-    .step(1'b1),
-    .active(sweep_active),
-    .label(sweep_label)
-  );
-
   // list state
   label_t           list_head;
   label_t           list_tail;
@@ -93,14 +80,39 @@ module candidate_list
     .read_data(prev_rdata)
   );
 
-  label_ram #(.DEPTH(1 << LABEL_W), .WIDTH(ROW_W)) u_stamp (
+  // stamp table in two banks, even and odd labels, so that the sweep clears
+  // two labels in each clock that the list leaves free. the sweep must stay
+  // ahead of every label given, and the list writes up to two clocks in three
+  localparam int BANK_W = LABEL_W - 1;
+
+  logic              sweep_active;
+  logic [BANK_W-1:0] sweep_index;
+  logic              sweep_write;
+  row_t              stamp_bank_rdata [2];
+
+  assign sweep_write = sweep_active && !data_fetch && !write_valid;
+
+  label_sweep #(.ACTIVE_AT_RESET(1'b1), .ENTRIES(1 << BANK_W)) u_sweep (
     .clk,
-    .write_enable(stamp_we),
-    .write_addr(stamp_waddr),
-    .write_data(stamp_wdata),
-    .read_addr(read_label),
-    .read_data(stamp_rdata)
+    .rst,
+    .start(clear),
+    .step(!data_fetch && !write_valid),
+    .active(sweep_active),
+    .label(sweep_index)
   );
+
+  for (genvar b = 0; b < 2; b++) begin : g_stamp
+    label_ram #(.DEPTH(1 << BANK_W), .WIDTH(ROW_W)) u_stamp (
+      .clk,
+      .write_enable(sweep_write || (stamp_we && stamp_waddr[0] == 1'(b))),
+      .write_addr(sweep_write ? sweep_index : stamp_waddr[LABEL_W-1:1]),
+      .write_data(sweep_write ? NOT_PENDING : stamp_wdata),
+      .read_addr(read_label[LABEL_W-1:1]),
+      .read_data(stamp_bank_rdata[b])
+    );
+  end
+
+  assign stamp_rdata = stamp_bank_rdata[data_label[0]];
 
   // scheduling. a fetch for an empty head register goes ahead of candidates
   // until the input queue is half full, and from then on candidates take
@@ -112,11 +124,11 @@ module candidate_list
   label_t read_popped;
   label_t read_held;
 
-  assign fetch_open      = !sweep_active && list_count != '0 && !data_candidate && !data_fetch
+  assign fetch_open      = list_count != '0 && !data_candidate && !data_fetch
                            && !input_backlog && (!write_valid || write_label != list_head);
   assign fetch_ready     = fetch_open && (!head_valid || pop);
   assign fetch_start     = fetch_ready && !clear;
-  assign candidate_start = !sweep_active && !clear && input_valid && !data_candidate
+  assign candidate_start = !clear && input_valid && !data_candidate
                            && !fetch_ready;
   assign input_pop       = candidate_start;
 
@@ -200,11 +212,7 @@ module candidate_list
     stamp_we    = 1'b0;
     stamp_waddr = write_label;
     stamp_wdata = write_row;
-    if (sweep_active) begin
-      stamp_we    = 1'b1;
-      stamp_waddr = sweep_label;
-      stamp_wdata = NOT_PENDING;
-    end else if (data_fetch) begin
+    if (data_fetch) begin
       stamp_we    = 1'b1;
       stamp_waddr = data_label;
       stamp_wdata = NOT_PENDING;
@@ -329,8 +337,10 @@ module candidate_list
         else $error("candidate_list: label %0d stamped %0d after %0d", write_label, write_row, stamp_q);
       assert (!(write_valid && in_head && head_row > write_row))
         else $error("candidate_list: label %0d stamped %0d after %0d", write_label, write_row, head_row);
-      assert (!(candidate_start && sweep_active))
-        else $error("candidate_list: candidate taken during the sweep");
+      assert (!((candidate_start || fetch_start) && sweep_active
+                && read_label[LABEL_W-1:1] >= sweep_index))
+        else $error("candidate_list: label %0d read ahead of the sweep at %0d", read_label,
+                    2 * sweep_index);
       assert (!(data_fetch && list_count == '0))
         else $error("candidate_list: fetch from an empty list");
       assert (!(data_fetch && write_valid))

@@ -71,24 +71,6 @@ module label_collector
     COLLECT_EMIT
   } collect_state_t;
 
-  // table sweep. the labeler's own writes keep the ports, and the sweep waits
-  // a clock for each of them, because a write lost to the sweep would leave a
-  // live label reading as not live in a narrow frame
-  logic   sweep_active;
-  logic   sweep_write;
-  label_t sweep_label;
-
-  assign sweep_write = sweep_active && !given_write && !last_write;
-
-  label_sweep u_sweep (
-    .clk,
-    .rst,
-    .start(frame_start),
-    .step(!given_write && !last_write),
-    .active(sweep_active),
-    .label(sweep_label)
-  );
-
   // scan for labels left live at the end of a frame with an overflow run.
   // a set whose last runs are all touched by runs that carry 2047 never gets
   // a candidate, so every live label is taken as one stamped height + 1
@@ -181,23 +163,46 @@ module label_collector
     .read_data(given_rdata)
   );
 
-  // last row table
-  logic   last_we;
-  label_t last_waddr;
-  row_t   last_wdata;
-  row_t   last_rdata;
-  logic   last_hit;
-  row_t   last_hit_data;
-  row_t   last_q;
+  // last row table in two banks, even and odd labels. the labeler's run-end
+  // writes keep the port, and in each clock without one the sweep clears a
+  // label in both banks, which keeps it ahead of every label given
+  localparam int BANK_W = LABEL_W - 1;
 
-  label_ram #(.DEPTH(1 << LABEL_W), .WIDTH(ROW_W)) u_last (
+  logic              sweep_active;
+  logic [BANK_W-1:0] sweep_index;
+  logic              sweep_write;
+  row_t              last_rdata;
+  row_t              last_bank_rdata [2];
+  logic              last_bank;
+  logic              last_hit;
+  row_t              last_hit_data;
+  row_t              last_q;
+
+  assign sweep_write = sweep_active && !last_write;
+
+  label_sweep #(.ENTRIES(1 << BANK_W)) u_sweep (
     .clk,
-    .write_enable(last_we),
-    .write_addr(last_waddr),
-    .write_data(last_wdata),
-    .read_addr(table_addr),
-    .read_data(last_rdata)
+    .rst,
+    .start(frame_start),
+    .step(!last_write),
+    .active(sweep_active),
+    .label(sweep_index)
   );
+
+  for (genvar b = 0; b < 2; b++) begin : g_last
+    label_ram #(.DEPTH(1 << BANK_W), .WIDTH(ROW_W)) u_last (
+      .clk,
+      .write_enable(sweep_write || (last_write && last_label[0] == 1'(b))),
+      .write_addr(sweep_write ? sweep_index : last_label[LABEL_W-1:1]),
+      .write_data(sweep_write ? '0 : last_row),
+      .read_addr(table_addr[LABEL_W-1:1]),
+      .read_data(last_bank_rdata[b])
+    );
+  end
+
+  always_ff @(posedge clk) last_bank <= table_addr[0];
+
+  assign last_rdata = last_bank_rdata[last_bank];
 
   // collection state
   collect_state_t       state;
@@ -257,7 +262,7 @@ module label_collector
   assign node_single  = next_q == node;
   assign node_ends    = last_q < job_row;
 
-  assign want         = request && !given_pending && !waiting_full && !sweep_active;
+  assign want         = request && !given_pending && !waiting_full;
   // a later candidate can take the head away while request is still set
   assign start        = state == COLLECT_IDLE && want && head_valid && engine_idle
                         && (prefer || !pair_waiting);
@@ -415,16 +420,15 @@ module label_collector
   assign member.taint = root_taint;
   assign member.label = member_label;
 
-  // given table writes: the labeler has the port, a reset waits one entry deep
+  // given table writes: the labeler has the port, a reset waits one entry
+  // deep. the table needs no sweep, because it is read only for labels given
+  // in the frame: candidates, and in a frame with label overflow, when every
+  // label has been given, the end-of-frame scan
   always_comb begin
     if (given_write) begin
       given_we    = 1'b1;
       given_waddr = given_label;
       given_wdata = given_row;
-    end else if (sweep_active) begin
-      given_we    = sweep_write;
-      given_waddr = sweep_label;
-      given_wdata = NOT_LIVE;
     end else if (given_pending) begin
       given_we    = 1'b1;
       given_waddr = given_pending_label;
@@ -433,16 +437,6 @@ module label_collector
       given_we    = reset_given;
       given_waddr = member_label;
       given_wdata = NOT_LIVE;
-    end
-
-    if (sweep_active && !last_write) begin
-      last_we    = sweep_write;
-      last_waddr = sweep_label;
-      last_wdata = '0;
-    end else begin
-      last_we    = last_write;
-      last_waddr = last_label;
-      last_wdata = last_row;
     end
   end
 
@@ -465,14 +459,13 @@ module label_collector
       end
       given_hit      <= given_we && given_waddr == table_addr;
       given_hit_data <= given_wdata;
-      last_hit       <= last_we && last_waddr == table_addr;
-      last_hit_data  <= last_wdata;
+      last_hit       <= last_write && last_label == table_addr;
+      last_hit_data  <= last_row;
     end
   end
 
   // end-of-frame scan, one given-table read per clock while no job runs
-  assign flush_handled = flush_passed && queue_empty && state == COLLECT_IDLE && engine_drained
-                         && !sweep_active;
+  assign flush_handled = flush_passed && queue_empty && state == COLLECT_IDLE && engine_drained;
   assign scan_issue    = scan_active && scan_more && !scan_found && state == COLLECT_IDLE;
   assign scan_hit      = scan_check_valid && given_q != NOT_LIVE;
 
@@ -652,13 +645,15 @@ module label_collector
         else $error("label_collector: candidate label %0d", candidate_label);
       assert (!(member.valid && member.label == LABEL_OVERFLOW))
         else $error("label_collector: label 2047 in a set");
-      assert (!(sweep_active && given_write && given_label >= sweep_label))
-        else $error("label_collector: label %0d given ahead of the sweep at %0d", given_label, sweep_label);
-      assert (!(sweep_active && last_write && last_label >= sweep_label))
-        else $error("label_collector: label %0d ended ahead of the sweep at %0d", last_label, sweep_label);
-      assert (!(!sweep_active && given_we && given_waddr == LABEL_OVERFLOW))
+      assert (!(sweep_active && given_write && given_label[LABEL_W-1:1] >= sweep_index))
+        else $error("label_collector: label %0d given ahead of the sweep at %0d", given_label,
+                    2 * sweep_index);
+      assert (!(sweep_active && last_write && last_label[LABEL_W-1:1] >= sweep_index))
+        else $error("label_collector: label %0d ended ahead of the sweep at %0d", last_label,
+                    2 * sweep_index);
+      assert (!(given_we && given_waddr == LABEL_OVERFLOW))
         else $error("label_collector: label 2047 written into the given table");
-      assert (!(!sweep_active && last_we && last_waddr == LABEL_OVERFLOW))
+      assert (!(last_write && last_label == LABEL_OVERFLOW))
         else $error("label_collector: label 2047 written into the last table");
       assert (!(collect_done && !queue_empty))
         else $error("label_collector: candidates left at the end of the frame");

@@ -1,17 +1,19 @@
 module label_sweep
   import lamp_pkg::*;
 #(
-  parameter bit ACTIVE_AT_RESET = 1'b0
+  parameter bit ACTIVE_AT_RESET = 1'b0,
+  parameter int ENTRIES         = 1 << LABEL_W,
+  localparam int INDEX_W        = $clog2(ENTRIES)
 ) (
   input  logic               clk,
   input  logic               rst,
   input  logic               start,
   input  logic               step,
   output logic               active,
-  output logic [LABEL_W-1:0] label
+  output logic [INDEX_W-1:0] label
 );
 
-  // every label from 0 to 2047, one per clock with step
+  // every entry from 0 to ENTRIES - 1, one per clock with step
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       active <= ACTIVE_AT_RESET;
@@ -21,7 +23,7 @@ module label_sweep
       label  <= '0;
     end else if (active && step) begin
       label <= label + 1'b1;
-      if (label == LABEL_OVERFLOW) active <= 1'b0;
+      if (label == INDEX_W'(ENTRIES - 1)) active <= 1'b0;
     end
   end
 

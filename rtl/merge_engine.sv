@@ -94,18 +94,48 @@ module merge_engine
   assign parent_data = parent_rdata[LABEL_W:0];
   assign next_data   = next_rdata;
 
-  // frame-start sweep
-  logic   sweep_active;
-  label_t sweep_label;
+  // frame-start sweeps, one for the parent and next tables and one for the
+  // hint table, each taking its port in the clocks that the engine and the
+  // collector leave free
+  logic   table_sweep_active;
+  label_t table_sweep_label;
+  logic   table_sweep_write;
+  logic   hint_sweep_active;
+  label_t hint_sweep_label;
+  logic   hint_sweep_write;
 
-  label_sweep u_sweep (
+  label_sweep u_table_sweep (
     .clk,
     .rst,
     .start(frame_start),
-    .step(1'b1),
-    .active(sweep_active),
-    .label(sweep_label)
+    .step(table_sweep_write),
+    .active(table_sweep_active),
+    .label(table_sweep_label)
   );
+
+  label_sweep u_hint_sweep (
+    .clk,
+    .rst,
+    .start(frame_start),
+    .step(hint_sweep_write),
+    .active(hint_sweep_active),
+    .label(hint_sweep_label)
+  );
+
+  // the collector's table reset is written a clock after its member leaves,
+  // so that the port selects below come from registers
+  logic   reset_valid;
+  label_t reset_label;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      reset_valid <= 1'b0;
+      reset_label <= '0;
+    end else begin
+      reset_valid <= collect_reset && !frame_start;
+      reset_label <= collect_label;
+    end
+  end
 
   // pair queue
   logic              queue_full;
@@ -216,7 +246,7 @@ module merge_engine
   // a new pair is taken when the last one has written its tables
   always_comb begin
     load = 1'b0;
-    if (queue_valid && !sweep_active && engine_enable) begin
+    if (queue_valid && engine_enable) begin
       case (state)
         ENGINE_IDLE: load = 1'b1;
         ENGINE_LINK: load = link_ready && (taint_pair || same_root);
@@ -243,11 +273,12 @@ module merge_engine
     engine_next_wdata = lane_next[!last_lane];
     case (state)
       ENGINE_FIND: begin
-        if (!lane_done[phase] && !lane_first[phase] && !step_root) engine_we = lane_odd[phase];
+        if (!lane_done[phase] && !lane_first[phase] && !step_root)
+          engine_we = lane_odd[phase] && !table_sweep_active;
       end
       ENGINE_LINK: begin
         if (taint_pair) begin
-          engine_we    = !link_taint;
+          engine_we    = !link_taint && link_ready;
           engine_waddr = link_root;
           engine_wdata = {link_rank, 1'b1, link_root};
         end else if (!same_root && link_ready) begin
@@ -305,11 +336,9 @@ module merge_engine
       pending_valid <= '0;
     end else begin
       // drain one hint write per clock
-      if (!sweep_active) begin
-        if (pending_valid[0]) pending_valid[0] <= 1'b0;
-        else if (pending_valid[1]) pending_valid[1] <= 1'b0;
-        else pending_valid[2] <= 1'b0;
-      end
+      if (pending_valid[0]) pending_valid[0] <= 1'b0;
+      else if (pending_valid[1]) pending_valid[1] <= 1'b0;
+      else pending_valid[2] <= 1'b0;
 
       // next pointer of each root, read as the root is found
       next_capture <= root_hit;
@@ -388,6 +417,20 @@ module merge_engine
 
   // table port arbitration: the collector only holds the tables while the
   // engine is idle, so the engine's state selects the read address
+  logic engine_parent;
+  logic link_write;
+
+  assign link_write    = taint_pair ? !link_taint && link_ready : !same_root && link_ready;
+  assign engine_parent = (state == ENGINE_FIND && !table_sweep_active) || state == ENGINE_JOIN
+                         || (state == ENGINE_LINK && link_write);
+
+  // the sweep takes the parent and next ports in every clock in which neither
+  // the engine nor a collector reset can write them. a find step writes only
+  // for path halving, which waits for the end of the sweep, so find clocks go
+  // to the sweep as well
+  assign table_sweep_write = table_sweep_active && !engine_parent && !reset_valid;
+  assign hint_sweep_write  = hint_sweep_active && pending_valid == '0 && !reset_valid;
+
   always_comb begin
     parent_raddr = state == ENGINE_FIND ? (lane_first[phase] ? lane_node[phase] : step_parent)
                                         : collect_addr;
@@ -396,45 +439,45 @@ module merge_engine
     // the parent write address follows the state, not engine_we, which waits
     // for the root compare of a find step. the collector writes only while the
     // engine is idle, so the source not selected never writes
-    parent_we = sweep_active || engine_we || collect_reset;
-    if (sweep_active) begin
-      parent_waddr = sweep_label;
-      parent_wdata = {RANK_W'(0), 1'b0, sweep_label};
-    end else if (state != ENGINE_IDLE) begin
+    parent_we = engine_we || reset_valid || table_sweep_write;
+    if (engine_parent) begin
       parent_waddr = engine_waddr;
       parent_wdata = engine_wdata;
+    end else if (reset_valid) begin
+      parent_waddr = reset_label;
+      parent_wdata = {RANK_W'(0), 1'b0, reset_label};
     end else begin
-      parent_waddr = collect_label;
-      parent_wdata = {RANK_W'(0), 1'b0, collect_label};
+      parent_waddr = table_sweep_label;
+      parent_wdata = {RANK_W'(0), 1'b0, table_sweep_label};
     end
 
-    if (sweep_active) begin
-      next_we    = 1'b1;
-      next_waddr = sweep_label;
-      next_wdata = sweep_label;
-    end else if (engine_next_we) begin
+    if (engine_next_we) begin
       next_we    = 1'b1;
       next_waddr = engine_next_waddr;
       next_wdata = engine_next_wdata;
+    end else if (reset_valid) begin
+      next_we    = 1'b1;
+      next_waddr = reset_label;
+      next_wdata = reset_label;
     end else begin
-      next_we    = collect_reset;
-      next_waddr = collect_label;
-      next_wdata = collect_label;
+      next_we    = table_sweep_write;
+      next_waddr = table_sweep_label;
+      next_wdata = table_sweep_label;
     end
 
-    if (sweep_active) begin
-      hint_we    = 1'b1;
-      hint_waddr = sweep_label;
-      hint_wdata = sweep_label;
-    end else if (pending_valid != '0) begin
+    if (pending_valid != '0) begin
       hint_we    = 1'b1;
       hint_waddr = pending_valid[0] ? pending_addr[0]
                  : pending_valid[1] ? pending_addr[1] : pending_addr[2];
       hint_wdata = pending_root;
+    end else if (reset_valid) begin
+      hint_we    = 1'b1;
+      hint_waddr = reset_label;
+      hint_wdata = reset_label;
     end else begin
-      hint_we    = collect_reset;
-      hint_waddr = collect_label;
-      hint_wdata = collect_label;
+      hint_we    = hint_sweep_write;
+      hint_waddr = hint_sweep_label;
+      hint_wdata = hint_sweep_label;
     end
   end
 
@@ -454,7 +497,7 @@ module merge_engine
 
   assign hint_data = bypass_hit ? bypass_data : hint_rdata;
 
-  assign idle              = state == ENGINE_IDLE && pending_valid == '0 && !sweep_active;
+  assign idle              = state == ENGINE_IDLE && pending_valid == '0;
   assign drained           = idle && queue_empty;
   assign pair_waiting      = queue_valid;
   assign pair_oldest_valid = state != ENGINE_IDLE || !queue_empty;
@@ -487,17 +530,48 @@ module merge_engine
         else $error("merge_engine: find of pair %0d %0d past the rank bound", pair_low_q, pair_high_q);
       assert (!(state == ENGINE_JOIN && link_rank > RANK_W'(10)))
         else $error("merge_engine: rank %0d at root %0d", link_rank, link_root);
-      assert (!(!sweep_active && parent_we && (parent_waddr == LABEL_OVERFLOW
+      assert (!(parent_we && !table_sweep_write && (parent_waddr == LABEL_OVERFLOW
                 || parent_wdata[LABEL_W-1:0] == LABEL_OVERFLOW)))
         else $error("merge_engine: label 2047 written into the parent table");
-      assert (!(!sweep_active && next_we && (next_waddr == LABEL_OVERFLOW
+      assert (!(next_we && !table_sweep_write && (next_waddr == LABEL_OVERFLOW
                 || next_wdata == LABEL_OVERFLOW)))
         else $error("merge_engine: label 2047 written into the next table");
-      assert (!(!sweep_active && hint_we && (hint_waddr == LABEL_OVERFLOW
+      assert (!(hint_we && !hint_sweep_write && (hint_waddr == LABEL_OVERFLOW
                 || hint_wdata == LABEL_OVERFLOW)))
         else $error("merge_engine: label 2047 written into the hint table");
-      assert (!(collect_reset && (!idle || engine_we || engine_next_we)))
+      assert (!(reset_valid && (engine_parent || engine_next_we || pending_valid != '0)))
         else $error("merge_engine: collector reset while the engine holds the tables");
+
+      // every label in a pair has been given, so each sweep must have passed
+      // it, and so every label that a find, a link or a collection reaches
+      assert (!(pair_valid && table_sweep_active && pair_low >= table_sweep_label))
+        else $error("merge_engine: pair label %0d ahead of the table sweep at %0d", pair_low,
+                    table_sweep_label);
+      assert (!(pair_valid && hint_sweep_active && pair_low >= hint_sweep_label))
+        else $error("merge_engine: pair label %0d ahead of the hint sweep at %0d", pair_low,
+                    hint_sweep_label);
+      assert (!(pair_valid && pair_high != LABEL_OVERFLOW && table_sweep_active
+                && pair_high >= table_sweep_label))
+        else $error("merge_engine: pair label %0d ahead of the table sweep at %0d", pair_high,
+                    table_sweep_label);
+      assert (!(pair_valid && pair_high != LABEL_OVERFLOW && hint_sweep_active
+                && pair_high >= hint_sweep_label))
+        else $error("merge_engine: pair label %0d ahead of the hint sweep at %0d", pair_high,
+                    hint_sweep_label);
+      assert (!(table_sweep_active && state == ENGINE_FIND && parent_raddr >= table_sweep_label))
+        else $error("merge_engine: find reads label %0d ahead of the sweep at %0d", parent_raddr,
+                    table_sweep_label);
+      assert (!(table_sweep_active && parent_we && !table_sweep_write
+                && parent_waddr >= table_sweep_label))
+        else $error("merge_engine: parent of label %0d written ahead of the sweep at %0d",
+                    parent_waddr, table_sweep_label);
+      assert (!(table_sweep_active && next_we && !table_sweep_write
+                && next_waddr >= table_sweep_label))
+        else $error("merge_engine: next of label %0d written ahead of the sweep at %0d",
+                    next_waddr, table_sweep_label);
+      assert (!(hint_sweep_active && hint_we && !hint_sweep_write && hint_waddr >= hint_sweep_label))
+        else $error("merge_engine: hint of label %0d written ahead of the sweep at %0d",
+                    hint_waddr, hint_sweep_label);
     end
   end
 `endif
