@@ -627,11 +627,11 @@ with the first pixel clocks.
 
 Capture is armed at the release, so the first frame whose FV rises at least
 0.37 us after LOCK and the clock are back is processed. A frame whose FV was
-already high is skipped. The frame-start sweep restores the parent and hint
-tables in 2,048 clocks (27.6 us) from ``frame_start``. The labeler takes its
-first row at capture row 4, at least 4,400 clocks (59.3 us) after row 0
-starts, so the sweep is 31.7 us ahead. The accumulator sweep takes 512 clocks
-(6.9 us).
+already high is skipped. The frame-start sweeps restore the label tables in
+at most 2,048 clocks (27.6 us) from ``frame_start``, because nothing else
+writes them before the labeler takes its first row at capture row 4, at least
+4,400 clocks (59.3 us) after row 0 starts. They end 31.7 us before it. The
+accumulator sweep takes 512 clocks (6.9 us).
 
 In ``lock_loss`` LOCK returns 20 us before FV rises. That frame was processed
 exactly, its list was sent and CAM_VALID rose after it, which is the case that

@@ -328,14 +328,17 @@ members are pushed onto the free list, released at row ``r + 16``.
 The labeler takes a recycled label only from the start of its release row, 16
 rows after the candidate's stamp (``RELEASE_ROWS``). A candidate stamped ``r``
 can be taken at the earliest when halo row ``r + 2`` has passed the banks, at
-about the end of label row ``r + 5``, so the collector has about 10 rows
-(11,000 clocks) to free a set before its labels are due. Whether a run gets a
+about the end of label row ``r + 5``, so the collector has about 10 rows to
+free a set before its labels are due, 11,000 clocks at full width and
+``10 (W + 16)`` clocks at the shortest legal rows. The frame-start sweeps never
+hold the collector, the merge engine or the candidate list (see Accumulators),
+so these rows are theirs from the first row of the frame. Whether a run gets a
 label, and the order in which objects are stored, therefore depend on the mask
 alone. The collector reads and clears records only in clocks that the update
 streams leave free, so it can never cause a queue overflow. If any candidate
-stamped ``y - 16`` or earlier is not finished at the start of a row ``y <
-H``, the frame is withheld with the collector-late flag and counted, because
-labels given after that point would no longer follow this rule.
+stamped ``y - 16`` or earlier is not finished at the start of a row ``y < H``,
+the frame is withheld with the collector-late flag and counted, because labels
+given after that point would no longer follow this rule.
 
 A tainted set can end without a candidate. A run that began with 2047 and
 joined the set further right passes 2047 as its hint, so when every last-row
@@ -364,8 +367,8 @@ labels adds 27.6 us to the collection of the sets it finds.
 The number of labels live at once (given and not yet released) bounds
 allocation, not the number given in the frame. A label is live from the run
 that takes it until 16 rows after its set ended. Recycling state belongs to
-one frame. The frame-start sweep restores every table, restarts the counter
-and empties the free list and the candidate queue.
+one frame. The frame-start sweeps restore the label tables, and the counter
+restarts and the free list and the candidate queue are emptied.
 
 Labeler bounds
 ~~~~~~~~~~~~~~
@@ -479,13 +482,75 @@ sum at zero. A label can carry halo data and no core update (a run that starts
 left of the run above it takes a new label for one group and then joins that
 run), and this cleared state lets its record fold into its root unchanged.
 
-Tables are cleared by a sweep that starts at the first group of every accepted
-frame and visits labels in increasing order, one per clock in each table. The
-labeler gives at most one new label per clock and starts at label 1 at least
-four rows later, so the sweep is always ahead of allocation. The sweep restores
-the parent, hint, rank and next tables to identity, marks every label not
-live and clears every accumulator record. The collector leaves the entries
-and records of every label that it frees in the same state.
+Tables are cleared by sweeps that start at the first group of every accepted
+frame and visit labels in increasing order. They restore the parent, hint,
+rank and next tables to identity, set every last row to 0, mark every
+candidate stamp not pending and clear every accumulator record. The collector
+leaves the entries and records of every label that it frees in the same
+state. The given-row table has no sweep, because it is read only for labels
+given in the frame (the candidates, and in a frame with label overflow, when
+every label has been given, the end-of-frame scan) and every allocation
+writes it.
+
+A sweep writes its table only in clocks that the table's own writers leave
+free, so it never holds the merge engine, the collector or the candidate
+list. The labeler reads hints and writes last rows without waiting, so each
+sweep must have passed every label given so far. Until the counter is spent,
+labels are given from it in increasing order, and the first one four rows
+after the sweeps start.
+
+.. list-table:: Frame-start sweeps
+   :header-rows: 1
+
+   * - Table
+     - Labels cleared in a free clock
+     - Writers that take the port first
+     - Clocks taken by them at most
+   * - parent and next
+     - 1
+     - merge engine links, joins and taint writes, collector resets
+     - one in three
+   * - hint
+     - 1
+     - merge engine hint writes, collector resets
+     - one in two, and a burst of three
+   * - last row, two banks of even and odd labels
+     - 2
+     - labeler run ends
+     - one for each run of a row
+   * - candidate stamps, two banks
+     - 2
+     - fetch and write stages of the candidate list
+     - two in three
+   * - accumulator records
+     - 4, one in each bank
+     - updates and read-clears of the bank
+     - one for each update or read-clear
+
+The sweeps stay ahead of allocation at every legal row period ``P >= W + 16``.
+Two runs that take new labels within three rows of each other start at least
+two columns apart, because the later one needs background above it from the
+column before its start to the column after, and the 3x3 square below the
+earlier one's first pixel covers three columns of its row and the next two. Any
+four consecutive rows therefore give at most ``2W`` labels, and since label row
+``y`` starts at least ``(y + 4) P`` clocks after the frame, fewer labels have
+been given than half the clocks since the frame start. The merge engine and the
+collector take turns and write the parent and next tables in at most one clock
+in three (a link in 2 of at least 6, a pair with 2047 in 1 of at least 4, the
+collector one member in 4), and the hint table in at most one in two, from
+their first job at least five rows in. Path halving waits for the end of the
+parent sweep, so find steps leave it the port. The candidate list starts at
+most two reads in three clocks, so its banked sweep clears at least two labels
+in every three clocks. Each of these sweeps thus clears more labels than half
+the clocks since the frame start.
+
+The last-row sweep is bounded by the runs. Row ``r - 1`` holds ``R(r - 1)``
+runs of at least three pixels with a gap after each, and each of the ``G(r)``
+runs of row ``r`` that take new labels needs three background pixels above it,
+two more than a gap, at least one pixel from the next such window, so
+``4 R(r - 1) + 2 G(r) <= 4W + 1``. During label row ``r`` the sweep clears at
+least ``2 (P - R(r))`` labels while ``G(r)`` are given, so at the end of label
+row ``y`` it is ahead by at least ``8P + 2 (y + 1)(P - W) - 2W`` labels.
 
 Accumulator queue bounds
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -548,10 +613,12 @@ The end-of-frame work runs in the order below, in pixel clocks.
      - Starts
      - Clocks
      - Worst case
-   * - sweep of the label tables and the record memories
+   * - sweeps of the label tables and the record memories
      - ``frame_start``
-     - 2,048 and 512
-     - 27.6 us, long before row 0 reaches the labeler
+     - 2,048 labels (1,024 for the banked tables) and 512 records, in
+       clocks that the tables' own writers leave free
+     - 27.6 us at full width, before row 0 reaches the labeler. Nothing
+       waits for them at shorter rows
    * - flush of the windowed rows
      - last active row
      - 7 rows at line rate

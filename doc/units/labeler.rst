@@ -51,8 +51,9 @@ its ``frame_start`` is a copy of its own, registered in input capture.
      - row in which the label was given, all ones when it is not live
      - 2
    * - Last table
-     - 2048 x 12
-     - last row in which a run ended under the label
+     - 2 x 1024 x 12
+     - last row in which a run ended under the label, even and odd labels in
+       separate banks
      - 2
    * - Candidate input queue
      - 1024 x 23
@@ -63,8 +64,9 @@ its ``frame_start`` is a copy of its own, registered in input capture.
      - next and previous pending candidate of each label
      - 4
    * - Candidate stamps
-     - 2048 x 12
-     - stamp of the label's pending candidate, all ones when it has none
+     - 2 x 1024 x 12
+     - stamp of the label's pending candidate, all ones when it has none, even
+       and odd labels in separate banks
      - 2
    * - Free FIFO
      - 2048 x 11
@@ -95,7 +97,7 @@ Ports
      - frame configuration, of which ``height`` is used
    * - ``frame_start``
      - in
-     - starts the sweep and clears the frame state (see below)
+     - starts the sweeps and clears the frame state (see below)
    * - ``halo_rows_done[11:0]``
      - in
      - halo rows 0 to the value minus one have passed every bank queue
@@ -301,8 +303,9 @@ stages and goes first while the input queue holds fewer than 512 candidates.
 From 512 on, candidates take every second clock and no fetch is made, which
 bounds the input queue at 992 entries as the specification derives. The
 count compared with 512 is the input queue's own ``used`` output.
-``frame_start`` empties both queues and sweeps the stamp table to all ones in
-2,048 clocks, during which candidates wait in the input queue. The table read
+``frame_start`` empties both queues and starts the sweep of the stamp table
+(see Frame-start sweep), which writes only in clocks without a fetch or a
+write stage, so candidates are taken from the first one on. The table read
 address does not look at ``frame_start``, which keeps that net off the
 forwarding compares. A read made in the ``frame_start`` clock is discarded,
 because every stage that would take its data is emptied in the same clock.
@@ -312,10 +315,12 @@ Per-label rows
 
 The given table is written at every allocation with the current row, and the
 collector writes all ones when it frees the label. The last table is written
-at every run end with the row for the run's final label. Both are set by the
-sweep (given all ones, last 0). The labeler has the write port of each table
-in every clock. A collector reset of the given table that meets an allocation
-waits in a one-entry register, and ``member.valid`` stays low while it waits.
+at every run end with the row for the run's final label. The sweep sets every
+last row to 0. The given table is not swept, because the collector reads it
+only for labels given in the frame, and every allocation writes it. The
+labeler has the write port of each table in every clock. A collector reset of
+the given table that meets an allocation waits in a one-entry register, and
+``member.valid`` stays low while it waits.
 
 A label given in a run that ends under a smaller label has no last-row write
 in that row. Its last entry still holds a row below the given row (from the
@@ -556,7 +561,7 @@ level below their roots, but union by rank bounds the worst case.
    * - End-of-frame scan finding 2046 one-label sets
      - 14,325
      - 192.9 us
-   * - Sweep of 2048 labels
+   * - Frame-start sweep of 2048 labels with no other writer
      - 2,048
      - 27.6 us
 
@@ -571,17 +576,46 @@ the labeler's last row.
 Frame-start sweep
 -----------------
 
-The sweep starts on ``frame_start`` and writes labels 0 to 2047 in increasing
-order, one per clock, into every table: parent equal to the label with taint
-and rank clear, hint and next equal to the label, given all ones and last 0.
-The merge engine, the collector and the candidate list each count their sweep
-in a ``label_sweep`` of their own. Label k is restored k + 1 clocks after ``frame_start``. The labeler gives at
-most one label per clock, starting with label 1 when row 0 arrives four rows
-later, so every label is restored before it is given. ``frame_start`` also
+The sweeps start on ``frame_start`` and write labels in increasing order: the
+parent equal to the label with taint and rank clear, hint and next equal to
+the label, last row 0 and candidate stamp all ones. Each writes its table only
+in clocks that the table's own writers leave free, so no unit waits for it,
+and each counts its labels in a ``label_sweep`` of its own. The candidate
+list's sweep also runs out of reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sweep
+     - Counted in
+     - Steps in every clock without
+   * - parent and next
+     - ``merge_engine``
+     - a link, join or taint write of the engine, or a collector reset
+   * - hint
+     - ``merge_engine``
+     - a hint write of the engine, or a collector reset
+   * - last row, one label in each bank
+     - ``label_collector``
+     - a run-end write of the labeler
+   * - candidate stamps, one label in each bank
+     - ``candidate_list``
+     - a fetch or a write stage of the list
+
+The merge engine writes a collector reset into its tables a clock after the
+member leaves, so that every port select comes from a register. The engine is
+still idle in that clock, because it takes a pair at the earliest in the clock
+after the collector's last member. While the parent sweep runs, find steps do
+not write for path halving, which leaves every find clock to the sweep. Union
+by rank alone bounds each find at 11 reads, so the cycle figures hold. The
+taint write of a pair with 2047 waits for the clock in which the pending hint
+writes have drained and the pair ends, so it takes the port once.
+
+The specification shows that every sweep stays ahead of every label given at
+every legal row length (see Accumulators there). ``frame_start`` also
 restarts the counter, empties the pair queue, the candidate queue, the free
-FIFO, the release table and the set_done queue, starts the sweep of the
-candidate stamps, stops the engine and the collector, and clears the flags and
-``collect_done``.
+FIFO, the release table and the set_done queue, stops the engine and the
+collector, and clears the flags and ``collect_done``.
 
 Overflow and taint
 ------------------
@@ -616,6 +650,11 @@ The RTL asserts the following in simulation (outside ``SYNTHESIS``):
 * Label 2047 is never written into the parent, hint, next, given or last table
   outside the sweep, never a candidate, never a member and never pushed onto
   the free FIFO.
+* Every sweep is ahead of the labels that reach its table: no pair carries a
+  label that the engine's sweeps have not passed, no find reads and no engine
+  or collector write reaches a label ahead of the sweep of its table, no label
+  is given or ends a run ahead of the last-row sweep, and the candidate list
+  reads no label ahead of its sweep.
 * The collector's walk bound is never reached.
 * No label is given while it is live, and every member sent is live. The bit
   array ``label_live`` in ``labeler`` holds the live labels for the testbench
