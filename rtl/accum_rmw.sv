@@ -31,6 +31,7 @@ module accum_rmw import lamp_pkg::*; #(
 
   logic             valid0, valid1, valid2, write2;
   logic             clear0, clear1, clear2;
+  logic             unswept0, unswept1;
   logic [8:0]       addr0, addr1, addr2;
   logic [WIDTH-1:0] delta1, delta2;
   logic [WIDTH-1:0] base2, found2, result, res3, prev;
@@ -38,7 +39,7 @@ module accum_rmw import lamp_pkg::*; #(
   logic [8:0]       sweep_addr;
   logic             sweep_slot, cleared_slot, sweeping_next, cleared_next;
   logic             fwd1_next, fwd2_next, near2_next;
-  logic [GROUPS-1:0] fwd1_copy, fwd2_copy, near2_copy, clear2_copy, cleared_copy;
+  logic [GROUPS-1:0] fwd1_copy, fwd2_copy, near2_copy, clear2_copy, cleared_copy, unswept2_copy;
 
   // memory ports
   always_ff @(posedge clk) q <= mem[addr0];
@@ -58,6 +59,8 @@ module accum_rmw import lamp_pkg::*; #(
       clear0       <= 1'b0;
       clear1       <= 1'b0;
       clear2       <= 1'b0;
+      unswept0     <= 1'b0;
+      unswept1     <= 1'b0;
       sweep_slot   <= 1'b0;
       cleared_slot <= 1'b0;
     end else begin
@@ -68,6 +71,8 @@ module accum_rmw import lamp_pkg::*; #(
       clear0       <= clear_valid && !upd_valid;
       clear1       <= clear0;
       clear2       <= clear1;
+      unswept0     <= clear_valid && !upd_valid && sweeping && clear_addr >= sweep_addr;
+      unswept1     <= unswept0;
       sweep_slot   <= sweeping_next && !valid0;
       cleared_slot <= cleared_next;
     end
@@ -112,11 +117,11 @@ module accum_rmw import lamp_pkg::*; #(
     localparam int LOW  = g * SLICE;
     localparam int BITS = WIDTH - LOW < SLICE ? WIDTH - LOW : SLICE;
 
-    select_copy #(.WIDTH(2), .RESET(1'b1)) clear_copy (
+    select_copy #(.WIDTH(3), .RESET(1'b1)) clear_copy (
       .clk  (clk),
       .rst  (rst),
-      .next ({clear1, cleared_next}),
-      .copy ({clear2_copy[g], cleared_copy[g]})
+      .next ({clear1, cleared_next, unswept1}),
+      .copy ({clear2_copy[g], cleared_copy[g], unswept2_copy[g]})
     );
 
     select_copy #(.WIDTH(3)) forward_copy (
@@ -138,9 +143,13 @@ module accum_rmw import lamp_pkg::*; #(
     end
 
     // record before the read-clear, forwarded like an update. it is zero in
-    // every other clock, so the fold can merge the banks with an or.
+    // every other clock, so the fold can merge the banks with an or. an
+    // address at or past the sweep has had no update in this frame, so it
+    // reads as cleared, because its memory word may still hold the last
+    // frame's record or take the sweep's write in the clock of the read.
     always_ff @(posedge clk)
       clear_data[LOW +: BITS] <= !clear2_copy[g] ? '0
+                                 : unswept2_copy[g] ? CLEARED[LOW +: BITS]
                                  : near2_copy[g] ? res3[LOW +: BITS] : found2[LOW +: BITS];
 
     assign prev[LOW +: BITS] = fwd1_copy[g] ? res3[LOW +: BITS] : base2[LOW +: BITS];
@@ -193,6 +202,9 @@ module accum_rmw import lamp_pkg::*; #(
     if (clear_valid)
       assert (!upd_valid)
         else $error("accum_rmw: read-clear offered with an update");
+    if (clear2 && unswept2_copy[0])
+      assert (!touched[addr2])
+        else $error("accum_rmw: read-clear of address %0d answered as cleared after an update", addr2);
   end
 
   // the registered slot selects and their copies match the combinational
@@ -207,7 +219,7 @@ module accum_rmw import lamp_pkg::*; #(
         else $error("accum_rmw: sweep slot select out of step");
       assert (cleared_copy == {GROUPS{cleared_slot}} && clear2_copy == {GROUPS{clear2}}
               && fwd1_copy == {GROUPS{fwd1_reference}} && (&fwd2_copy || !(|fwd2_copy))
-              && (&near2_copy || !(|near2_copy)))
+              && (&near2_copy || !(|near2_copy)) && (&unswept2_copy || !(|unswept2_copy)))
         else $error("accum_rmw: select copies differ");
     end
 `endif

@@ -46,7 +46,7 @@ module object_list import lamp_pkg::*; (
   // frame flags
   logic bad_seen, label_overflow_seen, pair_overflow_seen, queue_overflow_seen, late_seen;
   logic withheld, drop_pending, drop_reported;
-  logic [BANKS-1:0] bank_overflow, bank_sweeping;
+  logic [BANKS-1:0] bank_overflow;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -103,7 +103,9 @@ module object_list import lamp_pkg::*; (
       .clk           (clk),
       .rst           (rst),
       .sweep_start   (frame_start),
-      .sweeping      (bank_sweeping[b]),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .sweeping      (),
+      /* verilator lint_on PINCONNECTEMPTY */
       .core_valid    (core_entering[b]),
       .core_addr     (delta_label[10:2]),
       .core_delta    (delta_core),
@@ -411,9 +413,6 @@ module object_list import lamp_pkg::*; (
       assert (state == IDLE) else $error("object_list: frame start during end-of-frame work");
     if (frame_start)
       assert (!fold_busy && !store_busy) else $error("object_list: frame start with a set in the fold");
-    if (!rst)
-      assert ((clear_valid & bank_sweeping) == '0)
-        else $error("object_list: read-clear before the sweep has passed");
     if (halo_row_end && !rst)
       assert (mark_state == MARK_IDLE)
         else $error("object_list: halo row %0d marked while row %0d is in flight", halo_row, mark_row);
