@@ -332,7 +332,12 @@ about the end of label row ``r + 5``, so the collector has about 10 rows to
 free a set before its labels are due, 11,000 clocks at full width and
 ``10 (W + 16)`` clocks at the shortest legal rows. The frame-start sweeps never
 hold the collector, the merge engine or the candidate list (see Accumulators),
-so these rows are theirs from the first row of the frame. Whether a run gets a
+so these rows are theirs from the first row of the frame. A set takes the
+collector at least 4 clocks (labeler unit, Collector), so with short rows
+a frame whose sets need more than those clocks can still miss a release row,
+and it is then withheld as collector-late. The testbench's label-overflow
+scene of 512 groups a row is late in both frames with 16 idle clocks a row
+(528 clocks) and on time with 140. Whether a run gets a
 label, and the order in which objects are stored, therefore depend on the mask
 alone. The collector reads and clears records only in clocks that the update
 streams leave free, so it can never cause a queue overflow. If any candidate
