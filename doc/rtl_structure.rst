@@ -262,11 +262,13 @@ the candidate input queue in front of ``candidate_list``, 1,024 entries each.
 fetched and the head register, and ``input_backlog`` is high while the input
 queue's ``used`` is 512 or more. The collector and the merge engine share the
 parent, hint and next tables, and ``engine_enable`` hands them over at job
-boundaries. ``label_sweep`` counts the frame-start sweep of the merge engine,
-the collector and the candidate list from label 0 to 2047, one label in each
-clock with ``step``. The candidate list's sweep is also active out of reset
-(parameter ``ACTIVE_AT_RESET``), and the collector holds ``step`` low in the
-clocks in which the labeler writes its tables.
+boundaries. ``label_sweep`` counts a frame-start sweep from entry 0 to ``ENTRIES - 1``,
+one entry in each clock with ``step``: 2,048 labels for the parent, next
+and hint tables of the merge engine, and 1,024 entries for the two-bank
+last-row table of the collector and stamp table of the candidate list, each
+entry one even and one odd label. Each owner raises ``step`` only in clocks
+in which its own writers leave the table's port free. The candidate list's
+sweep is also active out of reset (parameter ``ACTIVE_AT_RESET``).
 
 Object list
 ~~~~~~~~~~~

@@ -1084,7 +1084,8 @@ port behind it accepts a transfer.
        is dropped and counted like the others.
      - capture is armed. A frame whose FV rises in the first pixel clock
        after the release is accepted, and one whose FV is already high is
-       not. The sweep at that frame's start clears every table.
+       not. The sweeps that start with that frame clear the label tables and
+       the accumulator records.
    * - eth_tx (CONTROL.TX_RESET)
      - the frame on the wire is cut and counted as dropped, buffered object
        datagrams are dropped and counted, a raw window is dropped and counted
@@ -1150,8 +1151,8 @@ at their reset values the sequence is as follows.
        reset
      - at most 0.37 us
    * - first FV rise after the release
-     - accepted, and the tables are swept in 27.6 us, ahead of the labeler's
-       first row four lines in
+     - accepted, and the table sweeps start, ahead of the labeler's first
+       row four lines in
    * - the list of the first frame after the release without a geometry
        error sent, to CAM_VALID high, IRQ_STATUS.CAM_VALID_RISE set and a
        status datagram

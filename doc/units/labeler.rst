@@ -679,8 +679,12 @@ Implementation results
 The unit was synthesized out of context with Yosys 0.69 through the project's
 out-of-context script (``synth_ecp5 -nowidelut -abc9``) and placed and routed
 on the LFE5U-85F-7BG554 with nextpnr-ecp5 0.11.1 (``--out-of-context --placer
-static``, clock constrained to 99 MHz). Synthesis gives 3101 LUT4, 222 CCU2C,
-2423 FF and 25 EBR. The target was met on the flow's seed and on two others.
+static``, clock constrained to 99 MHz). With the sweeps that share the table
+ports, synthesis gives 3131 LUT4, 226 CCU2C, 2446 FF and 25 EBR, and seed 1
+reaches 109.11 MHz, its worst path from the candidate list's scheduling into
+the previous-label table's read address (9.17 ns). The table below is the unit
+before that change (3101 LUT4, 222 CCU2C, 2423 FF), when the target was met on
+the flow's seed and on two others.
 
 .. list-table::
    :header-rows: 1
