@@ -241,3 +241,21 @@ The failing side of the check was exercised on edited copies of the `core_open` 
 - The DDR and delay I/O cells of `eth_path`, which fabric flops replace here.
 - Clock distribution. Every unit reports 0 of 56 DCCA in use, so clock insertion delay and skew differ from the full design.
 - Seeds other than 1. `accum_bank` alone is built with `BANK` 0 only, and banks 1 to 3 are placed only inside `object_list`.
+
+## Units changed by the pin-level mends
+
+`flow/ooc.sh` with its unit list cut to the changed units, seed 1 unless named, static placer, same targets. ctl_top (health state, the dropped-count capture) was started at ac01b16 and stopped after about 45 minutes, unfinished, so it was not rerun; its change adds a few flops and no logic on its paths.
+
+| Unit | Commit | Clock | Fmax (MHz) | Target | Earlier figure |
+| --- | --- | --- | --- | --- | --- |
+| eth_path | e776200 | clk_tx / pix / rx / ctl | 179.34 / 157.01 / 190.80 / 165.62 | 166 / 99 / 166 / 67 | 177.09 clk_tx at 15164dd |
+| eth_path | ac01b16 | clk_tx / pix / rx / ctl | 169.23 / 152.30 / 199.52 / 165.04 | 166 / 99 / 166 / 67 | |
+| cam_capture | ac01b16 | pix | 123.93 | 99 | 131.15 at 15164dd |
+| object_list | a76ccae | pix | 105.73 | 99 | 105.73 at fadcbdb |
+| object_list | ac01b16 | pix | 97.35, missed | 99 | |
+| object_list | ac01b16, seed 2 | pix | 105.69 | 99 | |
+| accum_bank | 815ba06 | pix | 101.60 | 99 | 118.15 at fadcbdb |
+| labeler | 815ba06 | pix | 109.11 | 99 | 106.63 at a76ccae |
+
+The object list's seed 1 miss and the bank's lower figure have the same worst path, in logic that these commits left alone: a write pointer of a halo queue lane placed 47 columns (object list) or 21 rows (bank) away from the queue's round-robin grant, 2.70 ns and 2.30 ns of routing, then eight LUT levels through the grant into the pop. The a76ccae netlist placed the same unit at 105.73 MHz on seed 1, and the ac01b16 netlist reached 105.69 MHz on seed 2, so the miss comes with the placement, not with the list writer's capture flops or the read-clear select. The full-design seeds time these paths in place.
+

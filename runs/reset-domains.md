@@ -64,6 +64,22 @@ Many flops lose their names in the abc9 mapping, so the signals below were read 
 
 The head of main, 9060764, was checked out detached in a second worktree with its own build folder. `make synth` ran there (112 s), and this branch's check, run on its netlist, exited 1 with 26 failing source flops in 12 groups. The framer's four signals now pass through capture flops (`rst_tx to u_eth.u_objects.rst_buf = u_eth.u_raw.rst_raw on clk_tx: 9 sources, 13 capture registers, 0 failing, 7 flip-flops`). The other six rows of the table fail as at a76ccae. The worktree was removed after the run.
 
+## Run at 815ba06
+
+After the capture flops of ac01b16 and the merges, `make synth` and `make reset-check` on the main tree at 815ba06 exited 0 in about 5 s for the check:
+
+```
+reset_domains: PASS, 0 failing source flip-flops
+  rst_pix to rst_pix_hard on clk_pix: 17 sources, 17 capture registers, 0 failing, 3 flip-flops
+  rst_tx to u_eth.u_objects.rst_buf = u_eth.u_raw.rst_raw on clk_tx: 9 sources, 13 capture registers, 0 failing, 7 flip-flops
+  u_eth.u_arp_fifo.rd_side_rst to rst_tx on clk_tx: 7 sources, 7 capture registers, 0 failing, 1 flip-flop
+  u_eth.u_objects.ptr_rst to rst_pix on clk_pix: 13 sources, 13 capture registers, 0 failing, 11 flip-flops
+  u_eth.u_link_ctl.dst_chan_rst = u_eth.u_rx_config.src_chan_rst to rst_ctl on clk_ctl: 1 source, 1 capture register, 0 failing, 1 flip-flop
+  u_eth.u_status_done.dst_chan_rst = u_eth.u_tx_config.src_chan_rst to rst_ctl on clk_ctl: 2 sources, 2 capture registers, 0 failing, 2 flip-flops
+```
+
+Each of the ten rows of the table above passes there, through `accept_hard` (frame number), `dropped_take` (dropped count), `arp_empty_q`, `link_valid_q`, `status_done_q` and `status_unsent_q`, and `mac_ready_q` and `free_words_q` in the list writer.
+
 ## Not checked
 
 A split between two modules that later compare their copies is not caught, because destinations in different modules are counted apart. Two instances of one module are one group, which can only add failures. A flop with neither a source line nor a kept name counts in every module of its domain. Events are causes, not times, so a reset that asserts a clock after another one on the same cause is taken as the same event. Any flop on an `async_reg` net is a synchronizer, so the attribute on a flop that is not the first stage of a synchronizer would hide a split. The quiet SPI clock rests on the host keeping to mode 0 and on the assumed duty cycle of the budgets.
