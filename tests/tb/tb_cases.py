@@ -341,6 +341,100 @@ def short_lines_case():
     return frames, DIRECTED, None
 
 
+# Rows of W groups and 16 idle clocks, the shortest legal. The short-row
+# cases hold one-label sets and no pairs, at most W of them ending in any
+# four rows, so a collector that takes a set in 4 clocks keeps up. Their halo
+# updates must stay within the bank queue bound at that row period.
+ROW_GAP = 16
+BANK_SLACK = 14
+
+
+# the free FIFO returns labels in the order collected, which fixes the label
+# of every one-label set
+def hardware_labels(result):
+    order = [obj.label for obj in result.collected]
+    label = [0] * (result.allocations + 1)
+    for allocation in range(1, result.allocations + 1):
+        reused = allocation - recycling.LAST_LABEL - 1
+        label[allocation] = allocation if reused < 0 else label[order[reused]]
+    return label
+
+
+def require_bank_bound(result, width):
+    label = hardware_labels(result)
+    period = width + ROW_GAP
+    height = result.halo_labels.shape[0]
+    load = np.zeros((4, height * period), dtype=np.int64)
+
+    # a lane sends its update when a halo pixel of another label arrives and
+    # at the end of the row
+    for y in range(height):
+        for lane in range(4):
+            held = 0
+            for group, halo in enumerate(result.halo_labels[y, lane::4].tolist()):
+                if halo and halo != held:
+                    if held:
+                        load[label[held] % 4, y * period + group] += 1
+                    held = halo
+            if held:
+                load[label[held] % 4, y * period + width] += 1
+
+    # every window of T clocks brings a bank at most T + 14 updates
+    for bank in range(4):
+        run = worst = 0
+        for count in load[bank].tolist():
+            run = max(0, run) + count - 1
+            worst = max(worst, run)
+        require(worst <= BANK_SLACK, f"bank {bank} takes {worst} updates above one a clock")
+
+
+def require_short_rows(result, width):
+    require(not result.label_overflow and not result.pairs, "label overflow or pairs")
+    require(all(obj.members == 1 for obj in result.collected), "a set of more than one label")
+    ends = np.bincount([obj.stamp for obj in result.collected], minlength=result.opened.shape[0] + 4)
+    require(np.convolve(ends, np.ones(4, dtype=np.int64)).max() <= width,
+            f"more than {width} sets end in four rows")
+    require_bank_bound(result, width)
+
+
+def shortest_lines_case():
+    # lamps on rows 0 to 2, 20 to 22, 41 to 43 and 56 to 58 of a frame of 4
+    # groups by 60 rows; all but the last are released within the frame
+    places = [(0, 1), (0, 9), (20, 5), (20, 11), (41, 3), (56, 9)]
+    frames, settings, _ = lamp_frames(16, 60, places, (45,))
+    result = model_results(frames, settings)[0]
+    require(result.flags == 0, f"header flags {result.flags:02x}")
+    require_short_rows(result, 4)
+    return frames, settings, None
+
+
+def short_lattice_case():
+    # 3x3 cores every four rows and four columns from row 0, every second
+    # band two columns to the right, so a band of 200 or 199 labels is given
+    # in one row and ends 4 rows later, 800 collector clocks in every 864.
+    # The counter is spent on row 40 and the free FIFO gives the rest. The
+    # priority band holds rows 40 to 44, so the list sends the cores of the
+    # row where the counter runs out and of the next band, and the first of
+    # row 0.
+    width, height = 800, 64
+    canvas = Canvas(width, height, seed=47)
+    cores = 0
+    for top in range(0, height - 2, 4):
+        for left in range(1 + 2 * (top // 4 % 2), width - 2, 4):
+            canvas.core(top, left)
+            cores += 1
+    frames = [canvas.render()]
+    settings = dict(DIRECTED, band_top=40, band_bottom=44)
+    result = model_results(frames, settings)[0]
+    require(capacity(result), "labels not given twice")
+    require(len(result.collected) == cores, "cores not one set each")
+    require(min(run[0] for run in result.runs if run[4]) == 0, "no label given on row 0")
+    require(sum(obj.in_band for obj in result.sent) == 399, "band rows 40 and 44 not sent whole")
+    require(result.flags == 0x10, f"header flags {result.flags:02x}, truncation alone expected")
+    require_short_rows(result, width // 4)
+    return frames, settings, None
+
+
 def lamp_frames(width, height, places, seeds, level=None, last_row=None):
     # the same lamps in every frame; `level` gives each frame its own flat
     # background from row 16 down, so frames differ there beyond the noise
@@ -791,6 +885,8 @@ CASES = {
     "full": full_case,
     "objects_first": objects_first_case,
     "short_lines": short_lines_case,
+    "shortest_lines": shortest_lines_case,
+    "short_lattice": short_lattice_case,
     "valid_rise": lambda: lamp_frames(96, 20, [(3, 21)], (33, 34)),
     # lamps above row 10, so the rows that a geometry error zeroes hold
     # background either way
