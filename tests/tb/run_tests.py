@@ -85,6 +85,8 @@ CI_LABELS = [
     Test("rc_stranded", "stranded", "rc_stranded",
          ["+stranded_sets=2", "+stranded_members=2046", "+control_labels=2146"], expect_s=150.0),
     Test("short_lines_on_time", "short_lines", "short_lines"),
+    Test("shortest_lines", "shortest_rows", "shortest_lines", ["+list_flags=0001"]),
+    Test("short_lines_lattice", "shortest_rows", "short_lattice", ["+list_flags=0011"]),
 ]
 
 # link, losses and control; the polled link tests spend their first 15.2 ms

@@ -383,6 +383,42 @@
     check_totals(2);
   endtask
 
+  // Case frame 0 twice at rows of W groups and 16 idle clocks, the shortest
+  // legal. The cases hold one-label sets and no pairs, at most W of them
+  // ending in any four rows, so a collector that takes a set in 4 clocks
+  // keeps up and frees every set well before its release row. Both lists
+  // must be sent whole with the flags of +list_flags, none late or withheld.
+  task automatic test_shortest_rows();
+    logic [15:0] flags;
+    if (!$value$plusargs("list_flags=%h", flags)) begin
+      fail("shortest_rows test needs +list_flags");
+      return;
+    end
+    camera.hblank = 16;
+    start_after_reset();
+    send_frame(0, "exact", "collector_late=0");
+    send_frame(0, "exact", "collector_late=0");
+    quiesce();
+    for (int number = 1; number <= 2; number++) begin
+      check(!late_rose.exists(number), $sformatf("collector on time in frame number %0d", number));
+      check(list_flags.exists(number) && list_flags[number] == flags,
+            $sformatf("frame number %0d sent with flags %04x: flags %04x", number, flags,
+                      list_flags.exists(number) ? list_flags[number] : 16'hFFFF));
+    end
+    expect_reg(REG_LATE_FRAMES, 32'h0);
+    expect_reg(IRQ_STATUS, 32'h0, 32'h8C8);
+    check_totals(2);
+  endtask
+
+  initial begin
+    wait (test_started);
+    if (test_name == "shortest_rows") begin
+      test_known = 1'b1;
+      test_shortest_rows();
+      test_finished = 1'b1;
+    end
+  end
+
   initial begin
     wait (test_started);
     if (test_name == "short_lines") begin
