@@ -333,11 +333,13 @@ free a set before its labels are due, 11,000 clocks at full width and
 ``10 (W + 16)`` clocks at the shortest legal rows. The frame-start sweeps never
 hold the collector, the merge engine or the candidate list (see Accumulators),
 so these rows are theirs from the first row of the frame. A set takes the
-collector at least 4 clocks (labeler unit, Collector), so with short rows
-a frame whose sets need more than those clocks can still miss a release row,
-and it is then withheld as collector-late. The testbench's label-overflow
+collector at least 4 clocks (labeler unit, Collector), and its reset of a
+freed label's given row waits for clocks without a labeler allocation, so a
+frame whose sets need more than those rows' clocks can still miss a release
+row, and it is then withheld as collector-late. The testbench's label-overflow
 scene of 512 groups a row is late in both frames with 16 idle clocks a row
-(528 clocks) and on time with 140. Whether a run gets a
+(528 clocks) and on time with 140, and a lattice of 3x3 cores every four rows
+and columns across 200 groups is late with 16 idle clocks a row. Whether a run gets a
 label, and the order in which objects are stored, therefore depend on the mask
 alone. The collector reads and clears records only in clocks that the update
 streams leave free, so it can never cause a queue overflow. If any candidate

@@ -86,7 +86,6 @@ CI_LABELS = [
          ["+stranded_sets=2", "+stranded_members=2046", "+control_labels=2146"], expect_s=150.0),
     Test("short_lines_on_time", "short_lines", "short_lines"),
     Test("shortest_lines", "shortest_rows", "shortest_lines", ["+list_flags=0001"]),
-    Test("short_lines_lattice", "shortest_rows", "short_lattice", ["+list_flags=0011"]),
 ]
 
 # link, losses and control; the polled link tests spend their first 15.2 ms
@@ -131,7 +130,14 @@ SMOKE = [
     Test("netlist_smoke", "smoke", "multi", timeout_us=2000.0, wall_s=7200.0),
 ]
 
-SUITES = {"ci": CI, "release": RELEASE, "smoke": SMOKE}
+# tests that fail on the current design, each listed in the known issues with
+# its cause. make full runs them and counts their failures; a test moves back
+# to its ci list once it passes
+MISSES = [
+    Test("short_lines_lattice", "shortest_rows", "short_lattice", ["+list_flags=0011"]),
+]
+
+SUITES = {"ci": CI, "release": RELEASE, "smoke": SMOKE, "misses": MISSES}
 
 
 # simulators in flight

@@ -35,7 +35,7 @@ from the PHY over MDIO.
 | Command | What it runs | Where |
 | --- | --- | --- |
 | `bash .ci/run` | installs what it needs, then `make test` | CI |
-| `make test` | lint, model tests, pin check, halo offset and truncation count unit tests, top-level testbench on short frames (61 tests), synthesis and nextpnr's pack step with the pin check on the packed netlist, then the planted faults beside the order check (three tests on a build that evaluates processes in another order) | CI |
+| `make test` | lint, model tests, pin check, halo offset, truncation count and reset-domain check unit tests, top-level testbench on short frames (67 tests), synthesis with the reset-domain check on its netlist (`flow/reset_domains.py`), nextpnr's pack step with the pin check on the packed netlist, then the planted faults beside the order check (three tests on a build that evaluates processes in another order) | CI |
 | `make full` | everything of `make test`, four seeds placed and routed with no timing waiver, every clock, hold and crossing checked, bitstreams packed, the release simulations (two full-size frames, five link tests with the PHY's 15 ms start-up, coverage, netlist smoke test, four-state run), the classification run and the label lifecycle model check | release, outside CI |
 | `make ooc` | each unit alone, out of context, at a third above its clock | outside CI |
 | `make model` | the label lifecycle model check with rumur | outside CI |
@@ -184,7 +184,10 @@ way, each with its reason.
 | Release 1.0 scenes regress under the amber rule | 67.97% against 99.42%. Release 1.0's whites had hand-picked red fractions of 0.28 to 0.40, which the spectral derivation places in the amber window, and the red threshold rose from 0.602 to 0.707 to keep halogen white, which loses 721 red glints. |
 | The scene mix was committed with the thresholds | The scene kinds and their shares were in the generator before the first tuning run but were committed in the same commit as the thresholds (84a087d). After the first tuning run the lit-road light under each hard-scene taillight was moved, and the rerun gave the same thresholds. The shares exercise each overlap; they are not taken from fleet statistics. |
 | An amber window from 0 accepts a halo with no red | With AMBER_LOW at 0, a halo whose R is 0 everywhere has a fit test of 0 >= 0 and is classed amber. The reset value is 107. |
-| The collector-late, held-candidate and pair overflow tests force internal signals | No legal frame made the collector late or filled the pair queue: a brick wall peaked at 959 pairs. `rc_late` and `rc_candidates_held` hold the halo gate shut and `rc_pair_overflow` holds the merge engine off. |
+| A dense frame can be collector-late, and `short_lines_lattice` fails | The frame-start sweeps no longer hold recycling, and `shortest_lines` (4 groups, 16 idle clocks a row) and `short_lines_on_time` pass in CI. `short_lines_lattice` (200 groups, 3x3 cores every four rows and columns, 3,192 one-label sets, 16 idle clocks a row) fails: both frames are withheld as collector-late. The collector frees one-label sets in 4 clocks, but its reset of each freed label's given row waits for a clock without a labeler allocation, and in a row that gives a band of labels it stalls about 197 of 216 clocks, so it frees about 167 sets in four rows against 200 arriving. By the same count a lattice at full width would free about 860 sets in four rows against 960; that was not simulated. The test stays in the suite of listed misses (`MISSES` in `tests/tb/run_tests.py`, run by `make full`), out of CI until the collector is mended. The label-overflow scene `overflow` is late in both frames with 16 idle clocks a row (528 clocks), as at a76ccae, and on time with the testbench's 140 (run record Short rows). |
+| The held-candidate and pair overflow tests force internal signals | No legal frame filled the pair queue: a brick wall peaked at 959 pairs. `rc_late` and `rc_candidates_held` hold the halo gate shut and `rc_pair_overflow` holds the merge engine off; `rc_late` stands for a starved collector at full-width rows. |
+| Sweep lead at the shortest rows rests partly on assertions | The specification argues that the label-table sweeps stay ahead of allocation at every legal row period. For the accumulator records it only shows that a read-clear past the sweep answers the cleared record; that every update stays behind its bank's sweep is asserted in `accum_rmw` and held in the runs of the run record Short rows, not argued. |
+| The reset-domain check has stated limits | `flow/reset_domains.py` counts destinations per module, so a split between two modules that later compare their copies is not caught; it takes any flop on an `async_reg` net as a synchronizer; registers without a reset and memory inputs are listed, not checked; SCK is declared quiet while SPI_CS_N clears the SPI slave, which rests on the host's assumed 20 ns lag from the last SCK fall (the testbench's host raises SPI_CS_N at the last SCK fall). A split cannot be shown in zero-delay simulation, so the crossings it found were mended on its listing alone (run record Reset-domain crossings). |
 | The worst drain and the worst collection are calculated, not simulated | The deepest directed pair case drained 899 pairs in 72.6 us against the 358.9 us bound, and no frame collected 2,046 live labels through the sweep. The 908.5 us latency rests on the unit figures. |
 | A frame with label overflow can lose up to 229,152 label allocations to stranded sets | A set whose last runs began with label 2047 gets no candidate and is collected by the end-of-frame sweep, so its labels are not given again in that frame. The specification bounds the loss (label recycling, stranded sets) and `rc_stranded` tests it; such a frame is already marked overflowed. |
 | Classification misses | 28 distant lamps under about 1.9 px radius lose their core to the 3x3 opening, and 25 glints of radius 2.3 have halo slopes within 0.026 of the threshold, where the classes overlap by 0.050. |
@@ -197,7 +200,7 @@ way, each with its reason.
 | I/O timing rests on assumed figures | No PHY, deserializer or host part is chosen. RGMII transmit keeps 0.10 ns at the worst ends of the assumed ranges. The testbench cell models have no delay, so the RGMII skew tests check function only. |
 | Resource estimates exceeded | At release 1.1 the label accumulators use 14,725 LUT4 sites against 7,600 and 60 EBR against 56, and the design 183 EBR against 150 (budgets, resources). At release 1.0 the accumulators use 13,875 LUT4 against 7,600, control 3,876 against 2,000 with 8 EBR against 6, the labeler 25 EBR against 10, the object store 13 EBR against 2, pixel conditioning 11 multipliers against 8 and halo attribution 8 against 0. The whole design uses 173 EBR against 150 and 34,509 LUT4 against 48,200 (budgets, resources). |
 | The label lifecycle model is small and came with the RTL | It checks two labels and one bank, leaves out the cycle-level read-clear pipeline, and was written alongside the recycling RTL, not before it. |
-| Out-of-context runs use one seed each | Each unit was placed once, control on seed 2 because the static placer never settled its block RAMs on seed 1, the others on seed 1. The labeler's spread over nine seeds was 104.62 to 115.90 MHz. |
+| Out-of-context runs use one seed each | Each unit was placed once, control on seed 2 because the static placer never settled its block RAMs on seed 1, the others on seed 1. The labeler's spread over nine seeds was 104.62 to 115.90 MHz. The object list at ac01b16 reaches 97.35 MHz on seed 1, under its 99 MHz aim, and 105.69 MHz on seed 2; its worst path is a halo queue placement in logic that no change touched (run record Out-of-context timing of every unit). Control was not rerun after its small changes (health state, dropped-count capture). |
 
 ## Layout
 

@@ -1,0 +1,27 @@
+# Short rows
+
+Rows of 4 to 960 groups at least 16 idle clocks apart are legal. Until c654955 the frame-start sweep held the candidate list, the merge engine and the collector for 2,048 clocks, which outlasts many short rows. These runs used a copy of the top-level testbench with a `+hblank` option that sets every line's idle clocks, built outside the repository and not committed. Each case is checked against the model, with LATE_FRAMES and WITHHELD_FRAMES expected zero.
+
+| Case (idle clocks) | a76ccae | c654955 | 815ba06 |
+| --- | --- | --- | --- |
+| 7 groups, one 3x3 core at rows 0 to 2 (34) | late, header alone with flags 0x41 | pass | pass |
+| the same (140) | pass | pass | not run |
+| 4 groups, cores at rows 0 and 20 (16) | not run | stops on object_list's read-clear assertion | pass |
+| 200 groups, 3x3 cores every 4 rows and columns, staggered (16) | stops on "label 1730 given ahead of the sweep" in label_collector | pass | pass |
+| 12 groups, the same lattice, 200 rows (16) | not run | not run | pass |
+| bloom, crowd, pairs, r11_edges, u_merge, rc_bricks, rc_capacity, rc_dense, rc_few_live, rc_overflow, rc_tournament (16) | rc_capacity, rc_dense and u_merge pass, the rest not run | pass | pass |
+| overflow, 512 groups, label overflow (16) | LATE_FRAMES 2 | LATE_FRAMES 2 | LATE_FRAMES 2 |
+
+At a76ccae the collector's own sweep yielded a clock to every labeler write and fell behind allocation in the lattice, a second fault beside the hold. c654955 lets every sweep write only in clocks that its table's writers leave free and drops the given-row sweep. With the hold gone, the collector read and cleared records while the accumulator sweep was still running, and object_list asserted that this never happens. 815ba06 makes a read-clear at or past its bank's sweep answer the cleared record, since no update can have reached that address, and asserts that instead.
+
+The `overflow` scene is late in both frames with 528-clock rows at every commit, and on time with the testbench's default of 140 idle clocks. It is listed as a known issue.
+
+The committed tests were then written from the specification: `short_lines_on_time` (7 groups, 34 idle clocks) and `shortest_lines` (4 groups, 16 idle clocks, six lamps from row 0 to row 58) pass at 815ba06. `short_lines_lattice` (200 groups by 64 rows, 3x3 cores every four rows and four columns, every second band two columns right, 3,192 one-label sets) fails there, unlike the scratch lattice above, whose bands are staggered by one column a group:
+
+```
+frame number 1 sends one header with flags 0041, 0011 expected
+register 00a reads 00000002, expected 00000000
+note: collector_late (labeler row 51, both frames)
+```
+
+A per-row debug build, not kept, showed the collector taking one-label sets in 4 clocks, 54 a row, but stalled for about 197 of the 216 clocks of every row that gives a band of labels, because its reset of a freed label's given row waits for a clock without a labeler allocation and it sends no member meanwhile. It frees about 167 sets in four rows against 200 arriving, and the backlog reached 802 candidates. The test stays in the suite of listed misses until the collector is mended. Neither a full-size frame nor a row period between 528 and 652 clocks was run with the overflow scene.
