@@ -35,7 +35,7 @@ from the PHY over MDIO.
 | Command | What it runs | Where |
 | --- | --- | --- |
 | `bash .ci/run` | installs what it needs, then `make test` | CI |
-| `make test` | lint, model tests, pin check, halo offset, truncation count and reset-domain check unit tests, top-level testbench on short frames (67 tests), synthesis with the reset-domain check on its netlist (`flow/reset_domains.py`), nextpnr's pack step with the pin check on the packed netlist, then the planted faults beside the order check (three tests on a build that evaluates processes in another order) | CI |
+| `make test` | lint, model tests, pin check, halo offset, truncation count and reset-domain check unit tests, top-level testbench on short frames (68 tests), synthesis with the reset-domain check on its netlist (`flow/reset_domains.py`), nextpnr's pack step with the pin check on the packed netlist, then the planted faults beside the order check (three tests on a build that evaluates processes in another order) | CI |
 | `make full` | everything of `make test`, four seeds placed and routed with no timing waiver, every clock, hold and crossing checked, bitstreams packed, the release simulations (two full-size frames, five link tests with the PHY's 15 ms start-up, coverage, netlist smoke test, four-state run), the classification run and the label lifecycle model check | release, outside CI |
 | `make ooc` | each unit alone, out of context, at a third above its clock | outside CI |
 | `make model` | the label lifecycle model check with rumur | outside CI |
