@@ -27,11 +27,11 @@ Release placement gives the figures of seed 1 of the release run of
 
 .. figure:: ../runs/placement-release.png
 
-   The committed placement picture, seed 1 of the release run of e1bf7bb
-   (release 1.1), placed by HeAP with the block RAM floorplan. Each tile is
+   The committed placement picture, seed 1 of the release run of 415fd81
+   (release 1.2), placed by HeAP with the block RAM floorplan. Each tile is
    coloured by the unit with the most cells in it: object list and
-   accumulator banks red, halo attribution green, Ethernet yellow, control
-   blue, labeler orange, red-plane reconstruction purple, top-level I/O
+   accumulator banks red, halo attribution green, Ethernet yellow, labeler
+   blue, control orange, red-plane reconstruction purple, top-level I/O
    registers cyan, input capture magenta, pixel conditioning lime, core
    mask and opening pink.
 

@@ -44,15 +44,16 @@ The test command is `make test`. `build/` holds every result. A stage is redone
 only when the content of its inputs changes (`flow/stage.py`), and `make full`
 rebuilds every result from the committed files.
 
-`make full` took 6,190 s in the release run of release 1.1 (11,011 s and
-8,721 s in the two before it with the static placer, 3,279 s at release 1.0),
+`make full` took 6,363 s in the release run of release 1.2 (6,190 s at
+release 1.1, 11,011 s and 8,721 s in the two before it with the static placer,
+3,279 s at release 1.0),
 most of it the four routers, one core each. Beside them
 the release suite (both full-size frames first), the netlist smoke test, the
 four-state run and the CI checks share the other cores, and coverage, the
 classification and the model check take the cores that the CI checks give
 back (`CORES`, `FULL_RELEASE_JOBS`, `FULL_TB_JOBS`, `FULL_TEST_JOBS`,
-`FULL_COVERAGE_JOBS` in the Makefile); every simulation had ended 58 minutes
-after the start. A seed whose router has not converged
+`FULL_COVERAGE_JOBS` in the Makefile). The tests of the suite of listed
+misses run beside them and count as failures. A seed whose router has not converged
 after 180 minutes is stopped and fails (`PNR_LIMIT` in `flow/pnr.sh`). Each
 planted fault runs the tests named for it in `tests/mutation/faults.tsv`
 first, with a limit taken from the baseline's wall times, and an unfinished
@@ -130,44 +131,97 @@ the run records. Release 1.0's figures above stand for comparison.
 | Device use | 36,615 logic cells, 38,737 flip-flops, 183 EBR, 51 multipliers, 79 I/O after packing | reported |
 | CI time, `.ci/run` alone | 1,110 s in a fresh clone of 71f59d9, whose build inputs are those of e1bf7bb, with an empty HOME on the idle machine (run record CI time) | met |
 
+## Release 1.2
+
+Release 1.2 mends seven faults seen at the pins, each with a top-level test
+or check that fails on a76ccae and passes on 415fd81:
+
+| Fault | Mend | Test |
+| --- | --- | --- |
+| Status, ARP and raw datagrams took the boundary between two object datagrams, so a list could pass 1.0 ms | the object buffer raises `more` while its next committed datagram is on its way to `avail`, and the framer keeps the boundary for it (e776200) | `objects_first` |
+| Narrow frames with short lines were withheld as collector-late | the frame-start sweeps write only in clocks that their tables' own writers leave free and hold nothing (c654955); a read-clear past its bank's sweep answers the cleared record (815ba06) | `short_lines_on_time`; `shortest_lines` added at e812b50 |
+| CAM_VALID rose one list late when the next frame was accepted first | the health monitor keeps the built list across a later accept (e776200) | `valid_rise_next_frame` |
+| A frame with a geometry error raised CAM_VALID | CAM_VALID rises only on a list whose last datagram has flag 3 clear (e776200) | `valid_needs_complete_frame` |
+| A pixel reset cleared the pending flag 5 | `drop_pending` is reset by ctl reset only (e776200) | `flag5_across_pix_reset` |
+| A receiver-only reset made `cdc_pulse` count a toggle never sent | the receiver waits two clocks after its own release (54834fa) | `raw_arm_after_pix_reset` |
+| Signals cleared by one asynchronous reset reached several flops of another reset domain | one capture flop per signal wherever the reset-domain check found it (e776200, ac01b16) | `flow/reset_domains.py` in `make test`: 30 failing source flops at a76ccae, none at 415fd81 (run record Reset-domain crossings) |
+
+Release 1.2 is commit 415fd81. Its release run closed every seed: all four
+meet every clock, hold and crossing with no waiver. It misses what release 1.1
+missed, each listed in the known issues: pix is 4.0% over on seed 3 against
+the aim of 10%, seed 3 took 104 minutes from synthesis to bitstream against
+the aim of about 75, and classification reaches 80.41% against 95%. Beyond
+those, the object list misses its out-of-context aim on seed 1, and
+`short_lines_lattice`, written after the clone, fails as collector-late.
+
+Every figure of this section comes from one uninterrupted `make full` in a
+fresh clone of 415fd81 with an empty build folder and an empty HOME, which
+ended with exit status 2 after 6,363 s, because the classification bar is
+missed (run record Release 1.2 place and route, four seeds), unless it names
+another commit.
+
+| Target | Figure | Result |
+| --- | --- | --- |
+| Every clock and hold met on seed 1 and one other, no waiver | all four seeds meet every clock with no hold violation and every crossing inside its bound, and pack | met |
+| pix at least 10% above 74.25 MHz on every seed | 83.84, 83.40, 77.22 and 86.93 MHz on seeds 1 to 4, 12.9%, 12.3%, 4.0% and 17.1% over | missed on seed 3, met on the other three |
+| Ethernet clocks and crossings | clk_tx 136.87 to 145.33 MHz, RXC 166.58 to 179.89 MHz against 125; every crossing inside its bound, the closest clk_tx to clk_ctl at 6.00 ns of 8.00 on seed 1 | met |
+| Four seeds side by side within about 75 minutes | router1 3,246, 3,754, 5,467 and 2,279 s on seeds 1 to 4; 65, 72, 104 and 50 minutes from synthesis to bitstream | missed: seed 3 took 104 minutes, seed 2 72 |
+| Same pins | no LOCATE or IO_TYPE line of the LPF has changed since 00055ad; pin check passes on the LPF and the packed netlist, 79 ports | met |
+| CI checks in the release clone | 67 of 67 testbench tests, 201 model tests, pin check and its 12 tests, halo offset, truncation count and the 18 reset-domain check tests, the reset-domain check on the netlist, synthesis and pack | met |
+| Tests added after the clone | `shortest_lines` passes and `short_lines_lattice` fails (collector-late) on the main tree at d202591 (run record Short rows) | `short_lines_lattice` missed, see known issues |
+| Order check | `heartbeat`, `raw_window` and `arp_skew_1000` pass in the coverage build, and all 67 coverage runs pass | met |
+| Planted faults | all four caught: 1 by `r2_bloom_u`, 2 by `traffic_regs`, 3 by `lock_loss`, 4 by the pin check and pack | met |
+| Full-size frames against the model, crowd and label capacity | both pass; list 389.5 us after the last active line in both, against 1.0 ms | met |
+| Link tests at the PHY's 15 ms start-up | `poll_link_up`, `poll_link_down`, `poll_link_100`, `phy_reset` and `mdio_host` pass | met |
+| Line coverage over passing runs | 94.9% of 3,546 lines against 90%, all 67 runs passing | met |
+| Netlist smoke test | passes, list 46.6 us after the last line | met |
+| Four-state run | no unknown control output in 170,195 samples | met |
+| Classification, 95% of sources | 80.41% of 9,591 sources, 85.25% without the label-capacity glints, as at release 1.1 | missed |
+| Label lifecycle model check | 3,444,846 states with no error in 53 s | met |
+| Every changed unit a third above its clock out of context | labeler 109.11 MHz and accumulator bank 101.60 MHz at 815ba06; Ethernet path 169.23 MHz in clk_tx against 166 and input capture 123.93 MHz at ac01b16; the object list 97.35 MHz on seed 1 and 105.69 MHz on seed 2 at ac01b16, against 99; control not rerun (run record Out-of-context timing of every unit) | missed for the object list on seed 1, see known issues |
+| Device use | 36,765 logic cells, 38,897 flip-flops, 183 EBR, 51 multipliers, 79 I/O after packing | reported |
+| CI time, `.ci/run` alone | not measured at 415fd81; the suite grew from 61 to 68 tests; 1,110 s at 71f59d9 | not measured |
+
 ## Status
 
-Figures come from the commits named. e1bf7bb is the release 1.1 commit and
-the commit of its release run, and 00055ad is the release 1.0 commit.
+Figures come from the commits named. 415fd81 is the release 1.2 commit and
+the commit of its release run, e1bf7bb the release 1.1 commit and 00055ad the
+release 1.0 commit.
 
 | Unit or deliverable | State | Figures | Commit |
 | --- | --- | --- | --- |
 | Pin and bank plan, LPF, pin check | met | 79 ports, every one with a pin and standard, banks 3, 4, 6, 7; checked on the packed netlist too; unchanged since release 1.0 | d5b2437, 2bddf70 |
-| Input capture | met | 131.15 MHz out of context against 99 MHz at 15164dd; its accept formed from registers (4325b0c), its own stage of `cfg_next`, LOCK and the enable, and a separate stage of the group stream for the raw window (15164dd), after which no estimated worst pix path of any placement runs through it | 4325b0c, 15164dd, e1bf7bb |
+| Input capture | met | 123.93 MHz out of context against 99 MHz at ac01b16 (131.15 at 15164dd), the frame number counted from a capture flop of the accept (ac01b16); its accept formed from registers (4325b0c), its own stage of `cfg_next`, LOCK and the enable, and a separate stage of the group stream for the raw window (15164dd), after which no estimated worst pix path of any placement runs through it | 4325b0c, 15164dd, ac01b16 |
 | Pixel conditioning, 4 lanes | met | 130.77 MHz | fadcbdb |
 | Red-plane reconstruction, 4 lanes | met | 161.92 MHz | fadcbdb |
 | Core mask and opening, 4 lanes | met | 148.28 MHz | fadcbdb |
-| Four-wide labeler with merge engine, collector and candidate list | met | 106.63 MHz (97.71 before its paths were shortened); union by rank, drain of a full pair queue at most 358.9 us | fadcbdb, c52c1c1 |
+| Four-wide labeler with merge engine, collector and candidate list | met | 109.11 MHz at 815ba06 (106.63 at a76ccae); frame-start sweeps that hold nothing (c654955); union by rank, drain of a full pair queue at most 358.9 us; `short_lines_lattice` collector-late, see known issues | c654955, 815ba06, c52c1c1 |
 | Halo ring attribution with the R squared sum | met | 152.86 MHz; pairing at stream offsets 0, 17 and 511 equal to the model | fadcbdb |
-| Banked label accumulators with the amber moment | met | one bank 118.15 MHz; +6.1% LUT4 sites on release 1.0 | fadcbdb |
-| Collector fold, amber classifier, object store and list builder (with the banks) | met | 105.73 MHz against 99 MHz, the tightest unit; the classifier takes an object every clock | fadcbdb |
-| Ethernet MAC, UDP framer, ARP, link poll, status memory | met | eth_tx 177.09, eth_rx 199.72 MHz against 166 MHz out of context at 15164dd; clk_tx 141.02 to 164.69 MHz and RXC 156.10 to 173.46 MHz against 125 on the routed seeds of e1bf7bb, every crossing inside its bound; the status words cross through a dual-clock block RAM (b9df5ae) | b9df5ae, e1bf7bb |
-| Control, SPI, health, loss of lock, MDIO, PHY reset, raw window, AMBER_WINDOW and FIT_THRESHOLD | met | ctl 115.37 MHz against 67, sck 137.51 MHz against 33 (seed 2) | fadcbdb |
-| Full-size place and route, four seeds | met | e1bf7bb: all four seeds meet every clock, hold and crossing and pack; pix 78.80 to 89.85 MHz, router1 1,805 to 5,555 s after HeAP (run record Release 1.1 place and route, four seeds) | e1bf7bb |
+| Banked label accumulators with the amber moment | met | one bank 101.60 MHz at 815ba06 (118.15 at fadcbdb, the worst path a halo queue placement); a read-clear past the sweep answers the cleared record (815ba06); +6.1% LUT4 sites on release 1.0 | fadcbdb, 815ba06 |
+| Collector fold, amber classifier, object store and list builder (with the banks) | met, seed 1 out of context missed | 97.35 MHz on seed 1 and 105.69 MHz on seed 2 at ac01b16 against 99 MHz (105.73 on seed 1 at a76ccae); flag 5 held through pixel resets (e776200); the classifier takes an object every clock | e776200, ac01b16 |
+| Ethernet MAC, UDP framer, ARP, link poll, status memory | met | eth_tx 169.23, eth_rx 199.52 MHz against 166 MHz out of context at ac01b16; clk_tx 136.87 to 145.33 MHz and RXC 166.58 to 179.89 MHz against 125 on the routed seeds of 415fd81, every crossing inside its bound; object datagrams of a list back to back (e776200); capture flops for signals of the transmit, receive and channel resets (e776200, ac01b16) | e776200, ac01b16, 415fd81 |
+| Control, SPI, health, loss of lock, MDIO, PHY reset, raw window, AMBER_WINDOW and FIT_THRESHOLD | met | ctl 115.37 MHz against 67, sck 137.51 MHz against 33 (seed 2) at fadcbdb, not rerun after the health and dropped-count changes; ctl 96.08 to 100.89 MHz and sck 117.76 to 143.02 MHz on the routed seeds of 415fd81 | fadcbdb, e776200 |
+| Full-size place and route, four seeds | met | 415fd81: all four seeds meet every clock, hold and crossing and pack; pix 77.22 to 86.93 MHz, router1 2,279 to 5,467 s (run record Release 1.2 place and route, four seeds) | 415fd81 |
 | Amber class in the bit-exact model and the two-pass reference | met | 201 model tests pass; the integer rule and the model's class agree on every object of the classification run | 84a087d, d27843d |
-| Classification on synthetic scenes | missed | 80.41% of 9,591 sources on the scored seeds against 95% (run record Model classification on full-size scenes) | e1bf7bb |
-| Label lifecycle model check | met | 3,444,846 states with no error in 52 s, each of the seven failure-mode variants shows its counterexample | e1bf7bb |
-| Top-level testbench on short frames | met | 61 of 61 pass in the release run, the amber cases A1 to A4 among them, with the status word checker in every test | e1bf7bb |
-| Order check | met | three tests pass on the build that evaluates processes in another order; all 61 pass there in the coverage run | 2bddf70 |
-| Link poll, PHY reset and host MDIO at the PHY's 15 ms start-up | met | all five link tests pass in the release run | e1bf7bb |
-| Full-size frames in Verilator | met | crowd and label-capacity frames at 3840x2160 equal to the model and the two-pass reference, list 389.3 and 389.4 us after the last active line | e1bf7bb |
-| Line coverage | met | 95.0% of 3,488 lines against 90%, over 61 passing runs | e1bf7bb |
-| Four-state run (Icarus) | met | no unknown control output in 170,195 samples | e1bf7bb |
-| Netlist smoke test | met | passes on the synthesized netlist, list 46.6 us after the last line | 2bddf70 |
+| Classification on synthetic scenes | missed | 80.41% of 9,591 sources on the scored seeds against 95% (run record Model classification on full-size scenes) | 415fd81 |
+| Label lifecycle model check | met | 3,444,846 states with no error in 53 s, each of the seven failure-mode variants shows its counterexample (at e1bf7bb); the model resets the tables in one step and does not model the sweeps | 415fd81 |
+| Top-level testbench on short frames | met | 67 of 67 pass in the release run of 415fd81, the seven pin-level tests among them; `shortest_lines` passes at d202591; `short_lines_lattice` fails and is kept in the suite of listed misses | 415fd81, d202591 |
+| Order check | met | three tests pass on the build that evaluates processes in another order; all 67 pass there in the coverage run | 415fd81 |
+| Link poll, PHY reset and host MDIO at the PHY's 15 ms start-up | met | all five link tests pass in the release run | 415fd81 |
+| Full-size frames in Verilator | met | crowd and label-capacity frames at 3840x2160 equal to the model and the two-pass reference, list 389.5 us after the last active line in both | 415fd81 |
+| Line coverage | met | 94.9% of 3,546 lines against 90%, over 67 passing runs | 415fd81 |
+| Four-state run (Icarus) | met | no unknown control output in 170,195 samples | 415fd81 |
+| Netlist smoke test | met | passes on the synthesized netlist, list 46.6 us after the last line | 415fd81 |
 | Halo attribution at both ends of its stream offset | met | offsets 0, 17 and 511 equal to the model, -1 and 512 differ | e1bf7bb |
-| Planted faults | met | all four caught in the release run, each decided within its limit | 2bddf70 |
-| Object-list latency | met | 908.5 us worst case calculated, against 1.0 ms; 389.4 us measured at full size | 68aae2e, fadcbdb |
-| Loss of lock | met | camera invalid 47 ns after LOCK falls, 10.06 us after the pixel clock stops, in simulation, against two frame times; `lock_loss` passes in the release run | d5b2437, fadcbdb |
-| Out-of-context timing of every unit | met | every unit a third above its clock at fadcbdb; input capture and the Ethernet path again at 15164dd (run record Out-of-context timing of every unit) | fadcbdb, 15164dd |
-| Floorplan | met | `doc/floorplan.rst`; all 183 block RAMs bound to sites by `flow/ebr_floorplan.py`, the status memory beside the column table copy; placed with HeAP from 9bb298a | 7c27ab4, b9df5ae, 9bb298a |
+| Planted faults | met | all four caught in the release run, each decided within its limit | 415fd81 |
+| Reset-domain check | met | `flow/reset_domains.py` on the synthesized netlist in `make test`: 30 failing source flops at a76ccae, none at 415fd81; 18 unit tests, each refinement with a case that must still fail (run record Reset-domain crossings) | 336aa53, 415fd81 |
+| Object-list latency | met | 908.5 us worst case calculated, against 1.0 ms; 389.5 us measured at full size; a list leaves back to back ahead of status, ARP and raw datagrams (`objects_first`) | 68aae2e, 415fd81 |
+| Loss of lock | met | camera invalid 47 ns after LOCK falls, 10.06 us after the pixel clock stops, in simulation, against two frame times; `lock_loss` passes in the release run; CAM_VALID rises after the first list without flag 3 (`valid_rise_next_frame`, `valid_needs_complete_frame`) | d5b2437, fadcbdb, 415fd81 |
+| Out-of-context timing of every unit | missed on one seed | every unit a third above its clock at fadcbdb; the changed units again at ac01b16 and 815ba06, the object list 97.35 MHz on seed 1 and 105.69 MHz on seed 2, control not rerun (run record Out-of-context timing of every unit) | fadcbdb, ac01b16, 815ba06 |
+| Floorplan | met | `doc/floorplan.rst`; all 183 block RAMs bound to sites by `flow/ebr_floorplan.py`, the status memory beside the column table copy; placed with HeAP from 9bb298a; the placement picture is seed 1 of 415fd81 | 7c27ab4, b9df5ae, 9bb298a |
 | Interface budgets with sources | met | every assumed figure names its source, margins at both ends of each range; RGMII transmit 0.10 ns, receive 0.58 ns at the worst ends | c2f40cd |
 | Resources against release 1.0 | met | accumulators and classifier rows +2.4% in LUT4 sites at e1bf7bb (budgets, resources) | e1bf7bb |
-| CI time | met | `.ci/run` 1,110 s alone, against 20 minutes (1,058 s at 77054a5) | 71f59d9 |
+| CI time | not measured | `.ci/run` 1,110 s alone at 71f59d9 with 61 tests, against 20 minutes; not measured alone with the 68 tests of d202591 | 71f59d9 |
 
 ## Known issues
 
@@ -178,8 +232,8 @@ way, each with its reason.
 | --- | --- |
 | Routing depends on the reset nets, the floorplan and the seed | Without the global reset nets and the block RAM floorplan, two of four seeds did not converge in 90 minutes (runs/pnr-select-copies-trial.md, runs/pnr-ebr-floorplan-trial.md). The release run of release 1.0 routed all four seeds, router1 taking 556 to 683 s. A larger design or another nextpnr version may need the floorplan widened. |
 | Recovery and removal of the reset release are not analysed | nextpnr times the path from each reset flip-flop through its DCCA to the LSR pins with the slice's setup and hold, and `flow/timing_summary.py --resets` prints the worst per seed (at most rst_pix 8.36 ns against 13.47 ns and rst_ctl 7.66 ns against 20.00 ns, on seed 2 of fadcbdb; 3.91 ns and 4.65 ns on seed 2 of 2bddf70). No recovery or removal figure from the data sheet is checked. |
-| pix margin rests on where HeAP puts the multipliers | pix is 85.86, 89.85, 78.80 and 83.91 MHz on seeds 1 to 4 of e1bf7bb, so seed 3 is 6.1% over 74.25 MHz against the aim of 10%. Its worst path runs from `cfg[189]` at (9, 56) into a shading multiplier of pixel conditioning that HeAP placed at (13, 10), 3.43 ns out and 3.89 ns back. The worst pix path of seed 1 runs from the classifier into a multiplier that HeAP placed in the multiplier row y = 10, 4.16 ns out and 3.53 ns back; on seed 1 of the 2bddf70 trial the same pattern through a shading multiplier left 3.4% (run record Placer, router and placement path trials). No multiplier has a placement constraint. |
-| Routing time varies by seed | router1 took 1,805, 3,461, 5,555 and 4,056 s on seeds 1 to 4 of e1bf7bb after HeAP, and the seeds took 38, 65, 99 and 74 minutes from placement to bitstream, so seed 3 misses the aim of about 75 minutes. With the static placer the same design took 9,166 s and more a seed (2bddf70), and router2 never converged. After HeAP, seed 2 of the 2bddf70 netlist still had 72,153 arcs left at 4,041 s, so HeAP does not shorten every seed. The accumulator banks hold most of the congestion (router2 maps of 2bddf70: 40.6% in the banks, 10.0% on `halo_upd`); moving their block RAMs lowered the router2 overuse by a fifth at most (run record Placer, router and placement path trials). |
+| pix margin rests on where HeAP puts the multipliers | pix is 83.84, 83.40, 77.22 and 86.93 MHz on seeds 1 to 4 of 415fd81, so seed 3 is 4.0% over 74.25 MHz against the aim of 10% (6.1% on seed 3 of e1bf7bb). Its worst path runs from pixel conditioning's `dy_sq3` at (14, 56) into a shading multiplier that HeAP placed at (14, 10), 3.36 ns out and 4.22 ns back; on seed 1 `cfg[203]` reaches a shading multiplier at (22, 10), and on seeds 2 and 4 the classifier's `scale1` a multiplier of the row y = 10 (run record Release 1.2 place and route, four seeds). No multiplier has a placement constraint, and a register after the multipliers was not tried. |
+| Routing time varies by seed | router1 took 3,246, 3,754, 5,467 and 2,279 s on seeds 1 to 4 of 415fd81, and the seeds took 65, 72, 104 and 50 minutes from synthesis to bitstream, so seed 3 misses the aim of about 75 minutes, as it did at e1bf7bb (5,555 s). With the static placer the same design took 9,166 s and more a seed (2bddf70), and router2 never converged. After HeAP, seed 2 of the 2bddf70 netlist still had 72,153 arcs left at 4,041 s, so HeAP does not shorten every seed. The accumulator banks hold most of the congestion (router2 maps of 2bddf70: 40.6% in the banks, 10.0% on `halo_upd`); moving their block RAMs lowered the router2 overuse by a fifth at most (run record Placer, router and placement path trials). |
 | Amber classification bar missed | With the assumed RCCC sensor the red fractions of the source kinds overlap in their spectra: amber LEDs of 587 to 597 nm span 0.25 to 0.57, across cool and 4000 K white LEDs, low-pressure sodium and halogen, and a filament behind an amber lens (0.79 to 0.87) sits with red. Three attempts: through the origin 80.41%, about the means 69.63%, and each source's exact red fraction 89.30%, all against 95%. The window holds only for the assumed red edge. |
 | Release 1.0 scenes regress under the amber rule | 67.97% against 99.42%. Release 1.0's whites had hand-picked red fractions of 0.28 to 0.40, which the spectral derivation places in the amber window, and the red threshold rose from 0.602 to 0.707 to keep halogen white, which loses 721 red glints. |
 | The scene mix was committed with the thresholds | The scene kinds and their shares were in the generator before the first tuning run but were committed in the same commit as the thresholds (84a087d). After the first tuning run the lit-road light under each hard-scene taillight was moved, and the rerun gave the same thresholds. The shares exercise each overlap; they are not taken from fleet statistics. |

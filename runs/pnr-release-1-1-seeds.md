@@ -44,7 +44,7 @@ The status payload no longer crosses through the framer's ten-word select. The w
 
 router1 took 1,805 to 5,555 s after HeAP. With the static placer, seed 2 of the same RTL without the status memory and the capture stages took 9,166 s and the other seeds had not finished at 10,800 s.
 
-The picture `placement-release.png` is seed 1 of this run. HeAP spreads the accumulator banks (red) over most of the die, where the static placer kept them between rows 46 and 70.
+Seed 1 of this run was the picture `placement-release.png` until the next release run replaced it. HeAP spreads the accumulator banks (red) over most of the die, where the static placer kept them between rows 46 and 70.
 
 ## Run of 57e5759, stopped
 

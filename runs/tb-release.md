@@ -1,5 +1,24 @@
 # Release simulations
 
+## Release 1.2, run of 415fd81
+
+The same `make full` as the seeds (run record Release 1.2 place and route, four seeds), in a fresh clone with an empty build folder and HOME, 6,363 s, exit status 2 for the classification bar alone.
+
+| Part | Result |
+| --- | --- |
+| CI testbench | 67 of 67, the seven pin-level tests among them |
+| Full-size frames | `full_frame` and `full_capacity` pass, list 389.5 us after the last active line, 3,737 s and 3,728 s wall |
+| Link tests | `poll_link_up` 1,878 s, `poll_link_down` 1,137 s, `poll_link_100` 1,681 s, `phy_reset` 1,958 s, `mdio_host` 778 s, all pass |
+| Line coverage | 3,364 of 3,546 lines, 94.9%, over 67 passing runs |
+| Netlist smoke test | passes, list 46.6 us after the last line |
+| Four-state run | 0 unknown control output samples of 170,195 |
+| Order check | `heartbeat` 200 s, `arp_skew_1000` 105 s, `raw_window` 138 s |
+| Planted faults | 4 of 4 caught |
+| Label lifecycle model | 3,444,846 states, no error, 53 s |
+| Classification | 80.41%, 85.25% inside, missed |
+
+The clone predates `shortest_lines` and the suite of listed misses. On the main tree at d202591, `shortest_lines` and `short_lines_on_time` pass and `short_lines_lattice` fails in the misses suite, as the run record Short rows gives.
+
 ## Release 1.1, run of e1bf7bb
 
 `make full` in a fresh clone of e1bf7bb with an empty build folder and an empty HOME, on the project's 15-core machine, one start with nothing changed or rerun during it; it ended with exit status 2 after 6,190 s, because the classification bar is missed. Every simulation had ended 58 minutes after the start. Tools as in the run of fadcbdb below. The status checker of b9df5ae (`tb_status_check`) ran in every CI and coverage test.
