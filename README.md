@@ -180,7 +180,7 @@ another commit.
 | Label lifecycle model check | 3,444,846 states with no error in 53 s | met |
 | Every changed unit a third above its clock out of context | labeler 109.11 MHz and accumulator bank 101.60 MHz at 815ba06; Ethernet path 169.23 MHz in clk_tx against 166 and input capture 123.93 MHz at ac01b16; the object list 97.35 MHz on seed 1 and 105.69 MHz on seed 2 at ac01b16, against 99; control not rerun (run record Out-of-context timing of every unit) | missed for the object list on seed 1, see known issues |
 | Device use | 36,765 logic cells, 38,897 flip-flops, 183 EBR, 51 multipliers, 79 I/O after packing | reported |
-| CI time, `.ci/run` alone | not measured at 415fd81; the suite grew from 61 to 68 tests; 1,110 s at 71f59d9 | not measured |
+| CI time, `.ci/run` alone | 1,291 s in a fresh clone of 9765744 (68 tests, the reset-domain check) with an empty HOME on the idle machine, against 20 minutes; 1,110 s at 71f59d9 with 61 tests (run record CI time) | missed |
 
 ## Status
 
@@ -221,7 +221,7 @@ release 1.0 commit.
 | Floorplan | met | `doc/floorplan.rst`; all 183 block RAMs bound to sites by `flow/ebr_floorplan.py`, the status memory beside the column table copy; placed with HeAP from 9bb298a; the placement picture is seed 1 of 415fd81 | 7c27ab4, b9df5ae, 9bb298a |
 | Interface budgets with sources | met | every assumed figure names its source, margins at both ends of each range; RGMII transmit 0.10 ns, receive 0.58 ns at the worst ends | c2f40cd |
 | Resources against release 1.0 | met | accumulators and classifier rows +2.4% in LUT4 sites at e1bf7bb (budgets, resources) | e1bf7bb |
-| CI time | not measured | `.ci/run` 1,110 s alone at 71f59d9 with 61 tests, against 20 minutes; not measured alone with the 68 tests of d202591 | 71f59d9 |
+| CI time | missed | `.ci/run` 1,291 s alone at 9765744 with 68 tests, against 20 minutes (1,110 s at 71f59d9 with 61) | 9765744 |
 
 ## Known issues
 
@@ -248,6 +248,7 @@ way, each with its reason.
 | Ethernet losses that are not counted | ARP requests that a transmit or receive reset empties from the FIFO, and datagrams sent into a failed link before the next poll sees it (LINK_DOWNS counts the failure). A commit lost at a pixel reset is counted on a design argument (commits at least four pixel clocks apart), which simulation cannot show. |
 | Control cases without a test | The 1 us PIPE_BUSY guard after ENABLE falls, records dropped by the list deadline, two loss events in one ctl clock and the rise of `mac_ready` when the link is usable again. Some loss counts are checked against a bound, because what was committed to the buffer is not visible at the pins. |
 | A far load on a loop can stretch it again | The low pix estimates of fadcbdb (read from its routed seeds) and of b9df5ae and the unit copies of cfg (read with the placement path hook) were input capture's sequencer loop, drawn across the device by far loads; ba5ae0b and the dual-clock LUT memory were not looked at this way. The two causes found are the accept with the sequencer state (fixed in 4325b0c) and the raw window's compares on `cap_tag` (fixed in 15164dd). `flow/placement_paths.py` writes the longest estimated paths after placement and found the second cause, but it uses fixed cell delays and is not part of `make full`, so a new far load on another loop shows only in a routed seed. |
+| CI takes 1,291 s against the aim of 20 minutes | The seven tests added at release 1.2 and the reset-domain check took `.ci/run` from 1,110 s (71f59d9) to 1,291 s (9765744). The new tests start in the default order; starting the slow ones first was not tried (run record CI time). |
 | The order check has a wall-clock limit that load can reach | In the stopped release run of 57e5759, `raw_window` reached the runner's 900 s limit in the order check while trials held the load average at 17 to 23 on 15 cores, and `make test` failed; it takes 104 to 119 s on a machine that runs only the release. A timed-out test is a failure, so a release run needs the machine to itself (run record Release 1.1 place and route, four seeds). |
 | The four-state run does not exercise MDIO | The PHY's 15 ms start-up holds management frames back, and the run ends before that, so MDC and MDIO stay idle in it. |
 | The order check covers three tests | The build that evaluates processes in another order (the coverage build) runs `heartbeat`, `raw_window` and `arp_skew_1000` in CI, and all CI tests in `make full` through coverage. A race outside the paths that these exercise shows only in `make full`. |

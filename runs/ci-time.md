@@ -23,3 +23,14 @@ fa156ab  make test: exit 0 after 1001 s
 The run of 71f59d9 passed 61 testbench tests with the status word checker in each, 201 model tests, the pin check and its 12 tests, the halo offset and truncation count tests, synthesis and pack, the order check's three tests and all four planted faults. 71f59d9 differs from e1bf7bb only in documents and run records.
 
 At 77054a5 the run passed 61 testbench tests, 201 model tests, the pin check and its 12 tests, the halo offset and truncation count tests, synthesis and pack, the order check's three tests, and all four planted faults caught.
+
+## 9765744, after the pin-level mends
+
+`.ci/run` in a fresh clone of 9765744 with an empty HOME, on the idle machine after the release run, passed every check and missed the aim of twenty minutes:
+
+```
+9765744  make test: exit 0 after 1291 s
+```
+
+It ran 68 testbench tests (seven more than at 71f59d9: `objects_first`, `short_lines_on_time`, `shortest_lines`, `valid_rise_next_frame`, `valid_needs_complete_frame`, `flag5_across_pix_reset`, `raw_arm_after_pix_reset`), the reset-domain check and its 18 tests, 201 model tests, the pin check and its 12 tests, the halo offset and truncation count tests, synthesis and pack, the order check's three tests and all four planted faults. The slowest tests were `loss_commit_reset` (433 s), `rc_fold_reset_pix` (350 s), `rc_fold_lock_loss` (344 s) and `rc_late` (342 s). The new tests took 30 to 125 s each and carry the default start order (`expect_s`), so `objects_first` was not started early. Reordering them and checking the planted-fault limits were not tried.
+
