@@ -20,11 +20,13 @@ VARIANTS = {
 }
 
 
-def synthesize(folder, name, parameters):
-    netlist = folder / f"reset_split_{name}.json"
+SPLIT_SOURCES = "rtl/reset_sync.sv tests/cases/reset_reader.sv tests/cases/reset_split.sv"
+
+
+def synthesize(netlist, parameters, sources=SPLIT_SOURCES, top="reset_split"):
     settings = " ".join(f"-G {key}={value}" for key, value in parameters.items())
-    script = (f"read_slang rtl/reset_sync.sv tests/cases/reset_reader.sv tests/cases/reset_split.sv --top reset_split {settings}; "
-              f"synth_ecp5 -top reset_split -abc9 -nowidelut -json {netlist}")
+    script = (f"read_slang {sources} --top {top} {settings}; "
+              f"synth_ecp5 -top {top} -abc9 -nowidelut -json {netlist}")
     subprocess.run(["yosys", "-q", "-p", script], check=True, cwd=ROOT)
     return netlist
 
@@ -39,13 +41,11 @@ def run(netlist, top="reset_split"):
 @pytest.fixture(scope="module")
 def netlists(tmp_path_factory):
     folder = tmp_path_factory.mktemp("reset_split")
-    found = {name: synthesize(folder, name, parameters) for name, parameters in VARIANTS.items()}
+    found = {name: synthesize(folder / f"reset_split_{name}.json", parameters)
+             for name, parameters in VARIANTS.items()}
     for clear in (0, 1):
-        netlist = folder / f"spi_quiet_clear{clear}.json"
-        script = (f"read_slang tests/cases/spi_quiet.sv --top spi_quiet -G CLEAR={clear}; "
-                  f"synth_ecp5 -top spi_quiet -abc9 -nowidelut -json {netlist}")
-        subprocess.run(["yosys", "-q", "-p", script], check=True, cwd=ROOT)
-        found[f"spi_clear{clear}"] = netlist
+        found[f"spi_clear{clear}"] = synthesize(folder / f"spi_quiet_clear{clear}.json", {"CLEAR": clear},
+                                                sources="tests/cases/spi_quiet.sv", top="spi_quiet")
     found["folder"] = folder
     return found
 
