@@ -17,7 +17,8 @@ CI_CASES := pairs bloom u_merge distant traffic_regs crowd r6_band overflow r1_h
             rc_starved rc_combs rc_rake rc_tournament rc_bricks rc_bank_flood \
             rc_comb_rows rc_staircases rc_bursts rc_stranded \
             amber_kinds amber_window a2_halos a2_zero a3_sets signals sodium \
-            objects_first short_lines shortest_lines short_lattice valid_rise valid_geometry flag5 raw_rearm
+            objects_first short_lines shortest_lines short_lattice lattice_widest lattice_narrow lattice_112 \
+            valid_rise valid_geometry flag5 raw_rearm
 
 VERILATOR := verilator --binary --timing --timescale 1ps/1ps --top-module tb_top \
              -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-ZERODLY -Wno-MULTIDRIVEN \

@@ -23,9 +23,10 @@ class Test:
     forwarding: bool = False
     set_rate: bool = False
     status_period_us: float = None
-    # wall seconds of the slow tests in the CI run of 00055ad on 13 jobs, and
-    # of the amber tests in a run of the whole suite on 4 jobs, so that the
-    # slow ones start first; it orders the run and limits nothing
+    # wall seconds of the slow tests in the CI run of 00055ad on 13 jobs, of
+    # the amber tests in a run of the whole suite on 4 jobs and of the lattice
+    # tests run alone on 4 jobs, so that the slow ones start first; it orders
+    # the run and limits nothing
     expect_s: float = 100.0
 
 
@@ -86,6 +87,10 @@ CI_LABELS = [
          ["+stranded_sets=2", "+stranded_members=2046", "+control_labels=2146"], expect_s=150.0),
     Test("short_lines_on_time", "short_lines", "short_lines"),
     Test("shortest_lines", "shortest_rows", "shortest_lines", ["+list_flags=0001"]),
+    Test("short_lines_lattice", "shortest_rows", "short_lattice", ["+list_flags=0011"], expect_s=128.0),
+    Test("lattice_widest", "shortest_rows", "lattice_widest", ["+list_flags=0011"], expect_s=159.0),
+    Test("lattice_narrow", "shortest_rows", "lattice_narrow", ["+list_flags=0011"], expect_s=152.0),
+    Test("lattice_112", "shortest_rows", "lattice_112", ["+list_flags=0011"], expect_s=131.0),
 ]
 
 # link, losses and control; the polled link tests spend their first 15.2 ms
@@ -133,9 +138,7 @@ SMOKE = [
 # tests that fail on the current design, each listed in the known issues with
 # its cause. make full runs them and counts their failures; a test moves back
 # to its ci list once it passes
-MISSES = [
-    Test("short_lines_lattice", "shortest_rows", "short_lattice", ["+list_flags=0011"]),
-]
+MISSES = []
 
 SUITES = {"ci": CI, "release": RELEASE, "smoke": SMOKE, "misses": MISSES}
 

@@ -343,8 +343,8 @@ def short_lines_case():
 
 # Rows of W groups and 16 idle clocks, the shortest legal. The short-row
 # cases hold one-label sets and no pairs, at most W of them ending in any
-# four rows, so a collector that takes a set in 4 clocks keeps up. Their halo
-# updates must stay within the bank queue bound at that row period.
+# four rows, and their halo updates stay within the bank queue bound at that
+# row period.
 ROW_GAP = 16
 BANK_SLACK = 14
 
@@ -408,31 +408,66 @@ def shortest_lines_case():
     return frames, settings, None
 
 
-def short_lattice_case():
+def lattice_frame(groups, height, seed):
     # 3x3 cores every four rows and four columns from row 0, every second
-    # band two columns to the right, so a band of 200 or 199 labels is given
-    # in one row and ends 4 rows later, 800 collector clocks in every 864.
-    # The counter is spent on row 40 and the free FIFO gives the rest. The
-    # priority band holds rows 40 to 44, so the list sends the cores of the
-    # row where the counter runs out and of the next band, and the first of
-    # row 0.
-    width, height = 800, 64
-    canvas = Canvas(width, height, seed=47)
+    # band two columns to the right, so bands of W and W - 1 labels are
+    # given on every fourth row and their candidates are stamped three rows
+    # later
+    width = 4 * groups
+    canvas = Canvas(width, height, seed=seed)
     cores = 0
     for top in range(0, height - 2, 4):
         for left in range(1 + 2 * (top // 4 % 2), width - 2, 4):
             canvas.core(top, left)
             cores += 1
-    frames = [canvas.render()]
-    settings = dict(DIRECTED, band_top=40, band_bottom=44)
-    result = model_results(frames, settings)[0]
-    require(capacity(result), "labels not given twice")
+    return canvas.render(), cores
+
+
+def first_reused_row(result):
+    given = [run[0] for run in result.runs if run[4]]
+    return given[recycling.LAST_LABEL] if len(given) > recycling.LAST_LABEL else None
+
+
+def require_lattice(result, groups, cores, band_cores):
     require(len(result.collected) == cores, "cores not one set each")
     require(min(run[0] for run in result.runs if run[4]) == 0, "no label given on row 0")
-    require(sum(obj.in_band for obj in result.sent) == 399, "band rows 40 and 44 not sent whole")
+    require_short_rows(result, groups)
+    require(capacity(result), "free FIFO not used")
+    require(sum(obj.in_band for obj in result.sent) == band_cores,
+            f"band not sent whole, {band_cores} cores expected")
     require(result.flags == 0x10, f"header flags {result.flags:02x}, truncation alone expected")
-    require_short_rows(result, width // 4)
+
+
+def short_lattice_case():
+    # 200 groups by 64 rows. The counter is spent on row 40 and the free FIFO
+    # gives the rest. The priority band holds rows 40 to 44, so the list
+    # sends the cores of the row where the counter runs out and of the next
+    # band, and the first of row 0.
+    frame, cores = lattice_frame(200, 64, seed=47)
+    frames = [frame]
+    settings = dict(DIRECTED, band_top=40, band_bottom=44)
+    result = model_results(frames, settings)[0]
+    require_lattice(result, 200, cores, 399)
     return frames, settings, None
+
+
+def lattice_case(groups, height, seed, reuse_row):
+    # the priority band holds the band of the row where the counter runs out,
+    # so the list sends those cores ahead of the first cores of the frame
+    frame, cores = lattice_frame(groups, height, seed)
+    frames = [frame]
+    settings = dict(DIRECTED, band_top=reuse_row, band_bottom=reuse_row)
+    result = model_results(frames, settings)[0]
+    require(first_reused_row(result) == reuse_row, f"counter not spent on row {reuse_row}")
+    require_lattice(result, groups, cores, groups - reuse_row // 4 % 2)
+    return frames, settings, None
+
+
+def lattice_widest_case():
+    # 409 groups keep at most 2,043 labels live, and one group more overflows
+    wider, _ = lattice_frame(410, 64, seed=48)
+    require(model_results([wider], DIRECTED)[0].label_overflow, "410 groups without label overflow")
+    return lattice_case(409, 64, 48, 20)
 
 
 def lamp_frames(width, height, places, seeds, level=None, last_row=None):
@@ -815,7 +850,7 @@ def a2_zero_case():
 
 
 # One-label sets in bands of 960 cores that end on one row, so the collector
-# hands the fold a set every 4 clocks. Bands 3 and 4 take the labels freed by
+# hands them to the fold back to back. Bands 3 and 4 take the labels freed by
 # bands 1 and 2, which are given again from rows 22 and 30.
 SET_BANDS = (3, 11, 25, 33)
 SET_BLOCK = 32
@@ -887,6 +922,9 @@ CASES = {
     "short_lines": short_lines_case,
     "shortest_lines": shortest_lines_case,
     "short_lattice": short_lattice_case,
+    "lattice_widest": lattice_widest_case,
+    "lattice_narrow": lambda: lattice_case(8, 1200, 49, 1088),
+    "lattice_112": lambda: lattice_case(112, 120, 50, 72),
     "valid_rise": lambda: lamp_frames(96, 20, [(3, 21)], (33, 34)),
     # lamps above row 10, so the rows that a geometry error zeroes hold
     # background either way

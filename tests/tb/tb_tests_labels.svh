@@ -385,9 +385,9 @@
 
   // Case frame 0 twice at rows of W groups and 16 idle clocks, the shortest
   // legal. The cases hold one-label sets and no pairs, at most W of them
-  // ending in any four rows, so a collector that takes a set in 4 clocks
-  // keeps up and frees every set well before its release row. Both lists
-  // must be sent whole with the flags of +list_flags, none late or withheld.
+  // ending in any four rows. Neither frame may be collector-late or
+  // withheld, and both lists must be sent whole with the flags of
+  // +list_flags.
   task automatic test_shortest_rows();
     logic [15:0] flags;
     if (!$value$plusargs("list_flags=%h", flags)) begin
