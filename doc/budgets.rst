@@ -438,7 +438,7 @@ left. The first datagram and the wire follow.
      - 44.6 us
      - (104.3 us)
    * - collection of 2,046 live labels as one-label sets found by the sweep
-       of a frame with label overflow (without overflow, 8,184 clocks)
+       of a frame with label overflow (without overflow, 6,138 clocks)
      - 14,325 clocks
      - 192.9 us
      - 611.5 us

@@ -97,7 +97,8 @@ Hierarchy
    * - ``u_labeler``
      - ``labeler``
      - ``merge_engine``, ``label_collector`` with ``candidate_list``,
-       ``label_free_fifo``, ``merge_queue``, ``label_sweep``, ``label_ram``
+       ``label_free_fifo``, ``merge_queue``, ``label_sweep``, ``label_ram``,
+       ``label_ram_tdp``
    * - ``u_halo_attr``
      - ``halo_attr``
      - ``halo_window``, ``halo_rc_delay``, ``halo_select``,

@@ -326,26 +326,46 @@ stored (or counted when tainted), the members' table entries are reset and the
 members are pushed onto the free list, released at row ``r + 16``.
 
 The labeler takes a recycled label only from the start of its release row, 16
-rows after the candidate's stamp (``RELEASE_ROWS``). A candidate stamped ``r``
-can be taken at the earliest when halo row ``r + 2`` has passed the banks, at
-about the end of label row ``r + 5``, so the collector has about 10 rows to
-free a set before its labels are due, 11,000 clocks at full width and
-``10 (W + 16)`` clocks at the shortest legal rows. The frame-start sweeps never
-hold the collector, the merge engine or the candidate list (see Accumulators),
-so these rows are theirs from the first row of the frame. A set takes the
-collector at least 4 clocks (labeler unit, Collector), and its reset of a
-freed label's given row waits for clocks without a labeler allocation, so a
-frame whose sets need more than those rows' clocks can still miss a release
-row, and it is then withheld as collector-late. The testbench's label-overflow
-scene of 512 groups a row is late in both frames with 16 idle clocks a row
-(528 clocks) and on time with 140, and a lattice of 3x3 cores every four rows
-and columns across 200 groups is late with 16 idle clocks a row. Whether a run gets a
+rows after the candidate's stamp (``RELEASE_ROWS``). Whether a run gets a
 label, and the order in which objects are stored, therefore depend on the mask
 alone. The collector reads and clears records only in clocks that the update
 streams leave free, so it can never cause a queue overflow. If any candidate
 stamped ``y - 16`` or earlier is not finished at the start of a row ``y < H``,
 the frame is withheld with the collector-late flag and counted, because labels
 given after that point would no longer follow this rule.
+
+A candidate stamped ``r`` can be taken at the earliest when halo row ``r + 2``
+has passed the banks, at about the end of label row ``r + 5``. The collector
+then has rows ``r + 6`` to ``r + 15`` to finish it, ``10 (W + 16)`` clocks at
+the shortest legal rows. No other writer holds the collector in those rows.
+The labeler's allocations have a port of the given-row table to themselves,
+and the frame-start sweeps never hold the collector, the merge engine or the
+candidate list (see Accumulators). With ``member_ready`` high the collector
+drops a candidate at its first check in 3 clocks, takes a one-label set in 3
+clocks and a set of ``k`` members in ``3 + 2 d + 4 (k - 1)`` clocks, where
+``d`` is the candidate label's depth below its root (labeler unit,
+Collector).
+
+The candidates bound the collector's work. A candidate run of row ``r - 1``
+holds a 3x3 square of the opened mask on rows ``r - 3`` to ``r - 1``, since a
+square reaching row ``r`` would touch it. Two candidates stamped within four
+rows of each other have squares on overlapping or adjacent rows, and the
+squares cannot touch, whether the candidates belong to one set or to two. Each
+candidate therefore has three columns and the gap after them to itself, and
+at most ``W`` candidates are stamped in any four rows.
+
+The worst case covered is a frame whose sets each hold one label. Such a
+candidate takes 3 clocks whether it is dropped or collected, so the collector
+needs at most ``3 W`` of the ``4 (W + 16)`` clocks of every four rows, and no
+backlog builds at any ``W`` from 4 to 960. The densest such frame is a lattice
+of 3x3 cores every four rows and columns.
+
+This count takes ``member_ready`` as high. The fold takes a member in a clock
+in which no update enters the member's bank (object list unit, Halo queues),
+and those waits are not bounded here. Nor are sets of several labels, which
+take 4 clocks a label, and candidates whose set of several labels goes on,
+which walk the members from the root until one has ended a run at or after
+the stamp, 2 clocks a member.
 
 A tainted set can end without a candidate. A run that began with 2047 and
 joined the set further right passes 2047 as its hint, so when every last-row
@@ -412,12 +432,12 @@ more than 26 clocks. A full queue of 1,025 pairs drains in 6,150 clocks
 at the rank bound.
 
 The collector takes a candidate in 3 clocks when it is dropped at the first
-check and a one-label set in 4 clocks. A set of ``k`` members whose candidate
-label is ``d`` levels below its root takes ``4 + 2 d + 4 (k - 1)`` clocks. The
+check and a one-label set in 3 clocks. A set of ``k`` members whose candidate
+label is ``d`` levels below its root takes ``3 + 2 d + 4 (k - 1)`` clocks. The
 engine and the collector take turns at job boundaries, a pair or a whole
 candidate, so with both busy the collector takes one set between any two
 pairs. Collecting 2,046 live labels at the end of a frame takes at most
-8,204 clocks (110.5 us). The labeler and merge engine unit document derives
+8,203 clocks (110.5 us). The labeler and merge engine unit document derives
 these figures.
 
 Halo attribution
@@ -636,7 +656,7 @@ The end-of-frame work runs in the order below, in pixel clocks.
      - 358.9 us for a full queue at the rank bound
    * - collection of the sets still live
      - ``halo_all_done`` and the pair gate
-     - 4 for a one-label set, ``4 + 2 d + 4 (k - 1)`` for ``k`` labels
+     - 3 for a one-label set, ``3 + 2 d + 4 (k - 1)`` for ``k`` labels
      - 110.5 us for 2,046 live labels
    * - sweep of live labels, frames with label overflow only
      - last flush-row candidate
@@ -1036,8 +1056,8 @@ which takes seven EBR per bank at 512 x 36 instead of six. The lane halo update
 gains a 34-bit product sum, so each halo queue entry widens from 131 to 165
 bits.
 
-The collector hands the fold at most one set every 4 clocks, the time it takes
-for a one-label set, and a set of ``k`` members takes at least ``4 + 4 (k -
+The collector hands the fold at most one set every 3 clocks, the time it takes
+for a one-label set, and a set of ``k`` members takes at least ``3 + 4 (k -
 1)`` clocks. The classifier accepts an object on every clock, so it never
 holds up the fold or the collector.
 

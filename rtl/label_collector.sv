@@ -143,24 +143,27 @@ module label_collector
   assign queue_empty   = input_empty && list_empty;
   assign input_backlog = input_used >= ($clog2(INPUT_DEPTH)+1)'(INPUT_DEPTH / 2);
 
-  // given row table, all ones when the label is not live
-  logic   given_we;
-  label_t given_waddr;
-  row_t   given_wdata;
+  // given row table, all ones when the label is not live. the labeler's
+  // allocations have port A to themselves. port B is the collector's: it reads
+  // in the clock that starts a job or issues a scan read, and writes the reset
+  // of a member's given row in clocks of the job that read nothing, so neither
+  // writer ever waits for the other
+  logic   given_reset;
+  label_t given_b_addr;
   row_t   given_rdata;
-  logic   given_pending;
-  label_t given_pending_label;
   logic   given_hit;
   row_t   given_hit_data;
   row_t   given_q;
 
-  label_ram #(.DEPTH(1 << LABEL_W), .WIDTH(ROW_W)) u_given (
+  label_ram_tdp #(.DEPTH(1 << LABEL_W), .WIDTH(ROW_W)) u_given (
     .clk,
-    .write_enable(given_we),
-    .write_addr(given_waddr),
-    .write_data(given_wdata),
-    .read_addr(table_addr),
-    .read_data(given_rdata)
+    .a_write_enable(given_write),
+    .a_addr(given_label),
+    .a_write_data(given_row),
+    .b_write_enable(given_reset),
+    .b_addr(given_b_addr),
+    .b_write_data(NOT_LIVE),
+    .b_read_data(given_rdata)
   );
 
   // last row table in two banks, even and odd labels. the labeler's run-end
@@ -224,7 +227,8 @@ module label_collector
   logic                 want;
   logic                 start;
   logic                 transfer;
-  logic                 reset_given;
+  logic                 last_transfer;
+  logic                 emit_single;
   logic [POINTER_W-1:0] push_count;
 
   // sets waiting for set_done, oldest in entry 0
@@ -262,23 +266,24 @@ module label_collector
   assign node_single  = next_q == node;
   assign node_ends    = last_q < job_row;
 
-  assign want         = request && !given_pending && !waiting_full;
-  // a later candidate can take the head away while request is still set
-  assign start        = state == COLLECT_IDLE && want && head_valid && engine_idle
-                        && (prefer || !pair_waiting);
-  assign scan_start   = state == COLLECT_IDLE && scan_found && !given_pending && !waiting_full
-                        && engine_idle;
+  assign want         = request && !waiting_full;
+  // a job starts in an idle clock or in the clock that sends the last member
+  // of the job before it. a later candidate can take the head away while
+  // request is still set
+  assign start        = (state == COLLECT_IDLE || last_transfer) && want && head_valid
+                        && engine_idle && (prefer || !pair_waiting);
+  assign scan_start   = state == COLLECT_IDLE && scan_found && !waiting_full && engine_idle;
   assign job_start    = start || scan_start;
   assign queue_pop    = start;
   assign engine_enable = state == COLLECT_IDLE && !(want && prefer);
 
   assign transfer    = member.valid && member_ready;
-  assign set_end     = transfer && member_last;
+  assign last_transfer = transfer && member_last;
+  assign set_end     = last_transfer;
   assign table_reset = transfer;
   assign table_reset_label = member_label;
   assign free_push   = transfer;
   assign free_label  = member_label;
-  assign reset_given = transfer;
 
   // one read address for all four tables
   always_comb begin
@@ -287,6 +292,7 @@ module label_collector
       COLLECT_FIRST,
       COLLECT_FIND:  table_addr = node_root ? next_q : parent_label;
       COLLECT_WALK:  table_addr = next_q;
+      COLLECT_EMIT:  table_addr = member_last ? head_label : member_next;
       default:       table_addr = member_next;
     endcase
   end
@@ -336,13 +342,7 @@ module label_collector
 
       case (state)
         COLLECT_IDLE: begin
-          if (job_start) begin
-            state     <= COLLECT_FIRST_WAIT;
-            job_label <= table_addr;
-            job_row   <= scan_active ? scan_row : head_row;
-            node      <= table_addr;
-            steps     <= '0;
-          end
+          if (job_start) state <= COLLECT_FIRST_WAIT;
         end
 
         COLLECT_FIRST_WAIT: state <= COLLECT_FIRST;
@@ -404,61 +404,64 @@ module label_collector
           if (transfer) begin
             member_first <= 1'b0;
             member_label <= member_next;
-            state        <= member_last ? COLLECT_IDLE : COLLECT_EMIT_WAIT;
+            state        <= !member_last ? COLLECT_EMIT_WAIT
+                          : start ? COLLECT_FIRST_WAIT : COLLECT_IDLE;
           end
         end
 
         default: state <= COLLECT_IDLE;
       endcase
+
+      if (job_start) begin
+        job_label <= table_addr;
+        job_row   <= scan_active ? scan_row : head_row;
+        node      <= table_addr;
+        steps     <= '0;
+      end
     end
   end
 
-  // a member stalls while a given-table reset is still waiting for the port
-  assign member.valid = state == COLLECT_EMIT && !given_pending;
+  assign member.valid = state == COLLECT_EMIT;
   assign member.first = member_first;
   assign member.last  = member_last;
   assign member.taint = root_taint;
   assign member.label = member_label;
 
-  // given table writes: the labeler has the port, a reset waits one entry
-  // deep. the table needs no sweep, because it is read only for labels given
-  // in the frame: candidates, and in a frame with label overflow, when every
-  // label has been given, the end-of-frame scan
+  // given table, port B. a one-label set resets its member in the clock that
+  // decides it; a set of more members resets its root while the root waits to
+  // be sent and every later member in the wait clock before it is sent. every
+  // member is reset before the clock that sends the last one, which can start
+  // the next job, so a job reads the given row of a label freed by the job
+  // before it as not live. the table needs no sweep, because it is read only
+  // for labels given in the frame: candidates, and in a frame with label
+  // overflow, when every label has been given, the end-of-frame scan
+  assign emit_single = (state == COLLECT_FIRST || state == COLLECT_FIND)
+                       && !(state == COLLECT_FIRST && (given_q == NOT_LIVE || given_q >= job_row))
+                       && steps != (LABEL_W+1)'(WALK_BOUND) && node_root && node_ends && node_single;
+
+  assign given_reset = emit_single || (state == COLLECT_EMIT && !member_last)
+                       || state == COLLECT_EMIT_WAIT;
+
   always_comb begin
-    if (given_write) begin
-      given_we    = 1'b1;
-      given_waddr = given_label;
-      given_wdata = given_row;
-    end else if (given_pending) begin
-      given_we    = 1'b1;
-      given_waddr = given_pending_label;
-      given_wdata = NOT_LIVE;
-    end else begin
-      given_we    = reset_given;
-      given_waddr = member_label;
-      given_wdata = NOT_LIVE;
-    end
+    case (state)
+      COLLECT_FIRST,
+      COLLECT_FIND:      given_b_addr = node;
+      COLLECT_EMIT:      given_b_addr = member_last ? table_addr : member_label;
+      COLLECT_EMIT_WAIT: given_b_addr = member_label;
+      default:           given_b_addr = table_addr;
+    endcase
   end
 
+  // a port B read that meets an allocation of the same label takes the row
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      given_pending       <= 1'b0;
-      given_pending_label <= '0;
-      given_hit           <= 1'b0;
-      given_hit_data      <= '0;
-      last_hit            <= 1'b0;
-      last_hit_data       <= '0;
+      given_hit      <= 1'b0;
+      given_hit_data <= '0;
+      last_hit       <= 1'b0;
+      last_hit_data  <= '0;
     end else begin
-      if (frame_start) begin
-        given_pending <= 1'b0;
-      end else if (reset_given && given_write) begin
-        given_pending       <= 1'b1;
-        given_pending_label <= member_label;
-      end else if (!given_write) begin
-        given_pending <= 1'b0;
-      end
-      given_hit      <= given_we && given_waddr == table_addr;
-      given_hit_data <= given_wdata;
+      given_hit      <= given_write && given_label == given_b_addr;
+      given_hit_data <= given_row;
       last_hit       <= last_write && last_label == table_addr;
       last_hit_data  <= last_row;
     end
@@ -651,8 +654,15 @@ module label_collector
       assert (!(sweep_active && last_write && last_label[LABEL_W-1:1] >= sweep_index))
         else $error("label_collector: label %0d ended ahead of the sweep at %0d", last_label,
                     2 * sweep_index);
-      assert (!(given_we && given_waddr == LABEL_OVERFLOW))
-        else $error("label_collector: label 2047 written into the given table");
+      assert (!(given_write && given_label == LABEL_OVERFLOW))
+        else $error("label_collector: label 2047 given");
+      assert (!(given_reset && given_b_addr == LABEL_OVERFLOW))
+        else $error("label_collector: label 2047 reset in the given table");
+      assert (!(given_write && given_reset && given_label == given_b_addr))
+        else $error("label_collector: label %0d given while its set is collected", given_label);
+      // port B reads only in the clocks that start a job or issue a scan read
+      assert (!(given_reset && (job_start || scan_issue)))
+        else $error("label_collector: given table read and reset in one clock");
       assert (!(last_write && last_label == LABEL_OVERFLOW))
         else $error("label_collector: label 2047 written into the last table");
       assert (!(collect_done && !queue_empty))

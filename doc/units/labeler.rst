@@ -47,7 +47,7 @@ its ``frame_start`` is a copy of its own, registered in input capture.
      - pairs (lower label, higher label, row)
      - 2
    * - Given table
-     - 2048 x 12
+     - 2048 x 12, true dual port
      - row in which the label was given, all ones when it is not live
      - 2
    * - Last table
@@ -314,13 +314,12 @@ Per-label rows
 --------------
 
 The given table is written at every allocation with the current row, and the
-collector writes all ones when it frees the label. The last table is written
-at every run end with the row for the run's final label. The sweep sets every
-last row to 0. The given table is not swept, because the collector reads it
-only for labels given in the frame, and every allocation writes it. The
-labeler has the write port of each table in every clock. A collector reset of
-the given table that meets an allocation waits in a one-entry register, and
-``member.valid`` stays low while it waits.
+collector writes all ones when it frees the label, each on its own port (see
+Collector). The last table is written at every run end with the row for the
+run's final label. The sweep sets every last row to 0. The given table is not
+swept, because the collector reads it only for labels given in the frame, and
+every allocation writes it. The labeler has the write port of the last table
+in every clock.
 
 A label given in a run that ends under a smaller label has no last-row write
 in that row. Its last entry still holds a row below the given row (from the
@@ -415,8 +414,18 @@ clock and evaluates them two clocks later.
    later, the set goes on and the candidate is dropped. A later untouched run
    will end the set again.
 4. Otherwise every member is sent on ``member``, root first, and for each
-   member that is taken the parent (itself, taint clear, rank 0), hint, next
-   and given entries are reset and the label is pushed onto the free FIFO.
+   member that is taken the parent (itself, taint clear, rank 0), hint and
+   next entries are reset and the label is pushed onto the free FIFO.
+
+The given-row table is a true dual-port RAM. The labeler's allocations write
+port A and never wait. The collector reads port B in the clock that starts a
+job or issues a scan read, and writes each member's given entry as not live
+on port B before the member is sent: a one-label set in the clock that
+decides it, the root of a larger set in every clock in which it waits to be
+sent, and each later member in its wait clock. The clock that sends the last
+member reads nothing but the next job's entries, so a job can start in it,
+and every label freed by the job before already reads as not live. A port B
+read that meets an allocation of the same label takes the allocated row.
 
 After the last member, the set waits in an 8-entry queue for its ``set_done``,
 which records its release. The collector does not start a job while that queue
@@ -432,11 +441,11 @@ never reached.
    * - candidate dropped at the first check
      - 3
    * - one-label set, start to start
-     - 4
+     - 3
    * - set of k members, candidate label d levels below the root
-     - ``4 + 2 d + 4 (k - 1)``
+     - ``3 + 2 d + 4 (k - 1)``
 
-A one-label set takes 4 clocks, so the collector can take 275 one-label sets in
+A one-label set takes 3 clocks, so the collector can take 366 one-label sets in
 an 1,100-clock row when the engine is idle. While both have work they
 alternate, so a set waits for at most one pair (26 clocks) between its own
 jobs. A row holds at most 960 runs, and a candidate stamped r may
@@ -550,10 +559,10 @@ level below their roots, but union by rank bounds the worst case.
      - 26,650
      - 358.9 us
    * - Collection of 2046 live labels in one-label sets
-     - 8,184
-     - 110.2 us
+     - 6,138
+     - 82.7 us
    * - Collection of one set of 2046 labels, 10 levels
-     - 8,204
+     - 8,203
      - 110.5 us
    * - End-of-frame scan after a label overflow, no live label
      - 2,049
@@ -567,7 +576,7 @@ level below their roots, but union by rank bounds the worst case.
 
 The drain and the collection take turns, so their worst cases add, about
 469 us. In a frame with ``label_overflow`` the scan follows the collection.
-Every live label is collected either from a candidate (4 clocks for a
+Every live label is collected either from a candidate (3 clocks for a
 one-label set) or by the scan (6 clocks), so the worst case of such a frame is
 the drain plus a scan that finds 2046 one-label sets, about 552 us. In a frame
 the drain also overlaps the flush rows that halo attribution still needs after

@@ -206,8 +206,8 @@ def first_difference(got, want):
     return None
 
 
-# one-label sets reach the fold 4 clocks apart at the collector's highest rate
-SET_CLOCKS = 4
+# one-label sets reach the fold 3 clocks apart at the collector's highest rate
+SET_CLOCKS = 3
 SET_STREAK = 256
 
 
