@@ -355,17 +355,21 @@ candidate therefore has three columns and the gap after them to itself, and
 at most ``W`` candidates are stamped in any four rows.
 
 The worst case covered is a frame whose sets each hold one label. Such a
-candidate takes 3 clocks whether it is dropped or collected, so the collector
-needs at most ``3 W`` of the ``4 (W + 16)`` clocks of every four rows, and no
-backlog builds at any ``W`` from 4 to 960. The densest such frame is a lattice
+candidate takes 3 clocks whether it is dropped or collected, or 4 when the
+candidate list fetches the next head a clock late because a candidate of its
+own holds the read port. The collector therefore needs at most ``4 W`` of the
+``4 (W + 16)`` clocks of every four rows, and no backlog builds at any ``W``
+from 4 to 960. The densest such frame is a lattice
 of 3x3 cores every four rows and columns.
 
-This count takes ``member_ready`` as high. The fold takes a member in a clock
-in which no update enters the member's bank (object list unit, Halo queues),
-and those waits are not bounded here. Nor are sets of several labels, which
-take 4 clocks a label, and candidates whose set of several labels goes on,
-which walk the members from the root until one has ended a run at or after
-the stamp, 2 clocks a member.
+This count takes ``member_ready`` as high and the next head as ready in the
+candidate list. The fold takes a member in a clock in which no update enters
+the member's bank (object list unit, Halo queues), and the list fetches no
+head while its input queue holds 512 candidates or more. Those waits are not
+bounded here. Nor are sets of several labels, which take 4 clocks a label,
+and candidates whose set of several labels goes on, which walk the members
+from the root until one has ended a run at or after the stamp, 2 clocks a
+member.
 
 A tainted set can end without a candidate. A run that began with 2047 and
 joined the set further right passes 2047 as its hint, so when every last-row

@@ -581,8 +581,10 @@ module label_collector
         waiting_release[waiting_used - ($clog2(WAITING)+1)'(set_done)] <= STAMP_W'(job_row)
                                                                           + STAMP_W'(RELEASE_ROWS);
       end
+      // full one set early, because a job started in the clock of the last
+      // transfer is checked against a flag that does not count that set yet
       waiting_used <= waiting_used_next;
-      waiting_full <= waiting_used_next == ($clog2(WAITING)+1)'(WAITING);
+      waiting_full <= waiting_used_next >= ($clog2(WAITING)+1)'(WAITING - 1);
 
       if (row_start) begin
         row_now <= row_start_row;
@@ -644,6 +646,8 @@ module label_collector
         else $error("label_collector: walk bound reached at label %0d row %0d", job_label, job_row);
       assert (!(set_done && waiting_used == '0))
         else $error("label_collector: set_done with no set waiting");
+      assert (!(set_end && !set_done && waiting_used == ($clog2(WAITING)+1)'(WAITING)))
+        else $error("label_collector: set ended with every waiting entry taken");
       assert (!(candidate_push && (candidate_label == LABEL_OVERFLOW || candidate_label == LABEL_NONE)))
         else $error("label_collector: candidate label %0d", candidate_label);
       assert (!(member.valid && member.label == LABEL_OVERFLOW))

@@ -17,12 +17,13 @@ module label_ram_tdp #(
   // the callers never write one address from both ports in one clock, and
   // read data is undefined when port A writes the address that port B reads,
   // which every caller bypasses. the ports are separate processes so that
-  // synthesis maps them to the two ports of each block with no priority logic
+  // synthesis maps them to the two ports of each block with no priority
+  // logic, and plain always blocks, since always_ff allows one writer process
   (* no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
 
-  always_ff @(posedge clk) if (a_write_enable) mem[a_addr] <= a_write_data;
+  always @(posedge clk) if (a_write_enable) mem[a_addr] <= a_write_data;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (b_write_enable) mem[b_addr] <= b_write_data;
     b_read_data <= mem[b_addr];
   end

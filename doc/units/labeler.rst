@@ -314,7 +314,7 @@ Per-label rows
 --------------
 
 The given table is written at every allocation with the current row, and the
-collector writes all ones when it frees the label, each on its own port (see
+collector writes all ones as it collects the label, each on its own port (see
 Collector). The last table is written at every run end with the row for the
 run's final label. The sweep sets every last row to 0. The given table is not
 swept, because the collector reads it only for labels given in the frame, and
@@ -429,7 +429,8 @@ read that meets an allocation of the same label takes the allocated row.
 
 After the last member, the set waits in an 8-entry queue for its ``set_done``,
 which records its release. The collector does not start a job while that queue
-is full. The find and the walk are bounded at 2047 steps, after which the
+holds seven sets, so that a job started in the clock that sends the last
+member of the one before still finds an entry. The find and the walk are bounded at 2047 steps, after which the
 candidate is dropped as a set that goes on. The RTL asserts that the bound is
 never reached.
 
@@ -490,9 +491,10 @@ them. Without ``label_overflow`` the scan is skipped and ``collect_done`` rises
 as before.
 
 The scan takes 2,049 clocks when it finds no live label, 2,046 reads and the
-read latency. Each set that it finds adds the clocks of its job (see the
-collector table) and 2 clocks to restart the reads. The worst case is 2046
-one-label sets, each adding 6 clocks.
+read latency. Each set that it finds adds the clocks of its job and 2 clocks to
+restart the reads. A scan job starts and ends in an idle clock, so a
+one-label set takes it 4 clocks, not the 3 of the collector table. The worst
+case is 2046 one-label sets, each adding 6 clocks.
 
 The scan was checked in a unit-level simulation of the labeler with a stand-in
 for the object list, on frames in which 20 sets (30 labels) are left without a

@@ -1,5 +1,16 @@
 # Out-of-context timing of every unit
 
+## Labeler with the dual-port given table
+
+The `labeler` entry of `flow/ooc.sh` was run alone, same settings (seed 1), on the RTL of 2c46f27, where the given-row table is a true dual-port RAM and a job can start in the clock that sends the last member of the one before. The other units have no RTL change and were not rerun.
+
+```
+unit          clock     domain    achieved MHz  target MHz  result
+labeler       clk       pix             109.51       99.00  pass
+```
+
+109.11 MHz at 815ba06. 3,621 LUT4 and 25 DP16KD. The worst path now runs from the fold's bank-entry registers through `member_ready`, the transfer and the new start in the last member's clock, into the candidate list's pop and read address and on to a stamp table address (9.13 ns, 2.14 ns of it logic). The placer's first estimate was 90.77 MHz.
+
 ## Status memory and capture's register stages
 
 The `cam_capture` and `eth_path` entries of `flow/ooc.sh` were run alone, same settings, in the working tree of 15164dd: the Ethernet path with the status memory (b9df5ae), input capture with its stages of cfg_next, LOCK and the enable and the raw window's stage of the group stream. The other eight units have no RTL change since fadcbdb and were not rerun.

@@ -25,3 +25,17 @@ note: collector_late (labeler row 51, both frames)
 ```
 
 A per-row debug build, not kept, showed the collector taking one-label sets in 4 clocks, 54 a row, but stalled for about 197 of the 216 clocks of every row that gives a band of labels, because its reset of a freed label's given row waits for a clock without a labeler allocation and it sends no member meanwhile. It frees about 167 sets in four rows against 200 arriving, and the backlog reached 802 candidates. The test stays in the suite of listed misses until the collector is mended. Neither a full-size frame nor a row period between 528 and 652 clocks was run with the overflow scene.
+
+## Given-row port and 3-clock sets
+
+At 9765744 the collector's reset of a freed label's given row shared the table's write port with the labeler's allocations and waited one entry deep behind them, and no member was sent while it waited. 2c46f27 makes the given-row table a true dual-port RAM (port A for allocations, port B for the collector's reads and resets, 2 DP16KD as before) and starts the next job in the clock that sends the last member, so a one-label set takes 3 clocks instead of 4. The lattice tests of 06c1ea2 were written from the specification against the old and the new simulator.
+
+| Test (16 idle clocks a row) | 9765744 | 2c46f27 |
+| --- | --- | --- |
+| `short_lines_lattice`, 200 groups by 64 rows | fails, flags 0041, LATE_FRAMES 2 | passes, 128 s |
+| `lattice_widest`, 409 groups by 64 rows, 2,043 labels live at peak | fails, flags 0043, 1,705 candidates pending at most | passes, 159 s, 817 pending at most |
+| `lattice_112`, 112 groups by 120 rows | fails, collector late | passes, 131 s |
+| `lattice_narrow`, 8 groups by 1,200 rows | passes | passes, 152 s |
+| `overflow` scene through the `shortest_rows` sequence, run once from a script outside the repository | LATE_FRAMES 2 (above) | on time, flags 0013, LATE_FRAMES 0 |
+
+The whole CI suite of 68 tests ran on the new RTL before the commit: 67 passed, and `a3_sets` failed because its check still required sets to reach the fold at least 4 clocks apart (`sets handed to the fold less than 4 clocks apart: [(3, 3830, 959)]`, a run of 959 sets 3 clocks apart). With the check at 3 clocks, as the specification now states, it passes. In the overflow scene's run IRQ_STATUS read 0x01e, which under the sequence's mask 0x8c8 leaves OVERFLOW_FRAME, set by the scene's label overflow, and LATE_FRAME clear. The sequence expects neither, so that run is a probe, not a test. Rows of 410 groups give label overflow in the lattice, which `lattice_widest` checks with the model.
