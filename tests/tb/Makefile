@@ -111,7 +111,9 @@ $(BUILD)/netlist/Vtb_top: $(BUILD)/netlist/netlist.v $(TB_DEPS) ecp5_cells.sv
 	  $(BUILD)/netlist/netlist.v cam_model.sv spi_host.sv phy_model.sv tb_top.sv \
 	  > $(BUILD)/netlist/build.log 2>&1 || { tail -40 $(BUILD)/netlist/build.log; exit 1; }
 
-misses: $(BUILD)/sim/Vtb_top cases
+MISS_CASES := fishbone
+
+misses: $(BUILD)/sim/Vtb_top $(addprefix $(CASES)/,$(addsuffix /case.json,$(MISS_CASES)))
 	@mkdir -p $(BUILD)/full
 	cd $(BUILD) && $(PYTHON) $(CURDIR)/run_tests.py --suite misses --sim $(BUILD)/sim/Vtb_top \
 	  --cases $(CASES) --out $(BUILD)/misses --jobs 1 | tee $(BUILD)/full/misses.txt; exit $${PIPESTATUS[0]}

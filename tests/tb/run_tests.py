@@ -138,7 +138,9 @@ SMOKE = [
 # tests that fail on the current design, each listed in the known issues with
 # its cause. make full runs them and counts their failures; a test moves back
 # to its ci list once it passes
-MISSES = []
+MISSES = [
+    Test("fishbone_late", "shortest_rows", "fishbone", ["+list_flags=0001"], expect_s=40.0),
+]
 
 SUITES = {"ci": CI, "release": RELEASE, "smoke": SMOKE, "misses": MISSES}
 

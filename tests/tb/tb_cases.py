@@ -470,6 +470,49 @@ def lattice_widest_case():
     return lattice_case(409, 64, 48, 20)
 
 
+# A fishbone breaks the one-label rule of the short-row cases on purpose.
+# Every spine ends on the same row, which stamps the sets of all spines
+# together, and the collector takes each set of k labels in 3 + 4 (k - 1)
+# clocks.
+PAIR_QUEUE = 1024
+
+
+def fishbone_blocks(groups, blobs):
+    # a 3-column spine every 8 columns, and every 6 rows a 3x5 blob on its
+    # right that takes its own label and joins the spine through a 3x3
+    # connector on its last three rows
+    rows = 6 * blobs + 1
+    blocks = []
+    for left in range(2, 4 * groups - 7, 8):
+        blocks.append((1, left, rows, 3))
+        for top in range(3, rows - 1, 6):
+            blocks.append((top, left + 4, 5, 3))
+            blocks.append((top + 2, left + 2, 3, 3))
+    return blocks
+
+
+def fishbone_case(groups, blobs, height):
+    width = 4 * groups
+    canvas = Canvas(width, height, seed=71)
+    mask = np.zeros((height, width), dtype=bool)
+    for top, left, rows, cols in fishbone_blocks(groups, blobs):
+        canvas.core(top, left, rows, cols)
+        mask[top:top + rows, left:left + cols] = True
+    frames = [canvas.render()]
+    result = model_results(frames, DIRECTED)[0]
+    spines = len(range(2, width - 7, 8))
+    require(np.array_equal(result.opened, mask), "opened mask is not the painted fishbone")
+    require(not result.label_overflow and result.tainted_count == 0, "label overflow")
+
+    # the model's pairs fit the empty pair queue, so none is refused
+    require(len(result.pairs) <= PAIR_QUEUE, f"{len(result.pairs)} pairs")
+    require(len(result.collected) == spines, f"{len(result.collected)} sets for {spines} spines")
+    require(all(obj.members == blobs + 1 for obj in result.collected), f"sets not of {blobs + 1} labels")
+    require({obj.stamp for obj in result.collected} == {6 * blobs + 2}, "sets not stamped on one row")
+    require(result.flags == 0, f"header flags {result.flags:02x}")
+    return frames, DIRECTED, None
+
+
 def lamp_frames(width, height, places, seeds, level=None, last_row=None):
     # the same lamps in every frame; `level` gives each frame its own flat
     # background from row 16 down, so frames differ there beyond the noise
@@ -925,6 +968,9 @@ CASES = {
     "lattice_widest": lattice_widest_case,
     "lattice_narrow": lambda: lattice_case(8, 1200, 49, 1088),
     "lattice_112": lambda: lattice_case(112, 120, 50, 72),
+    # 15 sets of 11 labels stamped on row 62 take 645 collector clocks, more
+    # than the rows up to their release row give at 48 clocks a row
+    "fishbone": lambda: fishbone_case(32, 10, 82),
     "valid_rise": lambda: lamp_frames(96, 20, [(3, 21)], (33, 34)),
     # lamps above row 10, so the rows that a geometry error zeroes hold
     # background either way
