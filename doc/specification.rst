@@ -369,7 +369,11 @@ head while its input queue holds 512 candidates or more. Those waits are not
 bounded here. Nor are sets of several labels, which take 4 clocks a label,
 and candidates whose set of several labels goes on, which walk the members
 from the root until one has ended a run at or after the stamp, 2 clocks a
-member.
+member. Sets of several labels gather labels over many rows and can end
+together: ``L`` labels whose sets end on one row need ``4 L`` collector clocks
+between the gate and the release row, more than the ``10 (W + 16)`` clocks
+there once ``L`` exceeds about ``2.5 (W + 16)``, 120 labels at 32 groups a
+row.
 
 A tainted set can end without a candidate. A run that began with 2047 and
 joined the set further right passes 2047 as its hint, so when every last-row

@@ -470,14 +470,14 @@ refuses writes for the 76.8 us it is cleared. The tests outside
 ``tb_tests_link.svh`` write LINK_CONTROL 0x301, so they take the link state
 from the PHY model's in-band status.
 
-``run_tests.py`` holds four suites. The CI suite has 68 tests. The release
+``run_tests.py`` holds four suites. The CI suite has 72 tests. The release
 suite has the two full-size frames and the five tests that wait for the
 PHY's 15 ms start-up (``poll_link_up``, ``poll_link_down``,
 ``poll_link_100``, ``phy_reset`` and ``mdio_host``), which took 8 to 18
 minutes each in the release run and so run in ``make full`` rather than in CI. The smoke suite
 has the netlist test. The misses suite holds the tests that fail on the
-design, each listed in the README's known issues (``short_lines_lattice``),
-and ``make full`` runs it; a test returns to the CI suite once it passes. The
+design, each listed in the README's known issues, and ``make full`` runs it;
+a test returns to the CI suite once it passes. It holds ``fishbone_late``. The
 seeds of the camera, the PHY and the sequence derive from the test name, so
 a test runs with the same seeds every time. The runner starts the tests with
 the longest simulated time limit first and, among equal limits, the nine CI

@@ -39,3 +39,18 @@ At 9765744 the collector's reset of a freed label's given row shared the table's
 | `overflow` scene through the `shortest_rows` sequence, run once from a script outside the repository | LATE_FRAMES 2 (above) | on time, flags 0013, LATE_FRAMES 0 |
 
 The whole CI suite of 68 tests ran on the new RTL before the commit: 67 passed, and `a3_sets` failed because its check still required sets to reach the fold at least 4 clocks apart (`sets handed to the fold less than 4 clocks apart: [(3, 3830, 959)]`, a run of 959 sets 3 clocks apart). With the check at 3 clocks, as the specification now states, it passes. In the overflow scene's run IRQ_STATUS read 0x01e, which under the sequence's mask 0x8c8 leaves OVERFLOW_FRAME, set by the scene's label overflow, and LATE_FRAME clear. The sequence expects neither, so that run is a probe, not a test. Rows of 410 groups give label overflow in the lattice, which `lattice_widest` checks with the model.
+
+## Sets of several labels ending together
+
+After 2c46f27 the remaining waits of the collector were probed with frames built from the model and run through the `shortest_rows` sequence at 16 idle clocks a row on the simulator of b6dcfcd, from scripts outside the repository. Each frame was checked to have no label, pair or queue overflow and no taint. A fishbone is a row of 3-column spines 8 columns apart, each with a 3x5 blob every 6 rows on its right that takes a new label and joins through a 3x3 connector, every spine ending on one row, so every set is stamped on that row.
+
+| Frame | Sets x labels | Collector clocks (3 + 4 (k - 1) each) | Result |
+| --- | --- | --- | --- |
+| fishbone, 32 groups by 70 rows, 8 blobs | 15 x 9 | 525 | on time |
+| fishbone, 32 by 76, 9 blobs | 15 x 10 | 585 | on time |
+| fishbone, 32 by 82, 10 blobs | 15 x 11 | 645 | late, flags 0041 in both frames |
+| fishbone, 32 by 202, 30 blobs | 15 x 31 | 1,845 | late |
+| fishbone, 160 by 172, 24 blobs | 79 x 25 | 7,821 | late, at labeler row 162 (stamp 146 + 16) |
+| dead root and hooks ending every 6 rows, 32 by 180 and 32 by 312 | 15 x 10, 15 x 32 | walks expected | on time: the hints carry the root's label into the spine, so each hook is dropped at the root check |
+
+The simulator's set spacing matched `3 + 4 (k - 1)` in every run. Between the gate and the release row the collector has about 10 rows, 480 clocks at 32 groups, and the late frames need more. No collector that sends one member a clock meets a burst of `L` labels once `L` exceeds about `10 (W + 16)`, so the fixed release row itself, not the collector's clock count alone, sets this limit. The 10-blob frame is the committed test `fishbone_late` (a5c9f0f), kept in the suite of listed misses. Bank waits of the fold and candidate-list backlogs were reasoned about but not simulated.
