@@ -400,7 +400,7 @@ missing result, and minor otherwise.
      - Two 47 x 47 products take 9 multipliers each and about 320 LUT4 of
        adders, the centred form 69 to 78 multipliers, against a growth
        allowance of a tenth. The plan also asked for an object on every
-       clock, where the collector folds at most one set every 3 clocks.
+       clock, where the collector sends at most one set every 3 clocks.
      - major
      - The three wide sums are shifted by one common amount to 18-bit
        mantissas, stated bit for bit, and every product takes one or two

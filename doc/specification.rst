@@ -340,8 +340,8 @@ then has rows ``r + 6`` to ``r + 15`` to finish it, ``10 (W + 16)`` clocks at
 the shortest legal rows. No other writer holds the collector in those rows.
 The labeler's allocations have a port of the given-row table to themselves,
 and the frame-start sweeps never hold the collector, the merge engine or the
-candidate list (see Accumulators). With ``member_ready`` high the collector
-drops a candidate at its first check in 3 clocks, takes a one-label set in 3
+candidate list (see Accumulators). With room in its two-member output queue
+the collector drops a candidate at its first check in 3 clocks, takes a one-label set in 3
 clocks and a set of ``k`` members in ``3 + 2 d + 4 (k - 1)`` clocks, where
 ``d`` is the candidate label's depth below its root (labeler unit,
 Collector).
@@ -362,10 +362,10 @@ own holds the read port. The collector therefore needs at most ``4 W`` of the
 from 4 to 960. The densest such frame is a lattice
 of 3x3 cores every four rows and columns.
 
-This count takes ``member_ready`` as high and the next head as ready in the
-candidate list. The fold takes a member in a clock in which no update enters
-the member's bank (object list unit, Halo queues), and the list fetches no
-head while its input queue holds 512 candidates or more. Those waits are not
+This count takes the output queue as having room and the next head as ready
+in the candidate list. The fold takes a member from the queue in a clock in
+which no update enters the member's bank (object list unit, Halo queues), and
+the list fetches no head while its input queue holds 512 candidates or more. Those waits are not
 bounded here. Nor are sets of several labels, which take 4 clocks a label,
 and candidates whose set of several labels goes on, which walk the members
 from the root until one has ended a run at or after the stamp, 2 clocks a
@@ -1064,9 +1064,10 @@ which takes seven EBR per bank at 512 x 36 instead of six. The lane halo update
 gains a 34-bit product sum, so each halo queue entry widens from 131 to 165
 bits.
 
-The collector hands the fold at most one set every 3 clocks, the time it takes
-for a one-label set, and a set of ``k`` members takes at least ``3 + 4 (k -
-1)`` clocks. The classifier accepts an object on every clock, so it never
+The collector sends at most one set every 3 clocks, the time it takes for a
+one-label set, and a set of ``k`` members takes at least ``3 + 4 (k - 1)``
+clocks. Its two-member output queue can hand the fold two sets on
+consecutive clocks after the fold has waited for a bank. The classifier accepts an object on every clock, so it never
 holds up the fold or the collector.
 
 Resets

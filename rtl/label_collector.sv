@@ -229,6 +229,12 @@ module label_collector
   logic                 transfer;
   logic                 last_transfer;
   logic                 emit_single;
+  member_t              output_entry [2];
+  logic                 output_head;
+  logic                 output_tail;
+  logic [1:0]           output_used;
+  logic                 output_full;
+  logic                 output_pop;
   logic [POINTER_W-1:0] push_count;
 
   // sets waiting for set_done, oldest in entry 0
@@ -277,7 +283,9 @@ module label_collector
   assign queue_pop    = start;
   assign engine_enable = state == COLLECT_IDLE && !(want && prefer);
 
-  assign transfer    = member.valid && member_ready;
+  // a member leaves the job into the output queue, which never depends on
+  // the fold's member_ready in the same clock
+  assign transfer    = state == COLLECT_EMIT && !output_full;
   assign last_transfer = transfer && member_last;
   assign set_end     = last_transfer;
   assign table_reset = transfer;
@@ -421,11 +429,42 @@ module label_collector
     end
   end
 
-  assign member.valid = state == COLLECT_EMIT;
-  assign member.first = member_first;
-  assign member.last  = member_last;
-  assign member.taint = root_taint;
-  assign member.label = member_label;
+  // output queue of two members in front of the fold. its full flag is a
+  // register, so the member clock and the next job's start never wait on the
+  // fold's member_ready, which comes from the bank queues of the object list
+  assign output_pop = member.valid && member_ready;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      output_head <= 1'b0;
+      output_tail <= 1'b0;
+      output_used <= '0;
+      output_full <= 1'b0;
+    end else if (frame_start) begin
+      output_head <= 1'b0;
+      output_tail <= 1'b0;
+      output_used <= '0;
+      output_full <= 1'b0;
+    end else begin
+      if (transfer) output_tail <= !output_tail;
+      if (output_pop) output_head <= !output_head;
+      output_used <= output_used + 2'(transfer) - 2'(output_pop);
+      output_full <= output_used + 2'(transfer) - 2'(output_pop) == 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      output_entry[output_tail] <= '{valid: 1'b1, first: member_first, last: member_last,
+                                     taint: root_taint, label: member_label};
+    end
+  end
+
+  assign member.valid = output_used != '0;
+  assign member.first = output_entry[output_head].first;
+  assign member.last  = output_entry[output_head].last;
+  assign member.taint = output_entry[output_head].taint;
+  assign member.label = output_entry[output_head].label;
 
   // given table, port B. a one-label set resets its member in the clock that
   // decides it; a set of more members resets its root while the root waits to
@@ -521,7 +560,7 @@ module label_collector
       end
 
       if (scan_active && !scan_more && !scan_found && !scan_read_valid && !scan_check_valid
-          && state == COLLECT_IDLE) begin
+          && state == COLLECT_IDLE && output_used == '0) begin
         scan_active   <= 1'b0;
         scan_finished <= 1'b1;
       end

@@ -413,14 +413,23 @@ clock and evaluates them two clocks later.
 3. The member list is walked from the root. If any member's last row is r or
    later, the set goes on and the candidate is dropped. A later untouched run
    will end the set again.
-4. Otherwise every member is sent on ``member``, root first, and for each
-   member that is taken the parent (itself, taint clear, rank 0), hint and
-   next entries are reset and the label is pushed onto the free FIFO.
+4. Otherwise every member is sent, root first, into a two-entry output
+   queue in front of ``member``. For each member sent the parent (itself,
+   taint clear, rank 0), hint and next entries are reset and the label is
+   pushed onto the free FIFO.
+
+The output queue's full flag is a register, so the collector's clocks never
+depend on ``member_ready``, which comes from the bank queues of the object
+list across the device. The collector sends a member in any clock of its
+member state in which the queue has room, and the object list takes members
+from the queue as its banks allow. A label pushed onto the free FIFO is given
+again only from its release row, long after the object list has read its
+records.
 
 The given-row table is a true dual-port RAM. The labeler's allocations write
 port A and never wait. The collector reads port B in the clock that starts a
 job or issues a scan read, and writes each member's given entry as not live
-on port B before the member is sent: a one-label set in the clock that
+on port B before the member is sent into the output queue: a one-label set in the clock that
 decides it, the root of a larger set in every clock in which it waits to be
 sent, and each later member in its wait clock. The clock that sends the last
 member reads nothing but the next job's entries, so a job can start in it,
@@ -434,7 +443,7 @@ member of the one before still finds an entry. The find and the walk are bounded
 candidate is dropped as a set that goes on. The RTL asserts that the bound is
 never reached.
 
-.. list-table:: Collector cycles with ``member_ready`` high
+.. list-table:: Collector cycles with room in the output queue
    :header-rows: 1
 
    * - Job
