@@ -9,7 +9,14 @@ unit          clock     domain    achieved MHz  target MHz  result
 labeler       clk       pix             109.51       99.00  pass
 ```
 
-109.11 MHz at 815ba06. 3,621 LUT4 and 25 DP16KD. The worst path now runs from the fold's bank-entry registers through `member_ready`, the transfer and the new start in the last member's clock, into the candidate list's pop and read address and on to a stamp table address (9.13 ns, 2.14 ns of it logic). The placer's first estimate was 90.77 MHz.
+109.11 MHz at 815ba06. 3,621 LUT4 and 25 DP16KD. The worst path runs from the labeler's `member_ready` input through the transfer and the new start in the last member's clock, into the candidate list's pop and read address and on to a stamp table address (9.13 ns, 2.14 ns of it logic). The placer's first estimate was 90.77 MHz. Out of context `member_ready` is an input port, so this run did not show how far that path reaches in the full device (run record Placer, router and placement path trials, Collector start and the fold's member_ready).
+
+The same entry was run again on the RTL of c76fec7, where a two-entry output queue with a registered full flag stands between the collector and `member_ready`: 101.18 MHz against 99, 3,660 LUT4 and 25 DP16KD. The worst path stays inside the candidate list, from its write stage's label through the read-address select into a stamp table address (9.89 ns, 2.11 ns of it logic).
+
+```
+unit          clock     domain    achieved MHz  target MHz  result
+labeler       clk       pix             101.18       99.00  pass
+```
 
 ## Status memory and capture's register stages
 

@@ -68,3 +68,18 @@ The flip-flops at the right are the ten bits of the sequencer's `group_count`, r
 ## Not tried or not finished
 
 The router1 times of the 15164dd netlist were not measured before its release run. A duplicate of `accept` for the far loads of capture was written and synthesized but not placed, and was taken out again. The placement path figures are estimates with fixed cell delays, not timing results.
+
+## Collector start and the fold's member_ready
+
+The release run of b6dcfcd, where the collector starts the next job in the clock that sends the last member, placed its four seeds at pix estimates of 61.97, 59.72, 60.26 and 58.62 MHz (68.79, 65.92, 64.52 and 66.09 at release 1.2) and was stopped in router1. The path hook on seed 4 of that netlist (`PATHS_CLOCK=CAM_PCLK`, run beside the stopped run at `nice -n 19`) put every one of the 25 worst estimated paths on one chain:
+
+```
+17.21 ns  end u_labeler.u_collector.u_list.next_wdata_..._TRELLIS_FF_Q.CE (14,12)
+      3.96  net 3.41  u_object_list.g_bank[1].u_bank.u_queue.any_..._TRELLIS_FF_Q.Q (63,15)
+      6.75  net 1.99  u_labeler.u_collector.member_last_..._LUT4_Z.F (40,24)
+      8.92  net 1.77  u_object_list.u_fold.running_LUT4_A.F (31,20)
+     11.52  net 2.20  u_labeler.u_collector.table_addr_..._LUT4_C.F (17,20)
+     15.96  net 0.85  u_labeler.u_collector.u_list.next_we_..._LUT4_C.F (14,12)
+```
+
+A bank queue's flag in the object list decides the fold's `member_ready`, which decided the collector's transfer, the new start and the candidate list's pop, read address and table writes, across 50 tiles. The labeler out of context (109.51 MHz) had not shown it, because there `member_ready` is an input port. c76fec7 puts a two-entry output queue with a registered full flag between the collector and the fold. The same hook on seed 4 of c76fec7's netlist estimates pix at 71.09 MHz, with no collector path among the worst 25; the worst is the raw window's count enable, 14.79 ns.
