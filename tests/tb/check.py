@@ -206,9 +206,13 @@ def first_difference(got, want):
     return None
 
 
-# one-label sets reach the fold 3 clocks apart at the collector's highest rate
+# The collector sends one-label sets 3 clocks apart at its highest rate. Its
+# output queue can then hand the fold two sets on consecutive clocks after a
+# bank wait, so the rate is checked where sets enter the queue.
 SET_CLOCKS = 3
 SET_STREAK = 256
+SET_SPACING = re.compile(r"note: set_spacing sent_shortest=(\d+) sent_at_shortest=(\d+) sent_streak=(\d+) "
+                         r"fold_shortest=(\d+) fold_at_shortest=(\d+) fold_streak=(\d+)")
 
 
 def check_run(out_dir, case_dir, sim_log, forwarding=False, status_period_us=None, set_rate=False):
@@ -472,13 +476,25 @@ def check_run(out_dir, case_dir, sim_log, forwarding=False, status_period_us=Non
             problems.append(f"updates to one halo record at distances 1, 2 and 3: {totals}, each must occur")
 
     if set_rate:
-        spacings = [tuple(int(value) for value in match.groups()) for match in
-                    re.finditer(r"note: set_spacing shortest=(\d+) at_shortest=(\d+) streak=(\d+)", log_text)]
-        info["set_spacing"] = spacings
-        if any(0 < shortest < SET_CLOCKS for shortest, _, _ in spacings):
-            problems.append(f"sets handed to the fold less than {SET_CLOCKS} clocks apart: {spacings}")
-        if not any(shortest == SET_CLOCKS and streak >= SET_STREAK for shortest, _, streak in spacings):
-            problems.append(f"no run of {SET_STREAK} sets handed to the fold {SET_CLOCKS} clocks apart: {spacings}")
+        frames = [tuple(int(value) for value in match.groups()) for match in SET_SPACING.finditer(log_text)]
+        sent = [frame[:3] for frame in frames]
+        fold = [frame[3:] for frame in frames]
+        info["set_spacing_sent"] = sent
+        info["set_spacing_fold"] = fold
+        notes = log_text.count("note: set_spacing")
+        if not frames or len(frames) != notes:
+            problems.append(f"{len(frames)} of {notes} set_spacing notes parsed")
+        if any(0 < shortest < SET_CLOCKS for shortest, _, _ in sent):
+            problems.append(f"sets sent by the collector less than {SET_CLOCKS} clocks apart: {sent}")
+        if not any(shortest == SET_CLOCKS and streak >= SET_STREAK for shortest, _, streak in sent):
+            problems.append(f"no run of {SET_STREAK} sets sent by the collector {SET_CLOCKS} clocks apart: {sent}")
+
+        # reported, not required: whether the queue handed the fold a burst
+        bursts = [shortest for shortest, _, _ in fold if 0 < shortest < SET_CLOCKS]
+        if bursts:
+            info["fold_burst"] = f"sets handed to the fold {min(bursts)} clock(s) apart"
+        else:
+            info["fold_burst"] = f"no sets handed to the fold less than {SET_CLOCKS} clocks apart: {fold}"
 
     for event in events:
         if event.kind == "done":

@@ -216,7 +216,9 @@ bind accum_rmw tb_accum_check #(
 // by first and last and each is answered by one set_done, and the candidate
 // queue is empty when collect_done rises. Labels still live at that point
 // belong to sets that no candidate could end (their last runs carry 2047),
-// so they are reported and not failed.
+// so they are reported and not failed. Set spacing is measured twice: where
+// the collector sends a set's last member into its output queue, and where
+// the fold takes a set's first member from that queue.
 module tb_label_check
   import lamp_pkg::*;
 (
@@ -233,7 +235,8 @@ module tb_label_check
   input logic               set_done,
   input logic               collect_done,
   input logic               collector_late,
-  input logic               candidates_empty
+  input logic               candidates_empty,
+  input logic               set_sent
 );
   longint updates_checked = 0;
   longint members_total = 0;
@@ -248,23 +251,56 @@ module tb_label_check
   int     late_frames = 0;
   int     errors = 0;
 
-  // clocks between the first members of consecutive sets in a frame
+  // clocks between consecutive sets in a frame, sent and folded
+  localparam int SENT = 0;
+  localparam int FOLD = 1;
   longint clocks = 0;
-  longint last_first = -1;
-  int     shortest = 0;
-  int     at_shortest = 0;
-  int     streak = 0;
-  int     longest_streak = 0;
+  longint last_mark [2] = '{-1, -1};
+  int     shortest [2] = '{0, 0};
+  int     at_shortest [2] = '{0, 0};
+  int     streak [2] = '{0, 0};
+  int     longest_streak [2] = '{0, 0};
 
   task automatic report(input string text);
     if (errors < 20) $display("%0t ps: error: %m %s", $time, text);
     errors++;
   endtask
 
+  task automatic clear_spacing();
+    for (int point = SENT; point <= FOLD; point++) begin
+      last_mark[point] = -1;
+      shortest[point] = 0;
+      at_shortest[point] = 0;
+      streak[point] = 0;
+      longest_streak[point] = 0;
+    end
+  endtask
+
+  task automatic mark_set(input int point);
+    if (last_mark[point] >= 0) begin
+      int spacing;
+      spacing = int'(clocks - last_mark[point]);
+      if (shortest[point] == 0 || spacing < shortest[point]) begin
+        shortest[point] = spacing;
+        at_shortest[point] = 0;
+        streak[point] = 0;
+        longest_streak[point] = 0;
+      end
+      if (spacing == shortest[point]) begin
+        at_shortest[point]++;
+        streak[point]++;
+        if (streak[point] > longest_streak[point]) longest_streak[point] = streak[point];
+      end else begin
+        streak[point] = 0;
+      end
+    end
+    last_mark[point] = clocks;
+  endtask
+
   always @(posedge clk) begin
     if (rst) begin
       in_set = 1'b0;
-      last_first = -1;
+      last_mark = '{-1, -1};
       sets_waiting = 0;
       members_in_set = 0;
       late_seen = 1'b0;
@@ -273,11 +309,7 @@ module tb_label_check
       // collect_done and collector_late still show the last frame in this clock
       clocks++;
       if (frame_start) begin
-        last_first = -1;
-        shortest = 0;
-        at_shortest = 0;
-        streak = 0;
-        longest_streak = 0;
+        clear_spacing();
         if (in_set) report("frame start inside a collected set");
         in_set = 1'b0;
         sets_waiting = 0;
@@ -310,24 +342,7 @@ module tb_label_check
           report($sformatf("member label %0d collected while not live", member.label));
         if (member.first == in_set) report($sformatf("member %0d: first %0b inside a set %0b", member.label, member.first, in_set));
         if (member.first) begin
-          if (last_first >= 0) begin
-            int spacing;
-            spacing = int'(clocks - last_first);
-            if (shortest == 0 || spacing < shortest) begin
-              shortest = spacing;
-              at_shortest = 0;
-              streak = 0;
-              longest_streak = 0;
-            end
-            if (spacing == shortest) begin
-              at_shortest++;
-              streak++;
-              if (streak > longest_streak) longest_streak = streak;
-            end else begin
-              streak = 0;
-            end
-          end
-          last_first = clocks;
+          mark_set(FOLD);
           in_set = 1'b1;
           set_taint = member.taint;
           members_in_set = 0;
@@ -341,6 +356,7 @@ module tb_label_check
           sets_waiting++;
         end
       end
+      if (set_sent) mark_set(SENT);
       if (set_done) begin
         if (sets_waiting == 0) report("set_done with no set collected");
         else sets_waiting--;
@@ -355,8 +371,9 @@ module tb_label_check
         if (!candidates_empty) report("candidate queue not empty when collect_done rose");
         if (in_set || sets_waiting != 0) report($sformatf("collect_done with %0d sets not done", sets_waiting + int'(in_set)));
         $display("%0t ps: note: collect_done sets=%0d live=%0d", $time, sets_total, still_live);
-        $display("%0t ps: note: set_spacing shortest=%0d at_shortest=%0d streak=%0d", $time, shortest,
-                 at_shortest, longest_streak);
+        $display("%0t ps: note: set_spacing sent_shortest=%0d sent_at_shortest=%0d sent_streak=%0d fold_shortest=%0d fold_at_shortest=%0d fold_streak=%0d",
+                 $time, shortest[SENT], at_shortest[SENT], longest_streak[SENT], shortest[FOLD],
+                 at_shortest[FOLD], longest_streak[FOLD]);
       end
 
       if (collector_late && !late_seen) begin
@@ -475,7 +492,8 @@ bind fritillary_top tb_label_check u_tb_label_check (
   .set_done        (u_labeler.set_done),
   .collect_done    (u_labeler.collect_done),
   .collector_late  (u_labeler.collector_late),
-  .candidates_empty(u_labeler.u_collector.queue_empty)
+  .candidates_empty(u_labeler.u_collector.queue_empty),
+  .set_sent        (u_labeler.u_collector.set_end)
 );
 
 bind label_collector tb_free_check u_tb_free_check (
