@@ -225,9 +225,11 @@ occur in the halo pipelines. The live-label checker prints a
 ``collect_done`` a note with the sets collected and the labels still live.
 Labels still live at that point belong to sets that no candidate could end
 (their last runs carry 2047), so they are reported and do not fail the
-test. A ``set_spacing`` note at ``collect_done`` gives the shortest spacing
-in clocks between the first members of consecutive sets in the frame, how
-many sets came at that spacing and the longest run of them. The depth
+test. A ``set_spacing`` note at ``collect_done`` gives, for the sets the
+collector sends into its output queue and for the sets the fold takes from
+the labeler's ``member`` port, the shortest spacing in clocks between
+consecutive sets in the frame, how many came at that spacing and the longest
+run of them. The depth
 reports of the pair queue in ``rc_pairs`` give the drain figures of design
 review D6.
 

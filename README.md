@@ -35,7 +35,7 @@ from the PHY over MDIO.
 | Command | What it runs | Where |
 | --- | --- | --- |
 | `bash .ci/run` | installs what it needs, then `make test` | CI |
-| `make test` | lint, model tests, pin check, halo offset, truncation count and reset-domain check unit tests, top-level testbench on short frames (68 tests), synthesis with the reset-domain check on its netlist (`flow/reset_domains.py`), nextpnr's pack step with the pin check on the packed netlist, then the planted faults beside the order check (three tests on a build that evaluates processes in another order) | CI |
+| `make test` | lint, model tests, pin check, halo offset, truncation count and reset-domain check unit tests, top-level testbench on short frames (72 tests), synthesis with the reset-domain check on its netlist (`flow/reset_domains.py`), nextpnr's pack step with the pin check on the packed netlist, then the planted faults beside the order check (three tests on a build that evaluates processes in another order) | CI |
 | `make full` | everything of `make test`, four seeds placed and routed with no timing waiver, every clock, hold and crossing checked, bitstreams packed, the release simulations (two full-size frames, five link tests with the PHY's 15 ms start-up, coverage, netlist smoke test, four-state run), the classification run and the label lifecycle model check | release, outside CI |
 | `make ooc` | each unit alone, out of context, at a third above its clock | outside CI |
 | `make model` | the label lifecycle model check with rumur | outside CI |
@@ -238,7 +238,7 @@ way, each with its reason.
 | Release 1.0 scenes regress under the amber rule | 67.97% against 99.42%. Release 1.0's whites had hand-picked red fractions of 0.28 to 0.40, which the spectral derivation places in the amber window, and the red threshold rose from 0.602 to 0.707 to keep halogen white, which loses 721 red glints. |
 | The scene mix was committed with the thresholds | The scene kinds and their shares were in the generator before the first tuning run but were committed in the same commit as the thresholds (84a087d). After the first tuning run the lit-road light under each hard-scene taillight was moved, and the rerun gave the same thresholds. The shares exercise each overlap; they are not taken from fleet statistics. |
 | An amber window from 0 accepts a halo with no red | With AMBER_LOW at 0, a halo whose R is 0 everywhere has a fit test of 0 >= 0 and is classed amber. The reset value is 107. |
-| A dense frame can be collector-late, and `short_lines_lattice` fails | The frame-start sweeps no longer hold recycling, and `shortest_lines` (4 groups, 16 idle clocks a row) and `short_lines_on_time` pass in CI. `short_lines_lattice` (200 groups, 3x3 cores every four rows and columns, 3,192 one-label sets, 16 idle clocks a row) fails: both frames are withheld as collector-late. The collector frees one-label sets in 4 clocks, but its reset of each freed label's given row waits for a clock without a labeler allocation, and in a row that gives a band of labels it stalls about 197 of 216 clocks, so it frees about 167 sets in four rows against 200 arriving. By the same count a lattice at full width would free about 860 sets in four rows against 960; that was not simulated. The test stays in the suite of listed misses (`MISSES` in `tests/tb/run_tests.py`, run by `make full`), out of CI until the collector is mended. The label-overflow scene `overflow` is late in both frames with 16 idle clocks a row (528 clocks), as at a76ccae, and on time with the testbench's 140 (run record Short rows). |
+| Sets of several labels that end together can make a frame collector-late, and `fishbone_late` fails | The collector takes a set of `k` labels in `3 + 4 (k - 1)` clocks and has about 10 rows between a candidate's gate and its release row. A fishbone of 15 spines at 32 groups a row, each a set of 11 labels, all ending on one row, needs 645 clocks there against about 480 and is withheld as collector-late in both frames, with no label, pair or queue overflow (`fishbone_late`, in the suite of listed misses, run by `make full`). The requirements accept no loss but overflow, and the specification's fixed release row, 16 rows after the stamp, cannot be met by any collector that sends one member a clock once more than about `10 (W + 16)` labels end together, which a legal frame reaches at short rows. Meeting the requirement needs another release rule, which was not attempted. The specification's timing argument covers frames whose sets each hold one label at every row period; it leaves the fold's waits for a free bank, the candidate list's pause while its input queue holds 512 or more, and long member walks unbounded. The probes for the bank waits and the input queue were reasoned about, not simulated (run record Short rows). |
 | The held-candidate and pair overflow tests force internal signals | No legal frame filled the pair queue: a brick wall peaked at 959 pairs. `rc_late` and `rc_candidates_held` hold the halo gate shut and `rc_pair_overflow` holds the merge engine off; `rc_late` stands for a starved collector at full-width rows. |
 | Sweep lead at the shortest rows rests partly on assertions | The specification argues that the label-table sweeps stay ahead of allocation at every legal row period. For the accumulator records it only shows that a read-clear past the sweep answers the cleared record; that every update stays behind its bank's sweep is asserted in `accum_rmw` and held in the runs of the run record Short rows, not argued. |
 | The reset-domain check has stated limits | `flow/reset_domains.py` counts destinations per module, so a split between two modules that later compare their copies is not caught; it takes any flop on an `async_reg` net as a synchronizer; registers without a reset and memory inputs are listed, not checked; SCK is declared quiet while SPI_CS_N clears the SPI slave, which rests on the host's assumed 20 ns lag from the last SCK fall (the testbench's host raises SPI_CS_N at the last SCK fall). A split cannot be shown in zero-delay simulation, so the crossings it found were mended on its listing alone (run record Reset-domain crossings). |
