@@ -341,10 +341,10 @@ the shortest legal rows. No other writer holds the collector in those rows.
 The labeler's allocations have a port of the given-row table to themselves,
 and the frame-start sweeps never hold the collector, the merge engine or the
 candidate list (see Accumulators). With room in its two-member output queue
-the collector drops a candidate at its first check in 3 clocks, takes a one-label set in 3
-clocks and a set of ``k`` members in ``3 + 2 d + 4 (k - 1)`` clocks, where
-``d`` is the candidate label's depth below its root (labeler unit,
-Collector).
+the collector drops a candidate at its first check in 3 clocks, takes a
+one-label set in 3 clocks and a set of ``k`` members in
+``3 + 2 d + 4 (k - 1)`` clocks, where ``d`` is the candidate label's depth
+below its root (labeler unit, Collector).
 
 The candidates bound the collector's work. A candidate run of row ``r - 1``
 holds a 3x3 square of the opened mask on rows ``r - 3`` to ``r - 1``, since a
@@ -359,21 +359,21 @@ candidate takes 3 clocks whether it is dropped or collected, or 4 when the
 candidate list fetches the next head a clock late because a candidate of its
 own holds the read port. The collector therefore needs at most ``4 W`` of the
 ``4 (W + 16)`` clocks of every four rows, and no backlog builds at any ``W``
-from 4 to 960. The densest such frame is a lattice
-of 3x3 cores every four rows and columns.
+from 4 to 960. The densest such frame is a lattice of 3x3 cores every four
+rows and columns.
 
-This count takes the output queue as having room and the next head as ready
-in the candidate list. The fold takes a member from the queue in a clock in
-which no update enters the member's bank (object list unit, Halo queues), and
-the list fetches no head while its input queue holds 512 candidates or more. Those waits are not
-bounded here. Nor are sets of several labels, which take 4 clocks a label,
-and candidates whose set of several labels goes on, which walk the members
-from the root until one has ended a run at or after the stamp, 2 clocks a
-member. Sets of several labels gather labels over many rows and can end
-together: ``L`` labels whose sets end on one row need ``4 L`` collector clocks
-between the gate and the release row, more than the ``10 (W + 16)`` clocks
-there once ``L`` exceeds about ``2.5 (W + 16)``, 120 labels at 32 groups a
-row.
+This count takes the output queue as having room and the next head as ready in
+the candidate list. The fold takes a member from the queue in a clock in which
+no update enters the member's bank (object list unit, Halo queues), and the
+list fetches no head while its input queue holds 512 candidates or more. Those
+waits are not bounded here. Nor are sets of several labels, which take 4
+clocks a label, and candidates whose set of several labels goes on, which walk
+the members from the root until one has ended a run at or after the stamp, 2
+clocks a member. Sets of several labels gather labels over many rows and can
+end together: ``L`` labels whose sets end on one row need ``4 L`` collector
+clocks between the gate and the release row, more than the ``10 (W + 16)``
+clocks there once ``L`` exceeds about ``2.5 (W + 16)``, 120 labels at 32
+groups a row.
 
 A tainted set can end without a candidate. A run that began with 2047 and
 joined the set further right passes 2047 as its hint, so when every last-row
@@ -1066,9 +1066,9 @@ bits.
 
 The collector sends at most one set every 3 clocks, the time it takes for a
 one-label set, and a set of ``k`` members takes at least ``3 + 4 (k - 1)``
-clocks. Its two-member output queue can hand the fold two sets on
-consecutive clocks after the fold has waited for a bank. The classifier accepts an object on every clock, so it never
-holds up the fold or the collector.
+clocks. Its two-member output queue can hand the fold two sets on consecutive
+clocks after the fold has waited for a bank. The classifier accepts an object
+on every clock, so it never holds up the fold or the collector.
 
 Resets
 ------
