@@ -44,8 +44,8 @@ The test command is `make test`. `build/` holds every result. A stage is redone
 only when the content of its inputs changes (`flow/stage.py`), and `make full`
 rebuilds every result from the committed files.
 
-`make full` took 6,363 s in the release run of release 1.2 (6,190 s at
-release 1.1, 11,011 s and 8,721 s in the two before it with the static placer,
+`make full` took 10,448 s in the release run of release 1.3 (6,363 s at
+release 1.2, 6,190 s at release 1.1, 11,011 s and 8,721 s in the two before it with the static placer,
 3,279 s at release 1.0),
 most of it the four routers, one core each. Beside them
 the release suite (both full-size frames first), the netlist smoke test, the
@@ -182,10 +182,62 @@ another commit.
 | Device use | 36,765 logic cells, 38,897 flip-flops, 183 EBR, 51 multipliers, 79 I/O after packing | reported |
 | CI time, `.ci/run` alone | 1,291 s in a fresh clone of 9765744 (68 tests, the reset-domain check) with an empty HOME on the idle machine, against 20 minutes; 1,110 s at 71f59d9 with 61 tests (run record CI time) | missed |
 
+## Release 1.3
+
+Release 1.3 mends frames dense with sets at short rows, which were withheld as
+collector-late without any overflow:
+
+| Fault | Mend | Test |
+| --- | --- | --- |
+| The collector's reset of a freed label's given row waited behind the labeler's allocations on the table's one write port, and no member was sent while it waited, so a lattice of one-label sets at 200 groups a row and 16 idle clocks fell behind and was withheld | the given-row table is a true dual-port RAM, allocations on port A and the collector's reads and resets on port B; a job starts in the clock that sends the last member of the one before, so a one-label set takes 3 clocks (2c46f27); a two-entry output queue with a registered full flag keeps the object list's `member_ready` off the collector's clocks (c76fec7) | `short_lines_lattice` moved into CI; `lattice_widest` (409 groups, the widest without label overflow), `lattice_112` and `lattice_narrow` added (06c1ea2); the first three fail on 9765744 |
+
+The specification's label recycling section bounds the candidates at `W` in
+any four rows and covers every frame whose sets each hold one label, at every
+row period. Frames of sets of several labels that end together are not
+covered, and `fishbone_late` shows one that is still withheld (known issues).
+
+Release 1.3 is commit 71d427a. Its release run closed every seed: all four
+meet every clock, hold and crossing with no waiver, and pix is at least 13.1%
+over 74.25 MHz on every seed, which meets the aim of 10% for the first time
+since release 1.0. It misses the aim of about 75 minutes a seed (seeds 1, 2
+and 4 took 146, 174 and 123 minutes from synthesis to bitstream) and the
+classification bar, each listed in the known issues.
+
+Every figure of this section comes from one uninterrupted `make full` in a
+fresh clone of 71d427a with an empty build folder and an empty HOME, which
+ended with exit status 2 after 10,448 s, because the classification bar
+is missed (run record Release 1.3 place and route, four seeds), unless it
+names another commit. At 71d427a `make full` did not yet run the suite of
+listed misses (331c085 adds it), so `fishbone_late` was run on that clone's
+simulator afterwards with `make -C tests/tb misses`.
+
+| Target | Figure | Result |
+| --- | --- | --- |
+| Every clock and hold met on seed 1 and one other, no waiver | all four seeds meet every clock with no hold violation and every crossing inside its bound, and pack | met |
+| pix at least 10% above 74.25 MHz on every seed | 85.04, 87.71, 84.00 and 88.62 MHz on seeds 1 to 4, 14.5%, 18.1%, 13.1% and 19.4% over | met |
+| Ethernet clocks and crossings | clk_tx 135.17 to 151.75 MHz, RXC 154.46 to 179.15 MHz against 125; every crossing inside its bound, the closest clk_ctl to RXC at 5.20 ns of 8.00 on seed 1 | met |
+| Four seeds side by side within about 75 minutes | router1 7,988, 9,611, 3,245 and 6,688 s on seeds 1 to 4; 146, 174, 66 and 123 minutes from synthesis to bitstream | missed: seeds 1, 2 and 4 |
+| Same pins | no LOCATE or IO_TYPE line of the LPF has changed since 00055ad; pin check passes on the LPF and the packed netlist, 79 ports | met |
+| CI checks in the release clone | 72 of 72 testbench tests, 201 model tests, pin check and its 12 tests, halo offset, truncation count and the 18 reset-domain check tests, the reset-domain check on the netlist (0 failing source flip-flops), synthesis and pack | met |
+| Dense short rows on time | `short_lines_lattice`, `lattice_widest`, `lattice_112` and `lattice_narrow` pass among the 72 | met |
+| Suite of listed misses | `fishbone_late` fails as collector-late (flags 0041 in both frames), as listed | missed, see known issues |
+| Order check | `heartbeat`, `raw_window` and `arp_skew_1000` pass in the coverage build, and all 72 coverage runs pass | met |
+| Planted faults | all four caught: 1 by `r2_bloom_u`, 2 by `traffic_regs`, 3 by `lock_loss`, 4 by the pin check and pack | met |
+| Full-size frames against the model, crowd and label capacity | both pass; list 389.5 us after the last active line in both, against 1.0 ms | met |
+| Link tests at the PHY's 15 ms start-up | `poll_link_up`, `poll_link_down`, `poll_link_100`, `phy_reset` and `mdio_host` pass | met |
+| Line coverage over passing runs | 94.9% of 3,556 lines against 90%, all 72 runs passing | met |
+| Netlist smoke test | passes, list 46.6 us after the last line | met |
+| Four-state run | no unknown control output in 170,195 samples | met |
+| Classification, 95% of sources | 80.41% of 9,591 sources, 85.25% without the label-capacity glints, as at release 1.1 | missed |
+| Label lifecycle model check | 3,444,846 states with no error in 53 s | met |
+| Every changed unit a third above its clock out of context | labeler 101.18 MHz at c76fec7 against 99 (109.51 MHz at 2c46f27, before the output queue); no other unit changed (run record Out-of-context timing of every unit) | met |
+| Device use | 36,853 logic cells, 38,878 flip-flops, 183 EBR, 51 multipliers, 79 I/O after packing | reported |
+| CI time, `.ci/run` | 1,397 s in a fresh clone of 331c085 (72 tests), at `nice -n 19` beside two routers of this run, against 20 minutes; 1,291 s alone at 9765744 with 68 tests (run record CI time) | missed |
+
 ## Status
 
-Figures come from the commits named. 415fd81 is the release 1.2 commit and
-the commit of its release run, e1bf7bb the release 1.1 commit and 00055ad the
+Figures come from the commits named. 71d427a is the release 1.3 commit and
+the commit of its release run, 415fd81 the release 1.2 commit, e1bf7bb the release 1.1 commit and 00055ad the
 release 1.0 commit.
 
 | Unit or deliverable | State | Figures | Commit |
@@ -195,33 +247,33 @@ release 1.0 commit.
 | Pixel conditioning, 4 lanes | met | 130.77 MHz | fadcbdb |
 | Red-plane reconstruction, 4 lanes | met | 161.92 MHz | fadcbdb |
 | Core mask and opening, 4 lanes | met | 148.28 MHz | fadcbdb |
-| Four-wide labeler with merge engine, collector and candidate list | met | 109.11 MHz at 815ba06 (106.63 at a76ccae); frame-start sweeps that hold nothing (c654955); union by rank, drain of a full pair queue at most 358.9 us; `short_lines_lattice` collector-late, see known issues | c654955, 815ba06, c52c1c1 |
+| Four-wide labeler with merge engine, collector and candidate list | met | 101.18 MHz out of context at c76fec7 (109.11 at 815ba06); the given-row table on two ports and a one-label set in 3 clocks (2c46f27), an output queue in front of the fold (c76fec7); lattices of one-label sets at 8, 112, 200 and 409 groups with 16 idle clocks on time; sets of several labels that end together can still be late, see known issues | 2c46f27, c76fec7, 71d427a |
 | Halo ring attribution with the R squared sum | met | 152.86 MHz; pairing at stream offsets 0, 17 and 511 equal to the model | fadcbdb |
 | Banked label accumulators with the amber moment | met | one bank 101.60 MHz at 815ba06 (118.15 at fadcbdb, the worst path a halo queue placement); a read-clear past the sweep answers the cleared record (815ba06); +6.1% LUT4 sites on release 1.0 | fadcbdb, 815ba06 |
 | Collector fold, amber classifier, object store and list builder (with the banks) | met, seed 1 out of context missed | 97.35 MHz on seed 1 and 105.69 MHz on seed 2 at ac01b16 against 99 MHz (105.73 on seed 1 at a76ccae); flag 5 held through pixel resets (e776200); the classifier takes an object every clock | e776200, ac01b16 |
 | Ethernet MAC, UDP framer, ARP, link poll, status memory | met | eth_tx 169.23, eth_rx 199.52 MHz against 166 MHz out of context at ac01b16; clk_tx 136.87 to 145.33 MHz and RXC 166.58 to 179.89 MHz against 125 on the routed seeds of 415fd81, every crossing inside its bound; object datagrams of a list back to back (e776200); capture flops for signals of the transmit, receive and channel resets (e776200, ac01b16) | e776200, ac01b16, 415fd81 |
 | Control, SPI, health, loss of lock, MDIO, PHY reset, raw window, AMBER_WINDOW and FIT_THRESHOLD | met | ctl 115.37 MHz against 67, sck 137.51 MHz against 33 (seed 2) at fadcbdb, not rerun after the health and dropped-count changes; ctl 96.08 to 100.89 MHz and sck 117.76 to 143.02 MHz on the routed seeds of 415fd81 | fadcbdb, e776200 |
-| Full-size place and route, four seeds | met | 415fd81: all four seeds meet every clock, hold and crossing and pack; pix 77.22 to 86.93 MHz, router1 2,279 to 5,467 s (run record Release 1.2 place and route, four seeds) | 415fd81 |
+| Full-size place and route, four seeds | met | 71d427a: all four seeds meet every clock, hold and crossing and pack; pix 84.00 to 88.62 MHz, router1 3,245 to 9,611 s (run record Release 1.3 place and route, four seeds) | 71d427a |
 | Amber class in the bit-exact model and the two-pass reference | met | 201 model tests pass; the integer rule and the model's class agree on every object of the classification run | 84a087d, d27843d |
-| Classification on synthetic scenes | missed | 80.41% of 9,591 sources on the scored seeds against 95% (run record Model classification on full-size scenes) | 415fd81 |
-| Label lifecycle model check | met | 3,444,846 states with no error in 53 s, each of the seven failure-mode variants shows its counterexample (at e1bf7bb); the model resets the tables in one step and does not model the sweeps | 415fd81 |
-| Top-level testbench on short frames | met | 67 of 67 pass in the release run of 415fd81, the seven pin-level tests among them; `shortest_lines` passes at d202591; `short_lines_lattice` fails and is kept in the suite of listed misses | 415fd81, d202591 |
-| Order check | met | three tests pass on the build that evaluates processes in another order; all 67 pass there in the coverage run | 415fd81 |
-| Link poll, PHY reset and host MDIO at the PHY's 15 ms start-up | met | all five link tests pass in the release run | 415fd81 |
-| Full-size frames in Verilator | met | crowd and label-capacity frames at 3840x2160 equal to the model and the two-pass reference, list 389.5 us after the last active line in both | 415fd81 |
-| Line coverage | met | 94.9% of 3,546 lines against 90%, over 67 passing runs | 415fd81 |
-| Four-state run (Icarus) | met | no unknown control output in 170,195 samples | 415fd81 |
-| Netlist smoke test | met | passes on the synthesized netlist, list 46.6 us after the last line | 415fd81 |
+| Classification on synthetic scenes | missed | 80.41% of 9,591 sources on the scored seeds against 95% (run record Model classification on full-size scenes) | 71d427a |
+| Label lifecycle model check | met | 3,444,846 states with no error in 53 s, each of the seven failure-mode variants shows its counterexample (at e1bf7bb); the model resets the tables in one step and does not model the sweeps | 71d427a |
+| Top-level testbench on short frames | met | 72 of 72 pass in the release run of 71d427a; `fishbone_late` fails and is kept in the suite of listed misses | 71d427a |
+| Order check | met | three tests pass on the build that evaluates processes in another order; all 72 pass there in the coverage run | 71d427a |
+| Link poll, PHY reset and host MDIO at the PHY's 15 ms start-up | met | all five link tests pass in the release run | 71d427a |
+| Full-size frames in Verilator | met | crowd and label-capacity frames at 3840x2160 equal to the model and the two-pass reference, list 389.5 us after the last active line in both | 71d427a |
+| Line coverage | met | 94.9% of 3,556 lines against 90%, over 72 passing runs | 71d427a |
+| Four-state run (Icarus) | met | no unknown control output in 170,195 samples | 71d427a |
+| Netlist smoke test | met | passes on the synthesized netlist, list 46.6 us after the last line | 71d427a |
 | Halo attribution at both ends of its stream offset | met | offsets 0, 17 and 511 equal to the model, -1 and 512 differ | e1bf7bb |
-| Planted faults | met | all four caught in the release run, each decided within its limit | 415fd81 |
-| Reset-domain check | met | `flow/reset_domains.py` on the synthesized netlist in `make test`: 30 failing source flops at a76ccae, none at 415fd81; 18 unit tests, each refinement with a case that must still fail (run record Reset-domain crossings) | 336aa53, 415fd81 |
-| Object-list latency | met | 908.5 us worst case calculated, against 1.0 ms; 389.5 us measured at full size; a list leaves back to back ahead of status, ARP and raw datagrams (`objects_first`) | 68aae2e, 415fd81 |
+| Planted faults | met | all four caught in the release run, each decided within its limit | 71d427a |
+| Reset-domain check | met | `flow/reset_domains.py` on the synthesized netlist in `make test`: 30 failing source flops at a76ccae, none at 415fd81 and 71d427a; 18 unit tests, each refinement with a case that must still fail (run record Reset-domain crossings) | 336aa53, 71d427a |
+| Object-list latency | met | 908.5 us worst case calculated, against 1.0 ms; 389.5 us measured at full size; a list leaves back to back ahead of status, ARP and raw datagrams (`objects_first`) | 68aae2e, 71d427a |
 | Loss of lock | met | camera invalid 47 ns after LOCK falls, 10.06 us after the pixel clock stops, in simulation, against two frame times; `lock_loss` passes in the release run; CAM_VALID rises after the first list without flag 3 (`valid_rise_next_frame`, `valid_needs_complete_frame`) | d5b2437, fadcbdb, 415fd81 |
-| Out-of-context timing of every unit | missed on one seed | every unit a third above its clock at fadcbdb; the changed units again at ac01b16 and 815ba06, the object list 97.35 MHz on seed 1 and 105.69 MHz on seed 2, control not rerun (run record Out-of-context timing of every unit) | fadcbdb, ac01b16, 815ba06 |
-| Floorplan | met | `doc/floorplan.rst`; all 183 block RAMs bound to sites by `flow/ebr_floorplan.py`, the status memory beside the column table copy; placed with HeAP from 9bb298a; the placement picture is seed 1 of 415fd81 | 7c27ab4, b9df5ae, 9bb298a |
+| Out-of-context timing of every unit | missed on one seed | every unit a third above its clock at fadcbdb; the changed units again at ac01b16 and 815ba06, the object list 97.35 MHz on seed 1 and 105.69 MHz on seed 2; the labeler 101.18 MHz at c76fec7; control not rerun (run record Out-of-context timing of every unit) | fadcbdb, ac01b16, 815ba06, c76fec7 |
+| Floorplan | met | `doc/floorplan.rst`; all 183 block RAMs bound to sites by `flow/ebr_floorplan.py`, the status memory beside the column table copy; placed with HeAP from 9bb298a; the placement picture is seed 1 of 71d427a | 7c27ab4, b9df5ae, 9bb298a |
 | Interface budgets with sources | met | every assumed figure names its source, margins at both ends of each range; RGMII transmit 0.10 ns, receive 0.58 ns at the worst ends | c2f40cd |
 | Resources against release 1.0 | met | accumulators and classifier rows +2.4% in LUT4 sites at e1bf7bb (budgets, resources) | e1bf7bb |
-| CI time | missed | `.ci/run` 1,291 s alone at 9765744 with 68 tests, against 20 minutes (1,110 s at 71f59d9 with 61) | 9765744 |
+| CI time | missed | `.ci/run` 1,397 s at 331c085 with 72 tests, niced beside two routers, against 20 minutes (1,291 s alone at 9765744 with 68) | 331c085 |
 
 ## Known issues
 
@@ -232,8 +284,8 @@ way, each with its reason.
 | --- | --- |
 | Routing depends on the reset nets, the floorplan and the seed | Without the global reset nets and the block RAM floorplan, two of four seeds did not converge in 90 minutes (runs/pnr-select-copies-trial.md, runs/pnr-ebr-floorplan-trial.md). The release run of release 1.0 routed all four seeds, router1 taking 556 to 683 s. A larger design or another nextpnr version may need the floorplan widened. |
 | Recovery and removal of the reset release are not analysed | nextpnr times the path from each reset flip-flop through its DCCA to the LSR pins with the slice's setup and hold, and `flow/timing_summary.py --resets` prints the worst per seed (at most rst_pix 8.36 ns against 13.47 ns and rst_ctl 7.66 ns against 20.00 ns, on seed 2 of fadcbdb; 3.91 ns and 4.65 ns on seed 2 of 2bddf70). No recovery or removal figure from the data sheet is checked. |
-| pix margin rests on where HeAP puts the multipliers | pix is 83.84, 83.40, 77.22 and 86.93 MHz on seeds 1 to 4 of 415fd81, so seed 3 is 4.0% over 74.25 MHz against the aim of 10% (6.1% on seed 3 of e1bf7bb). Its worst path runs from pixel conditioning's `dy_sq3` at (14, 56) into a shading multiplier that HeAP placed at (14, 10), 3.36 ns out and 4.22 ns back; on seed 1 `cfg[203]` reaches a shading multiplier at (22, 10), and on seeds 2 and 4 the classifier's `scale1` a multiplier of the row y = 10 (run record Release 1.2 place and route, four seeds). No multiplier has a placement constraint, and a register after the multipliers was not tried. |
-| Routing time varies by seed | router1 took 3,246, 3,754, 5,467 and 2,279 s on seeds 1 to 4 of 415fd81, and the seeds took 65, 72, 104 and 50 minutes from synthesis to bitstream, so seed 3 misses the aim of about 75 minutes, as it did at e1bf7bb (5,555 s). With the static placer the same design took 9,166 s and more a seed (2bddf70), and router2 never converged. After HeAP, seed 2 of the 2bddf70 netlist still had 72,153 arcs left at 4,041 s, so HeAP does not shorten every seed. The accumulator banks hold most of the congestion (router2 maps of 2bddf70: 40.6% in the banks, 10.0% on `halo_upd`); moving their block RAMs lowered the router2 overuse by a fifth at most (run record Placer, router and placement path trials). |
+| pix margin rests on where HeAP puts the multipliers | pix is 85.04, 87.71, 84.00 and 88.62 MHz on seeds 1 to 4 of 71d427a, at least 13.1% over 74.25 MHz, but seed 3 of 415fd81 was 4.0% over. The worst paths still run into or out of multipliers that HeAP places far from their logic: pixel conditioning's shading multipliers on seeds 2 and 3 (from `cfg[202]` and `gained5`) and the classifier's on seeds 1 and 4 (run record Release 1.3 place and route, four seeds). No multiplier has a placement constraint, and a register after the multipliers was not tried. |
+| Routing time varies by seed | router1 took 7,988, 9,611, 3,245 and 6,688 s on seeds 1 to 4 of 71d427a, and the seeds took 146, 174, 66 and 123 minutes from synthesis to bitstream, so seeds 1, 2 and 4 miss the aim of about 75 minutes; seed 2's nextpnr ended about 10 minutes inside the 180-minute limit, which a slower seed would reach and fail. At 415fd81 router1 took 2,279 to 5,467 s. With the static placer the same design took 9,166 s and more a seed (2bddf70), and router2 never converged. The accumulator banks hold most of the congestion (router2 maps of 2bddf70: 40.6% in the banks, 10.0% on `halo_upd`); moving their block RAMs lowered the router2 overuse by a fifth at most (run record Placer, router and placement path trials). |
 | Amber classification bar missed | With the assumed RCCC sensor the red fractions of the source kinds overlap in their spectra: amber LEDs of 587 to 597 nm span 0.25 to 0.57, across cool and 4000 K white LEDs, low-pressure sodium and halogen, and a filament behind an amber lens (0.79 to 0.87) sits with red. Three attempts: through the origin 80.41%, about the means 69.63%, and each source's exact red fraction 89.30%, all against 95%. The window holds only for the assumed red edge. |
 | Release 1.0 scenes regress under the amber rule | 67.97% against 99.42%. Release 1.0's whites had hand-picked red fractions of 0.28 to 0.40, which the spectral derivation places in the amber window, and the red threshold rose from 0.602 to 0.707 to keep halogen white, which loses 721 red glints. |
 | The scene mix was committed with the thresholds | The scene kinds and their shares were in the generator before the first tuning run but were committed in the same commit as the thresholds (84a087d). After the first tuning run the lit-road light under each hard-scene taillight was moved, and the rerun gave the same thresholds. The shares exercise each overlap; they are not taken from fleet statistics. |
@@ -248,14 +300,14 @@ way, each with its reason.
 | Ethernet losses that are not counted | ARP requests that a transmit or receive reset empties from the FIFO, and datagrams sent into a failed link before the next poll sees it (LINK_DOWNS counts the failure). A commit lost at a pixel reset is counted on a design argument (commits at least four pixel clocks apart), which simulation cannot show. |
 | Control cases without a test | The 1 us PIPE_BUSY guard after ENABLE falls, records dropped by the list deadline, two loss events in one ctl clock and the rise of `mac_ready` when the link is usable again. Some loss counts are checked against a bound, because what was committed to the buffer is not visible at the pins. |
 | A far load on a loop can stretch it again | The low pix estimates of fadcbdb (read from its routed seeds) and of b9df5ae and the unit copies of cfg (read with the placement path hook) were input capture's sequencer loop, drawn across the device by far loads; ba5ae0b and the dual-clock LUT memory were not looked at this way. The two causes found are the accept with the sequencer state (fixed in 4325b0c) and the raw window's compares on `cap_tag` (fixed in 15164dd). `flow/placement_paths.py` writes the longest estimated paths after placement and found the second cause, but it uses fixed cell delays and is not part of `make full`, so a new far load on another loop shows only in a routed seed. |
-| CI takes 1,291 s against the aim of 20 minutes | The seven tests added at release 1.2 and the reset-domain check took `.ci/run` from 1,110 s (71f59d9) to 1,291 s (9765744). The new tests start in the default order; starting the slow ones first was not tried (run record CI time). |
+| CI takes 1,397 s against the aim of 20 minutes | The tests added at releases 1.2 and 1.3 and the reset-domain check took `.ci/run` from 1,110 s (71f59d9) to 1,291 s (9765744, 68 tests) and 1,397 s (331c085, 72 tests, measured at `nice -n 19` beside two routers, not on an idle machine). The four lattice tests take 124 to 164 s each. Starting the slow ones first was not tried (run record CI time). |
 | The order check has a wall-clock limit that load can reach | In the stopped release run of 57e5759, `raw_window` reached the runner's 900 s limit in the order check while trials held the load average at 17 to 23 on 15 cores, and `make test` failed; it takes 104 to 119 s on a machine that runs only the release. A timed-out test is a failure, so a release run needs the machine to itself (run record Release 1.1 place and route, four seeds). |
 | The four-state run does not exercise MDIO | The PHY's 15 ms start-up holds management frames back, and the run ends before that, so MDC and MDIO stay idle in it. |
 | The order check covers three tests | The build that evaluates processes in another order (the coverage build) runs `heartbeat`, `raw_window` and `arp_skew_1000` in CI, and all CI tests in `make full` through coverage. A race outside the paths that these exercise shows only in `make full`. |
 | I/O timing rests on assumed figures | No PHY, deserializer or host part is chosen. RGMII transmit keeps 0.10 ns at the worst ends of the assumed ranges. The testbench cell models have no delay, so the RGMII skew tests check function only. |
 | Resource estimates exceeded | At release 1.1 the label accumulators use 14,725 LUT4 sites against 7,600 and 60 EBR against 56, and the design 183 EBR against 150 (budgets, resources). At release 1.0 the accumulators use 13,875 LUT4 against 7,600, control 3,876 against 2,000 with 8 EBR against 6, the labeler 25 EBR against 10, the object store 13 EBR against 2, pixel conditioning 11 multipliers against 8 and halo attribution 8 against 0. The whole design uses 173 EBR against 150 and 34,509 LUT4 against 48,200 (budgets, resources). |
 | The label lifecycle model is small and came with the RTL | It checks two labels and one bank, leaves out the cycle-level read-clear pipeline, and was written alongside the recycling RTL, not before it. |
-| Out-of-context runs use one seed each | Each unit was placed once, control on seed 2 because the static placer never settled its block RAMs on seed 1, the others on seed 1. The labeler's spread over nine seeds was 104.62 to 115.90 MHz. The object list at ac01b16 reaches 97.35 MHz on seed 1, under its 99 MHz aim, and 105.69 MHz on seed 2; its worst path is a halo queue placement in logic that no change touched (run record Out-of-context timing of every unit). Control was not rerun after its small changes (health state, dropped-count capture). |
+| Out-of-context runs use one seed each | Each unit was placed once, control on seed 2 because the static placer never settled its block RAMs on seed 1, the others on seed 1. The labeler's spread over nine seeds was 104.62 to 115.90 MHz; at c76fec7 it reaches 101.18 MHz on seed 1, 2% over its aim, its worst path inside the candidate list. Out of context the fold's `member_ready` is an input port, so the labeler run of 2c46f27 (109.51 MHz) did not show the path from the object list's bank queues through the collector's start that cost the full device about 10% of its pix estimate; only the placement path hook found it. The object list at ac01b16 reaches 97.35 MHz on seed 1, under its 99 MHz aim, and 105.69 MHz on seed 2; its worst path is a halo queue placement in logic that no change touched (run record Out-of-context timing of every unit). Control was not rerun after its small changes (health state, dropped-count capture). |
 
 ## Layout
 

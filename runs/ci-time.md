@@ -34,3 +34,13 @@ At 77054a5 the run passed 61 testbench tests, 201 model tests, the pin check and
 
 It ran 68 testbench tests (seven more than at 71f59d9: `objects_first`, `short_lines_on_time`, `shortest_lines`, `valid_rise_next_frame`, `valid_needs_complete_frame`, `flag5_across_pix_reset`, `raw_arm_after_pix_reset`), the reset-domain check and its 18 tests, 201 model tests, the pin check and its 12 tests, the halo offset and truncation count tests, synthesis and pack, the order check's three tests and all four planted faults. The slowest tests were `loss_commit_reset` (433 s), `rc_fold_reset_pix` (350 s), `rc_fold_lock_loss` (344 s) and `rc_late` (342 s). The new tests took 30 to 125 s each and carry the default start order (`expect_s`), so `objects_first` was not started early. Reordering them and checking the planted-fault limits were not tried.
 
+
+## 331c085, after the collector mend
+
+`.ci/run` in a fresh clone of 331c085 with an empty HOME, at `nice -n 19` while two routers of the release run of 71d427a were still running, passed every check and missed the aim of twenty minutes:
+
+```
+331c085  make test: exit 0 after 1397 s
+```
+
+It ran 72 testbench tests (four more than at 9765744: `short_lines_lattice`, `lattice_widest`, `lattice_112`, `lattice_narrow`, 124 to 164 s each), the reset-domain check and its 18 tests, 201 model tests, the pin check and its 12 tests, the halo offset and truncation count tests, synthesis and pack, the order check's three tests and all four planted faults. The slowest tests were `loss_commit_reset` (443 s), `rc_late`, `rc_fold_lock_loss` and `rc_fold_reset_pix` (357 to 358 s). The routers held two of the 15 cores throughout, so the figure is not one of an idle machine; an earlier attempt at normal priority beside three routers was stopped after 18 minutes because it slowed them. 331c085 differs from 71d427a, the release commit, only in the Makefile's release parts and documents.
