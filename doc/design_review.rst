@@ -299,8 +299,9 @@ missing result, and minor otherwise.
        frame-level model could not predict the records sent.
      - major
      - Freed labels are released 16 rows after the candidate's stamp, the
-       store order is the candidate order, and a collector that misses a
-       release row withholds the frame with flag 6 and LATE_FRAMES. A full
+       store order is the candidate order, and a run that finds no label
+       while a due set is still with the collector withholds the frame with
+       flag 6 and LATE_FRAMES. A full
        candidate queue was a second cause of flag 6 until L8 removed it.
      - ``rc_capacity`` and ``full_capacity`` (label-capacity frames against
        the model), ``test_labels_come_back_exactly_sixteen_rows_after_the_stamp``,

@@ -563,8 +563,10 @@ in the packet buffer are counted in DROPPED_RECORDS and DROPPED_DATAGRAMS only.
 A withheld frame (flag 2, 3 or 6) sends datagram 0 alone with no records,
 still reporting the label overflow flag, tainted objects, label allocations
 and untainted objects found, with the truncation flag and counts at zero. A
-frame with flag 6 is counted in LATE_FRAMES and WITHHELD_FRAMES, and in
-OVERFLOW_FRAMES only when flag 1 or 2 is set as well. MAX_RECORDS values above 512 act as 512. When the
+frame with flag 6 reports flag 1, tainted objects, label allocations and
+untainted objects as zero as well, because from the run that made it late its
+labels no longer follow the release rule. It is counted in LATE_FRAMES and
+WITHHELD_FRAMES, and in OVERFLOW_FRAMES only when flag 2 is set as well. MAX_RECORDS values above 512 act as 512. When the
 list deadline passes before datagram 0 has been written, datagram 0 is sent
 with no records and the last flag, and every record is dropped. Flag 5 stays
 pending until a later frame writes its datagram 0.

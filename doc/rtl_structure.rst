@@ -233,11 +233,11 @@ Labeler
        state (``engine_idle``, ``engine_drained``, ``pair_waiting``,
        ``pair_done``, ``pair_oldest_valid``, ``pair_oldest_row``),
        ``parent_data``, ``next_data``, ``member_ready``, ``set_done``,
-       ``halo_rows_done``, ``halo_all_done``
+       ``halo_rows_done``, ``halo_all_done``, ``starved_due``
      - ``engine_enable``, ``table_addr``, ``table_reset`` with
        ``table_reset_label``, ``free_push`` with ``free_label``,
-       ``released[11:0]``, ``member``, ``collector_late``,
-       ``collect_done``
+       ``released[11:0]``, ``member``, ``due_unfinished``,
+       ``collector_late``, ``collect_done``
    * - ``candidate_list``
      - ``clear`` (``frame_start``), the input queue's head (``input_valid``,
        ``input_label``, ``input_row``), ``input_backlog``, ``pop``
@@ -246,7 +246,7 @@ Labeler
    * - ``label_free_fifo``
      - ``clear`` (``frame_start``), ``push`` with ``push_label``,
        ``released``, ``pop``
-     - ``available``, ``head``
+     - ``available``, ``released_pending``, ``head``
    * - ``merge_queue``
      - ``clear``, ``push`` with ``push_data``, ``pop``
      - ``full``, ``head_valid``, ``head_data``, ``empty``, ``used[10:0]``
@@ -257,7 +257,8 @@ Labeler
 Labels are 11 bits wide unless given otherwise. ``parent_data`` carries the
 parent with the root's taint bit. ``released`` is the free FIFO's write count
 up to which labels may be given again, and the collector advances it at the
-start of each release row. ``merge_queue`` serves as the pair queue and as
+start of each release row, or at once for a set collected after it.
+``merge_queue`` serves as the pair queue and as
 the candidate input queue in front of ``candidate_list``, 1,024 entries each.
 ``used`` counts the entries of a queue, those in its RAM, the one being
 fetched and the head register, and ``input_backlog`` is high while the input

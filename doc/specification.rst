@@ -326,54 +326,76 @@ stored (or counted when tainted), the members' table entries are reset and the
 members are pushed onto the free list, released at row ``r + 16``.
 
 The labeler takes a recycled label only from the start of its release row, 16
-rows after the candidate's stamp (``RELEASE_ROWS``). Whether a run gets a
-label, and the order in which objects are stored, therefore depend on the mask
-alone. The collector reads and clears records only in clocks that the update
-streams leave free, so it can never cause a queue overflow. If any candidate
-stamped ``y - 16`` or earlier is not finished at the start of a row ``y < H``,
-the frame is withheld with the collector-late flag and counted, because labels
-given after that point would no longer follow this rule.
+rows after the candidate's stamp (``RELEASE_ROWS``). The collector takes
+candidates in queue order and pushes each collected set's members onto the
+free list, which is first in, first out. The labels on the free list are
+therefore always the first of those that this rule releases, in the same
+order, and a set collected after its release row is released at once. The
+candidate checks give the same result whenever they are made after the gate,
+because a set that has ended gains no member, a member's last row only grows
+while its set goes on, and a label returns to the labeler only through the
+collector. The collector reads and clears records only in clocks that the
+update streams leave free, so it can never cause a queue overflow.
+
+The collector's pace can therefore change only an allocation. A run that needs
+a new label once the counter is spent takes the head of the free list when a
+released label is there. When none is, the rule would still give it a label if
+a set whose release row has come were collected, or if a released label were
+already on its way to the head of the list. A run that gets 2047 in row ``y``
+while a candidate stamped ``y - 16`` or earlier is not finished, or while a
+released label has not yet reached the head of the list, therefore withholds
+the frame with the collector-late flag, and the frame is counted. Whether a
+run gets a label, and the order in which objects are stored, depend on the
+mask alone in every frame that is not flagged. A flagged frame in which the
+rule would also have given 2047 has label overflow in any case.
 
 A candidate stamped ``r`` can be taken at the earliest when halo row ``r + 2``
-has passed the banks, at about the end of label row ``r + 5``. The collector
-then has rows ``r + 6`` to ``r + 15`` to finish it, ``10 (W + 16)`` clocks at
-the shortest legal rows. No other writer holds the collector in those rows.
-The labeler's allocations have a port of the given-row table to themselves,
-and the frame-start sweeps never hold the collector, the merge engine or the
-candidate list (see Accumulators). With room in its two-member output queue
-the collector drops a candidate at its first check in 3 clocks, takes a
-one-label set in 3 clocks and a set of ``k`` members in
-``3 + 2 d + 4 (k - 1)`` clocks, where ``d`` is the candidate label's depth
-below its root (labeler unit, Collector).
+has passed the banks, at about the end of label row ``r + 5``. With room in
+its two-member output queue the collector drops a candidate at its first
+check in 3 clocks, takes a one-label set in 3 clocks and a set of ``k``
+members in ``3 + 2 d + 4 (k - 1)`` clocks, where ``d`` is the candidate
+label's depth below its root (labeler unit, Collector). A candidate whose set
+goes on walks the members from the root until one has ended a run at or after
+the stamp, 2 clocks a member. The fold takes a member from the output queue in
+a clock in which no update enters the member's bank (object list unit, Halo
+queues), and the candidate list fetches no head while its input queue holds
+512 candidates or more. The labeler's allocations have a port of the
+given-row table to themselves, and the frame-start sweeps never hold the
+collector, the merge engine or the candidate list (see Accumulators).
 
-The candidates bound the collector's work. A candidate run of row ``r - 1``
-holds a 3x3 square of the opened mask on rows ``r - 3`` to ``r - 1``, since a
-square reaching row ``r`` would touch it. Two candidates stamped within four
-rows of each other have squares on overlapping or adjacent rows, and the
-squares cannot touch, whether the candidates belong to one set or to two. Each
-candidate therefore has three columns and the gap after them to itself, and
-at most ``W`` candidates are stamped in any four rows.
+A frame that gives at most 2,046 labels never spends the counter, so no run
+waits for the free list and the late rule cannot fire, however long these
+steps take. This covers sets of several labels that end together at every
+``W`` from 4 to 960. ``L`` labels whose sets end on one row need ``4 L``
+collector clocks after the gate, and when that is more than the ``10 (W +
+16)`` clocks left before the release row, the sets are simply released later.
+A backlog at the last row only delays the end of collection (End of frame).
 
-The worst case covered is a frame whose sets each hold one label. Such a
-candidate takes 3 clocks whether it is dropped or collected, or 4 when the
-candidate list fetches the next head a clock late because a candidate of its
-own holds the read port. The collector therefore needs at most ``4 W`` of the
-``4 (W + 16)`` clocks of every four rows, and no backlog builds at any ``W``
-from 4 to 960. The densest such frame is a lattice of 3x3 cores every four
-rows and columns.
+In a frame that reuses labels the rule depends on the collector's pace, but
+only at a run that finds no label. At that run every provisional label is
+held by a live set, by a set that ended less than 16 rows earlier or by a due
+set that the collector has not finished, and at least one is of the last
+kind, so the frame is within the collector's backlog of label overflow. The
+candidates bound the collector's work in the frames that are covered here. A
+candidate run of row ``r - 1`` holds a 3x3 square of the opened mask on rows
+``r - 3`` to ``r - 1``, since a square reaching row ``r`` would touch it. Two
+candidates stamped within four rows of each other have squares on overlapping
+or adjacent rows, and the squares cannot touch, whether the candidates belong
+to one set or to two. Each candidate therefore has three columns and the gap
+after them to itself, and at most ``W`` candidates are stamped in any four
+rows.
 
-This count takes the output queue as having room and the next head as ready in
-the candidate list. The fold takes a member from the queue in a clock in which
-no update enters the member's bank (object list unit, Halo queues), and the
-list fetches no head while its input queue holds 512 candidates or more. Those
-waits are not bounded here. Nor are sets of several labels, which take 4
-clocks a label, and candidates whose set of several labels goes on, which walk
-the members from the root until one has ended a run at or after the stamp, 2
-clocks a member. Sets of several labels gather labels over many rows and can
-end together: ``L`` labels whose sets end on one row need ``4 L`` collector
-clocks between the gate and the release row, more than the ``10 (W + 16)``
-clocks there once ``L`` exceeds about ``2.5 (W + 16)``, 120 labels at 32
-groups a row.
+The worst case covered in a frame that reuses labels is a frame whose sets
+each hold one label. Such a candidate takes 3 clocks whether it is dropped or
+collected, or 4 when the candidate list fetches the next head a clock late
+because a candidate of its own holds the read port. The collector therefore
+needs at most ``4 W`` of the ``4 (W + 16)`` clocks of every four rows, and no
+set is left uncollected at its release row at any ``W`` from 4 to 960, with
+the output queue having room and the next head ready. The densest such frame
+is a lattice of 3x3 cores every four rows and columns. For a frame that reuses
+labels and holds sets of several labels, bank waits, pauses of the candidate
+list or long walks, no bound is given here, and such a frame is withheld if
+its free list runs dry while the collector is behind.
 
 A tainted set can end without a candidate. A run that began with 2047 and
 joined the set further right passes 2047 as its hint, so when every last-row

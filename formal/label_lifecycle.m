@@ -294,6 +294,12 @@ begin
     fifo_count := fifo_count - 1;
   else
     l := OVERFLOW;
+    -- late rule: no label while a candidate due for release is pending
+    if cand_count > 0 then
+      if cands[0].stamp + RELEASE <= row then
+        collector_late := true;
+      endif;
+    endif;
   endif;
 
   if l = OVERFLOW then
@@ -480,13 +486,6 @@ begin
   row := row + 1;
   runs := 0;
   col := 0;
-
-  -- late rule at the start of every active row
-  if row < HEIGHT & cand_count > 0 then
-    if cands[0].stamp + RELEASE <= row then
-      collector_late := true;
-    endif;
-  endif;
 
   for r: 0..HEIGHT - 1 do
     if r + 1 < row then

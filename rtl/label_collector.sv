@@ -43,6 +43,8 @@ module label_collector
   input  logic               set_done,
   input  logic [ROW_W-1:0]   halo_rows_done,
   input  logic               halo_all_done,
+  output logic               due_unfinished,
+  input  logic               starved_due,
   output logic               collector_late,
   output logic               collect_done
 );
@@ -633,8 +635,7 @@ module label_collector
         end
       end
 
-      // a set completed after its release row is released at once, which only
-      // happens in a frame that the late rule has flagged
+      // a set completed after its release row is released at once
       if (set_done) begin
         if (release_now) begin
           released <= waiting_count[0];
@@ -646,15 +647,19 @@ module label_collector
     end
   end
 
-  // late rule and end of frame, one clock behind the queues
+  // oldest unfinished candidate and its release row, one clock behind the
+  // queues. due_unfinished, a clock later again, tells the labeler that a
+  // set whose release row has come may still be uncollected
   logic               oldest_valid;
   logic [STAMP_W-1:0] oldest_due;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      oldest_valid <= 1'b0;
-      oldest_due   <= '0;
+      oldest_valid   <= 1'b0;
+      oldest_due     <= '0;
+      due_unfinished <= 1'b0;
     end else begin
+      due_unfinished <= oldest_valid && oldest_due <= STAMP_W'(row_now);
       oldest_valid <= !frame_start && (waiting_used != '0 || state != COLLECT_IDLE || head_valid);
       if (waiting_used != '0) oldest_due <= waiting_release[0];
       else if (state != COLLECT_IDLE) oldest_due <= STAMP_W'(job_row) + STAMP_W'(RELEASE_ROWS);
@@ -670,7 +675,9 @@ module label_collector
       collector_late <= 1'b0;
       collect_done   <= 1'b0;
     end else begin
-      if (oldest_valid && row_now < height && oldest_due <= STAMP_W'(row_now)) collector_late <= 1'b1;
+      // late rule: the labeler found no label for a run while a due set was
+      // uncollected or its labels were not yet at the head of the free list
+      if (starved_due) collector_late <= 1'b1;
       if (flush_handled && waiting_used == '0 && (!overflow || scan_finished)) begin
         collect_done <= 1'b1;
       end

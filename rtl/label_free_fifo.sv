@@ -9,6 +9,7 @@ module label_free_fifo
   input  logic [LABEL_W:0]   released,
   input  logic               pop,
   output logic               available,
+  output logic               released_pending,
   output logic [LABEL_W-1:0] head
 );
 
@@ -28,6 +29,9 @@ module label_free_fifo
                      && 2'(buffered + 2'(fetched)) - 2'(pop) <= 2'd1;
   assign available = buffered != '0 && released_left;
   assign head      = buffer[0];
+  // a released label not yet taken, whether or not it has reached the head
+  // buffer and the registered compare behind available
+  assign released_pending = pop_count != released;
 
   label_ram #(.DEPTH(1 << LABEL_W), .WIDTH(LABEL_W)) u_ram (
     .clk,

@@ -601,6 +601,18 @@ module labeler
   logic               free_push;
   label_t             free_label;
   logic [LABEL_W:0]   released;
+  logic               due_unfinished;
+  logic               released_pending;
+  logic               starved_due;
+
+  // a run found no label while the labels of a set due for release were
+  // still with the collector or on their way to the head of the free list.
+  // that run would have taken a label under the release rule, so the frame
+  // no longer follows it
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) starved_due <= 1'b0;
+    else starved_due <= allocate && no_label && !frame_start && (due_unfinished || released_pending);
+  end
 
   label_collector u_collector (
     .clk,
@@ -640,6 +652,8 @@ module labeler
     .set_done,
     .halo_rows_done,
     .halo_all_done,
+    .due_unfinished,
+    .starved_due,
     .collector_late,
     .collect_done
   );
@@ -653,6 +667,7 @@ module labeler
     .released,
     .pop(free_pop),
     .available(free_available),
+    .released_pending,
     .head(free_head)
   );
 

@@ -253,9 +253,11 @@ module object_list import lamp_pkg::*; (
   logic               deadline_passed;
   logic [COUNT_W-1:0] given;
 
+  // from the run that made a frame late its labels no longer follow the
+  // release rule, so flag 1 and the label counts of such a frame are zero
   assign flags = {late_seen, drop_reported,
                   !withheld && (truncated_white != '0 || truncated_red != '0 || truncated_amber != '0),
-                  bad_seen, pair_overflow_seen | queue_overflow_seen, label_overflow_seen};
+                  bad_seen, pair_overflow_seen | queue_overflow_seen, label_overflow_seen && !late_seen};
 
   list_writer u_writer (
     .clk               (clk),
@@ -264,12 +266,12 @@ module object_list import lamp_pkg::*; (
     .records           (withheld ? 10'd0 : records),
     .frame_number      (frame_number),
     .flags             (flags),
-    .tainted           (tainted),
+    .tainted           (late_seen ? '0 : tainted),
     .truncated_white   (withheld ? '0 : truncated_white),
     .truncated_red     (withheld ? '0 : truncated_red),
     .truncated_amber   (withheld ? '0 : truncated_amber),
     .labels_given      (given),
-    .untainted         (untainted),
+    .untainted         (late_seen ? '0 : untainted),
     .deadline_passed   (deadline_passed),
     .rd_en             (rd_en),
     .rd_index          (rd_index),
@@ -357,7 +359,7 @@ module object_list import lamp_pkg::*; (
           SETTLE: begin
             state         <= SEND;
             writer_start  <= 1'b1;
-            given         <= labels_given;
+            given         <= late_seen || collector_late ? '0 : labels_given;
             withheld      <= bad_seen | frame_bad | pair_overflow_seen | queue_overflow_seen
                              | late_seen | collector_late;
             drop_reported <= drop_pending;
@@ -372,7 +374,7 @@ module object_list import lamp_pkg::*; (
             state         <= IDLE;
             eof_done      <= 1'b1;
             ev_list_built <= 1'b1;
-            ev_overflow   <= label_overflow_seen | pair_overflow_seen | queue_overflow_seen;
+            ev_overflow   <= label_overflow_seen && !late_seen || pair_overflow_seen || queue_overflow_seen;
             ev_withheld   <= withheld;
             ev_late       <= late_seen;
             ev_dropped    <= dropped_count != '0;

@@ -121,36 +121,36 @@ below are from the run of the model with one candidate per label.
      - Time
    * - design
      - no error
-     - 3,444,846
-     - 68 s
+     - 3,681,924
+     - 58 s
    * - ``HELD_HALO``
      - halo update arrives behind its row-end mark
      - 20,899
      - under 1 s
    * - ``HELD_HALO`` with ``ORDER_CHECK = 0``
      - update of a collected label still in flight
-     - 528,714
-     - 10 s
+     - 543,518
+     - 7 s
    * - ``FRAME_STATE``
      - a free label is neither live nor 2047 (invariant)
-     - 2,805,189
-     - 51 s
+     - 2,990,787
+     - 47 s
    * - ``OVERFLOW_LINKED``
      - table entries of a live label stay in its set (invariant)
      - 470
      - under 1 s
    * - ``NO_SWEEP``
      - tainted set left uncollected at the end of the frame
-     - 3,135,708
-     - 66 s
+     - 3,352,657
+     - 53 s
    * - ``REUSE_WITNESS``
      - a label is given a second time in one frame
-     - 737,645
-     - 15 s
+     - 763,913
+     - 13 s
    * - ``KEEP_EARLIER``
      - untainted set left uncollected at the end of the frame
-     - 3,160,180
-     - 60 s
+     - 3,380,888
+     - 56 s
 
 With the earlier queue of three candidates, which dropped a candidate when
 full and skipped the end-of-frame checks in such a frame, the design run
@@ -241,9 +241,10 @@ Decisions made for the model
 
 - The halo reach and lag are scaled to one row, so the gate is
   ``halo_rows_done >= r + 1``. With this lag a collection can complete at the
-  earliest during row ``r + 2``, so ``K = 2`` always trips the late rule.
-  Reuse is still reached and checked, but every frame that reuses a label is
-  a collector-late frame.
+  earliest during row ``r + 2``, so with ``K = 2`` every set is still due when
+  it is collected. The late rule is the design's: a run that gets 2047 while
+  the oldest queued candidate is due sets the flag. The flag changes no
+  transition, and reuse is reached and checked whether or not it is set.
 - The core update is applied when its run ends, because the core pipeline has
   no queue and a fixed latency far below one row.
 - The producer visits the window in a fixed order and issues an update for

@@ -136,7 +136,8 @@ Ports
      - set when a pair meets a full queue, cleared by ``frame_start``
    * - ``collector_late``
      - out
-     - set when a release row is missed, cleared by ``frame_start``
+     - set when a run finds no label while a due set is still with the
+       collector, cleared by ``frame_start``
    * - ``collect_done``
      - out
      - level, set when the end-of-frame collection has finished, cleared by
@@ -241,8 +242,7 @@ position in a register, so the labels can be taken once the group has reached
 stage 2. Allocation for row y starts at stage 7, so every label released for
 row y is available to the whole row and no label is available earlier. Which runs get labels therefore depends only on the mask,
 as the model assumes. A ``set_done`` that arrives when its release row has
-already started releases at once. This happens only in a frame that the late
-rule has already flagged.
+already started releases at once.
 
 End-of-set candidates
 ---------------------
@@ -465,11 +465,23 @@ before its release row.
 Late rule
 ~~~~~~~~~
 
-At every row start the collector compares the oldest candidate that has not
-completed (queued, in progress or waiting for ``set_done``) with the row. If
-its stamp plus 16 is at or below a row y below ``cfg.height``, the release row
-has been missed and ``collector_late`` is set. The object list then withholds
-the frame. Rows from ``cfg.height`` on give no label, so they are not checked.
+The collector registers ``due_unfinished`` when the oldest candidate that has
+not completed (queued, in progress or waiting for ``set_done``) has its stamp
+plus 16 at or below the current row. The free FIFO gives ``released_pending``
+while its pop count differs from the released position, which covers the
+clocks in which a released label is still on its way to the head buffer or
+to the registered compare behind ``available``. When a run at stage 7 finds
+neither a counter label nor an available free label while either is set, the
+labeler registers ``starved_due`` and the collector sets ``collector_late``.
+The object list then withholds the frame.
+
+``due_unfinished`` is two clocks behind the queues. A set whose ``set_done``
+arrives in clock t is still in the waiting queue in clock t, so
+``due_unfinished`` covers it up to clock t + 2, and the released position
+moves in clock t + 1, so ``released_pending`` covers it from then until its
+labels are taken. The check therefore sees every run that gets 2047 while the
+model gives it a label. It can also fire at a run to which the model gives
+2047 as well, which happens only in a frame with label overflow.
 
 End of frame
 ~~~~~~~~~~~~
@@ -756,5 +768,6 @@ and 20 EBR. A first run with label recycling reached 91.2 MHz on the late rule,
 which selected the oldest open candidate, added 16 and compared in one clock.
 The set_done queue now keeps its oldest entry in a fixed register with the
 release row stored, and the oldest stamp is registered one clock before the
-compare. The late rule acts a clock later, which the row-start check allows.
+compare. The compare is registered again as ``due_unfinished``, and the late
+rule acts on it at an allocation, so it never joins the label select.
 Without recycling the unit used 1639 LUT4, 1321 FF and 9 EBR.

@@ -205,8 +205,9 @@ which together equal 2,046 plus the released members less the allocations.
 Runs of the row take them in raster order, and once none is left every run
 that needs a label gets 2047 for the rest of the row. Collections during row
 ``y`` release labels 16 rows later, so allocation depends on the mask alone.
-``collector_late`` is supplied by the caller, because whether the collector
-keeps up with its release rows depends on clock-level timing.
+``collector_late`` is supplied by the caller, because whether a run finds the
+free list empty while a due set is still with the collector depends on
+clock-level timing.
 
 Objects and store
 -----------------
@@ -320,8 +321,8 @@ datagrams and never per-pixel labels.
 The model does not see queue overflow, a late collector, geometry errors, the
 list deadline or the MAC. The caller passes ``queue_overflow=True`` for a
 frame whose pair queue or accumulator queue overflowed,
-``collector_late=True`` for a frame in which the collector missed a release
-row, passes ``bad_frame=True`` with the raw frame as capture emitted it (zero
+``collector_late=True`` for a frame in which a run found no label while a
+due set was still with the collector, passes ``bad_frame=True`` with the raw frame as capture emitted it (zero
 from the first violation on), and sets
 ``state.earlier_drop`` after a frame whose records were dropped. Halo
 coalescing is not modelled, because it changes no sum.

@@ -458,11 +458,13 @@ cleared once that datagram 0 has been written.
 A frame is withheld when ``frame_bad``, ``pair_overflow``, a queue overflow
 or ``collector_late`` was seen. Datagram 0 then goes out alone with no
 records, the record and truncated counts are zero and flag 4 is clear, while
-the tainted, labels given and untainted counts are still reported. Flag 1
-reports ``label_overflow``, flag 2 a pair or queue overflow, flag 3
-``frame_bad`` and flag 6 ``collector_late``. ``ev_overflow`` pulses for a
-label, pair or queue overflow, ``ev_withheld`` for a withheld frame and
-``ev_late`` for flag 6.
+the tainted, labels given and untainted counts are still reported, except
+with flag 6. Flag 1 reports ``label_overflow`` unless the collector was late,
+flag 2 a pair or queue overflow, flag 3 ``frame_bad`` and flag 6
+``collector_late``. A late frame reports flag 1 and the three label counts
+as zero, because its labels no longer follow the release rule.
+``ev_overflow`` pulses for a label overflow without flag 6 or a pair or queue
+overflow, ``ev_withheld`` for a withheld frame and ``ev_late`` for flag 6.
 
 Frame start and reset
 ---------------------

@@ -75,7 +75,7 @@ def process_frame(raw, regs, state, bad_frame=False, queue_overflow=False, colle
     frame_number = state.frame_number
     flags = FLAG_EARLIER_DROP if state.earlier_drop else 0
     state.earlier_drop = False
-    if labeling.label_overflow:
+    if labeling.label_overflow and not collector_late:
         flags |= FLAG_LABEL_OVERFLOW
 
     withheld = bad_frame or queue_overflow or collector_late
@@ -87,12 +87,14 @@ def process_frame(raw, regs, state, bad_frame=False, queue_overflow=False, colle
         sent, truncated_white, truncated_red, truncated_amber = store_objects(collected, regs)
         if truncated_white or truncated_red or truncated_amber:
             flags |= FLAG_TRUNCATED
+    # a late frame's labels no longer follow the release rule, so its label
+    # counts are not reported
     datagrams = object_datagrams(
         frame_number, [pack_record(obj) for obj in sent], flags,
-        tainted=tainted_count, truncated_white=truncated_white,
+        tainted=0 if collector_late else tainted_count, truncated_white=truncated_white,
         truncated_red=truncated_red, truncated_amber=truncated_amber,
-        labels_given=labeling.labels_given,
-        untainted=untainted_count)
+        labels_given=0 if collector_late else labeling.labels_given,
+        untainted=0 if collector_late else untainted_count)
 
     runs = list(zip(labeling.rows.tolist(), labeling.x0.tolist(), labeling.x1.tolist(),
                     labeling.labels.tolist(), labeling.is_new.tolist()))

@@ -206,7 +206,8 @@ def test_labels_come_back_exactly_sixteen_rows_after_the_stamp():
     assert result.allocations == len(result.collected) == 950 + 960 + 136 + 950 + 10
 
 
-# the collector misses a release row: the frame is withheld, the next is exact
+# a run finds no label while a due set is still with the collector: the frame
+# is withheld without its label counts, the next is exact
 
 def test_late_collector_withholds_the_frame():
     frames, settings = recycling.starved_case()
@@ -220,8 +221,8 @@ def test_late_collector_withholds_the_frame():
     assert values["flags"] == FLAG_COLLECTOR_LATE | FLAG_LAST
     assert values["records"] == values["list_records"] == 0
     assert values["truncated_white"] == values["truncated_red"] == values["truncated_amber"] == 0
-    assert (values["tainted"], values["untainted"], values["labels_given"]) == (
-        on_time.tainted_count, on_time.untainted_count, on_time.labels_given)
+    assert (values["tainted"], values["untainted"], values["labels_given"]) == (0, 0, 0)
+    assert on_time.labels_given > 0
 
     after, _ = run_and_check(frames[-1], regs, state)
     alone, _, _ = run(frames[-1], regs)
@@ -237,7 +238,7 @@ def test_late_collector_with_other_reasons(reasons, flags):
     painter, raw, regs = directed(recycling.dense_live)
     result, _ = run_and_check(raw, regs, **reasons)
     assert len(result.datagrams) == 1
-    assert header(result)["flags"] == flags | FLAG_LABEL_OVERFLOW | FLAG_LAST
+    assert header(result)["flags"] == flags | FLAG_LAST
 
 
 # end of frame

@@ -37,13 +37,15 @@ def compare_datagrams(datagrams, ref, frame_number=None):
             differences.append(f"{where}: last-datagram flag {header['flags'] & FLAG_LAST}")
         frames.add(header["frame"])
 
-        # a withheld frame lists nothing but still reports what the labeler found
+        # a withheld frame lists nothing but still reports what the labeler
+        # found, unless the collector was late
         flags = header["flags"] & ~FLAG_LAST
+        tainted, labels_given, untainted = ref.header_counts()
         wanted = {"list_records": len(ref.sent), "flags": ref.flags(),
-                  "tainted": ref.tainted_count, "truncated_white": ref.truncated_white,
+                  "tainted": tainted, "truncated_white": ref.truncated_white,
                   "truncated_red": ref.truncated_red, "truncated_amber": ref.truncated_amber,
-                  "labels_given": ref.labels_given,
-                  "untainted": ref.untainted_count}
+                  "labels_given": labels_given,
+                  "untainted": untainted}
         for name, want in wanted.items():
             got = flags if name == "flags" else header[name]
             if got != want:

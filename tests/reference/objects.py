@@ -76,26 +76,37 @@ class ReferenceFrame:
 
     def flags(self):
         flags = self.withheld_flags
-        if self.label_overflow:
+        if self.label_overflow and not self.late:
             flags |= FLAG_LABEL_OVERFLOW
         if not self.withheld_flags and self.truncated_white + self.truncated_red + self.truncated_amber:
             flags |= FLAG_TRUNCATED
         return flags
+
+    @property
+    def late(self):
+        return bool(self.withheld_flags & FLAG_COLLECTOR_LATE)
+
+    def header_counts(self):
+        # a collector-late frame reports no label counts
+        if self.late:
+            return 0, 0, 0
+        return self.tainted_count, self.labels_given, self.untainted_count
 
     def datagrams(self, frame_number):
         records = [encode_record(obj.record()) for obj in self.sent]
         chunks = [records[i:i + RECORDS_PER_DATAGRAM]
                   for i in range(0, len(records), RECORDS_PER_DATAGRAM)] or [[]]
         payloads = []
+        tainted, labels_given, untainted = self.header_counts()
         for index, chunk in enumerate(chunks):
             flags = self.flags() | (FLAG_LAST if index == len(chunks) - 1 else 0)
             header = encode_header({
                 "type": 1, "version": 1, "index": index, "frame": frame_number,
                 "records": len(chunk), "list_records": len(records), "flags": flags,
-                "tainted": self.tainted_count, "truncated_white": self.truncated_white,
+                "tainted": tainted, "truncated_white": self.truncated_white,
                 "truncated_red": self.truncated_red, "truncated_amber": self.truncated_amber,
-                "labels_given": self.labels_given,
-                "untainted": self.untainted_count,
+                "labels_given": labels_given,
+                "untainted": untainted,
             })
             payloads.append(header + b"".join(chunk))
         return payloads

@@ -346,7 +346,7 @@ def check_run(out_dir, case_dir, sim_log, forwarding=False, status_period_us=Non
                     problems.append(f"{where}, two-pass reference: {difference}")
             if mode == "exact":
                 overflow_expected[epoch] = overflow_expected.get(epoch, 0) + int(
-                    result.label_overflow or queue_overflow)
+                    (result.label_overflow and not collector_late) or queue_overflow)
         elif mode == "prefix":
             if not any(got == want[:len(got)] for want in wants):
                 problems.append(f"{where}: the datagrams sent are not the first ones of the list: "
@@ -364,7 +364,8 @@ def check_run(out_dir, case_dir, sim_log, forwarding=False, status_period_us=Non
             records_sent = sum(int.from_bytes(payload[8:10], "little") for payload in got)
             dropped_expected[epoch] = dropped_expected.get(epoch, 0) + len(result.sent) - records_sent
         if bad:
-            overflow_expected[epoch] = overflow_expected.get(epoch, 0) + int(result.label_overflow)
+            overflow_expected[epoch] = overflow_expected.get(epoch, 0) + int(
+                result.label_overflow and not collector_late)
 
     # raw window datagrams
     for event in raw_expects:
