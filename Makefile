@@ -155,7 +155,7 @@ full-test:
 	nice -n 10 $(MAKE) test PARTS=1 CORES=$(FULL_TEST_JOBS) ORDER_JOBS=1; echo $$? > build/full/test.status
 
 full-release:
-	nice -n 10 $(MAKE) -C tests/tb full FULL_PARTS="full-frame netlist-smoke xprop misses" FULL_PARALLEL=4 \
+	nice -n 10 $(MAKE) -C tests/tb full FULL_PARTS="full-frame netlist-smoke xprop" FULL_PARALLEL=4 \
 	  JOBS=$(FULL_TB_JOBS) RELEASE_JOBS=$(FULL_RELEASE_JOBS)
 
 full-coverage: full-test

@@ -363,6 +363,12 @@ table of the specification on its own and requires the model to agree.
      - 3
      - the same frame twice, with four combs of one label and 959 teeth
        each, then a quiet frame
+   * - ``held_bands``
+     - 128 x 80
+     - 1
+     - twelve bands 6 rows apart, each of 20 lamps and a U lamp of two
+       labels, 264 labels given, so a set ends every few rows and the
+       counter is never spent
    * - ``rc_rake``
      - 960 x 48
      - 4
@@ -408,6 +414,12 @@ table of the specification on its own and requires the model to agree.
        stranded on row 23 by bases that start with 2047, so the 100 cores
        of row 41 get 2047. The same frame follows without the bases, and its
        labels come back on row 39 for those cores (2,146 labels given).
+   * - ``fishbone``
+     - 32 x 82
+     - 1
+     - 15 spines, each a 3-column bar with a 3x5 blob every 6 rows joined
+       through a 3x3 connector, all ending on row 61, so 15 sets of 11
+       labels are stamped together on row 62
    * - ``amber_kinds``
      - 128 x 40
      - 1
@@ -472,14 +484,13 @@ refuses writes for the 76.8 us it is cleared. The tests outside
 ``tb_tests_link.svh`` write LINK_CONTROL 0x301, so they take the link state
 from the PHY model's in-band status.
 
-``run_tests.py`` holds four suites. The CI suite has 72 tests. The release
+``run_tests.py`` holds three suites. The CI suite has 75 tests. The release
 suite has the two full-size frames and the five tests that wait for the
 PHY's 15 ms start-up (``poll_link_up``, ``poll_link_down``,
 ``poll_link_100``, ``phy_reset`` and ``mdio_host``), which took 8 to 18
 minutes each in the release run and so run in ``make full`` rather than in CI. The smoke suite
-has the netlist test. The misses suite holds the tests that fail on the
-design, each listed in the README's known issues, and ``make full`` runs it;
-a test returns to the CI suite once it passes. It holds ``fishbone_late``. The
+has the netlist test. No test fails on the design at present, so there is
+no suite of listed misses and ``make full`` runs none. The
 seeds of the camera, the PHY and the sequence derive from the test name, so
 a test runs with the same seeds every time. The runner starts the tests with
 the longest simulated time limit first and, among equal limits, the nine CI
@@ -622,17 +633,33 @@ Label recycling
    * - ``rc_late``
      - ``collector_late``
      - ``rc_starved``
-     - the frame run free, then the same frame with the halo gate held from
-       camera row 2 to row 22, past the release row of stamp 4: that frame
-       withheld with flag 6 and no records, LATE_FRAMES and IRQ_STATUS bit
-       11 set, the quiet frame after it sent without flag 6
+     - the frame run free and on time, then the same frame with the halo
+       gate held from camera row 2 to row 50, so the counter is spent, the
+       free list is empty and the sets of stamp 4 are uncollected when the
+       cores of row 41 need labels: that frame late from row 41 and
+       withheld with flag 6 and no records, LATE_FRAMES 1 and IRQ_STATUS
+       bit 11 set, the quiet frame after it on time and exact
    * - ``rc_candidates_held``
      - ``candidates_held``
      - ``rc_combs``
      - the frame run free, then the same frame with the halo gate held from
-       camera row 2 to row 35: the collector late and the frame withheld
-       with flag 6, no candidate refused by the input queue, the next frame
-       sent without flag 6
+       camera row 2 to row 35, at least 4 rows past the release row of the
+       first comb in a frame of 4 labels: every frame on time and exact, no
+       candidate refused by the input queue, LATE_FRAMES 0
+   * - ``rc_held_reuse``
+     - ``collector_held``
+     - ``rc_starved``
+     - the frame with the halo gate held from camera row 32 to row 62, so
+       the sets of stamp 24 stay uncollected at least 12 rows past their
+       release row while the cores of rows 41 and 51 take 1,200 labels from
+       the free list: on time and exact, LATE_FRAMES 0
+   * - ``rc_held_long``
+     - ``collector_held``
+     - ``held_bands``
+     - the frame with the halo gate held from camera row 2 to row 62, so
+       sets stay uncollected at least 30 rows past their release row in a
+       frame that never spends the counter: on time and exact, no label
+       taken from the free list, LATE_FRAMES 0
    * - ``rc_fold_reset_pix``
      - ``fold_reset_pix``
      - ``rc_rake``
@@ -678,6 +705,13 @@ Label recycling
        labels and counts 2 tainted and no untainted objects, and its sweep
        collects 2 tainted sets of 2,046 labels. The second gives 2,146
        labels with no overflow and sweeps nothing.
+   * - ``fishbone_late``
+     - ``shortest_rows``
+     - ``fishbone``
+     - the frame twice at 16 idle clocks a row, whose 15 sets of 11 labels
+       end on one row and are collected after their release row in a frame
+       of 165 labels: both frames on time and exact with flags 0x01,
+       LATE_FRAMES and WITHHELD_FRAMES 0
 
 The test ``rc_candidates_full``, which forced a full candidate queue, was
 removed with the cause it covered, because the candidate list cannot be
@@ -685,14 +719,21 @@ full. The bound is checked by the collector's own assertions and the
 pending-candidates checker, and flag 6 stays covered by ``rc_late``. Its comb
 frames remain as ``rc_candidates_held``.
 
-The ``rc_late`` and ``rc_candidates_held`` sequences hold
-``u_labeler.halo_rows_done`` at zero and ``u_labeler.halo_all_done`` low, and
-``rc_pair_overflow`` holds ``u_labeler.engine_enable`` low, for a span of
-camera rows, because no legal frame made the collector late or overflowed
-the pair queue. The forces stand in for a collector starved past its release
-row and for a drain slower than the pairs arrive. In ``rc_late`` the frame
-run free may itself be late, and LATE_FRAMES is then expected to count it as
-well.
+The ``collector_late``, ``candidates_held`` and ``collector_held`` sequences
+hold ``u_labeler.halo_rows_done`` at zero and ``u_labeler.halo_all_done``
+low, and ``rc_pair_overflow`` holds ``u_labeler.engine_enable`` low, for a
+span of camera rows, because no legal frame in the suite makes the
+collector late or overflows the pair queue. The forces stand in for a collector starved past
+its release row and for a drain slower than the pairs arrive. The labeler is
+five rows behind the camera, so camera row 50 is label row 45.
+``rc_candidates_held``, ``rc_held_reuse`` and ``rc_held_long`` compare the
+collector's oldest unfinished release row (``oldest_valid``, ``oldest_due``)
+with its ``row_now`` and count the labeler's ``free_pop``, and fail when the
+hold does not keep a set past its release row for the rows that they state.
+A hold makes a frame late only when a run finds neither a counter label nor
+a free one while a due set is uncollected, as the specification states, so
+``rc_late`` holds the gate until after row 41 and also requires the late
+flag to rise in that row.
 
 Amber class
 ~~~~~~~~~~~

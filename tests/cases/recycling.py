@@ -228,8 +228,8 @@ def dense_live_case():
 # every lane changes label every group, so each bank takes an update in
 # every active clock. Bands end on rows 3 and 13 and 126 cores on row 23,
 # which spends the counter exactly, and two bands of 600 on freed labels
-# follow from row 41. A collector held off from row 2 to row 22 misses the
-# release row of stamp 4 (row 20) with no run short of a label.
+# follow from row 41. A collector held off past row 41 leaves the band of
+# row 41 without labels while the sets of stamp 4 are due.
 def starved():
     painter = Painter(64)
     painter.fill()
@@ -239,8 +239,8 @@ def starved():
 
 
 # combs of one label each with 959 teeth ending on one row, every 10 rows, so
-# each comb queues 959 candidates of which the first collects it; with the
-# collector held off from row 2 the third comb overfills the candidate queue
+# each comb queues 959 candidates of which the first collects it, and a
+# collector held off from row 2 leaves 959 of them pending per comb
 def combs(height=48, count=4):
     painter = Painter(height)
     for comb in range(count):

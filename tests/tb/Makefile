@@ -18,13 +18,14 @@ CI_CASES := pairs bloom u_merge distant traffic_regs crowd r6_band overflow r1_h
             rc_comb_rows rc_staircases rc_bursts rc_stranded \
             amber_kinds amber_window a2_halos a2_zero a3_sets signals sodium \
             objects_first short_lines shortest_lines short_lattice lattice_widest lattice_narrow lattice_112 \
+            fishbone held_bands \
             valid_rise valid_geometry flag5 raw_rearm
 
 VERILATOR := verilator --binary --timing --timescale 1ps/1ps --top-module tb_top \
              -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-ZERODLY -Wno-MULTIDRIVEN \
              -j $(JOBS) --build-jobs $(JOBS) -CFLAGS -O2
 
-.PHONY: run full cases sim cov-sim coverage order-check full-frame netlist-smoke xprop misses clean
+.PHONY: run full cases sim cov-sim coverage order-check full-frame netlist-smoke xprop clean
 
 # ci: short frames, one build, tests in parallel
 run: $(BUILD)/sim/Vtb_top cases
@@ -56,7 +57,7 @@ $(CASES)/%/case.json: tb_cases.py $(ROOT)/tests/cases/scenes.py $(ROOT)/tests/ca
 RELEASE_JOBS ?= $(JOBS)
 RACE_JOBS ?= $(JOBS)
 FULL_PARALLEL ?= 4
-FULL_PARTS ?= full-frame coverage netlist-smoke xprop misses
+FULL_PARTS ?= full-frame coverage netlist-smoke xprop
 
 full:
 	@mkdir -p $(BUILD)/full
@@ -110,13 +111,6 @@ $(BUILD)/netlist/Vtb_top: $(BUILD)/netlist/netlist.v $(TB_DEPS) ecp5_cells.sv
 	  $(CELL_LIBRARY) ecp5_cells.sv ecp5_pll.sv \
 	  $(BUILD)/netlist/netlist.v cam_model.sv spi_host.sv phy_model.sv tb_top.sv \
 	  > $(BUILD)/netlist/build.log 2>&1 || { tail -40 $(BUILD)/netlist/build.log; exit 1; }
-
-MISS_CASES := fishbone
-
-misses: $(BUILD)/sim/Vtb_top $(addprefix $(CASES)/,$(addsuffix /case.json,$(MISS_CASES)))
-	@mkdir -p $(BUILD)/full
-	cd $(BUILD) && $(PYTHON) $(CURDIR)/run_tests.py --suite misses --sim $(BUILD)/sim/Vtb_top \
-	  --cases $(CASES) --out $(BUILD)/misses --jobs 1 | tee $(BUILD)/full/misses.txt; exit $${PIPESTATUS[0]}
 
 netlist-smoke: $(BUILD)/netlist/Vtb_top $(CASES)/multi/case.json
 	@mkdir -p $(BUILD)/full

@@ -24,9 +24,10 @@ class Test:
     set_rate: bool = False
     status_period_us: float = None
     # wall seconds of the slow tests in the CI run of 00055ad on 13 jobs, of
-    # the amber tests in a run of the whole suite on 4 jobs and of the lattice
-    # tests run alone on 4 jobs, so that the slow ones start first; it orders
-    # the run and limits nothing
+    # the amber tests in a run of the whole suite on 4 jobs, of the lattice
+    # tests run alone on 4 jobs and of the collector hold tests run alone on
+    # 3 jobs, so that the slow ones start first; it orders the run and limits
+    # nothing
     expect_s: float = 100.0
 
 
@@ -75,6 +76,13 @@ CI_LABELS = [
     Test("rc_dense", "frames", "rc_dense"),
     Test("rc_late", "collector_late", "rc_starved", expect_s=259.0),
     Test("rc_candidates_held", "candidates_held", "rc_combs", expect_s=182.0),
+    # label rows 27 to 57 of rc_starved: the 1,920 labels of stamps 4 and 14
+    # are on the free list for rows 41 and 51 while the 126 sets of stamp 24
+    # pass their release row. held_bands is held from label row 0 to 57.
+    Test("rc_held_reuse", "collector_held", "rc_starved",
+         ["+hold_row=32", "+hold_rows=30", "+overdue_rows=12", "+reuse=1"], expect_s=96.0),
+    Test("rc_held_long", "collector_held", "held_bands",
+         ["+hold_row=2", "+hold_rows=60", "+overdue_rows=30", "+reuse=0"], expect_s=42.0),
     Test("rc_fold_reset_pix", "fold_reset_pix", "rc_rake", expect_s=257.0),
     Test("rc_fold_lock_loss", "fold_lock_loss", "rc_rake", status_period_us=100.0, expect_s=257.0),
     Test("rc_pairs", "pair_depth", "rc_tournament", expect_s=156.0),
@@ -91,6 +99,7 @@ CI_LABELS = [
     Test("lattice_widest", "shortest_rows", "lattice_widest", ["+list_flags=0011"], expect_s=159.0),
     Test("lattice_narrow", "shortest_rows", "lattice_narrow", ["+list_flags=0011"], expect_s=152.0),
     Test("lattice_112", "shortest_rows", "lattice_112", ["+list_flags=0011"], expect_s=131.0),
+    Test("fishbone_late", "shortest_rows", "fishbone", ["+list_flags=0001"], expect_s=40.0),
 ]
 
 # link, losses and control; the polled link tests spend their first 15.2 ms
@@ -135,14 +144,7 @@ SMOKE = [
     Test("netlist_smoke", "smoke", "multi", timeout_us=2000.0, wall_s=7200.0),
 ]
 
-# tests that fail on the current design, each listed in the known issues with
-# its cause. make full runs them and counts their failures; a test moves back
-# to its ci list once it passes
-MISSES = [
-    Test("fishbone_late", "shortest_rows", "fishbone", ["+list_flags=0001"], expect_s=40.0),
-]
-
-SUITES = {"ci": CI, "release": RELEASE, "smoke": SMOKE, "misses": MISSES}
+SUITES = {"ci": CI, "release": RELEASE, "smoke": SMOKE}
 
 
 # simulators in flight

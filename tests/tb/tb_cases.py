@@ -513,6 +513,28 @@ def fishbone_case(groups, blobs, height):
     return frames, DIRECTED, None
 
 
+# Bands of lamps every 6 rows on a narrow frame, with a U lamp of two labels
+# at the end of each band, so that sets end every six rows and the counter
+# is never spent. The collector can then be held for most of the
+# frame without a run waiting for the free list.
+def held_bands_case(groups=128, height=80):
+    painter = recycling.Painter(height, width=4 * groups)
+    for top in range(1, height - 10, 6):
+        for left in range(1, 4 * groups - 40, 24):
+            painter.halo(top, left, 3, 3, ring=2)
+            painter.core(top, left)
+        recycling.u_lamp(painter, top, 4 * groups - 27, 5, 21)
+    frames = [painter.render()]
+    result = model_results(frames, DIRECTED)[0]
+    require(np.array_equal(result.opened, painter.mask), "opened mask is not the painted cores")
+    require(not capacity(result) and not result.label_overflow, f"{result.labels_given} labels given")
+    require(result.pairs, "no U lamp merged")
+    stamps = sorted({obj.stamp for obj in result.collected})
+    require(stamps[-1] - stamps[0] >= 60, f"sets stamped only from row {stamps[0]} to row {stamps[-1]}")
+    require(result.flags == 0, f"header flags {result.flags:02x}")
+    return frames, DIRECTED, None
+
+
 def lamp_frames(width, height, places, seeds, level=None, last_row=None):
     # the same lamps in every frame; `level` gives each frame its own flat
     # background from row 16 down, so frames differ there beyond the noise
@@ -971,6 +993,7 @@ CASES = {
     # 15 sets of 11 labels stamped on row 62 take 645 collector clocks, more
     # than the rows up to their release row give at 48 clocks a row
     "fishbone": lambda: fishbone_case(32, 10, 82),
+    "held_bands": held_bands_case,
     "valid_rise": lambda: lamp_frames(96, 20, [(3, 21)], (33, 34)),
     # lamps above row 10, so the rows that a geometry error zeroes hold
     # background either way

@@ -24,6 +24,7 @@
   // rising edges of the labeler's overflow and late levels, by the number of
   // the frame being processed, and the progress of the set being collected
   bit late_rose [int];
+  int late_row [int];
   bit pair_overflow_rose [int];
   bit folding = 1'b0;
   int fold_members = 0;
@@ -34,7 +35,10 @@
   logic pair_level = 1'b0;
 
   always @(posedge dut.clk_pix) begin
-    if (dut.u_labeler.collector_late && !late_level) late_rose[accepted] = 1'b1;
+    if (dut.u_labeler.collector_late && !late_level) begin
+      late_rose[accepted] = 1'b1;
+      late_row[accepted] = int'(dut.u_labeler.u_collector.row_now);
+    end
     if (dut.u_labeler.pair_overflow && !pair_level) pair_overflow_rose[accepted] = 1'b1;
     late_level = dut.u_labeler.collector_late;
     pair_level = dut.u_labeler.pair_overflow;
@@ -68,73 +72,154 @@
   endtask
 `endif
 
-  // The halo gate held shut stands in for a collector starved past its
-  // release row. Frame 0 is the scene with the gate free, frame 1 the same
-  // scene held from row 2 to row 22, past the release row of stamp 4.
+  // rows by which the oldest unfinished set has passed its release row, the
+  // labels taken from the free list while one has, and all labels taken
+  // from it, by frame number. Rows from the frame height on give no label,
+  // so they are left out.
+  int overdue_rows [int];
+  int overdue_pops [int];
+  int free_pops [int];
+
+`ifndef NETLIST
+  always @(posedge dut.clk_pix) begin
+    int row;
+    int behind;
+    row = int'(dut.u_labeler.u_collector.row_now);
+    behind = row - int'(dut.u_labeler.u_collector.oldest_due);
+    if (!dut.rst_pix && dut.u_labeler.free_pop)
+      free_pops[accepted] = free_pops.exists(accepted) ? free_pops[accepted] + 1 : 1;
+    if (!dut.rst_pix && dut.u_labeler.u_collector.oldest_valid && row < height && behind >= 0) begin
+      if (!overdue_rows.exists(accepted) || behind > overdue_rows[accepted]) overdue_rows[accepted] = behind;
+      if (dut.u_labeler.free_pop)
+        overdue_pops[accepted] = overdue_pops.exists(accepted) ? overdue_pops[accepted] + 1 : 1;
+    end
+  end
+`endif
+
+  // The halo gate held shut keeps the collector from every candidate, as a
+  // collector starved for that span would be.
   task automatic hold_halo_gate(input int first_row, input int rows);
 `ifndef NETLIST
     wait (camera.current_row == first_row);
     force dut.u_labeler.halo_rows_done = '0;
     force dut.u_labeler.halo_all_done = 1'b0;
-    log_line($sformatf("halo gate held from row %0d", first_row));
+    log_line($sformatf("halo gate held from row %0d label_row=%0d", first_row,
+                       dut.u_labeler.u_collector.row_now));
     wait (camera.current_row == first_row + rows);
     release dut.u_labeler.halo_rows_done;
     release dut.u_labeler.halo_all_done;
-    log_line("halo gate free");
+    log_line($sformatf("halo gate free label_row=%0d", dut.u_labeler.u_collector.row_now));
 `else
-    fail("the collector-late test needs the RTL");
+    fail("the collector hold tests need the RTL");
 `endif
   endtask
 
+  // Frame number 2 is the free-running frame number 1 with the halo gate held
+  // from camera row 2 to row 50. The counter is spent on row 21 and nothing
+  // has been collected when the 600 cores of row 41 ask for labels, so the
+  // free list is empty while the sets of stamp 4 are 21 rows past their
+  // release row. Those runs get 2047 where the model gives them labels, so
+  // the frame is collector-late from row 41 and withheld.
   task automatic test_collector_late();
-    int late_frames;
     start_after_reset();
-    send_frame(0);
+    send_frame(0, "exact", "collector_late=0");
     load_frame(1);
     frame_gap();
     fork
-      send_loaded(1, "exact", "collector_late=1");
-      hold_halo_gate(2, 20);
+      send_loaded(1, "exact", "");
+      hold_halo_gate(2, 48);
     join
-    send_frame(2);
+    send_frame(2, "exact", "collector_late=0");
     quiesce();
-    log_line($sformatf("late without the hold: %0d", late_rose.exists(1)));
+    check(!late_rose.exists(1), "collector on time in frame number 1");
     check(late_rose.exists(2), "collector late in frame number 2");
+`ifndef NETLIST
+    check(late_rose.exists(2) && late_row[2] == 41,
+          $sformatf("collector late from row 41, the first run without a label: row %0d",
+                    late_rose.exists(2) ? late_row[2] : -1));
+`endif
     check(!late_rose.exists(3), "collector on time in frame number 3");
     check(list_flag(2, 6) && list_count(2) == 0, "frame number 2 withheld with flag 6");
     check(!list_flag(3, 6), "frame number 3 sent without flag 6");
-    late_frames = 1 + int'(late_rose.exists(1));
-    expect_reg(REG_LATE_FRAMES, 32'(late_frames));
+    expect_reg(REG_LATE_FRAMES, 32'd1);
     expect_reg(IRQ_STATUS, 32'h800, 32'h800);
-    check_totals(3, 0, 0, late_frames);
+    check_totals(3, 0, 0, 1);
   endtask
 
-  // Combs of one label push 960 candidates each. Frame 0 runs free; in
-  // frame 1 the halo gate is held from row 2 to row 35, so the collector is
-  // late and the frame is withheld with flag 6, while the candidate list,
-  // which keeps one entry per label, refuses nothing.
+  // Combs of one label push 960 candidates each. Frame number 2 is the
+  // free-running frame number 1 with the halo gate held from camera row 2 to
+  // row 35, which is label row 30, five rows past the release row of the
+  // first comb. The frame gives 4 labels, so no run waits for the free list,
+  // and it must be sent on time and exact. The candidate list keeps one
+  // entry per label and refuses nothing.
   task automatic test_candidates_held();
     int refused;
-    int late_frames;
     start_after_reset();
-    send_frame(0);
+    send_frame(0, "exact", "collector_late=0");
     load_frame(1);
     frame_gap();
     refused = candidate_refusals();
     log_line($sformatf("candidates refused before the hold: %0d", refused));
     fork
-      send_loaded(1, "exact", "collector_late=1");
+      send_loaded(1, "exact", "collector_late=0");
       hold_halo_gate(2, 33);
     join
-    send_frame(2);
+    send_frame(2, "exact", "collector_late=0");
     quiesce();
     check(candidate_refusals() == refused, "no candidate refused in frame number 2");
-    check(late_rose.exists(2), "collector late in frame number 2");
-    check(list_flag(2, 6) && list_count(2) == 0, "frame number 2 withheld with flag 6");
-    check(!list_flag(3, 6), "frame number 3 sent without flag 6");
-    late_frames = 1 + int'(late_rose.exists(1));
-    expect_reg(REG_LATE_FRAMES, 32'(late_frames));
-    check_totals(3, 0, 0, late_frames);
+`ifndef NETLIST
+    check(count_of(overdue_rows, 2) >= 4,
+          $sformatf("a comb held at least 4 rows past its release row: %0d", count_of(overdue_rows, 2)));
+`endif
+    for (int number = 1; number <= 3; number++) begin
+      check(!late_rose.exists(number), $sformatf("collector on time in frame number %0d", number));
+      check(list_count(number) >= 0 && !list_flag(number, 6),
+            $sformatf("frame number %0d sent without flag 6", number));
+    end
+    expect_reg(REG_LATE_FRAMES, 32'h0);
+    expect_reg(IRQ_STATUS, 32'h0, 32'h800);
+    check_totals(3);
+  endtask
+
+  // Case frame 0 with the halo gate held from camera row +hold_row for
+  // +hold_rows rows, so that a set stays uncollected at least +overdue_rows
+  // rows past its release row. No run of the frame finds the free list empty
+  // in that time, so the frame must be sent on time and exact. With
+  // +reuse=1 labels must be taken from the free list while a set is overdue,
+  // and with +reuse=0 none is taken from it at all.
+  task automatic test_collector_held();
+    int first_row;
+    int rows;
+    int overdue;
+    int reuse;
+    if (!$value$plusargs("hold_row=%d", first_row) || !$value$plusargs("hold_rows=%d", rows)
+        || !$value$plusargs("overdue_rows=%d", overdue) || !$value$plusargs("reuse=%d", reuse)) begin
+      fail("collector_held test needs +hold_row, +hold_rows, +overdue_rows and +reuse");
+      return;
+    end
+    start_after_reset();
+    load_frame(0);
+    frame_gap();
+    fork
+      send_loaded(0, "exact", "collector_late=0");
+      hold_halo_gate(first_row, rows);
+    join
+    quiesce();
+`ifndef NETLIST
+    log_line($sformatf("held overdue_rows=%0d overdue_pops=%0d free_pops=%0d", count_of(overdue_rows, 1),
+                       count_of(overdue_pops, 1), count_of(free_pops, 1)));
+    check(count_of(overdue_rows, 1) >= overdue,
+          $sformatf("a set held at least %0d rows past its release row: %0d", overdue, count_of(overdue_rows, 1)));
+    if (reuse != 0)
+      check(count_of(overdue_pops, 1) > 0, "labels taken from the free list while a set was overdue");
+    else
+      check(!free_pops.exists(1), "no label taken from the free list");
+`endif
+    check(!late_rose.exists(1), "collector on time in frame number 1");
+    check(list_count(1) >= 0 && !list_flag(1, 6), "frame number 1 sent without flag 6");
+    expect_reg(REG_LATE_FRAMES, 32'h0);
+    expect_reg(IRQ_STATUS, 32'h0, 32'h800);
+    check_totals(1);
   endtask
 
   // PIX_RESET while the collector takes the members of one large set; the
@@ -451,6 +536,15 @@
     if (test_name == "collector_late") begin
       test_known = 1'b1;
       test_collector_late();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "collector_held") begin
+      test_known = 1'b1;
+      test_collector_held();
       test_finished = 1'b1;
     end
   end
