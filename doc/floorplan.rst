@@ -27,12 +27,12 @@ Release placement gives the figures of seed 1 of the release run of
 
 .. figure:: ../runs/placement-release.png
 
-   The committed placement picture, seed 1 of the release run of 415fd81
-   (release 1.2), placed by HeAP with the block RAM floorplan. Each tile is
+   The committed placement picture, seed 2 of the layout run of a43ad07
+   (release 1.4), placed by HeAP with the block RAM floorplan. Each tile is
    coloured by the unit with the most cells in it: object list and
    accumulator banks red, halo attribution green, Ethernet yellow, labeler
    blue, control orange, red-plane reconstruction purple, top-level I/O
-   registers cyan, input capture magenta, pixel conditioning lime, core
+   registers cyan, pixel conditioning magenta, input capture lime, core
    mask and opening pink.
 
 Device grid

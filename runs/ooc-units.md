@@ -277,3 +277,17 @@ The failing side of the check was exercised on edited copies of the `core_open` 
 
 The object list's seed 1 miss and the bank's lower figure have the same worst path, in logic that these commits left alone: a write pointer of a halo queue lane placed 47 columns (object list) or 21 rows (bank) away from the queue's round-robin grant, 2.70 ns and 2.30 ns of routing, then eight LUT levels through the grant into the pop. The a76ccae netlist placed the same unit at 105.73 MHz on seed 1, and the ac01b16 netlist reached 105.69 MHz on seed 2, so the miss comes with the placement, not with the list writer's capture flops or the read-clear select. The full-design seeds time these paths in place.
 
+
+## Labeler and object list with the late rule at the allocation
+
+The `labeler` and `object_list` entries of `flow/ooc.sh` were run alone on the RTL of a43ad07, where the labeler registers `starved_due` from the allocation and the object list zeroes flag 1 and the label counts of a late frame.
+
+```
+unit          clock     domain    achieved MHz  target MHz  result
+labeler       clk       pix             108.17       99.00  pass
+object_list   clk       pix              98.20       99.00  FAIL
+```
+
+The labeler's worst path runs from the merge engine's hint write address into a stamp table address of the candidate list (9.24 ns, 2.14 ns of it logic), 3,192 LUT4, 220 CCU2C and 25 DP16KD in the synthesis statistics. The object list on seed 1 misses as at ac01b16 (97.35 MHz), its worst path again in the bank halo queues' push and grant logic, which no change touched. On seed 2 it reaches 102.79 MHz (105.69 at ac01b16).
+
+On the full device, the placement path hook on seed 4 of a43ad07 (estimate 60.26 MHz) lists pixel conditioning's lane 2 multiplier output and the raw window's count enables as the 25 worst pix paths; none runs through the labeler or the object list.

@@ -22,7 +22,7 @@ The worst pix paths are those of the releases before: on seed 1 from the fold's 
 
 Router1 took longer than at release 1.2 (2,279 to 5,467 s) on seeds 1, 2 and 4, and seed 2's nextpnr ended about 10 minutes inside the 180-minute limit of `flow/pnr.sh`, so those three seeds miss the aim of about 75 minutes from synthesis to bitstream. The release simulations and coverage ran beside the routers as in every release run. In the last 45 minutes of seed 2 a CI run at `nice -n 19` shared the machine; an earlier CI run at normal priority, stopped after 18 minutes, coincided with seed 1's overused-arc count falling about 40% more slowly, so it was not kept.
 
-After packing the design uses 36,853 logic cells and 38,878 flip-flops (36,765 and 38,897 at 415fd81), 183 of 208 EBR, 51 multipliers and 79 I/O. The LPF's LOCATE and IO_TYPE lines are unchanged since 00055ad. Every seed met timing and packed to a bitstream. The picture `placement-release.png` is seed 1 of this run.
+After packing the design uses 36,853 logic cells and 38,878 flip-flops (36,765 and 38,897 at 415fd81), 183 of 208 EBR, 51 multipliers and 79 I/O. The LPF's LOCATE and IO_TYPE lines are unchanged since 00055ad. Every seed met timing and packed to a bitstream. Seed 1 of this run was the picture `placement-release.png` until release 1.4 replaced it.
 
 ## Simulations and checks in the same run
 

@@ -54,3 +54,19 @@ After 2c46f27 the remaining waits of the collector were probed with frames built
 | dead root and hooks ending every 6 rows, 32 by 180 and 32 by 312 | 15 x 10, 15 x 32 | walks expected | on time: the hints carry the root's label into the spine, so each hook is dropped at the root check |
 
 The simulator's set spacing matched `3 + 4 (k - 1)` in every run. Between the gate and the release row the collector has about 10 rows, 480 clocks at 32 groups, and the late frames need more. No collector that sends one member a clock meets a burst of `L` labels once `L` exceeds about `10 (W + 16)`, so the fixed release row itself, not the collector's clock count alone, sets this limit. The 10-blob frame is the committed test `fishbone_late` (a5c9f0f), kept in the suite of listed misses. Bank waits of the fold and candidate-list backlogs were reasoned about but not simulated.
+
+## Late rule at the allocation
+
+a43ad07 keeps the release rule and moves the late rule to the allocation: a frame is late only when a run gets 2047 while a set due for release is still with the collector or its labels have not reached the head of the free list. A frame that never spends the counter can no longer be late. The header of a late frame now reports flag 1 and the label counts as zero, because its labels stop following the rule at that run. The tests of 08aa462 were written from the new specification text and run on the simulator of a43ad07 with the testbench of 08aa462, and against three RTL variants built outside the repository and not committed.
+
+| Test | 7522b36 (row-start rule) | a43ad07 | `starved_due` tied to 0 | late on any free-list allocation with a set due |
+| --- | --- | --- | --- | --- |
+| `fishbone_late`, 15 sets of 11 labels ending together at 32 groups | fails, flags 0041, late in both frames | passes, 31 s | not run | not run |
+| `rc_candidates_held`, combs of 4 labels, gate held rows 2 to 35 | fails as late | passes, every frame exact | not run | not run |
+| `rc_held_long`, `held_bands`, 264 labels, gate held rows 2 to 62, sets 38 rows past release | fails as late | passes, 49 s | not run | passes, no free-list use |
+| `rc_held_reuse`, `rc_starved`, gate held rows 32 to 62 while rows 41 and 51 take 1,200 free labels | fails as late | passes, 97 s | not run | fails, late, 1 datagram of 24 |
+| `rc_late`, `rc_starved`, gate held rows 2 to 50 | late on row 20, fails its row check | late on row 41 as required, passes | fails, frame sent with flags 0x12, LATE_FRAMES 0 | not run |
+
+The 7522b36 column is the three label RTL files of that commit in the current tree. With the old hold to camera row 22, `rc_late` is no longer late at a43ad07: no run needs a free label before row 41, and the counter is spent on row 21. The branch of the rule for a released label still on its way to the head of the list is reached by no test.
+
+The lifecycle model takes the same rule at its allocation: 3,681,924 states, no error, 58 s, and every failure-mode constant still gives its counterexample.
