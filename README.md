@@ -81,7 +81,7 @@ CI time).
 | Full-size frames against the model, crowd and label capacity | both pass; list 389.3 us and 389.4 us after the last active line, against 1.0 ms | met |
 | Link tests at the PHY's 15 ms start-up | `poll_link_up`, `poll_link_down`, `poll_link_100`, `phy_reset` and `mdio_host` pass | met |
 | Line coverage over passing runs | 95.0% of 3,418 lines against 90%, all 54 runs passing | met |
-| Netlist smoke test | met | passes on the synthesized netlist of a43ad07, list 46.6 us after the last line | 08aa462 |
+| Netlist smoke test | passes, list 50.5 us after the last line | met |
 | Four-state run | no unknown control output in 170,195 samples | met |
 | Classification | 99.42% of 9,188 sources against 95% | met |
 | Device use | 35,709 logic cells, 33,138 flip-flops, 173 of 208 EBR, 37 multipliers, 79 I/O | EBR over the 150 estimate, see known issues |
@@ -116,8 +116,8 @@ the run records. Release 1.0's figures above stand for comparison.
 | Four seeds side by side within about 75 minutes | router1 1,805, 3,461, 5,555 and 4,056 s on seeds 1 to 4 (9,166 s and more with the static placer on 2bddf70, 556 to 683 s at release 1.0) | missed: seeds 1, 2 and 4 took 38, 65 and 74 minutes from placement to bitstream, seed 3 took 99 |
 | Same pins | no LOCATE or IO_TYPE line of the LPF has changed since 00055ad; pin check passes on the LPF and the packed netlist, 79 ports | met |
 | CI checks in the release clone | 61 of 61 testbench tests, 201 model tests, pin check and its 12 tests, halo offset and truncation count tests, synthesis and pack | met |
-| Order check | met | three tests pass on the build that evaluates processes in another order; all 75 pass there in the coverage run | 08aa462 |
-| Planted faults | met | all four caught in the test clone of 08aa462, each decided within its limit | 08aa462 |
+| Order check | `heartbeat`, `raw_window` and `arp_skew_1000` pass in the coverage build, and all 61 coverage runs pass | met |
+| Planted faults | all four caught: 1 by `r2_bloom_u`, 2 by `traffic_regs`, 3 by `lock_loss`, 4 by the pin check and pack | met |
 | Full-size frames against the model, crowd and label capacity | both pass; list 389.3 us and 389.4 us after the last active line, against 1.0 ms | met |
 | Link tests at the PHY's 15 ms start-up | `poll_link_up`, `poll_link_down`, `poll_link_100`, `phy_reset` and `mdio_host` pass | met |
 | Line coverage over passing runs | 95.0% of 3,488 lines against 90%, all 61 runs passing | met |
@@ -125,7 +125,7 @@ the run records. Release 1.0's figures above stand for comparison.
 | Four-state run | no unknown control output in 170,195 samples | met |
 | Classification, 95% of sources | 80.41% of 9,591 sources on the scored seeds 4 to 6, 85.25% without the label-capacity glints; each source's exact red fraction reaches 89.30%, the rule about the means 69.63% (run record Model classification on full-size scenes) | missed |
 | Release 1.0 scenes under the new rule | 6,245 of 9,188 (67.97%) against 9,135 at release 1.0; 2,177 whites of red fraction 0.28 to 0.40 now amber, 721 red glints now white | regressed, every miss listed in the run record |
-| Label lifecycle model check | met | 3,681,924 states with no error in 63 s in the test clone of 08aa462, with the late rule at the allocation; each of the seven failure-mode variants shows its counterexample; the model resets the tables in one step and does not model the sweeps | a43ad07, 08aa462 |
+| Label lifecycle model check | 3,444,846 states with no error in 52 s, each of the seven failure-mode variants shows its counterexample | met |
 | Accumulators and classifier grow by at most a tenth | 18,012 to 18,448 LUT4 sites, +2.4% (`flow/unit_resources.py` at e1bf7bb against `flow/resources_release_1_0.json`, budgets, resources); classifier alone 192 to 452, 3 to 13 multipliers | met |
 | EBR and multipliers | 183 of 208 EBR (173 at release 1.0: 4 more halo RAMs, 2 more in the object store, 4 for the status memory), 51 of 156 multipliers (37) | reported |
 | Every changed unit a third above its clock out of context | input capture 131.15 MHz and the Ethernet path 148.21, 177.09, 199.72 and 174.58 MHz at 15164dd; the other eight units at fadcbdb, tightest the object list at 105.73 MHz and the labeler at 106.63 MHz against 99 (run record Out-of-context timing of every unit) | met |
@@ -311,16 +311,16 @@ release 1.0 commit.
 | Full-size place and route, four seeds | met on three seeds in the flow | a43ad07: seeds 2 to 4 meet every clock, hold and crossing and pack, pix 76.75 to 84.83 MHz, router1 5,004 to 7,374 s; seed 1 failed the 180-minute limit and, let run on by hand, converged after 221 minutes with pix 78.99 MHz and every clock, hold and crossing met (run record Release 1.4 place and route, four seeds) | a43ad07 |
 | Amber class in the bit-exact model and the two-pass reference | met | 201 model tests pass; the integer rule and the model's class agree on every object of the classification run | 84a087d, d27843d |
 | Classification on synthetic scenes | missed | 80.41% of 9,591 sources on the scored seeds against 95%, unchanged in the test clone of 08aa462 (run record Model classification on full-size scenes) | 08aa462 |
-| Label lifecycle model check | met | 3,444,846 states with no error in 53 s, each of the seven failure-mode variants shows its counterexample (at e1bf7bb); the model resets the tables in one step and does not model the sweeps | 71d427a |
+| Label lifecycle model check | met | 3,681,924 states with no error in 63 s in the test clone of 08aa462, with the late rule at the allocation; each of the seven failure-mode variants shows its counterexample; the model resets the tables in one step and does not model the sweeps | a43ad07, 08aa462 |
 | Top-level testbench on short frames | met | 75 of 75 pass in the test clone of 08aa462, among them `fishbone_late`; no test is kept as a listed miss | 08aa462 |
-| Order check | met | three tests pass on the build that evaluates processes in another order; all 72 pass there in the coverage run | 71d427a |
+| Order check | met | three tests pass on the build that evaluates processes in another order; all 75 pass there in the coverage run | 08aa462 |
 | Link poll, PHY reset and host MDIO at the PHY's 15 ms start-up | met | all five link tests pass in the test clone of 08aa462 | 08aa462 |
 | Full-size frames in Verilator | met | crowd and label-capacity frames at 3840x2160 equal to the model and the two-pass reference, list 389.5 us after the last active line in both | 08aa462 |
 | Line coverage | met | 94.9% of 3,561 lines against 90%, over 75 passing runs | 08aa462 |
 | Four-state run (Icarus) | met | no unknown control output in 170,195 samples | 08aa462 |
-| Netlist smoke test | met | passes on the synthesized netlist, list 46.6 us after the last line | 71d427a |
+| Netlist smoke test | met | passes on the synthesized netlist of a43ad07, list 46.6 us after the last line | 08aa462 |
 | Halo attribution at both ends of its stream offset | met | offsets 0, 17 and 511 equal to the model, -1 and 512 differ | e1bf7bb |
-| Planted faults | met | all four caught in the release run, each decided within its limit | 71d427a |
+| Planted faults | met | all four caught in the test clone of 08aa462, each decided within its limit | 08aa462 |
 | Reset-domain check | met | `flow/reset_domains.py` on the synthesized netlist in `make test`: 30 failing source flops at a76ccae, none at 415fd81, 71d427a and a43ad07; 18 unit tests, each refinement with a case that must still fail (run record Reset-domain crossings) | 336aa53, 08aa462 |
 | Object-list latency | met, walks not bounded | 908.5 us worst case calculated, against 1.0 ms, and 991.2 us with the candidates dropped after the last row, whose member walks are not bounded (known issues); 389.5 us measured at full size; a list leaves back to back ahead of status, ARP and raw datagrams (`objects_first`) | 68aae2e, 08aa462 |
 | Loss of lock | met | camera invalid 47 ns after LOCK falls, 10.06 us after the pixel clock stops, in simulation, against two frame times; `lock_loss` passes in the release run; CAM_VALID rises after the first list without flag 3 (`valid_rise_next_frame`, `valid_needs_complete_frame`) | d5b2437, fadcbdb, 415fd81 |
