@@ -20,7 +20,7 @@ reset rst_pix: 6.19 ns arrival against the 13.47 ns period of posedge $glbnet$CA
 
 After placement nextpnr estimated pix at 64.99, 67.44, 65.61 and 60.26 MHz on seeds 1 to 4 (62.84, 68.62, 67.30 and 68.95 at release 1.3). The placement path hook on seed 4 listed pixel conditioning's lane 2 multiplier output and the raw window's count enables as the 25 worst estimated paths, none through the labeler or the object list.
 
-Seed 1 reached the 180-minute limit of `flow/pnr.sh` at 20,353 overused arcs, so the flow stopped it and `make seeds` ended with exit status 2. Before the limit fired, the `timeout` process around its nextpnr was killed by hand, so nextpnr ran on and converged after 221 minutes. `flow/timing_summary.py`, `flow/placement_png.py`, `flow/floorplan_report.py` and `ecppack` were then run by hand on its outputs, and `flow/timing_summary.py --bounds flow/cdc_bounds.txt --resets` on all four seeds passed. Seed 1 is therefore a failed seed of the flow, and its figures are those of the run let go on. For their first 90 minutes seeds 1 and 4 routed beside the test clone's simulations at `nice -n 10`, and for 10 minutes beside a CI run at `nice -n 19`, which was stopped to leave them the machine.
+A minute before the 180-minute limit of `flow/pnr.sh`, seed 1 still had 20,353 overused arcs. The `timeout` process around its nextpnr was then killed by hand so that nextpnr could run on. `flow/pnr.sh` saw the killed `timeout`, found no routed outputs and failed the seed, and `make seeds` ended with exit status 2. nextpnr converged after 221 minutes. `flow/timing_summary.py`, `flow/placement_png.py`, `flow/floorplan_report.py` and `ecppack` were then run by hand on its outputs, and `flow/timing_summary.py --bounds flow/cdc_bounds.txt --resets` on all four seeds passed. Seed 1 is therefore a failed seed of the flow, and its figures are those of the run let go on. For their first 90 minutes seeds 1 and 4 routed beside the test clone's simulations at `nice -n 10`, and for 10 minutes beside a CI run at `nice -n 19`, which was stopped to leave them the machine.
 
 The worst pix path of every routed seed runs through a shading multiplier of pixel conditioning that HeAP placed far from its logic: on seeds 1, 2 and 3 from the `dy_sq3` register into the multiplier and on to `shade4` (12.97 ns on seed 3, 7.91 ns of it routing), on seed 4 from input capture's `cfg` into the same multiplier's B input (13.02 ns, 8.03 ns of it routing). No collector or object list path is among them. Seeds 1, 3 and 4 meet the clock by 6.4%, 3.9% and 3.4%, under the aim of 10%, as seed 3 of 415fd81 did (4.0%); release 1.3 had every seed above 13.1% with the same pixel conditioning RTL.
 
