@@ -286,7 +286,7 @@ record Release 1.4 place and route, four seeds).
 | Label lifecycle model check | 3,681,924 states with no error in 63 s | met |
 | Every changed unit a third above its clock out of context | labeler 108.17 MHz against 99; object list 98.20 MHz on seed 1 and 102.79 MHz on seed 2, its worst path in the halo queues as at ac01b16 (run record Out-of-context timing of every unit) | missed on seed 1 for the object list, as before |
 | Device use | 36,877 logic cells, 38,880 flip-flops, 183 EBR, 51 multipliers, 79 I/O after packing | reported |
-| CI time, `.ci/run` | not measured in this run; a run at `nice -n 19` beside the routers was stopped to leave seed 1 the machine | not measured |
+| CI time, `.ci/run` | 1,476 s in a fresh clone of 08aa462 with 75 tests, alone on the machine after the layout, against 20 minutes; a run beside the routers was stopped to leave them the machine (run record CI time) | missed |
 
 ## Status
 
@@ -329,7 +329,7 @@ release 1.0 commit.
 | Floorplan | met | `doc/floorplan.rst`; all 183 block RAMs bound to sites by `flow/ebr_floorplan.py`, the status memory beside the column table copy; placed with HeAP from 9bb298a; the placement picture is seed 2 of a43ad07 | 7c27ab4, b9df5ae, 9bb298a |
 | Interface budgets with sources | met | every assumed figure names its source, margins at both ends of each range; RGMII transmit 0.10 ns, receive 0.58 ns at the worst ends | c2f40cd |
 | Resources against release 1.0 | met | accumulators and classifier rows +2.4% in LUT4 sites at e1bf7bb (budgets, resources) | e1bf7bb |
-| CI time | missed | `.ci/run` 1,397 s at 331c085 with 72 tests, niced beside two routers, against 20 minutes (1,291 s alone at 9765744 with 68); not timed at 75 tests | 331c085 |
+| CI time | missed | `.ci/run` 1,476 s alone at 08aa462 with 75 tests, against 20 minutes (1,397 s at 331c085 with 72, niced beside two routers) | 08aa462 |
 
 ## Known issues
 
@@ -357,7 +357,7 @@ way, each with its reason.
 | Ethernet losses that are not counted | ARP requests that a transmit or receive reset empties from the FIFO, and datagrams sent into a failed link before the next poll sees it (LINK_DOWNS counts the failure). A commit lost at a pixel reset is counted on a design argument (commits at least four pixel clocks apart), which simulation cannot show. |
 | Control cases without a test | The 1 us PIPE_BUSY guard after ENABLE falls, records dropped by the list deadline, two loss events in one ctl clock and the rise of `mac_ready` when the link is usable again. Some loss counts are checked against a bound, because what was committed to the buffer is not visible at the pins. |
 | A far load on a loop can stretch it again | The low pix estimates of fadcbdb (read from its routed seeds) and of b9df5ae and the unit copies of cfg (read with the placement path hook) were input capture's sequencer loop, drawn across the device by far loads; ba5ae0b and the dual-clock LUT memory were not looked at this way. The two causes found are the accept with the sequencer state (fixed in 4325b0c) and the raw window's compares on `cap_tag` (fixed in 15164dd). `flow/placement_paths.py` writes the longest estimated paths after placement and found the second cause, but it uses fixed cell delays and is not part of `make full`, so a new far load on another loop shows only in a routed seed. |
-| CI takes 1,397 s against the aim of 20 minutes | The tests added at releases 1.2 and 1.3 and the reset-domain check took `.ci/run` from 1,110 s (71f59d9) to 1,291 s (9765744, 68 tests) and 1,397 s (331c085, 72 tests, measured at `nice -n 19` beside two routers, not on an idle machine). Release 1.4 adds three tests of 31 to 97 s, and `.ci/run` was not timed at 75 tests. The four lattice tests take 124 to 164 s each. Starting the slow ones first was not tried (run record CI time). |
+| CI takes 1,476 s against the aim of 20 minutes | The tests added at releases 1.2 and 1.3 and the reset-domain check took `.ci/run` from 1,110 s (71f59d9) to 1,291 s (9765744, 68 tests) and 1,397 s (331c085, 72 tests, measured at `nice -n 19` beside two routers, not on an idle machine). Release 1.4 adds three tests of 31 to 97 s, and `.ci/run` took 1,476 s alone at 08aa462 with 75 tests. The four lattice tests take 124 to 164 s each. Starting the slow ones first was not tried (run record CI time). |
 | The order check has a wall-clock limit that load can reach | In the stopped release run of 57e5759, `raw_window` reached the runner's 900 s limit in the order check while trials held the load average at 17 to 23 on 15 cores, and `make test` failed; it takes 104 to 119 s on a machine that runs only the release. A timed-out test is a failure, so a release run needs the machine to itself (run record Release 1.1 place and route, four seeds). |
 | The four-state run does not exercise MDIO | The PHY's 15 ms start-up holds management frames back, and the run ends before that, so MDC and MDIO stay idle in it. |
 | The order check covers three tests | The build that evaluates processes in another order (the coverage build) runs `heartbeat`, `raw_window` and `arp_skew_1000` in CI, and all CI tests in `make full` through coverage. A race outside the paths that these exercise shows only in `make full`. |

@@ -44,3 +44,9 @@ It ran 68 testbench tests (seven more than at 71f59d9: `objects_first`, `short_l
 ```
 
 It ran 72 testbench tests (four more than at 9765744: `short_lines_lattice`, `lattice_widest`, `lattice_112`, `lattice_narrow`, 124 to 164 s each), the reset-domain check and its 18 tests, 201 model tests, the pin check and its 12 tests, the halo offset and truncation count tests, synthesis and pack, the order check's three tests and all four planted faults. The slowest tests were `loss_commit_reset` (443 s), `rc_late`, `rc_fold_lock_loss` and `rc_fold_reset_pix` (357 to 358 s). The routers held two of the 15 cores throughout, so the figure is not one of an idle machine; an earlier attempt at normal priority beside three routers was stopped after 18 minutes because it slowed them. 331c085 differs from 71d427a, the release commit, only in the Makefile's release parts and documents.
+
+## 08aa462, with the late-rule tests
+
+`.ci/run` in a fresh clone of 08aa462 with an empty HOME, alone on the machine after the release 1.4 layout had finished, passed every check in 24 minutes 36 s (`real 24m36.403s`), missing the aim of twenty minutes.
+
+It ran 75 testbench tests (three more than at 331c085: `fishbone_late`, `rc_held_reuse` and `rc_held_long`), the reset-domain check and its 18 tests, 201 model tests, the pin check and its 12 tests, the halo offset and truncation count tests, synthesis and pack, the order check's three tests and all four planted faults. The slowest tests were `loss_commit_reset` (493 s), `rc_fold_reset_pix` (384 s), `rc_late` (380 s, its hold now 48 rows) and `rc_fold_lock_loss` (374 s). This is the first idle-machine figure since 9765744 (1,291 s with 68 tests). Starting the slow tests first and shortening `rc_late` were not tried.
