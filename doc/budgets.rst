@@ -468,15 +468,17 @@ The list leaves the PHY at most 908.5 us after the last active line, which is
 whole 103.7 us of the seven flush rows, then the drain and the rest), the same
 steps add up to 952.5 us, a margin of 47.5 us. The worst cases of the drain
 and the collection add, because the engine and the collector take turns on
-the label tables. Candidates that the collector drops after the last row are
-not in the table. The candidate list holds at most one per label, so dropped
-at the first check they add at most 2,046 x 3 = 6,138 clocks (82.7 us), which
-leaves the list 8.8 us inside the limit, but a dropped candidate whose set
-went on walks its members, and that walk is bounded only by the set's size. Neither has been reached in simulation: the deepest
+the label tables. Neither has been reached in simulation: the deepest
 directed pair case drained 899 pairs in 5,392 clocks (72.6 us, 6.0 clocks a
 pair), because a run takes its label from the hint table in every row and its
 finds stay near the roots. The figures of each step come from the labeler and
 merge engine and the object list unit documents.
+
+Candidates that the collector drops after the last row are not in the table.
+The candidate list holds at most one per label, so dropped at the first check
+they add at most 2,046 x 3 = 6,138 clocks (82.7 us), which leaves the list
+8.8 us inside the limit, but a dropped candidate whose set went on walks its
+members, and that walk is bounded only by the set's size.
 
 The halo queues of the accumulators add nothing, because they hold at most
 64 entries per bank and empty within 64 clocks of the last halo update, long

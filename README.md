@@ -261,8 +261,8 @@ same `rtl/`, `constraints/` and `flow/` (`git diff a43ad07 08aa462 -- rtl
 constraints flow` is empty). Seed 1 would have reached the 180-minute limit
 of `flow/pnr.sh`. The limit's `timeout` was killed by hand a minute before,
 so the flow failed the seed and `make seeds` ended with exit status 2, while
-its nextpnr ran on and converged after 221 minutes; the flow's steps after nextpnr and `ecppack` were then run by
-hand on its outputs. `flow/timing_summary.py` checked the four seeds with the
+its nextpnr ran on and converged after 221 minutes. The flow's steps after
+nextpnr and `ecppack` were then run by hand on its outputs. `flow/timing_summary.py` checked the four seeds with the
 crossing bounds and the reset report, as `make full` does, and passed (run
 record Release 1.4 place and route, four seeds).
 
